@@ -1,0 +1,128 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. Each finding below was shown with a failing case. A second set of cases
+(C1 to C5) came from a later reading of the plan and the requirements. Rows marked "ours" were found
+while writing the specification. Bench runs are named as in ``design.json`` (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The update-time goal was fixed at 2,700 cycles while ``LANES`` may be 3 to 6. At 3 lanes
+       384 x 8 = 3,072 cycles exceeds 2,700, although 3,400 is allowed for 3 lanes.
+     - serious
+     - The goal is 600 + 8,400 / ``LANES`` cycles, which fits all three stated points. ``LANES`` is
+       read from CAPABILITY and printed as ``FIGURE rls_lanes``.
+     - ``test=workload`` prints both figures; sign-off goals
+   * - R2
+     - An AHB read of a 160-bit record in five words is torn when a tone-2 write lands between
+       word 0 and word 1.
+     - serious
+     - A read of word 0 takes a snapshot of all five macros in one port slot; words 1 to 4 come
+       from the snapshot.
+     - ``test=ahb``
+   * - R3
+     - A restart that clears records to zero gives P = 0 and a filter that never moves; forgetting
+       by shift-and-subtract drives P below one LSB.
+     - serious
+     - A restart writes p11 = p22 = P0 and p12 = 0; forgetting is P + (P >> k) with saturation.
+     - ``test=restart``; model self-test
+   * - R4
+     - gd_ready low for 72 cycles in a tone-2 burst loses pairs behind a 2-entry skid buffer.
+     - minor
+     - A 12-entry FIFO ahead of the CORDIC; the RLS starts a receiver only when it is empty.
+     - ``test=backpressure``
+   * - R5
+     - The logic band alone would be 66% dense at start and over 74% after taps, tree and repair.
+     - serious
+     - Intake, NCO and correlator in the north pocket, state flops and the AHB slave in the south
+       gaps, band density held near 58% at placement.
+     - Placement density map and global-route overflow in the run records
+   * - R6
+     - cal_clk insertion over 3.5 ns at ss through a separate scan mux and a long trunk.
+     - serious
+     - scan_clk is a third gated input of the mux (one OR gate), the mux sits at the die centre,
+       the pass-through ranks cluster at the centre with rc_clk in the nearest south gap.
+     - Trial tree on the placed design; skew and insertion script at every routed run
+   * - R7
+     - The locked ceiling of 80,000 cells is twice the estimate.
+     - serious as reported
+     - Not adopted. The figure is a ceiling against gross growth; 40,000 is held by the sizing rule
+       and by the outline frozen from measured area.
+     - Cell count recorded at every synthesis in the run records
+   * - R8
+     - Port-1 tie pins of the SRAMs face the die edge and cannot be reached.
+     - minor
+     - The core is inset 15 um from the die and the ties run in that margin.
+     - Router and LVS on those pins in the first routed run
+   * - R9
+     - An asynchronous reset tears gd and rc_out words inside the receiver's window.
+     - serious
+     - No reset on the pass-through; every cal_clk output flop is cleared synchronously or not at
+       all.
+     - ``test=reset_cal``, ``test=reset_both``
+   * - R10
+     - The first AHB transfer after hresetn is lost behind a two-flop reset synchronizer.
+     - serious
+     - hresetn is used directly in hclk (released synchronously by the fabric) and timed with
+       recovery and removal checks; a reset_sync carries it into cal_clk only.
+     - ``test=reset_h``, ``test=reset_cal``
+   * - R11
+     - A select reversed mid-handshake enables both sources and leaves a runt pulse.
+     - serious
+     - A request register takes a new select only after the last switch has settled on both sides.
+     - ``test=switch``; the switch test of 200 changes
+   * - R12
+     - cal_rst_n stops the clock that its own core synchronizer needs.
+     - serious
+     - The mux flops take cal_rst_n through synchronizers of their own source clocks, and the
+       request register is cleared synchronously, so cal_clk keeps running through a reset.
+     - ``test=reset_cal``, ``test=reset_both``
+   * - R13
+     - Shift mode leaves the mux flops unclocked.
+     - minor
+     - clk_sa and clk_sb are defined in shift too.
+     - Sign-off constrained and sdc checks in shift
+   * - C1
+     - A silent receiver (samples and noise weight 0) after a restart drives P to zero in two
+       updates, and forgetting cannot regrow it.
+     - serious
+     - The noise weight is never below R_MIN (at least 1), and p11 and p22 are held at 2^k or more
+       after each update, with p12 bounded so that the innovation variance stays positive.
+     - ``test=restart`` (silent frame, then a gain step); model self-test
+   * - C2
+     - In shift, the clk_sa and clk_sb gates stay open (their enable flops hold 1, and scan_en as
+       their test enable opens them too), so the chains see functional edges.
+     - serious
+     - scan_mode forces both source gates off, and their test enables are tied low.
+     - ``test=scan`` with clk_sa and clk_sb toggling; scan-shift simulation on the netlist
+   * - C3
+     - Neighbours on cal_clk never receive cal_clk, so a word is taken twice or a frame start is
+       missed during the pause at a clock switch.
+     - serious
+     - ``dec_clk`` (north) and ``gd_clk`` (south) carry cal_clk to the decimators and the gain and
+       delay receiver, and both ports are specified against them.
+     - ``test=switch`` with the bench's models clocked from those ports
+   * - C4
+     - cal_rst_n stops cal_clk, so gd_valid, cleared only synchronously, stays high through the
+       reset.
+     - serious
+     - cal_rst_n never stops cal_clk: the mux's request register is cleared synchronously and the
+       switch to clk_sa follows the normal handshake, so gd_valid is cleared at the next cal_clk
+       edge. The minimum reset length covers a switch in progress.
+     - ``test=reset_cal``, ``test=reset_both``
+   * - C5
+     - An update in flight writes back over a record that a restart has just cleared.
+     - serious
+     - A restart is held until no frame is being updated and the update pipeline is empty; new
+       updates wait until all 192 records are written.
+     - ``test=restart`` (restart in each cycle of an update)
