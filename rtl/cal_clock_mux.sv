@@ -1,0 +1,122 @@
+// Glitch-free clock mux for cal_clk.
+// Each source has a clock gate whose enable is a flop in that source's domain, and each enable
+// rises only after the other one has been seen low through a two-flop synchronizer. The select
+// first goes into a request register that takes a new value only once the last switch has settled
+// on both sides, so a short select pulse cannot turn both gates on. A reset clears the request
+// through the same handshake, so cal_clk keeps running and ends on clk_sa.
+
+module cal_clock_mux (
+  input  logic clk_sa,
+  input  logic clk_sb,
+  input  logic scan_clk,
+  input  logic cal_rst_n,
+  input  logic cal_clk_sel,
+  input  logic scan_mode,
+  output logic cal_clk,
+  output logic clk_req_b
+);
+
+  logic rst_a_n;
+  logic sel_a;
+  logic req;
+  logic settled;
+  logic en_a;
+  logic en_b;
+  logic en_b_seen_a;
+  logic req_seen_b;
+  logic en_a_seen_b;
+  logic gclk_a;
+  logic gclk_b;
+  logic gclk_scan;
+
+  // request side, clk_sa
+  reset_sync u_reset_a (
+    .clk       (clk_sa),
+    .arst_n    (cal_rst_n),
+    .test_mode (scan_mode),
+    .rst_n     (rst_a_n)
+  );
+
+  sync_2ff u_sync_sel (
+    .clk   (clk_sa),
+    .rst_n (1'b1),
+    .d     (cal_clk_sel),
+    .q     (sel_a)
+  );
+
+  assign settled = req ? (en_b_seen_a & ~en_a) : (en_a & ~en_b_seen_a);
+
+  // The hold branch is written first so that an unknown start state in simulation resolves to a
+  // new request, which the hardware also reaches once the enables have settled.
+  always_ff @(posedge clk_sa) begin
+    if (!settled) begin
+      req <= req;
+    end else begin
+      req <= sel_a & rst_a_n;
+    end
+  end
+
+  // clk_sa enable
+  sync_2ff u_sync_en_b (
+    .clk   (clk_sa),
+    .rst_n (1'b1),
+    .d     (en_b),
+    .q     (en_b_seen_a)
+  );
+
+  always_ff @(posedge clk_sa) begin
+    en_a <= ~req & ~en_b_seen_a;
+  end
+
+  // clk_sb enable
+  sync_2ff u_sync_req (
+    .clk   (clk_sb),
+    .rst_n (1'b1),
+    .d     (req),
+    .q     (req_seen_b)
+  );
+
+  sync_2ff u_sync_en_a (
+    .clk   (clk_sb),
+    .rst_n (1'b1),
+    .d     (en_a),
+    .q     (en_a_seen_b)
+  );
+
+  always_ff @(posedge clk_sb) begin
+    en_b <= req_seen_b & ~en_a_seen_b;
+  end
+
+  // Source gates are forced off in scan mode and their test enables are tied low, so clk_sa and
+  // clk_sb never reach cal_clk during shift.
+  clock_gate u_gate_a (
+    .clk  (clk_sa),
+    .en   (en_a & ~scan_mode),
+    .te   (1'b0),
+    .gclk (gclk_a)
+  );
+
+  clock_gate u_gate_b (
+    .clk  (clk_sb),
+    .en   (en_b & ~scan_mode),
+    .te   (1'b0),
+    .gclk (gclk_b)
+  );
+
+  clock_gate u_gate_scan (
+    .clk  (scan_clk),
+    .en   (scan_mode),
+    .te   (1'b0),
+    .gclk (gclk_scan)
+  );
+
+  sky130_fd_sc_hd__or3_4 u_clock_or (
+    .A (gclk_a),
+    .B (gclk_b),
+    .C (gclk_scan),
+    .X (cal_clk)
+  );
+
+  assign clk_req_b = req;
+
+endmodule

@@ -1,0 +1,437 @@
+// AHB slave: register map, refusals, core reads across clocks, resets in flight
+
+`timescale 1ns / 1ps
+
+module ahb_regs_tb;
+
+  localparam realtime PERIOD_H = 20.0;
+
+  logic        hclk = 1'b0;
+  logic        cal_clk = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        cal_rst_n = 1'b0;
+  logic        hsel = 1'b0;
+  logic [15:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  wire  [31:0] hrdata;
+  wire         hreadyout;
+  wire         hresp;
+  wire  [10:0] cfg_chirp_len;
+  wire  [15:0] cfg_tone1_step;
+  wire  [15:0] cfg_tone2_step;
+  wire  [3:0]  cfg_forget_shift;
+  wire  [4:0]  cfg_noise_shift;
+  wire  [15:0] cfg_p0;
+  wire  [15:0] cfg_r_min;
+  wire         core_rst_n;
+  wire         hrst_cal_n;
+  logic        busy_forced = 1'b0;
+  int          restart_busy = 0;
+  wire         core_busy = busy_forced | (restart_busy != 0);
+  wire         cal_enable;
+  wire         cal_restart;
+  wire         rd_req;
+  wire  [13:2] rd_addr;
+  logic        rd_ack = 1'b0;
+  logic [31:0] rd_data = '0;
+
+  ahb_regs #(.LANES(4)) dut (
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hreadyout),
+    .hrdata           (hrdata),
+    .hreadyout        (hreadyout),
+    .hresp            (hresp),
+    .cfg_chirp_len    (cfg_chirp_len),
+    .cfg_tone1_step   (cfg_tone1_step),
+    .cfg_tone2_step   (cfg_tone2_step),
+    .cfg_forget_shift (cfg_forget_shift),
+    .cfg_noise_shift  (cfg_noise_shift),
+    .cfg_p0           (cfg_p0),
+    .cfg_r_min        (cfg_r_min),
+    .cal_clk          (cal_clk),
+    .core_rst_n       (core_rst_n),
+    .hrst_cal_n       (hrst_cal_n),
+    .core_busy        (core_busy),
+    .cal_enable       (cal_enable),
+    .cal_restart      (cal_restart),
+    .rd_req           (rd_req),
+    .rd_addr          (rd_addr),
+    .rd_ack           (rd_ack),
+    .rd_data          (rd_data)
+  );
+
+  reset_sync u_core_reset (
+    .clk       (cal_clk),
+    .arst_n    (cal_rst_n),
+    .test_mode (1'b0),
+    .rst_n     (core_rst_n)
+  );
+
+  reset_sync u_bus_reset (
+    .clk       (cal_clk),
+    .arst_n    (hresetn),
+    .test_mode (1'b0),
+    .rst_n     (hrst_cal_n)
+  );
+
+  realtime period_cal = 13.333;
+
+  initial begin
+    #($urandom_range(0, 9999) / 1000.0);
+    forever #(PERIOD_H / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    if ($urandom_range(0, 1) == 1) period_cal = 20.0;
+    #($urandom_range(0, 9999) / 1000.0);
+    forever #(period_cal / 2.0) cal_clk = ~cal_clk;
+  end
+
+  // core model: answers each read after a random delay with data from its address
+  int restarts = 0;
+  int reads_seen = 0;
+  int answer_delay;
+  logic [15:0] pending_addr;
+  logic        pending = 1'b0;
+
+  function automatic logic [31:0] core_value(input logic [15:0] addr);
+    return {addr ^ 16'hA5A5, addr};
+  endfunction
+
+  always @(posedge cal_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pending <= 1'b0;
+      rd_ack <= 1'b0;
+      restart_busy <= 0;
+    end else begin
+      rd_ack <= 1'b0;
+      // a restart keeps the core busy for a while, from two cycles on
+      if (cal_restart) begin
+        restarts++;
+        restart_busy <= 40;
+      end else if (restart_busy != 0) begin
+        restart_busy <= restart_busy - 1;
+      end
+      if (rd_req) begin
+        if (pending) begin
+          $error("rd_req while a read is outstanding");
+        end
+        pending <= 1'b1;
+        pending_addr <= {2'b00, rd_addr, 2'b00};
+        answer_delay = $urandom_range(0, 12);
+        reads_seen++;
+      end else if (pending) begin
+        if (answer_delay == 0) begin
+          rd_ack <= 1'b1;
+          rd_data <= core_value(pending_addr);
+          pending <= 1'b0;
+        end else begin
+          answer_delay--;
+        end
+      end
+    end
+  end
+
+  // bus master: one transfer at a time, address phase in the cycle after the call
+  int errors = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (!ok) begin
+      errors++;
+      $display("ERROR %0t: %s", $realtime, what);
+    end
+  endtask
+
+  task automatic transfer(input logic write, input logic [15:0] addr, input logic [2:0] size,
+                          input logic [31:0] wdata, output logic [31:0] rdata, output logic error);
+    int waits;
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= addr;
+    hwrite <= write;
+    hsize <= size;
+    @(posedge hclk);
+    while (!hreadyout) @(posedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwdata <= wdata;
+    waits = 0;
+    error = 1'b0;
+    @(posedge hclk);
+    while (!hreadyout) begin
+      if (hresp) begin
+        error = 1'b1;
+      end
+      waits++;
+      @(posedge hclk);
+    end
+    // an ERROR response is one cycle with hreadyout low and one with it high
+    if (error) begin
+      check(hresp === 1'b1, "second ERROR cycle without hresp");
+    end else begin
+      check(hresp === 1'b0, "ERROR without its first cycle");
+    end
+    rdata = hrdata;
+    check(waits < 400, "transfer did not end");
+  endtask
+
+  logic [31:0] value;
+  logic        failed;
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] want, input string what);
+    transfer(1'b0, addr, 3'b010, 32'h0, value, failed);
+    check(!failed && value === want, $sformatf("%s: read %h (error %0d), expected %h", what, value, failed, want));
+  endtask
+
+  task automatic expect_write(input logic [15:0] addr, input logic [31:0] data, input bit want_error, input string what);
+    transfer(1'b1, addr, 3'b010, data, value, failed);
+    check(failed === want_error, $sformatf("%s: error %0d, expected %0d", what, failed, want_error));
+  endtask
+
+  task automatic expect_error(input logic write, input logic [15:0] addr, input logic [2:0] size, input string what);
+    transfer(write, addr, size, 32'h0, value, failed);
+    check(failed === 1'b1, $sformatf("%s: no ERROR", what));
+  endtask
+
+  int count;
+  int outcome_ok;
+  int outcome_error;
+
+  initial begin
+    repeat (4) @(posedge hclk);
+    hresetn <= 1'b1;
+    cal_rst_n = 1'b1;
+    repeat (6) @(posedge hclk);
+
+    // fixed registers and reset values
+    expect_read(16'h0000, 32'h5CA1_0100, "ID");
+    expect_read(16'h0004, 32'h0C10_C004, "CAPABILITY");
+    expect_read(16'h0008, 32'h0, "CTRL");
+    expect_read(16'h0010, 32'd64, "CHIRP_LEN");
+    expect_read(16'h0014, 32'h0800, "TONE1_STEP");
+    expect_read(16'h0018, 32'h1800, "TONE2_STEP");
+    expect_read(16'h001C, 32'h0406, "RLS_CFG");
+    expect_read(16'h0020, 32'h4000, "RLS_P0");
+    expect_read(16'h0024, 32'd64, "R_MIN");
+
+    // writes, clamps and zero taken as one
+    expect_write(16'h0010, 32'd5, 1'b0, "CHIRP_LEN low");
+    expect_read(16'h0010, 32'd16, "CHIRP_LEN clamped up");
+    expect_write(16'h0010, 32'd2000, 1'b0, "CHIRP_LEN high");
+    expect_read(16'h0010, 32'd1024, "CHIRP_LEN clamped down");
+    expect_write(16'h0010, 32'hFFFF_F0B0, 1'b0, "CHIRP_LEN");
+    expect_read(16'h0010, 32'd176, "CHIRP_LEN upper bits ignored");
+    expect_write(16'h0014, 32'h1234_ABCD, 1'b0, "TONE1_STEP");
+    expect_read(16'h0014, 32'hABCD, "TONE1_STEP");
+    expect_write(16'h0018, 32'h0000_4321, 1'b0, "TONE2_STEP");
+    expect_read(16'h0018, 32'h4321, "TONE2_STEP");
+    expect_write(16'h001C, 32'h0000_1F01, 1'b0, "RLS_CFG");
+    expect_read(16'h001C, 32'h1F02, "RLS_CFG shift clamped");
+    expect_write(16'h0020, 32'h0, 1'b0, "RLS_P0 zero");
+    expect_read(16'h0020, 32'h1, "RLS_P0 zero taken as one");
+    expect_write(16'h0024, 32'h0, 1'b0, "R_MIN zero");
+    expect_read(16'h0024, 32'h1, "R_MIN zero taken as one");
+    check(cfg_chirp_len == 11'd176 && cfg_tone1_step == 16'hABCD && cfg_tone2_step == 16'h4321, "configuration outputs");
+    check(cfg_forget_shift == 4'd2 && cfg_noise_shift == 5'd31 && cfg_p0 == 16'd1 && cfg_r_min == 16'd1, "RLS outputs");
+
+    // refusals
+    expect_error(1'b0, 16'h0000, 3'b001, "halfword read");
+    expect_error(1'b0, 16'h0000, 3'b000, "byte read");
+    expect_error(1'b1, 16'h0010, 3'b001, "halfword write");
+    expect_error(1'b0, 16'h0002, 3'b010, "misaligned read");
+    expect_error(1'b0, 16'h0040, 3'b010, "unmapped 0x40");
+    expect_error(1'b0, 16'h1000, 3'b010, "unmapped 0x1000");
+    expect_error(1'b0, 16'h4000, 3'b010, "unmapped 0x4000");
+    expect_error(1'b1, 16'h0000, 3'b010, "write to ID");
+    expect_error(1'b1, 16'h000C, 3'b010, "write to STATUS");
+    expect_error(1'b1, 16'h2000, 3'b010, "write to STATE");
+    expect_error(1'b0, 16'h2000 + (192 << 5), 3'b010, "pair 192");
+    expect_error(1'b0, 16'h2000 + (5 << 2), 3'b010, "word 5");
+    expect_error(1'b0, 16'h2000 + (7 << 2), 3'b010, "word 7");
+
+    // core reads cross to cal_clk and back
+    expect_read(16'h000C, core_value(16'h000C), "STATUS");
+    for (int a = 16'h28; a <= 16'h3C; a += 4) begin
+      expect_read(a[15:0], core_value(a[15:0]), "counter");
+    end
+    expect_read(16'h2000 + (191 << 5) + (4 << 2), core_value(16'h2000 + (191 << 5) + (4 << 2)), "STATE pair 191 word 4");
+    expect_read(16'h2000, core_value(16'h2000), "STATE pair 0 word 0");
+    for (int i = 0; i < 20; i++) begin
+      logic [15:0] a;
+      a = 16'h2000 + ($urandom_range(0, 191) << 5) + ($urandom_range(0, 4) << 2);
+      expect_read(a, core_value(a), "STATE random");
+    end
+
+    // ENABLE and busy refuse configuration writes
+    expect_write(16'h0008, 32'h1, 1'b0, "ENABLE");
+    repeat (4) @(posedge cal_clk);
+    check(cal_enable === 1'b1, "cal_enable after ENABLE");
+    expect_read(16'h0008, 32'h1, "CTRL reads ENABLE");
+    expect_write(16'h0010, 32'd100, 1'b1, "CHIRP_LEN while enabled");
+    expect_write(16'h0008, 32'h0, 1'b0, "ENABLE off");
+    busy_forced = 1'b1;
+    repeat (3) @(posedge hclk);
+    expect_write(16'h0024, 32'd7, 1'b1, "R_MIN while busy");
+    expect_write(16'h0008, 32'h1, 1'b0, "ENABLE while busy");
+    expect_write(16'h0008, 32'h0, 1'b0, "ENABLE off while busy");
+    busy_forced = 1'b0;
+    repeat (3) @(posedge hclk);
+    expect_write(16'h0024, 32'd7, 1'b0, "R_MIN when idle");
+    expect_read(16'h0024, 32'd7, "R_MIN");
+
+    // restart: one pulse per write, ENABLE written with it
+    count = restarts;
+    expect_write(16'h0008, 32'h2, 1'b0, "RESTART");
+    check(restarts == count + 1, "one restart pulse");
+    expect_write(16'h0014, 32'h0000_0777, 1'b1, "TONE1_STEP right after a restart");
+    wait (restart_busy == 0);
+    repeat (4) @(posedge hclk);
+    expect_read(16'h0008, 32'h0, "RESTART reads 0");
+    expect_write(16'h0008, 32'h3, 1'b0, "RESTART with ENABLE");
+    check(restarts == count + 2, "second restart pulse");
+    wait (restart_busy == 0);
+    repeat (4) @(posedge hclk);
+    expect_read(16'h0008, 32'h1, "ENABLE with RESTART");
+    expect_write(16'h0008, 32'h0, 1'b0, "ENABLE off");
+
+    // back-to-back transfers: write then read in the next address phase
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= 16'h0014;
+    hwrite <= 1'b1;
+    @(posedge hclk);
+    haddr <= 16'h0014;
+    hwrite <= 1'b0;
+    hwdata <= 32'h0000_5555;
+    @(posedge hclk);
+    htrans <= 2'b00;
+    hsel <= 1'b0;
+    check(hreadyout === 1'b1 && hresp === 1'b0, "write data phase without wait");
+    @(posedge hclk);
+    while (!hreadyout) @(posedge hclk);
+    check(hrdata === 32'h5555, $sformatf("read after write gave %h", hrdata));
+
+    // core in reset: core reads and writes are refused, fixed registers answer
+    cal_rst_n = 1'b0;
+    repeat (4) @(posedge hclk);
+    expect_error(1'b0, 16'h000C, 3'b010, "STATUS in core reset");
+    expect_error(1'b0, 16'h2000, 3'b010, "STATE in core reset");
+    expect_error(1'b1, 16'h0010, 3'b010, "CHIRP_LEN write in core reset");
+    expect_error(1'b1, 16'h0008, 3'b010, "CTRL write in core reset");
+    expect_read(16'h0000, 32'h5CA1_0100, "ID in core reset");
+    expect_read(16'h0014, 32'h0800, "TONE1_STEP back to its reset value");
+    cal_rst_n = 1'b1;
+    repeat (6) @(posedge hclk);
+    expect_read(16'h000C, core_value(16'h000C), "STATUS after core reset");
+
+    // hresetn alone leaves the configuration alone
+    expect_write(16'h0018, 32'h0000_2222, 1'b0, "TONE2_STEP");
+    expect_write(16'h0008, 32'h1, 1'b0, "ENABLE");
+    @(negedge hclk);
+    hresetn = 1'b0;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    expect_read(16'h0018, 32'h2222, "TONE2_STEP after hresetn, first cycle");
+    expect_read(16'h0008, 32'h1, "ENABLE after hresetn");
+    expect_write(16'h0008, 32'h0, 1'b0, "ENABLE off");
+
+    // core reset at each point of a core read: ERROR or the right data, never a hang
+    outcome_ok = 0;
+    outcome_error = 0;
+    for (int i = 0; i < 60; i++) begin
+      fork
+        begin
+          transfer(1'b0, 16'h0030, 3'b010, 32'h0, value, failed);
+          if (failed) begin
+            outcome_error++;
+          end else begin
+            outcome_ok++;
+            check(value === core_value(16'h0030), $sformatf("read across a core reset gave %h", value));
+          end
+        end
+        begin
+          #(i * 6.0 + $urandom_range(0, 5999) / 1000.0);
+          cal_rst_n = 1'b0;
+          #240.0;
+          cal_rst_n = 1'b1;
+        end
+      join
+      wait (core_rst_n === 1'b1);
+      repeat (3) @(posedge hclk);
+      expect_read(16'h0034, core_value(16'h0034), "first read after a core reset");
+    end
+    $display("core reset in flight: %0d ERROR, %0d completed", outcome_error, outcome_ok);
+    check(outcome_error > 0 && outcome_ok > 0, "core reset sweep did not reach both outcomes");
+
+    // hresetn at each point of a core read, then a transfer in the first cycle after release
+    for (int i = 0; i < 40; i++) begin
+      fork
+        begin
+          transfer(1'b0, 16'h0038, 3'b010, 32'h0, value, failed);
+        end
+        begin
+          repeat (i / 2) @(posedge hclk);
+          #($urandom_range(1000, 9000) / 1000.0);
+          hresetn = 1'b0;
+        end
+      join_any
+      disable fork;
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+      @(posedge hclk);
+      hresetn <= 1'b1;
+      expect_read(16'h2000 + (i << 5), core_value(16'h2000 + (i << 5)), "first read after hresetn");
+    end
+
+    // both resets together
+    for (int i = 0; i < 20; i++) begin
+      fork
+        begin
+          transfer(1'b0, 16'h003C, 3'b010, 32'h0, value, failed);
+        end
+        begin
+          #(i * 5.0 + $urandom_range(0, 4999) / 1000.0);
+          hresetn = 1'b0;
+          cal_rst_n = 1'b0;
+        end
+      join_any
+      disable fork;
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+      #240.0;
+      @(posedge hclk);
+      hresetn <= 1'b1;
+      cal_rst_n = 1'b1;
+      expect_read(16'h0000, 32'h5CA1_0100, "ID in the first cycle after both resets");
+      expect_read(16'h0010, 32'd64, "CHIRP_LEN reset by the core reset");
+      wait (core_rst_n === 1'b1);
+      repeat (3) @(posedge hclk);
+      expect_read(16'h0028, core_value(16'h0028), "first core read after both resets");
+    end
+
+    $display("cal_clk period %0.3f ns, %0d core reads, %0d restarts", period_cal, reads_seen, restarts);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $error("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
