@@ -1,0 +1,143 @@
+# Sign-off of sumbawa_cal, the flat top level
+
+include = "signoff/sumbawa_cal.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/sumbawa_cal.v"
+def = "build/final/sumbawa_cal.def"
+gds = "build/final/sumbawa_cal.gds"
+
+# Modes, all from one routed database
+
+[[mode]]
+name = "func_a"
+sdc = ["constraints/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Forwarded clocks
+# dec_clk and gd_clk are cal_clk at the decimator and gain/delay pins, with its uncertainty.
+
+[[timing.clock]]
+name = ["dec_clk", "gd_clk"]
+modes = ["func_a"]
+uncertainty_ns = [0.05, 0.40]
+
+[[timing.clock]]
+name = ["dec_clk", "gd_clk"]
+modes = ["func_b"]
+uncertainty_ns = [0.05, 0.60]
+
+# SRAMs
+# The layout reads a copy of their LEF that gives each input an antenna gate area.
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = """The SRAMs' Liberty limits address and mask slews to 0.04 ns, which no cell of the kit \
+meets. These pins are held to the SDC's design-wide 0.5 ns, the limit that the same Liberty gives \
+the macros' other inputs."""
+
+# Asynchronous inputs and crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cal_clk_sel"]
+reason = "The clock select is asynchronous and enters the clock mux through a two-flop synchronizer in clk_sa."
+
+[[crossing]]
+scheme = "reset"
+from = ["cal_rst_n"]
+reason = "The core reset is asserted asynchronously and released through reset synchronizers in clk_sa and cal_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bus_reset.*"]
+modes = ["func_a", "func_b"]
+reason = "The bus reset is released synchronously to hclk and reaches cal_clk only through its own reset synchronizer. In shift both sides run on scan_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.en_a*", "u_clock_mux.en_b*", "u_clock_mux.req*"]
+to = ["u_clock_mux.*"]
+reason = "The clock mux's cross-coupled enables and its request cross between clk_sa and clk_sb through two-flop synchronizers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.req*"]
+reason = "clk_req_b changes only at a clock switch and is synchronized into cal_clk, where a change aborts the frame in flight."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_h*", "u_ahb.ack_c*"]
+reason = "The AHB read and restart requests cross as a four-phase handshake, each side through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.addr_h*", "u_ahb.restart_h*", "u_ahb.data_c*"]
+reason = "Address, restart flag and read data are held while the handshake that carries them is high, and are taken under its synchronized request or acknowledge."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.enable*"]
+reason = "CTRL.ENABLE reaches cal_clk through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "static"
+from = ["u_ahb.cfg_*"]
+reason = "The configuration registers take writes only while ENABLE is low and the core is idle, so they are static whenever the core uses them."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame.core_busy*"]
+reason = "core_busy is a register of frame control and reaches hclk through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.*"]
+reason = "The core reset state reaches hclk through a two-flop synchronizer, which refuses writes and core accesses while the core is in reset."
+
+# Scan, stitched after global placement
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain ones after the floorplan, and the chains and their lockup latches are stitched after global placement."
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "Lockup latches join chain segments that run on different clock trees."
+
+# Bus inputs that the slave does not need
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]",
+         "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]",
+         "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = """The slave takes single word transfers and has no protection, so HBURST and HPROT are not \
+read, HTRANS[0] (SEQ against NONSEQ) makes no difference, and no register is wider than 16 bits."""
+
+# Power
+# The solver feeds each supply net over its block pins. Those are the met5 strap ends on the west
+# and east die edges, where the chip's ring meets the grid, so no other sources are given.
+
+[power]
+workload = "test=workload"
