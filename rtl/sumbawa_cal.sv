@@ -1,7 +1,7 @@
 // Sumbawa-CAL top level
 
 module sumbawa_cal #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk_sa,
   input  logic         clk_sb,

@@ -1,0 +1,124 @@
+# Build of sumbawa_cal
+
+include tools/tools.mk
+
+TOP := sumbawa_cal
+BUILD := build
+KIT := $(BUILD)/kit
+RTL := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SDC_FUNC_A := constraints/func_a.sdc
+MODES := func_a func_b shift
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_VIEWS := $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef $(KIT)/$(sram)_TT_1p8V_25C.lib)
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+CHECK_LEFS := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+	$(foreach sram,$(SRAMS),$(KIT)/$(sram).lef)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk
+
+export BUILD_DIR := $(BUILD)
+export KIT_DIR := $(KIT)
+
+.PHONY: synth floorplan place cts_trial report images check ci runtimes FORCE
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+cts_trial: $(BUILD)/cts_trial/clock_figures.txt
+report: $(BUILD)/report/timing_func_a.rpt
+images: $(BUILD)/report/$(TOP)_floorplan.png $(BUILD)/report/$(TOP)_place.png
+
+# Synthesis through global placement, held to the constraints, the macro and supply rules and
+# the floorplan and scan plan
+ci: check
+
+# Content stamps
+# A stage's stamp holds the sha256 of its inputs and is rewritten only when they change, so the
+# stage runs again on new content, never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A step's log and wall time go beside its outputs.
+define run
+	@mkdir -p $(BUILD)/$(1)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); $(2) > $(BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD)/$(1)/$(1).log; exit $$status; fi
+endef
+
+# SRAM views for synthesis and layout
+$(KIT)/inputs.sha256: FORCE
+	$(call stamp,flow/kit_views.py)
+
+$(KIT_VIEWS) &: $(KIT)/inputs.sha256
+	python3 flow/kit_views.py $(KIT)
+
+# Synthesis
+$(BUILD)/synth/inputs.sha256: FORCE | $(KIT_VIEWS)
+	$(call stamp,tools/synth.tcl tools/tools.mk $(RTL) $(CONSTRAINTS) $(KIT_VIEWS))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	$(call run,synth,$(call synth_step,$(BUILD)/synth,$(SDC_FUNC_A),$(KIT),$(RTL)))
+
+# Floorplan, power grid and scan flops
+$(BUILD)/floorplan/inputs.sha256: FORCE | $(BUILD)/synth/$(TOP).v
+	$(call stamp,$(BUILD)/synth/$(TOP).v $(CONSTRAINTS) $(KIT_VIEWS) flow/floorplan.tcl flow/pdn.tcl \
+		flow/scan.tcl $(FLOW_COMMON))
+
+$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).def &: $(BUILD)/floorplan/inputs.sha256
+	$(call run,floorplan,$(call layout_step,flow/floorplan.tcl))
+
+# Placement and scan chains
+$(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/floorplan/$(TOP).odb
+	$(call stamp,$(BUILD)/floorplan/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/scan.tcl $(FLOW_COMMON))
+
+$(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def &: $(BUILD)/place/inputs.sha256
+	$(call run,place,$(call layout_step,flow/place.tcl))
+
+# Trial clock tree
+$(BUILD)/cts_trial/inputs.sha256: FORCE | $(BUILD)/place/$(TOP).odb
+	$(call stamp,$(BUILD)/place/$(TOP).odb $(CONSTRAINTS) flow/cts_trial.tcl $(FLOW_COMMON))
+
+$(BUILD)/cts_trial/clock_figures.txt: $(BUILD)/cts_trial/inputs.sha256
+	$(call run,cts_trial,$(call layout_step,flow/cts_trial.tcl))
+	@cat $@
+
+# Timing and utilization of the placed design
+$(BUILD)/report/inputs.sha256: FORCE | $(BUILD)/place/$(TOP).odb
+	$(call stamp,$(BUILD)/place/$(TOP).odb $(CONSTRAINTS) flow/report.tcl $(FLOW_COMMON))
+
+$(BUILD)/report/timing_func_a.rpt: $(BUILD)/report/inputs.sha256
+	$(call run,report,$(call layout_step,flow/report.tcl))
+	@head -n 3 $@
+	@cat $(BUILD)/report/utilization.rpt
+
+# Pictures
+$(BUILD)/report/$(TOP)_%.png: $(BUILD)/%/$(TOP).def flow/image.tcl flow/settings.tcl
+	@mkdir -p $(BUILD)/report
+	IMAGE_STAGE=$* $(call image_step,flow/image.tcl) > $(BUILD)/report/image_$*.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/report/image_$*.log; exit 1)
+
+# Checks of the placed design
+# Each mode's constraints must time every endpoint and match what they name, every macro must be
+# legal and every supply pin on the grid; then the floorplan and scan plan are checked, and the
+# floorplan check is shown to fail on broken copies of the design.
+check: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def
+	@mkdir -p $(BUILD)/check
+	@status=0; for mode in $(MODES); do \
+		CHECK_MODE=$$mode $(call layout_step,flow/check_placed.tcl) > $(BUILD)/check/$$mode.log 2>&1 \
+			|| { grep -E '^FAIL|^Error' $(BUILD)/check/$$mode.log; status=1; }; \
+		if grep -E '$(unmatched_constraint)' $(BUILD)/check/$$mode.log; then \
+			echo "FAIL $$mode: a constraint matches nothing"; status=1; fi; \
+		grep -h '^check_placed' $(BUILD)/check/$$mode.log; \
+	done; exit $$status
+	python3 tests/flow/test_check_floorplan.py
+	python3 flow/check_floorplan.py $(BUILD)/place/$(TOP).def --settings flow/settings.tcl \
+		--floorplan $(BUILD)/floorplan/$(TOP).def \
+		$(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+runtimes:
+	@cat $(BUILD)/*/runtime.txt

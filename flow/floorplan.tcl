@@ -1,0 +1,261 @@
+# Floorplan of sumbawa_cal
+
+source flow/settings.tcl
+set_thread_count $thread_count
+set out_dir $build_dir/floorplan
+file mkdir $out_dir
+
+# Design
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $kit_dir/$master.lef
+}
+read_liberty $slow_lib
+foreach master $sram_masters {
+    read_liberty $kit_dir/${master}_TT_1p8V_25C.lib
+}
+read_verilog $build_dir/synth/$top.v
+link_design $top
+read_sdc $sdc_func_a
+
+# Outline
+# Core and margins are whole sites and rows, so that nothing is lost to snapping.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    if {[set site_master [$lib findSite $site]] ne "NULL"} break
+}
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+set site_count [expr {int(floor($core_width / $site_width))}]
+set row_count [expr {int(floor($core_height / $row_height))}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+initialize_floorplan -site $site -sites $site_count -rows $row_count \
+    -core_space [list $margin_y $margin_y $margin_x $margin_x]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_width [expr {$site_count * $site_width}]
+set core_height [expr {$row_count * $row_height}]
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_right [expr {$core_right + $margin_x}]
+source $platform_dir/make_tracks.tcl
+
+# SRAMs by master and wrapper path
+proc srams_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match *.u_macro [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+proc snap {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+set store [srams_of $store_master]
+set state [srams_of $state_master]
+if {[llength $store] != 3 || [llength $state] != 5} {
+    error "expected 3 store and 5 state SRAMs, found [llength $store] and [llength $state]"
+}
+
+# Store row, flush with the north edge
+# S0 is mirrored so that the address faces of S0 and S1 share the channel between them, and
+# S2 turns its address face to the pocket. Port 0 data faces south in all three.
+lassign [master_size $store_master] store_width store_height
+set store_y [expr {$core_top - $store_height}]
+set store_x [list \
+    $core_left \
+    [expr {$core_left + [snap [expr {$store_width + $store_channel}] $site_width]}] \
+    [expr {$core_right - $store_width}]]
+set store_orient {MY R0 R0}
+foreach name $store x $store_x orient $store_orient {
+    place_macro -macro_name $name -location [list $x $store_y] -orientation $orient -exact
+}
+
+# State row, flush with the south edge
+# Turned so that the address face looks up into the band. The data faces look into gaps 1, 3
+# and 4, which leaves gap 2 to the AHB slave.
+lassign [master_size $state_master] state_height state_width
+set gap [expr {($core_width - 5 * $state_width) / 4}]
+set state_orient {MYR90 R270 MYR90 R270 R270}
+set index 0
+foreach name $state orient $state_orient {
+    if {$index == 4} {
+        set x [expr {$core_right - $state_width}]
+    } else {
+        set x [expr {$core_left + [snap [expr {$index * ($state_width + $gap)}] $site_width]}]
+    }
+    place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orient -exact
+    incr index
+}
+
+# Keep-outs
+# Rows stop short of every macro by the halo. The store channel carries only the address wires of
+# S0 and S1, so its rows go and a hard blockage covers it.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set channel_left [expr {$core_left + $store_width}]
+set channel_right [lindex $store_x 1]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_left * $dbu && [$box xMax] <= $channel_right * $dbu} {
+        odb::dbRow_destroy $row
+    }
+}
+create_blockage -region [list $channel_left $store_y $channel_right $core_top]
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Power grid
+source flow/pdn.tcl
+
+# Radar-cube bus
+# Its 288 wires cross the macro rows on met5, where the band has no room for them, so the pins sit
+# on free met5 tracks at the west and east edges, rc_in[b] level with rc_out[b]. The lower bits
+# go over the state row, the rest over the store row, in proportion to the free tracks.
+set met5 [[ord::get_db_tech] findLayer met5]
+set met5_spacing [expr {[$met5 getSpacing] / double($dbu)}]
+set taken {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $met5} {
+                lappend taken [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+            }
+        }
+    }
+}
+proc free_tracks {low high taken clearance} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set free {}
+    foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer met5]] getGridY] {
+        set y [expr {$track / double($dbu)}]
+        if {$y < $low || $y > $high} continue
+        set clear 1
+        foreach {bottom top} $taken {
+            if {$y > $bottom - $clearance && $y < $top + $clearance} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend free $y
+        }
+    }
+    return $free
+}
+set clearance [expr {$met5_spacing + $met5_width / 2}]
+set state_tracks [free_tracks [expr {$core_bottom + $pin_edge_clearance}] \
+    [expr {$core_bottom + $state_height}] $taken $clearance]
+set store_tracks [free_tracks $store_y [expr {$core_top - $pin_edge_clearance}] $taken $clearance]
+set bus_width [llength [get_ports rc_in*]]
+set lower_bits [expr {round($bus_width * [llength $state_tracks] / double([llength $state_tracks] + [llength $store_tracks]))}]
+set pin_length [expr {2 * $met5_width}]
+for {set bit 0} {$bit < $bus_width} {incr bit} {
+    if {$bit < $lower_bits} {
+        set tracks $state_tracks
+        set slot [expr {int($bit * [llength $tracks] / double($lower_bits))}]
+    } else {
+        set tracks $store_tracks
+        set slot [expr {int(($bit - $lower_bits) * [llength $tracks] / double($bus_width - $lower_bits))}]
+    }
+    set y [lindex $tracks $slot]
+    place_pin -pin_name "rc_in\[$bit\]" -layer met5 -pin_size [list $pin_length $met5_width] \
+        -location [list [expr {$pin_length / 2}] $y]
+    place_pin -pin_name "rc_out\[$bit\]" -layer met5 -pin_size [list $pin_length $met5_width] \
+        -location [list [expr {$die_right - $pin_length / 2}] $y]
+}
+
+# Pin regions
+# North pins sit in the pocket between S1 and S2, and the south pins use the gaps between the
+# state macros.
+set pocket_left [expr {[lindex $store_x 1] + $store_width + $pin_edge_clearance}]
+set pocket_right [expr {[lindex $store_x 2] - $pin_edge_clearance}]
+set gaps {}
+for {set index 0} {$index < 4} {incr index} {
+    set left [expr {$core_left + [snap [expr {$index * ($state_width + $gap)}] $site_width] + $state_width}]
+    set right [expr {$core_left + [snap [expr {($index + 1) * ($state_width + $gap)}] $site_width]}]
+    lappend gaps [list [expr {$left + $pin_edge_clearance}] [expr {$right - $pin_edge_clearance}]]
+}
+proc region {edge span} {
+    format "%s:%.2f-%.2f" $edge [lindex $span 0] [lindex $span 1]
+}
+proc ports {args} {
+    set names {}
+    foreach pattern $args {
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+
+set clock_pins_right [expr {$pocket_left + $pocket_clock_span}]
+set_io_pin_constraint -region [region top [list $pocket_left $clock_pins_right]] \
+    -pin_names [ports clk_sa clk_sb dec_clk cal_clk_sel]
+set_io_pin_constraint -region [region top [list $clock_pins_right $pocket_right]] \
+    -pin_names [ports dec_valid dec_sof dec_i* dec_q*]
+set_io_pin_constraint -region [region bottom [lindex $gaps 0]] -pin_names [ports scan_in* scan_out*]
+set_io_pin_constraint -region [region bottom [lindex $gaps 1]] \
+    -pin_names [ports hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hrdata* hreadyout hresp]
+set_io_pin_constraint -region [region bottom [lindex $gaps 2]] \
+    -pin_names [ports rc_clk scan_clk scan_mode scan_en cal_rst_n]
+set_io_pin_constraint -region [region bottom [lindex $gaps 3]] -pin_names [ports gd_*]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# Scan flops
+source flow/scan.tcl
+scan_replace_flops
+global_connect
+
+# Clock mux and pass-through at the centre
+# The gates and the OR gate of the clock mux stand at the centre of the die, so that the cal_clk
+# tree reaches the four corner SRAMs over paths of equal length. Both ranks of the pass-through
+# cluster beside it, and the rc_clk tree stays one compact cluster fed from the nearest south gap.
+proc keep_in_region {name insts box type} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    lassign [lmap value $box {expr {int(round($value * $dbu))}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+}
+set centre_x [expr {($core_left + $core_right) / 2}]
+set centre_y [expr {($core_bottom + $core_top) / 2}]
+
+# The clock mux is the cell that drives cal_clk and the clock gates that feed it, and the
+# pass-through is every register on rc_clk.
+set or_gate [get_full_name [get_cells -of_objects [get_property [get_clocks cal_clk] sources]]]
+set mux_cells [list [$block findInst $or_gate]]
+foreach input [get_pins -of_objects [get_cells $or_gate] -filter "direction == input"] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+        lappend mux_cells [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    }
+}
+set pass_flops [lmap cell [all_registers -clock rc_clk -cells] {$block findInst [get_full_name $cell]}]
+lassign $clock_mux_box width height
+keep_in_region clock_mux $mux_cells [list [expr {$centre_x - $width / 2}] [expr {$centre_y - $height / 2}] \
+    [expr {$centre_x + $width / 2}] [expr {$centre_y + $height / 2}]] EXCLUSIVE
+lassign $pass_through_box width height
+keep_in_region pass_through $pass_flops [list [expr {$centre_x + $clock_mux_gap}] [expr {$centre_y - $height / 2}] \
+    [expr {$centre_x + $clock_mux_gap + $width}] [expr {$centre_y + $height / 2}]] INCLUSIVE
+
+write_db $out_dir/$top.odb
+write_def $out_dir/$top.def
+report_design_area

@@ -1,0 +1,33 @@
+# Layout picture from a DEF
+
+source flow/settings.tcl
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+set out_dir $build_dir/report
+file mkdir $out_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $kit_dir/$master.lef
+}
+read_def $build_dir/$stage/$top.def
+
+# The display settings take effect only inside the viewer, which runs here without a window.
+# The picture shows macros, cells and pins, without taps and fill, and the supply grid only
+# before placement.
+set view {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible @supply@
+    gui::set_display_controls "Nets/Ground" visible @supply@
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width 2400 @path@
+}
+set supply [expr {$stage eq "floorplan" ? "true" : "false"}]
+gui::show [string map [list @path@ $out_dir/${top}_$stage.png @supply@ $supply] $view] false

@@ -1,0 +1,36 @@
+# Placement of sumbawa_cal
+
+source flow/settings.tcl
+source flow/load.tcl
+source flow/scan.tcl
+set_thread_count $thread_count
+set out_dir $build_dir/place
+file mkdir $out_dir
+
+load_stage floorplan $sdc_func_a
+
+# conb_1 next to some cells breaks npc.2, so it gets a site of room on either side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_pad_sites -right $place_pad_sites
+
+# Global placement
+global_placement -density $place_density -timing_driven
+write_db $out_dir/${top}_global.odb
+
+# Scan chains by location
+scan_stitch_chains $scan_chain_count $lockup_master $scan_out_buffer $scan_column_width \
+    $out_dir/scan_chains.txt
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $out_dir/$top.odb
+write_def $out_dir/$top.def
