@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at ss_100C_1v60 in func_a with
+5% derates and the specification's uncertainty, unless the record says otherwise. Hold is the
+worst hold slack before hold repair where the stage has none. Area is the standard-cell area
+(with scan flops, without taps and fill). Figures before routing come from placement parasitics.
+
+===  =================  ================  ========  ========  ========  ========  =====  ===========
+Run  Commit             Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2
+===  =================  ================  ========  ========  ========  ========  =====  ===========
+r01  9291f74 + LANES    synthesis         n/a       n/a       n/a       n/a       n/a    see record
+r02  9291f74 (tree)     placement         -0.132    -0.252    -0.53     n/a       n/a    718,000
+r03  dd685eb            placement, tree   +0.085    0.000     -0.334    n/a       n/a    657,785
+===  =================  ================  ========  ========  ========  ========  =====  ===========
+
+Records:
+
+.. toctree::
+
+   r01_sizing
+   r02_first_floorplan
+   r03_trial_placement
