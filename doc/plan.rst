@@ -97,9 +97,10 @@ Other ports         scan, sel   own       50% of period    50% of period
 ==================  ==========  ========  ===============  ===============  ====================
 
 The pass-through ranks sit together at the middle of the band, so each port path is a wire of
-about 1.2 mm, well inside 4.7 ns. Port delays count from the mean arrival of the clock at the
-registers, which is the time that ``dec_clk`` and ``gd_clk`` reach their pins when they are tapped at
-the tree's mean insertion delay.
+about 1.2 mm, well inside 4.7 ns. The sample and gain/delay budgets count from the ``dec_clk`` and
+``gd_clk`` pins, which carry cal_clk to the decimators and the gain/delay receiver, so they are
+timed against generated clocks on those output ports. The other port delays count from the mean
+arrival of their clock at the registers.
 
 Floorplan
 =========
