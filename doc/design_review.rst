@@ -84,8 +84,8 @@ while writing the specification. Bench runs are named as in ``design.json`` (``t
    * - R12
      - cal_rst_n stops the clock that its own core synchronizer needs.
      - serious
-     - The mux flops take cal_rst_n through synchronizers of their own source clocks, and the
-       request register is cleared synchronously, so cal_clk keeps running through a reset.
+     - The mux flops take cal_rst_n through synchronizers of their own source clocks and switch
+       cal_clk to clk_sa through the handshake, so cal_clk keeps running through a reset.
      - ``test=reset_cal``, ``test=reset_both``
    * - R13
      - Shift mode leaves the mux flops unclocked.
@@ -116,13 +116,30 @@ while writing the specification. Bench runs are named as in ``design.json`` (``t
      - cal_rst_n stops cal_clk, so gd_valid, cleared only synchronously, stays high through the
        reset.
      - serious
-     - cal_rst_n never stops cal_clk: the mux's request register is cleared synchronously and the
-       switch to clk_sa follows the normal handshake, so gd_valid is cleared at the next cal_clk
-       edge. The minimum reset length covers a switch in progress.
-     - ``test=reset_cal``, ``test=reset_both``
+     - cal_rst_n never stops cal_clk for longer than a switch: en_b is cleared at the next clk_sb
+       edge, and four clk_sa edges later en_a follows en_b as seen in clk_sa, so cal_clk ends on
+       clk_sa and gd_valid is cleared at a cal_clk edge within the reset. The minimum reset length
+       covers this return to clk_sa.
+     - ``test=reset_cal``, ``test=reset_both``; the mux's unit bench with a reset in each phase
+       of a switch
    * - C5
      - An update in flight writes back over a record that a restart has just cleared.
      - serious
      - A restart is held until no frame is being updated and the update pipeline is empty; new
        updates wait until all 192 records are written.
      - ``test=restart`` (restart in each cycle of an update)
+   * - F1
+     - Ours. A four-state simulation of the netlist from unknown values never leaves X: the mux's
+       enables had no reset and ``req`` changed only when the unknown enables had settled, so
+       cal_clk, the core reset and gd_valid stayed unknown.
+     - serious
+     - ``en_b`` is cleared synchronously by the reset, and the clk_sa side, four clk_sa edges
+       later, holds ``req`` at 0 and lets ``en_a`` follow ``en_b`` as seen in clk_sa. Every mux
+       flop is then known within the reset.
+     - Four-state reset check; switch test; the mux's unit bench
+   * - F2
+     - Ours. The plan's 40,000 cells were low: at four lanes synthesis gives 54,500 cells, and the
+       planned core would start at 66% utilization.
+     - serious
+     - ``LANES`` = 3 by the sizing rule, and the outline follows the measured area at 46%.
+     - Run records r01 to r03

@@ -2,8 +2,9 @@
 // Each source has a clock gate whose enable is a flop in that source's domain, and each enable
 // rises only after the other one has been seen low through a two-flop synchronizer. The select
 // first goes into a request register that takes a new value only once the last switch has settled
-// on both sides, so a short select pulse cannot turn both gates on. A reset clears the request
-// through the same handshake, so cal_clk keeps running and ends on clk_sa.
+// on both sides, so a short select pulse cannot turn both gates on. A reset turns the clk_sb gate
+// off at once and, four clk_sa cycles later, lets the clk_sa gate on as soon as clk_sb is seen off,
+// so cal_clk keeps running through a reset and ends on clk_sa from any start state.
 
 module cal_clock_mux (
   input  logic clk_sa,
@@ -16,7 +17,9 @@ module cal_clock_mux (
   output logic clk_req_b
 );
 
-  logic rst_a_n;
+  logic rst_b_n;
+  logic reset_a_early;
+  logic run_a;
   logic sel_a;
   logic req;
   logic settled;
@@ -30,11 +33,20 @@ module cal_clock_mux (
   logic gclk_scan;
 
   // request side, clk_sa
-  reset_sync u_reset_a (
-    .clk       (clk_sa),
-    .arst_n    (cal_rst_n),
-    .test_mode (scan_mode),
-    .rst_n     (rst_a_n)
+  // The clk_sa side enters reset four clk_sa edges after cal_rst_n falls, by which time any rise
+  // of en_b before the clk_sb side entered reset has been seen through u_sync_en_b.
+  sync_2ff u_sync_reset_a1 (
+    .clk   (clk_sa),
+    .rst_n (1'b1),
+    .d     (cal_rst_n),
+    .q     (reset_a_early)
+  );
+
+  sync_2ff u_sync_reset_a2 (
+    .clk   (clk_sa),
+    .rst_n (1'b1),
+    .d     (reset_a_early),
+    .q     (run_a)
   );
 
   sync_2ff u_sync_sel (
@@ -46,13 +58,11 @@ module cal_clock_mux (
 
   assign settled = req ? (en_b_seen_a & ~en_a) : (en_a & ~en_b_seen_a);
 
-  // The hold branch is written first so that an unknown start state in simulation resolves to a
-  // new request, which the hardware also reaches once the enables have settled.
   always_ff @(posedge clk_sa) begin
-    if (!settled) begin
-      req <= req;
-    end else begin
-      req <= sel_a & rst_a_n;
+    if (!run_a) begin
+      req <= 1'b0;
+    end else if (settled) begin
+      req <= sel_a;
     end
   end
 
@@ -64,11 +74,23 @@ module cal_clock_mux (
     .q     (en_b_seen_a)
   );
 
+  // In reset the request is ignored: en_a follows the clk_sb side's enable alone.
   always_ff @(posedge clk_sa) begin
-    en_a <= ~req & ~en_b_seen_a;
+    if (!run_a) begin
+      en_a <= ~en_b_seen_a;
+    end else begin
+      en_a <= ~req & ~en_b_seen_a;
+    end
   end
 
   // clk_sb enable
+  reset_sync u_reset_b (
+    .clk       (clk_sb),
+    .arst_n    (cal_rst_n),
+    .test_mode (scan_mode),
+    .rst_n     (rst_b_n)
+  );
+
   sync_2ff u_sync_req (
     .clk   (clk_sb),
     .rst_n (1'b1),
@@ -83,8 +105,13 @@ module cal_clock_mux (
     .q     (en_a_seen_b)
   );
 
+  // A reset turns the clk_sb gate off at the next clk_sb edge, which ends a whole pulse.
   always_ff @(posedge clk_sb) begin
-    en_b <= req_seen_b & ~en_a_seen_b;
+    if (!rst_b_n) begin
+      en_b <= 1'b0;
+    end else begin
+      en_b <= req_seen_b & ~en_a_seen_b;
+    end
   end
 
   // Source gates are forced off in scan mode and their test enables are tied low, so clk_sa and

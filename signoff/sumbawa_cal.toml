@@ -62,7 +62,7 @@ reason = "The clock select is asynchronous and enters the clock mux through a tw
 [[crossing]]
 scheme = "reset"
 from = ["cal_rst_n"]
-reason = "The core reset is asserted asynchronously and released through reset synchronizers in clk_sa and cal_clk."
+reason = "The core reset is asserted asynchronously and released through reset synchronizers in clk_sb and cal_clk, and reaches the clk_sa side of the clock mux through a four-flop synchronizer."
 
 [[crossing]]
 scheme = "reset"

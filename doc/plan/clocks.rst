@@ -47,8 +47,8 @@ clk_sa and then goes into the request register ``req``, which takes a new value 
 switch has settled on both sides: with ``req`` = 0 that is ``en_a`` = 1 and ``en_b`` seen low, with
 ``req`` = 1 it is ``en_a`` = 0 and ``en_b`` seen high. Without this rule a select pulse of 20 to
 40 ns could reverse the request after ``en_a`` fell and before ``en_b`` rose, so that both enables
-rose together and ``cal_clk`` got a runt pulse. The enable flops and synchronizers have no reset,
-and ``req`` is the only mux flop that the reset acts on. ``clk_req_b`` is ``req`` itself (1 means
+rose together and ``cal_clk`` got a runt pulse. The synchronizers have no reset. The reset acts
+on ``en_b``, ``en_a`` and ``req`` as described under Core reset. ``clk_req_b`` is ``req`` itself (1 means
 clk_sb is requested). It is a clk_sa flop that changes only once per switch, and the core
 synchronizes it to abort a frame in flight.
 
@@ -110,8 +110,9 @@ output at once and releases it after two edges of its clock, and forces it inact
 ==================  =======  ========================  ================================================
 Signal              Clock    Source                    Clears
 ==================  =======  ========================  ================================================
-cal_rst_n           none     port                      the two reset synchronizers below, at once
-mux reset           clk_sa   reset_sync of cal_rst_n   the mux's request register, synchronously
+cal_rst_n           none     port                      the reset synchronizers below, at once
+mux reset, clk_sb   clk_sb   reset_sync of cal_rst_n   ``en_b``, synchronously
+mux reset, clk_sa   clk_sa   four-flop synchronizer    ``req`` and the rule of ``en_a``, synchronously
 core_rst_n          cal_clk  reset_sync of cal_rst_n   every core register, asynchronously, and the
                                                        cal half of the AHB handshakes
 core reset in hclk  hclk     sync_2ff of core_rst_n    configuration and ENABLE, synchronously
@@ -125,12 +126,18 @@ Core reset
 
 When ``cal_rst_n`` falls, ``core_rst_n`` falls at once and clears the core. Flops that drive a top
 output (``gd_valid``, ``gd_data``) are cleared synchronously, at the next ``cal_clk`` edge, so that
-no output changes between edges. The mux's request register is cleared synchronously in clk_sa, and
-only once the last switch has settled, so a reset switches ``cal_clk`` to clk_sa through the
-normal handshake and ``cal_clk`` keeps running throughout. A core synchronizer fed from a stopped
+no output changes between edges. In the mux, ``en_b`` is cleared at the next clk_sb edge, which
+ends a whole clk_sb pulse. The clk_sa side enters reset four clk_sa edges after ``cal_rst_n`` falls,
+through a chain of four flops: ``req`` is then held at 0 and ``en_a`` follows ``en_b`` as seen in
+clk_sa alone (``en_a <= ~en_b_seen_in_a``). Four edges are enough for any rise of ``en_b`` just
+before the clk_sb side entered reset to be seen in clk_sa first, so the two gates are never open
+together. A reset therefore switches ``cal_clk`` to clk_sa, or leaves it there, and ``cal_clk``
+keeps running through the reset apart from the pause of that switch. Every mux flop reaches a
+known value during the reset from any start state, so a four-state simulation from unknown values
+also settles. A core synchronizer fed from a stopped
 clock would never release, and an output cleared only synchronously would keep its value.
 
-On release, the mux's request follows ``cal_clk_sel`` again two clk_sa edges later, and the core
+On release, the mux's request follows ``cal_clk_sel`` again four clk_sa edges later, and the core
 leaves reset two ``cal_clk`` edges after ``cal_rst_n`` rises. If ``cal_clk_sel`` is 1 at release,
 a switch to clk_sb follows, and the core treats it as any switch.
 
@@ -192,20 +199,18 @@ Minimum reset lengths
 ---------------------
 
 ``cal_rst_n`` must stay low for at least 240 ns (18 clk_sa periods, 12 hclk periods), with clk_sa,
-clk_sb and hclk running. The longest job that it must finish is a clock switch that has just
-begun. Suppose ``req`` rose at a clk_sa edge just before the reset. The switch to clk_sb must
-settle before the request may be cleared: ``en_a`` falls one clk_sa period later, ``en_b`` rises
-within three clk_sb periods, and ``en_b`` is seen in clk_sa within two more clk_sa periods. The
-request is cleared at the next clk_sa edge, after at most 4 x 13.333 + 3 x 20 = 113.3 ns. The
-switch back then takes at most three clk_sb periods until ``en_b`` falls and four clk_sa periods
-until the first clk_sa pulse, so ``cal_clk`` runs from clk_sa again within
+clk_sb and hclk running. The longest job that it must finish is the return of ``cal_clk`` to
+clk_sa. ``en_b`` falls within one clk_sb period of the reset's start, and the clk_sa side enters
+reset within five clk_sa periods. ``en_b`` is seen low in clk_sa two clk_sa edges after it falls,
+and ``en_a`` rises at the next edge, so ``cal_clk`` runs from clk_sa again within
 
 .. math::
 
-   8 \, T_{sa} + 6 \, T_{sb} = 106.7 + 120 = 226.7\ \mathrm{ns}
+   T_{sb} + 5 \, T_{sa} + 3 \, T_{sa} = 20 + 106.7 = 126.7\ \mathrm{ns}
 
-of the reset's start. The mux's switch test measured at most 200 ns over 40 resets, one started in
-each phase of a switch. We round 226.7 ns up to 240 ns.
+of the reset's start. The mux's unit bench measured at most 80 ns over 40 resets, one started in
+each phase of a switch, on four seeds. The figure of 240 ns keeps a margin of about 110 ns over
+that bound, which also covers the two ``cal_clk`` edges that clear the output flops.
 
 The other jobs are shorter. Every core register is cleared asynchronously, and the output flops at
 the first rising ``cal_clk`` edge, which comes at most 80 ns (four clk_sb periods, during a switch)
@@ -214,9 +219,9 @@ after the reset starts. The hclk side of the AHB slave sees the core reset withi
 which is at least two ``cal_clk`` edges after ``cal_rst_n`` rises.
 
 At power-up the same length applies, counted from the moment all three clocks run. The mux flops
-start in an unknown state then, and ``cal_clk`` may carry short pulses until they have settled. The
-mux was simulated from each of the 2,048 start states of its eleven flops, and every one had
-settled on clk_sa with ``req`` = 0 within 240 ns.
+start in an unknown state then, and ``cal_clk`` may carry short pulses until ``en_b`` has been
+cleared and seen in clk_sa. The four-state reset check of the synthesized netlist starts every
+register unknown and finds every control output known after the resets.
 
 ``hresetn`` must stay low for at least one hclk period (20 ns), so that the bus outputs see one
 edge. Every other flop that it clears, on either side, is cleared asynchronously, and a bus reset
@@ -303,7 +308,8 @@ req                               clk_sa         clk_sb         ``sync_2ff``
 en_a                              clk_sa         clk_sb         ``sync_2ff``
 en_b                              clk_sb         clk_sa         ``sync_2ff``
 clk_req_b                         clk_sa         cal_clk        ``sync_2ff`` in the sample intake
-cal_rst_n                         port           clk_sa, cal    ``reset_sync``
+cal_rst_n                         port           clk_sa         four-flop synchronizer
+cal_rst_n                         port           clk_sb, cal    ``reset_sync``
 hresetn                           hclk           cal_clk        ``reset_sync``
 core_rst_n                        cal_clk        hclk           ``sync_2ff``
 core_busy                         cal_clk        hclk           ``sync_2ff``
