@@ -1,0 +1,148 @@
+# The project's own checks: clock switch test, scan shift through every chain, four-state reset check
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(CHECKS)/kit/$(sram).v)
+SWITCH_DIR := $(CHECKS)/switch
+SCAN_DIR := $(CHECKS)/scan
+XCHECK_DIR := $(CHECKS)/xcheck
+SELFTEST_DIR := $(CHECKS)/selftest
+SWITCH_SEED ?= 1
+SWITCH_CHANGES ?= 200
+SCAN_STAGE ?= place
+
+.PHONY: checks switch_test scan_shift xcheck checks_selftest
+
+# Every check runs, and the target fails if any of them failed. The netlists are brought up to
+# date once, before the runs.
+checks: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
+	@status=0; failed=""; \
+	for check in switch_test scan_shift xcheck; do \
+		$(MAKE) --no-print-directory -o $(BUILD)/$(SCAN_STAGE)/$(TOP).odb -o $(BUILD)/synth/$(TOP).v $$check \
+			|| { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "checks: all passed"; else echo "checks: failed:$$failed"; fi; \
+	exit $$status
+
+# The SRAM models print every access unless told otherwise, so the checks use quiet copies.
+$(CHECKS)/kit/%.v: $(SRAM_VERILOG)/%.v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+# Clock switch test: stimulus, RTL run, verdict against the reference model
+# $(1) folder, $(2) RTL files, $(3) plusargs, $(4) select changes, $(5) seed, $(6) test log
+define switch_run
+	@mkdir -p $(1)
+	python3 tests/switch/gen_switch_case.py --out $(1)/case --seed $(5) --changes $(4)
+	$(call rtl_sim_step,switch_tb,$(SRAM_MODELS) $(2) tests/switch/switch_tb.sv,+data=$(1)/case $(3)) \
+		> $(1)/sim.log 2>&1 || { tail -n 20 $(1)/sim.log; exit 1; }
+	python3 tests/switch/check_switch.py --output $(1)/sim.log --case $(1)/case --log $(6) \
+		--tool "$(simulator_version)"
+endef
+
+switch_test: $(SRAM_MODELS)
+	$(call switch_run,$(SWITCH_DIR),$(RTL),,$(SWITCH_CHANGES),$(SWITCH_SEED),$(CHECKS)/switch_test.log)
+
+# Netlist of a layout stage and its chains, traced from the netlist and held to the chain list of
+# placement
+# $(1) folder
+define scan_netlist
+	@mkdir -p $(1)
+	NETLIST_DB=$(BUILD)/$(SCAN_STAGE)/$(TOP).odb NETLIST_OUT=$(1)/$(TOP)_$(SCAN_STAGE).v \
+		$(call netlist_step,tests/scan/write_netlist.tcl) > $(1)/netlist.log 2>&1 \
+		|| { tail -n 20 $(1)/netlist.log; exit 1; }
+	python3 tests/scan/trace_chains.py $(1)/$(TOP)_$(SCAN_STAGE).v --list $(BUILD)/place/scan_chains.txt \
+		--out $(1)/chains.hex > $(1)/chains.txt || { cat $(1)/chains.txt; exit 1; }
+endef
+
+# Shift through every chain
+# $(1) folder, $(2) netlist, $(3) chain lengths
+define scan_run
+	$(call netlist_sim_step,scan_tb,$(SRAM_MODELS) $(2) tests/scan/scan_tb.sv,+chains=$(3)) \
+		> $(1)/sim.log 2>&1 || { tail -n 20 $(1)/sim.log; exit 1; }
+	@{ echo "Scan shift of $(2) with scan_mode and scan_en at 1 and every clock running"; echo; \
+		echo "Chains traced in the netlist:"; cat $(1)/chains.txt; echo; echo "Shift:"; \
+		grep -E "^(chain|MISMATCH|SCAN)" $(1)/sim.log; } > $(1)/scan_shift.log
+	@cat $(1)/scan_shift.log
+	@grep -q "^SCAN PASS" $(1)/sim.log
+endef
+
+scan_shift: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(SRAM_MODELS)
+	$(call scan_netlist,$(SCAN_DIR))
+	$(call scan_run,$(SCAN_DIR),$(SCAN_DIR)/$(TOP)_$(SCAN_STAGE).v,$(SCAN_DIR)/chains.hex)
+	cp $(SCAN_DIR)/scan_shift.log $(CHECKS)/scan_shift.log
+
+# Four-state reset check: a run from X, and diagnostic runs with the clock mux registers, which have
+# no reset, started in known states (bit i for register i of the generated list)
+# $(1) folder, $(2) netlist, $(3) test log
+XCHECK_MUX_STARTS ?= 000 7ff 2a5 5da
+
+define xcheck_run
+	@mkdir -p $(1)
+	python3 tests/xcheck/list_flops.py $(2) --out $(1)/registers.svh
+	$(call netlist_sim_step,xcheck_tb,$(SRAM_MODELS) $(2) tests/xcheck/xcheck_tb.sv,,$(1)) \
+		> $(1)/plain.log 2>&1 || { tail -n 20 $(1)/plain.log; exit 1; }
+	for start in $(XCHECK_MUX_STARTS); do \
+		$(call netlist_sim_step,xcheck_tb,$(SRAM_MODELS) $(2) tests/xcheck/xcheck_tb.sv,+mux_start=$$start,$(1)) \
+			> $(1)/start_$$start.log 2>&1 || { tail -n 20 $(1)/start_$$start.log; exit 1; }; \
+	done
+	python3 tests/xcheck/explain.py --plain $(1)/plain.log $(foreach start,$(XCHECK_MUX_STARTS),\
+		--seeded $(1)/start_$(start).log) --netlist $(2) --tool "$(simulator_version)" --log $(3)
+endef
+
+xcheck: $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
+	$(call xcheck_run,$(XCHECK_DIR),$(BUILD)/synth/$(TOP).v,$(CHECKS)/xcheck.log)
+
+# Each check must fail on a bad input: a clock mux without its settle rule, a decimator that sends
+# a sample twice after a switch, a cut scan chain, a chain length one too long, and gd_valid left
+# undriven. A run that passes, or fails for another reason, fails this target. The netlists are
+# brought up to date once, before the runs.
+define expect_failure
+	@if $(MAKE) --no-print-directory -o $(BUILD)/$(SCAN_STAGE)/$(TOP).odb -o $(BUILD)/synth/$(TOP).v $(1) \
+			> $(SELFTEST_DIR)/$(1).out 2>&1; then \
+		echo "selftest: $(1) passed on a bad input"; exit 1; \
+	elif ! grep -q -E "$(2)" $(SELFTEST_DIR)/$(1).out; then \
+		tail -n 20 $(SELFTEST_DIR)/$(1).out; echo "selftest: $(1) failed for another reason"; exit 1; \
+	else \
+		echo "selftest: $(1) fails as it must: $$(grep -m 1 -E "$(2)" $(SELFTEST_DIR)/$(1).out)"; \
+	fi
+endef
+
+checks_selftest: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
+	@mkdir -p $(SELFTEST_DIR)
+	$(call expect_failure,selftest_switch_mux,RUNT)
+	$(call expect_failure,selftest_switch_repeat,FAIL gd word)
+	$(call expect_failure,selftest_scan_cut,SCAN FAIL)
+	$(call expect_failure,selftest_scan_length,SCAN FAIL)
+	$(call expect_failure,selftest_xcheck_output,known states: gd_valid)
+
+.PHONY: selftest_switch_mux selftest_switch_repeat selftest_scan_cut selftest_scan_length \
+	selftest_xcheck_output
+
+selftest_switch_mux: $(SRAM_MODELS)
+	@mkdir -p $(SELFTEST_DIR)/mux
+	sed -E 's/(assign settled =).*;/\1 1;/' rtl/cal_clock_mux.sv > $(SELFTEST_DIR)/mux/cal_clock_mux.sv
+	$(call switch_run,$(SELFTEST_DIR)/mux,$(filter-out rtl/cal_clock_mux.sv,$(RTL)) \
+		$(SELFTEST_DIR)/mux/cal_clock_mux.sv,,40,2,$(SELFTEST_DIR)/mux/switch_test.log)
+
+selftest_switch_repeat: $(SRAM_MODELS)
+	$(call switch_run,$(SELFTEST_DIR)/repeat,$(RTL),+fault=repeat,40,2,$(SELFTEST_DIR)/repeat/switch_test.log)
+
+selftest_scan_cut: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(SRAM_MODELS)
+	$(call scan_netlist,$(SELFTEST_DIR)/scan)
+	python3 tests/scan/break_chain.py $(SELFTEST_DIR)/scan/$(TOP)_$(SCAN_STAGE).v $(SELFTEST_DIR)/scan/cut.v --chain 7
+	$(call scan_run,$(SELFTEST_DIR)/scan,$(SELFTEST_DIR)/scan/cut.v,$(SELFTEST_DIR)/scan/chains.hex)
+
+selftest_scan_length: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(SRAM_MODELS)
+	$(call scan_netlist,$(SELFTEST_DIR)/length)
+	python3 -c "import sys; lines = open(sys.argv[1]).read().splitlines(); \
+		lines[7] = '%08x' % (int(lines[7], 16) + 1); open(sys.argv[2], 'w').write('\n'.join(lines) + '\n')" \
+		$(SELFTEST_DIR)/length/chains.hex $(SELFTEST_DIR)/length/longer.hex
+	$(call scan_run,$(SELFTEST_DIR)/length,$(SELFTEST_DIR)/length/$(TOP)_$(SCAN_STAGE).v,$(SELFTEST_DIR)/length/longer.hex)
+
+selftest_xcheck_output: $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
+	@mkdir -p $(SELFTEST_DIR)/xcheck
+	sed 's/\.Q(gd_valid)/.Q()/' $(BUILD)/synth/$(TOP).v > $(SELFTEST_DIR)/xcheck/undriven.v
+	$(call xcheck_run,$(SELFTEST_DIR)/xcheck,$(SELFTEST_DIR)/xcheck/undriven.v,$(SELFTEST_DIR)/xcheck/xcheck.log)

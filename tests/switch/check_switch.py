@@ -1,0 +1,320 @@
+#!/usr/bin/env python3
+"""Verdict of the clock switch test from the bench's output, with the reference model."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+sys.path.insert(0, HERE)
+import front  # noqa: E402
+import publish  # noqa: E402
+import rls  # noqa: E402
+from gen_switch_case import PULSE_WIDTH_PS, SETTINGS  # noqa: E402
+
+WORDS_PER_FRAME = rls.PAIRS
+PULSE_LONGEST_PS = PULSE_WIDTH_PS[1]
+
+# A switch aborts the frame in flight at the edge that takes the first sample after the pause, or
+# at the edge before it when the request is seen in cal_clk ahead of the pause (clk_sb to clk_sa,
+# or a synchronizer that catches the change one edge early). We allow one edge more.
+ABORT_EDGES_EARLY = 2
+
+# A level held this long is always followed (clock mux rules of the specification)
+FOLLOW_PS = 300000
+
+# FRAME_COUNT moves a few cycles after the frame's last sample
+COUNT_LATENCY_PS = 1000000
+
+
+def read_hex(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if line:
+                words.append(int(line, 16))
+    return words
+
+
+def signed12(value):
+    return value - 0x1000 if value & 0x800 else value
+
+
+class Run:
+    """What the bench printed."""
+
+    def __init__(self, path):
+        self.setup = None
+        self.start_ps = None
+        self.frames = []        # (frame, first edge, last edge, time of the last edge)
+        self.pauses = []        # (first edge after the pause, time, rise to rise)
+        self.counts = {"frames": [], "aborts": []}
+        self.windows = []       # (change, time, level, held, gap, high, low, source)
+        self.words = []
+        self.clocks = None
+        self.final = None
+        self.faults = []
+        self.problems = []
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                self.parse(line.split())
+
+    def parse(self, fields):
+        if not fields:
+            return
+        kind = fields[0]
+        if kind == "WORD":
+            self.words.append(int(fields[1], 16))
+        elif kind == "FRAME":
+            self.frames.append(tuple(int(value) for value in fields[1:5]))
+        elif kind == "PAUSE":
+            self.pauses.append(tuple(int(value) for value in fields[1:4]))
+        elif kind == "COUNT":
+            self.counts[fields[1]].append(tuple(int(value) for value in fields[2:6]))
+        elif kind == "SELECT":
+            self.windows.append(tuple(int(value) for value in fields[1:8]) + (fields[8],))
+        elif kind == "SETUP":
+            self.setup = " ".join(fields[1:])
+        elif kind == "START":
+            self.start_ps = int(fields[1])
+        elif kind == "CLOCKS":
+            self.clocks = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
+        elif kind == "FINAL":
+            self.final = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
+        elif kind == "FAULT":
+            self.faults.append(" ".join(fields[1:]))
+        elif kind in ("RUNT", "TIMEOUT") or (len(fields) > 1 and fields[1] == "FAIL"):
+            self.problems.append(" ".join(fields))
+
+
+def load_pool(case, settings):
+    chirp_len = settings["chirp_len"]
+    frames = settings["pool_frames"]
+    words = np.array(read_hex(os.path.join(case, "switch_samples.hex")), dtype=np.int64)
+    shape = (frames, front.CHIRPS, chirp_len, front.RECEIVERS)
+    value_i = np.vectorize(signed12)((words >> 12) & 0xFFF).reshape(shape)
+    value_q = np.vectorize(signed12)(words & 0xFFF).reshape(shape)
+    return value_i, value_q
+
+
+def expected_words(order, pool, settings):
+    """Published words of the completed frames, in the order they completed, after a restart."""
+    value_i, value_q = pool
+    forget_shift = settings["rls_cfg"] & 0xF
+    noise_shift = (settings["rls_cfg"] >> 8) & 0x1F
+    filters = rls.Filters(p0=settings["rls_p0"], forget_shift=forget_shift)
+    words = []
+    for frame in order:
+        slot = frame % settings["pool_frames"]
+        sums = front.correlate_frame(value_i[slot], value_q[slot], settings["tone1_step"],
+                                     settings["tone2_step"])
+        receivers = front.despread_frame(sums, noise_shift, settings["r_min"])
+        values = [front.pair_values(receiver["rows"]) for receiver in receivers]
+        noises = [receiver["weight"] for receiver in receivers]
+        words.extend(publish.words(filters.frame(values, noises)))
+    return words
+
+
+def fate(first, last, pauses):
+    """'aborted', 'completed' or 'either' for a frame whose samples are taken at edges first..last."""
+    either = False
+    for edge, _, _ in pauses:
+        early = edge - ABORT_EDGES_EARLY
+        if first < early and last >= edge:
+            return "aborted"
+        if not (first >= edge or last < early):
+            either = True
+    return "either" if either else "completed"
+
+
+def check(run, settings, pool):
+    problems = list(run.problems)
+    notes = {}
+    limit_ps = settings["period_sa_ps"] // 2
+
+    if run.setup is None or run.final is None or run.clocks is None:
+        problems.append("the bench did not finish (no FINAL line)")
+        return problems, notes
+
+    # cal_clk pulses at dec_clk and gd_clk
+    if run.clocks["least_high_ps"] < limit_ps or run.clocks["least_low_ps"] < limit_ps:
+        problems.append("cal_clk pulse shorter than %d ps: high %d ps, low %d ps"
+                        % (limit_ps, run.clocks["least_high_ps"], run.clocks["least_low_ps"]))
+    if len(run.windows) != settings["change_count"]:
+        problems.append("%d select changes reported, %d planned" % (len(run.windows), settings["change_count"]))
+
+    # Every pause is a switch: the source alternates from clk_sa, and a level held long enough
+    # is followed.
+    pause_times = [time for _, time, _ in run.pauses]
+    for change, time, level, held, _, _, _, source in run.windows:
+        end = time + held
+        switches = sum(1 for pause in pause_times if pause <= end)
+        expected = "clk_sb" if switches % 2 else "clk_sa"
+        if source != expected:
+            problems.append("change %d: %s at the end of its window after %d switches" % (change, source, switches))
+        if held >= FOLLOW_PS and source != ("clk_sb" if level else "clk_sa"):
+            problems.append("change %d: level %d held %.1f ns was not followed" % (change, level, held / 1000))
+
+    # From the last rising edge of the old clock to the first of the new one: 3 to 4 periods of the
+    # new clock
+    for index, (_, time, gap) in enumerate(run.pauses):
+        period = settings["period_sb_ps"] if index % 2 == 0 else settings["period_sa_ps"]
+        if not 3 * period - 2 <= gap <= 4 * period + 2:
+            problems.append("switch %d at %d ps: cal_clk gap %d ps, not 3 to 4 periods of %d ps"
+                            % (index, time, gap, period))
+
+    # Which frames completed: each FRAME_COUNT step belongs to the frame that ended just before it
+    completed = []
+    for old, new, since, until in run.counts["frames"]:
+        if new != old + 1:
+            problems.append("FRAME_COUNT stepped from %d to %d within one poll" % (old, new))
+            continue
+        candidates = [frame for frame, _, _, time in run.frames if since - COUNT_LATENCY_PS <= time <= until]
+        if len(candidates) != 1:
+            problems.append("FRAME_COUNT step %d to %d between %d and %d ps matches frames %s"
+                            % (old, new, since, until, candidates))
+            continue
+        completed.append(candidates[0])
+    if completed != sorted(set(completed)):
+        problems.append("frames completed out of order: %s" % completed)
+
+    # Only frames in flight at a switch were aborted, and every such frame was
+    sent = [frame for frame, _, _, _ in run.frames]
+    aborted = [frame for frame in sent if frame not in completed]
+    ambiguous = 0
+    for frame, first, last, _ in run.frames:
+        outcome = fate(first, last, run.pauses)
+        done = frame in completed
+        if outcome == "either":
+            ambiguous += 1
+        elif outcome == "aborted" and done:
+            problems.append("frame %d (edges %d to %d) completed across a switch" % (frame, first, last))
+        elif outcome == "completed" and not done:
+            problems.append("frame %d (edges %d to %d) aborted with no switch in flight" % (frame, first, last))
+
+    # Counters
+    final = run.final
+    if final["frames"] != len(completed):
+        problems.append("FRAME_COUNT %d, %d completions seen" % (final["frames"], len(completed)))
+    if final["aborts"] != len(aborted):
+        problems.append("ABORT_COUNT %d, %d frames sent and not completed" % (final["aborts"], len(aborted)))
+    if final["overruns"] != 0:
+        problems.append("OVERRUN_COUNT %d" % final["overruns"])
+    if final["published"] != final["frames"] * WORDS_PER_FRAME or len(run.words) != final["published"]:
+        problems.append("%d gd words received, PUBLISH_COUNT %d, %d frames completed"
+                        % (len(run.words), final["published"], final["frames"]))
+
+    # Published words of exactly the completed frames, from the model
+    expected = expected_words(completed, pool, settings)
+    for index, (word, model) in enumerate(zip(run.words, expected)):
+        if word != model:
+            frame = completed[index // WORDS_PER_FRAME] if index // WORDS_PER_FRAME < len(completed) else None
+            problems.append("gd word %d (frame %s, pair %d) is %016x, the model gives %016x"
+                            % (index, frame, model >> 56, word, model))
+            break
+    if len(run.words) != len(expected):
+        problems.append("%d gd words, the model gives %d" % (len(run.words), len(expected)))
+
+    notes.update(completed=completed, aborted=aborted, ambiguous=ambiguous, words=len(expected))
+    return problems, notes
+
+
+def window_switches(run, windows):
+    """Direction of the switches whose pause falls inside each select window."""
+    labels = []
+    count = 0
+    for _, time, _, held, _, _, _, _ in windows:
+        label = []
+        for _, pause, _ in run.pauses:
+            if time <= pause < time + held:
+                label.append("sb>sa" if count % 2 else "sa>sb")
+                count += 1
+        labels.append(" ".join(label) if label else "-")
+    return labels
+
+
+def report(path, run, settings, problems, notes, tool):
+    widths = [held for _, _, _, held, _, _, _, _ in run.windows if held <= PULSE_LONGEST_PS]
+    lines = []
+    lines.append("Clock switch test of sumbawa_cal on RTL")
+    lines.append("")
+    lines.append("seed                %d" % settings["seed"])
+    lines.append("simulator           %s" % tool)
+    if widths:
+        lines.append("select changes      %d, of which %d are pulses of %.3f to %.3f ns"
+                     % (len(run.windows), len(widths), min(widths) / 1000, max(widths) / 1000))
+    else:
+        lines.append("select changes      %d, no pulses" % len(run.windows))
+    lines.append("switches            %d (pauses of cal_clk)" % len(run.pauses))
+    for parity, name in ((0, "clk_sa to clk_sb"), (1, "clk_sb to clk_sa")):
+        gaps = [gap for index, (_, _, gap) in enumerate(run.pauses) if index % 2 == parity]
+        if gaps:
+            lines.append("  %s  cal_clk gap %.3f to %.3f ns, last old rise to first new rise"
+                         % (name, min(gaps) / 1000, max(gaps) / 1000))
+    if run.final is not None:
+        lines.append("frames sent         %d of %d samples (chirp length %d), back to back"
+                     % (run.final["frames_sent"], 256 * settings["chirp_len"], settings["chirp_len"]))
+        lines.append("frames completed    %d (FRAME_COUNT %d)" % (len(notes.get("completed", [])), run.final["frames"]))
+        lines.append("frames aborted      %d (ABORT_COUNT %d), %d near enough to a switch to go either way"
+                     % (len(notes.get("aborted", [])), run.final["aborts"], notes.get("ambiguous", 0)))
+        lines.append("gd words            %d received, %d from the reference model" % (len(run.words), notes.get("words", 0)))
+        lines.append("simulated time      %.3f ms" % (run.final["end_ps"] / 1e9))
+    if run.clocks is not None:
+        lines.append("shortest cal_clk    high %.3f ns, low %.3f ns at dec_clk and gd_clk"
+                     % (run.clocks["least_high_ps"] / 1000, run.clocks["least_low_ps"] / 1000))
+        lines.append("                    (limit %.3f ns, half the clk_sa period of %.3f ns at 1 ps resolution)"
+                     % (settings["period_sa_ps"] // 2 / 1000, settings["period_sa_ps"] / 1000))
+    if run.faults:
+        lines.append("injected fault      one sample sent twice in %d frames (%s)" % (len(run.faults), run.faults[0]))
+    lines.append("")
+    lines.append("Each change is listed with the time the new level was held, the switches whose pause fell")
+    lines.append("before the next change, the longest cal_clk rise-to-rise gap and the shortest pulses.")
+    lines.append("")
+    lines.append("%6s %14s %5s %12s  %-12s %8s %8s %8s %7s" % ("change", "time_ns", "level", "held_ns",
+                                                             "switches", "gap_ns", "high_ns", "low_ns", "source"))
+    for window, label in zip(run.windows, window_switches(run, run.windows)):
+        change, time, level, held, gap, high, low, source = window
+        lines.append("%6d %14.3f %5d %12.3f  %-12s %8.3f %8.3f %8.3f %7s"
+                     % (change, time / 1000, level, held / 1000, label, gap / 1000, high / 1000, low / 1000,
+                        source))
+    lines.append("")
+    for problem in problems[:40]:
+        lines.append("FAIL " + problem)
+    if len(problems) > 40:
+        lines.append("FAIL ... %d more" % (len(problems) - 40))
+    verdict = "PASS" if not problems else "FAIL"
+    lines.append("verdict: %s (%d changes, %d switches, %d frames completed, %d aborted, %d problems)"
+                 % (verdict, len(run.windows), len(run.pauses), len(notes.get("completed", [])),
+                    len(notes.get("aborted", [])), len(problems)))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return verdict
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", required=True, help="the bench's printed output")
+    parser.add_argument("--case", required=True, help="folder of the stimulus files")
+    parser.add_argument("--log", required=True, help="the test log to write")
+    parser.add_argument("--tool", default="unknown", help="simulator and version, for the log")
+    args = parser.parse_args()
+
+    settings = dict(zip(SETTINGS, read_hex(os.path.join(args.case, "switch_settings.hex"))))
+    run = Run(args.output)
+    pool = load_pool(args.case, settings)
+    problems, notes = check(run, settings, pool)
+    verdict = report(args.log, run, settings, problems, notes, args.tool)
+    with open(args.log) as handle:
+        lines = handle.read().splitlines()
+    header = lines[:lines.index("") + 1 + lines[lines.index("") + 1:].index("")]
+    for line in header + [line for line in lines if line.startswith("FAIL")] + lines[-1:]:
+        print(line)
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
