@@ -19,6 +19,9 @@ layout_step = $(LAYOUT) -no_splash -threads $(LAYOUT_THREADS) -exit $(1)
 # keeps it to half the cal_clk skew limit.
 export CTS_ARGS := -max_skew 0.3
 
+# Equivalence with the RTL: work folder, netlist, synthesis stages, SRAM views, RTL
+equiv_step = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+
 # Pictures: the layout tool draws none, so OpenROAD renders a DEF
 image_step = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit $(1)
 
