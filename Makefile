@@ -28,9 +28,10 @@ cts_trial: $(BUILD)/cts_trial/clock_figures.txt
 report: $(BUILD)/report/timing_func_a.rpt
 images: $(BUILD)/report/$(TOP)_floorplan.png $(BUILD)/report/$(TOP)_place.png
 
-# Synthesis through global placement, held to the constraints, the macro and supply rules and
-# the floorplan and scan plan
-ci: check
+# Function sign-off, the flow through placement with its checks, equivalence of the placed
+# netlist and early sign-off, closing with one line of counts
+include ci.mk
+ci: ci_run
 
 # Content stamps
 # A stage's stamp holds the sha256 of its inputs and is rewritten only when they change, so the
@@ -122,3 +123,6 @@ check: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def
 
 runtimes:
 	@cat $(BUILD)/*/runtime.txt
+
+include tests/checks.mk
+include flow/backend.mk

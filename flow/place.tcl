@@ -34,3 +34,4 @@ report_worst_slack -max
 report_tns
 write_db $out_dir/$top.odb
 write_def $out_dir/$top.def
+write_verilog $out_dir/$top.v
