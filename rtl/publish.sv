@@ -38,6 +38,7 @@ module publish (
   logic [3:0]         rx;
 
   logic [3:0] issue_index;
+  logic [3:0] issue_slot;
   logic       issue_lower;
   logic [3:0] result_index;
   logic [3:0] out_index;
@@ -70,19 +71,21 @@ module publish (
   logic signed [25:0] fold_y;
   logic [18:0]        fold_turn;
 
-  assign issue = (issue_index != 4'(ENTRIES)) & full[issue_index];
+  // issue_index stops at ENTRIES once a burst is done, so reads use a slot that stays in range.
+  assign issue_slot = (issue_index < 4'(ENTRIES)) ? issue_index : '0;
+  assign issue = (issue_index != 4'(ENTRIES)) & full[issue_slot];
 
   always_comb begin
     if (issue_lower) begin
-      x_direct = 26'(g_i[issue_index]) - 26'(s_i[issue_index]);
-      y_direct = 26'(g_q[issue_index]) - 26'(s_q[issue_index]);
-      x_negated = 26'(s_i[issue_index]) - 26'(g_i[issue_index]);
-      y_negated = 26'(s_q[issue_index]) - 26'(g_q[issue_index]);
+      x_direct = 26'(g_i[issue_slot]) - 26'(s_i[issue_slot]);
+      y_direct = 26'(g_q[issue_slot]) - 26'(s_q[issue_slot]);
+      x_negated = 26'(s_i[issue_slot]) - 26'(g_i[issue_slot]);
+      y_negated = 26'(s_q[issue_slot]) - 26'(g_q[issue_slot]);
     end else begin
-      x_direct = 26'(g_i[issue_index]) + 26'(s_i[issue_index]);
-      y_direct = 26'(g_q[issue_index]) + 26'(s_q[issue_index]);
-      x_negated = -26'(g_i[issue_index]) - 26'(s_i[issue_index]);
-      y_negated = -26'(g_q[issue_index]) - 26'(s_q[issue_index]);
+      x_direct = 26'(g_i[issue_slot]) + 26'(s_i[issue_slot]);
+      y_direct = 26'(g_q[issue_slot]) + 26'(s_q[issue_slot]);
+      x_negated = -26'(g_i[issue_slot]) - 26'(s_i[issue_slot]);
+      y_negated = -26'(g_q[issue_slot]) - 26'(s_q[issue_slot]);
     end
   end
 

@@ -194,7 +194,7 @@ module rls_lane (
   always_comb begin
     operand_a = '0;
     operand_b = '0;
-    unique case (1'b1)
+    case (1'b1)
       step[7]: begin
         operand_a = 24'(mantissa);
         operand_b = seed;
