@@ -112,6 +112,23 @@ scheme = "synchroniser"
 from = ["u_core_reset.*"]
 reason = "The core reset state reaches hclk through a two-flop synchronizer, which refuses writes and core accesses while the core is in reset."
 
+# Coverage: branches that no input reaches
+
+[[coverage.exclude]]
+module = "ahb_regs"
+text = ["default: begin", "default: ;"]
+reason = "Every state of the slave and every configuration word has its own case item, so the defaults of the two case statements are never taken."
+
+[[coverage.exclude]]
+module = "frame_ctrl"
+text = ["default: stat_data <= 32'd0;"]
+reason = "The slave forwards only STATUS and the counters at 0x0028 to 0x003C to the core, and each of those words has its own case item."
+
+[[coverage.exclude]]
+module = "rls_engine"
+text = ["weight <= (rx_noise == 16'd0) ? 16'd1 : rx_noise;"]
+reason = "The despreader never gives a noise weight below R_MIN, and R_MIN is stored as 1 when 0 is written, so the guard against a zero weight is never taken."
+
 # Scan, stitched after global placement
 
 [[inserted]]

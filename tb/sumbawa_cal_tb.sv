@@ -1,0 +1,1982 @@
+// Self-checking top-level testbench of sumbawa_cal
+`timescale 1ns/1ps
+
+module sumbawa_cal_tb;
+  import sumbawa_cal_tb_pkg::*;
+
+  // Data written by tests/cases/gen_cases.py
+  localparam string CONFIG_FILE  = "tests/cases/loopback_config.hex";
+  localparam string SAMPLE_FILE  = "tests/cases/loopback_samples.hex";
+  localparam string GD_FILE      = "tests/cases/loopback_gd.hex";
+  localparam string RECORD_FILE  = "tests/cases/loopback_records.hex";
+
+  localparam int MAX_FRAMES        = 8;
+  localparam int MAX_CHIRP_LEN     = 32;
+  localparam int MAX_RECORD_FRAMES = 4;
+  localparam int WORDS_PER_FRAME   = PAIRS;
+  localparam int RECORD_STATES     = 1 + 2 * MAX_RECORD_FRAMES;
+
+  // Figures of the interface specification (Sumbawa-CAL interface, Resets and Register port)
+  localparam real CAL_RESET_MIN_NS      = 240.0;
+  localparam real HRESET_MIN_NS         = 20.0;
+  localparam int  FIRST_SAMPLE_EDGE     = 3;
+  localparam real CORE_ACCESS_NS        = 90.0;
+  localparam int  WORD_AFTER_WRITE      = 22;
+  localparam int  BUS_TIMEOUT_A         = 160;
+  localparam int  BUS_TIMEOUT_B         = 230;
+
+  // Clocks
+  real period_sa_ns   = 13.333;
+  real period_sb_ns   = 20.0;
+  real period_h_ns    = 20.0;
+  real period_rc_ns   = 10.0;
+  real period_scan_ns = 40.0;
+
+  logic clk_sa;
+  logic clk_sb;
+  logic hclk;
+  logic rc_clk;
+  logic scan_clk;
+  bit   scan_clk_run = 1;
+
+  // Design ports
+  logic         cal_rst_n;
+  logic         hresetn;
+  logic         cal_clk_sel;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [9:0]   scan_in;
+  logic [9:0]   scan_out;
+  logic [143:0] rc_in;
+  logic [143:0] rc_out;
+  logic         dec_clk;
+  logic         dec_valid;
+  logic         dec_sof;
+  logic [11:0]  dec_i;
+  logic [11:0]  dec_q;
+  logic         gd_clk;
+  logic         gd_valid;
+  logic [63:0]  gd_data;
+  logic         gd_ready;
+  logic         hsel;
+  logic [15:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+
+  // Another slave on the bus may hold hready low in its own data phase
+  logic other_slave_active;
+  logic other_slave_ready;
+  assign hready = other_slave_active ? other_slave_ready : hreadyout;
+
+  sumbawa_cal dut (
+    .clk_sa      (clk_sa),
+    .clk_sb      (clk_sb),
+    .hclk        (hclk),
+    .rc_clk      (rc_clk),
+    .scan_clk    (scan_clk),
+    .cal_rst_n   (cal_rst_n),
+    .hresetn     (hresetn),
+    .cal_clk_sel (cal_clk_sel),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .rc_in       (rc_in),
+    .dec_valid   (dec_valid),
+    .dec_sof     (dec_sof),
+    .dec_i       (dec_i),
+    .dec_q       (dec_q),
+    .gd_ready    (gd_ready),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hburst      (hburst),
+    .hprot       (hprot),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .rc_out      (rc_out),
+    .dec_clk     (dec_clk),
+    .gd_valid    (gd_valid),
+    .gd_data     (gd_data),
+    .gd_clk      (gd_clk),
+    .hrdata      (hrdata),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .scan_out    (scan_out)
+  );
+
+  // Run settings
+  string       test_name;
+  int          seed;
+  bench_random random;
+  bit          monitors_on = 0;
+  real         sample_delay_ns;
+  real         ready_delay_ns;
+  real         ahb_drive_ns;
+  int          rc_drive_delay_ps;
+
+  // Loaded data
+  logic [31:0]  config_words [0:15];
+  logic [23:0]  scene_samples [0:MAX_FRAMES * CHIRPS * MAX_CHIRP_LEN * RECEIVERS - 1];
+  logic [63:0]  expected_gd [0:MAX_FRAMES * WORDS_PER_FRAME - 1];
+  logic [159:0] expected_records [0:PAIRS * RECORD_STATES - 1];
+  int           chirp_len;
+  int           frame_samples;
+  int           pool_frames;
+  int           record_frames;
+  int           lanes;
+
+  // Monitors
+  logic   pass_failed;
+  longint pass_checked;
+  logic   clock_failed;
+  int     clock_source;
+  int     clock_switches;
+  realtime clock_switch_time;
+  realtime clock_pause_end;
+  longint clock_rising_edges;
+  bit     scan_check = 0;
+  bit     clock_checks = 1;
+
+  pass_through_monitor u_pass_monitor (
+    .rc_clk         (rc_clk),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .enable         (monitors_on),
+    .seed           (seed),
+    .drive_delay_ps (rc_drive_delay_ps),
+    .rc_in          (rc_in),
+    .rc_out         (rc_out),
+    .failed         (pass_failed),
+    .checked        (pass_checked)
+  );
+
+  clock_monitor u_clock_monitor (
+    .dec_clk          (dec_clk),
+    .gd_clk           (gd_clk),
+    .scan_clk         (scan_clk),
+    .enable           (monitors_on && clock_checks),
+    .pause_check      (!scan_mode && cal_rst_n),
+    .scan_check       (scan_check),
+    .min_pulse_ps     (int'(period_sa_ns * 500.0) - 2),
+    .period_sa_ps     (int'(period_sa_ns * 1000.0)),
+    .period_sb_ps     (int'(period_sb_ns * 1000.0)),
+    .period_scan_ps   (int'(period_scan_ns * 1000.0)),
+    .source           (clock_source),
+    .switches         (clock_switches),
+    .last_switch_time (clock_switch_time),
+    .pause_end_time   (clock_pause_end),
+    .rising_edges     (clock_rising_edges),
+    .failed           (clock_failed)
+  );
+
+  localparam int SOURCE_SA   = 1;
+  localparam int SOURCE_SB   = 2;
+  localparam int SOURCE_SCAN = 3;
+
+  //--------------------------------------------------------------------------
+  // Verdict
+  //--------------------------------------------------------------------------
+
+  // The report is made by one process, which keeps the code at each call site small.
+  bit      finished = 1'b0;
+  bit      failed = 1'b0;
+  string   failure;
+  realtime failure_time;
+
+  task automatic fail(string reason);
+    if (!failed) begin
+      failure = reason;
+      failure_time = $realtime;
+      failed = 1;
+    end
+  endtask
+
+  initial begin
+    wait (failed);
+    finished = 1;
+    $display("BENCH FAIL %s: %s (at %t)", test_name, failure, failure_time);
+    $error("%s", failure);
+    $finish;
+  end
+
+  task automatic note(string message);
+    $display("[%t] %s", $realtime, message);
+  endtask
+
+  always @(posedge pass_failed) fail("pass-through check");
+  always @(posedge clock_failed) fail("forwarded clock check");
+
+  //--------------------------------------------------------------------------
+  // Clocks, with unrelated phases
+  //--------------------------------------------------------------------------
+
+  initial begin
+    clk_sa = 1'b0;
+    #(1.111);
+    forever #(period_sa_ns / 2.0) clk_sa = ~clk_sa;
+  end
+
+  initial begin
+    clk_sb = 1'b0;
+    #(3.217);
+    forever #(period_sb_ns / 2.0) clk_sb = ~clk_sb;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(7.409);
+    forever #(period_h_ns / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    rc_clk = 1'b0;
+    #(0.523);
+    forever #(period_rc_ns / 2.0) rc_clk = ~rc_clk;
+  end
+
+  // the tester stops scan_clk low
+  initial begin
+    scan_clk = 1'b0;
+    #(5.981);
+    forever begin
+      #(period_scan_ns / 2.0);
+      scan_clk = scan_clk_run ? ~scan_clk : 1'b0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Decimator model, clocked from dec_clk
+  //--------------------------------------------------------------------------
+
+  typedef struct packed {
+    int scene;
+    int length;
+    int gap;
+    int counted;
+  } frame_request_t;
+
+  frame_request_t frame_queue [$];
+  frame_request_t frame_now;
+  bit             frame_armed = 0;
+  int             frame_position = 0;
+  int             frame_idle_left = 0;
+  longint         dec_edges = 0;
+  int             bubble_percent = 0;
+  int             filler_level [RECEIVERS];
+  bit             filler_spread = 0;
+  longint         last_sample_edges [$];
+  int             frames_sent = 0;
+
+  always @(posedge dec_clk) dec_edges++;
+
+  task automatic queue_frame(int scene, int length, int gap, bit counted);
+    frame_request_t request;
+    request.scene = scene;
+    request.length = length;
+    request.gap = gap;
+    request.counted = int'(counted);
+    frame_queue.push_back(request);
+  endtask
+
+  // the frame in flight stops where it is and nothing else is sent
+  task automatic decimator_stop();
+    frame_queue.delete();
+    frame_armed = 0;
+  endtask
+
+  function automatic logic [23:0] scene_sample(int scene, int position);
+    return scene_samples[scene * frame_samples + position];
+  endfunction
+
+  task automatic drive_idle_sample();
+    logic [31:0] noise;
+    noise = random.next();
+    dec_valid = 1'b0;
+    dec_sof = noise[24];
+    dec_i = noise[11:0];
+    dec_q = noise[23:12];
+  endtask
+
+  initial begin
+    dec_valid = 1'b0;
+    dec_sof = 1'b0;
+    dec_i = '0;
+    dec_q = '0;
+    forever begin
+      @(posedge dec_clk);
+      #(sample_delay_ns);
+      if (!frame_armed && frame_queue.size() != 0) begin
+        frame_now = frame_queue.pop_front();
+        // each receiver of a random frame at its own level, from 1 to 2047 in 2048
+        foreach (filler_level[receiver])
+          filler_level[receiver] = filler_spread ? random.range(430, 640) :
+                                                   random.range(1, 2047) >> random.range(0, 10);
+        frame_armed = 1;
+        frame_position = 0;
+        frame_idle_left = frame_now.gap;
+      end
+      if (frame_armed && frame_idle_left > 0) begin
+        frame_idle_left--;
+        drive_idle_sample();
+      end else if (frame_armed && bubble_percent > 0 && random.chance(bubble_percent)) begin
+        drive_idle_sample();
+      end else if (frame_armed) begin
+        logic [23:0] sample;
+        if (frame_now.scene >= 0) begin
+          sample = scene_sample(frame_now.scene, frame_position);
+        end else begin
+          logic signed [23:0] value_i;
+          logic signed [23:0] value_q;
+          logic [31:0]        noise;
+          int                 level;
+          noise = random.next();
+          level = filler_level[frame_position % RECEIVERS];
+          value_i = ($signed(noise[11:0]) * 24'(level)) >>> 11;
+          value_q = ($signed(noise[23:12]) * 24'(level)) >>> 11;
+          sample = {value_i[11:0], value_q[11:0]};
+        end
+        dec_valid = 1'b1;
+        dec_sof = (frame_position == 0);
+        dec_i = sample[23:12];
+        dec_q = sample[11:0];
+        frame_position++;
+        if (frame_position == frame_now.length) begin
+          frame_armed = 0;
+          frames_sent++;
+          if (frame_now.counted != 0)
+            last_sample_edges.push_back(dec_edges + 1);
+        end
+      end else begin
+        drive_idle_sample();
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Gain and delay receiver, clocked from gd_clk
+  //--------------------------------------------------------------------------
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  longint      gd_edges = 0;
+  int          ready_mode = READY_HIGH;
+  int          ready_percent = 100;
+  int          stall_left = 0;
+  int          stall_at_word [$];      // word index after which gd_ready stalls
+  int          stall_cycles [$];
+  int          expect_index = 0;
+  int          expect_limit = 0;
+  int          words_received = 0;
+  int          frames_checked = 0;
+  bit          restart_at_frame_end = 0;
+  bit          gd_checking = 1;
+  int          measured_cycles [$];
+  bit          gd_holding = 0;
+  logic [63:0] gd_held_data = '0;
+  int          cal_reset_edges = 0;
+  bit          cal_reset_seen = 0;
+  realtime     gd_edge_time = 0;
+
+  always @(negedge cal_rst_n) cal_reset_seen = 1;
+
+  function automatic string pair_name(logic [63:0] word);
+    int pair;
+    pair = gd_pair(word);
+    return $sformatf("pair %0d (tx %0d, rx %0d)", pair, pair / RECEIVERS, pair % RECEIVERS);
+  endfunction
+
+  task automatic gd_accept(logic [63:0] word);
+    logic [63:0] expected;
+    if (!gd_checking) begin
+      words_received++;
+      return;
+    end
+    if (expect_index >= expect_limit) begin
+      fail($sformatf("gd word %h for %s with no frame outstanding", word, pair_name(word)));
+      return;
+    end
+    expected = expected_gd[expect_index];
+    if (word !== expected) begin
+      fail($sformatf("gd word %0d of frame %0d is %h (%s), model gives %h (%s)",
+                     expect_index % WORDS_PER_FRAME, expect_index / WORDS_PER_FRAME,
+                     word, pair_name(word), expected, pair_name(expected)));
+      return;
+    end
+    foreach (stall_at_word[index])
+      if (stall_at_word[index] == expect_index)
+        stall_left = stall_cycles[index];
+    expect_index++;
+    words_received++;
+    if (expect_index % WORDS_PER_FRAME == 0) begin
+      frames_checked++;
+      if (last_sample_edges.size() != 0)
+        measured_cycles.push_back(int'(gd_edges - last_sample_edges.pop_front()));
+      else
+        measured_cycles.push_back(-1);
+      if (restart_at_frame_end) begin
+        restart_at_frame_end = 0;
+        expect_index = 0;
+      end
+    end
+  endtask
+
+  function automatic logic next_ready();
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    case (ready_mode)
+      READY_RANDOM: return random.chance(ready_percent);
+      READY_LOW:    return 1'b0;
+      default:      return 1'b1;
+    endcase
+  endfunction
+
+  initial begin
+    gd_ready = 1'b1;
+    forever begin
+      @(posedge gd_clk);
+      gd_edges++;
+      gd_edge_time = $realtime;
+      if (monitors_on) begin
+        // outputs are cleared at the first core clock edge in reset
+        if (cal_reset_edges > 0 && gd_valid !== 1'b0)
+          fail("gd_valid high while the core is in reset");
+        if (gd_valid !== 1'b0 && gd_valid !== 1'b1)
+          fail("gd_valid unknown");
+        if (gd_holding && !cal_reset_seen && (gd_valid !== 1'b1 || gd_data !== gd_held_data))
+          fail("gd_valid or gd_data changed before gd_ready took the word");
+        if (gd_valid === 1'b1 && gd_ready === 1'b1)
+          gd_accept(gd_data);
+        gd_holding = (gd_valid === 1'b1 && gd_ready === 1'b0);
+        gd_held_data = gd_data;
+      end
+      cal_reset_seen = (cal_rst_n !== 1'b1);
+      if (cal_rst_n !== 1'b1)
+        cal_reset_edges++;
+      else
+        cal_reset_edges = 0;
+      #(ready_delay_ns);
+      gd_ready = next_ready();
+    end
+  end
+
+  // gd outputs move only at gd_clk edges, so a reset never tears a word
+  initial begin
+    forever begin
+      @(gd_valid or gd_data);
+      if (monitors_on && $realtime != gd_edge_time)
+        fail("gd output changed between gd_clk edges");
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // AHB-Lite master
+  //--------------------------------------------------------------------------
+
+  localparam int MAX_SEQUENCE = 16;
+
+  // what the master checks on a transfer when it ends
+  localparam int CHECK_NONE  = 0;
+  localparam int CHECK_OKAY  = 1;
+  localparam int CHECK_VALUE = 2;
+  localparam int CHECK_ERROR = 3;
+
+  int          sequence_count;
+  bit          sequence_burst;
+  logic [15:0] sequence_addr  [0:MAX_SEQUENCE - 1];
+  logic        sequence_write [0:MAX_SEQUENCE - 1];
+  logic [31:0] sequence_wdata [0:MAX_SEQUENCE - 1];
+  logic [2:0]  sequence_size  [0:MAX_SEQUENCE - 1];
+  logic [31:0] sequence_rdata [0:MAX_SEQUENCE - 1];
+  logic        sequence_error [0:MAX_SEQUENCE - 1];
+  int          sequence_waits [0:MAX_SEQUENCE - 1];
+  int          sequence_check [0:MAX_SEQUENCE - 1];
+  logic [31:0] sequence_expected [0:MAX_SEQUENCE - 1];
+  logic [31:0] sequence_mask [0:MAX_SEQUENCE - 1];
+  bit          sequence_aborted;
+  bit          ahb_busy = 0;
+
+  initial begin
+    other_slave_active = 1'b0;
+    other_slave_ready = 1'b1;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+    hsize = HSIZE_WORD;
+    hburst = HBURST_SINGLE;
+    hprot = 4'b0011;
+    hwdata = '0;
+  end
+
+  task automatic ahb_idle();
+    logic [31:0] noise;
+    noise = random.next();
+    hsel = noise[0];
+    htrans = HTRANS_IDLE;
+    haddr = noise[31:16];
+    hwrite = noise[1];
+    hsize = HSIZE_WORD;
+    hburst = HBURST_SINGLE;
+  endtask
+
+  task automatic ahb_present(int index);
+    hsel = 1'b1;
+    haddr = sequence_addr[index];
+    hwrite = sequence_write[index];
+    hsize = sequence_size[index];
+    hprot = 4'b0011;
+    if (sequence_burst) begin
+      hburst = HBURST_INCR;
+      htrans = (index == 0) ? HTRANS_NONSEQ : HTRANS_SEQ;
+    end else begin
+      hburst = HBURST_SINGLE;
+      htrans = HTRANS_NONSEQ;
+    end
+  endtask
+
+  function automatic bit own_register(logic [15:0] address);
+    return address == ADDR_ID || address == ADDR_CAPABILITY || address == ADDR_CTRL ||
+           config_register(address);
+  endfunction
+
+  function automatic bit config_register(logic [15:0] address);
+    return address >= ADDR_CHIRP_LEN && address <= ADDR_R_MIN && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic int bus_timeout();
+    return (cal_clk_sel || clock_source == SOURCE_SB) ? BUS_TIMEOUT_B : BUS_TIMEOUT_A;
+  endfunction
+
+  // wait states of the slave's own registers are exact, a core access is held to the bus time-out
+  task automatic check_wait_states(int index);
+    int          expected;
+    logic [15:0] address;
+    bit          after_config_write;
+    address = sequence_addr[index];
+    after_config_write = index > 0 && sequence_write[index - 1] &&
+                         config_register(sequence_addr[index - 1]) && !sequence_error[index - 1];
+    expected = -1;
+    if (sequence_error[index])
+      expected = -1;
+    else if (!sequence_write[index] && own_register(address))
+      expected = after_config_write ? 1 : 0;
+    else if (sequence_write[index] && config_register(address))
+      expected = 0;
+    else if (sequence_write[index] && address == ADDR_CTRL && !sequence_wdata[index][CTRL_RESTART])
+      expected = 1;
+    if (expected >= 0 && sequence_waits[index] != expected)
+      fail($sformatf("AHB: transfer (write %0d) at %h took %0d wait states, expected %0d",
+                     sequence_write[index], address, sequence_waits[index], expected));
+  endtask
+
+  task automatic check_response(int index);
+    logic [15:0] address;
+    logic [31:0] data;
+    address = sequence_addr[index];
+    data = sequence_rdata[index];
+    case (sequence_check[index])
+      CHECK_OKAY, CHECK_VALUE: begin
+        if (sequence_error[index])
+          fail($sformatf("AHB transfer (write %0d) at %h ended with ERROR", sequence_write[index],
+                         address));
+        else if (!sequence_write[index] && $isunknown(data))
+          fail($sformatf("AHB read of %h returned %h", address, data));
+        else if (sequence_check[index] == CHECK_VALUE &&
+                 (data & sequence_mask[index]) !== (sequence_expected[index] & sequence_mask[index]))
+          fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data,
+                         sequence_expected[index], sequence_mask[index]));
+      end
+      CHECK_ERROR: begin
+        if (!sequence_error[index])
+          fail($sformatf("AHB transfer (write %0d) at %h, size %0d, was not answered with ERROR",
+                         sequence_write[index], address, sequence_size[index]));
+        else if (sequence_waits[index] != 1)
+          fail($sformatf("AHB transfer (write %0d) at %h refused after %0d wait states",
+                         sequence_write[index], address, sequence_waits[index]));
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic ahb_lock();
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1;
+  endtask
+
+  // Runs the prepared transfers back to back. With aligned set, the caller stands just after an
+  // hclk edge and the first address phase is presented at once. The master is one process, so
+  // that its transfer loop is compiled once, and a caller only posts a request and waits.
+  int ahb_requested = 0;
+  int ahb_completed = 0;
+  bit ahb_aligned = 0;
+
+  // a caller fills the request only once the master is free
+  task automatic ahb_wait_idle();
+    while (ahb_busy || ahb_completed != ahb_requested)
+      @(posedge hclk);
+  endtask
+
+  task automatic ahb_run_sequence(bit aligned = 0);
+    ahb_aligned = aligned;
+    ahb_requested++;
+    wait (ahb_completed == ahb_requested);
+  endtask
+
+  initial begin
+    int          address_index;
+    int          data_index;
+    bit          error_first;
+    logic        ready_sample;
+    logic        resp_sample;
+    logic [31:0] rdata_sample;
+
+    for (int index = 0; index < MAX_SEQUENCE; index++)
+      sequence_check[index] = CHECK_NONE;
+    forever begin
+      wait (ahb_completed != ahb_requested);
+      ahb_busy = 1;
+      if (!ahb_aligned) begin
+        @(posedge hclk);
+        #(ahb_drive_ns);
+      end
+      sequence_aborted = 0;
+      for (int index = 0; index < sequence_count; index++) begin
+        sequence_error[index] = 1'b1;
+        sequence_rdata[index] = 'x;
+        sequence_waits[index] = 0;
+      end
+      address_index = 0;
+      data_index = -1;
+      error_first = 0;
+      if (hresetn !== 1'b1)
+        sequence_aborted = 1;
+      else
+        ahb_present(0);
+      while (!sequence_aborted) begin
+        @(posedge hclk);
+        ready_sample = hreadyout;
+        resp_sample = hresp;
+        rdata_sample = hrdata;
+        if (hresetn !== 1'b1) begin
+          sequence_aborted = 1;
+          break;
+        end
+
+        if (data_index >= 0) begin
+          if (ready_sample === 1'b1) begin
+            if (resp_sample === 1'b1 && !error_first)
+              fail($sformatf("AHB: one-cycle ERROR response at %h", sequence_addr[data_index]));
+            if (resp_sample === 1'b0 && error_first)
+              fail($sformatf("AHB: ERROR response withdrawn at %h", sequence_addr[data_index]));
+            if (resp_sample !== 1'b0 && resp_sample !== 1'b1)
+              fail("AHB: hresp unknown");
+            sequence_error[data_index] = resp_sample;
+            sequence_rdata[data_index] = rdata_sample;
+            check_wait_states(data_index);
+            check_response(data_index);
+            error_first = 0;
+            data_index = -1;
+          end else if (ready_sample === 1'b0) begin
+            sequence_waits[data_index]++;
+            if (sequence_waits[data_index] > bus_timeout())
+              fail($sformatf("AHB: transfer at %h still waiting after %0d cycles",
+                             sequence_addr[data_index], sequence_waits[data_index]));
+            if (resp_sample === 1'b1) begin
+              if (error_first)
+                fail("AHB: first ERROR cycle repeated");
+              error_first = 1;
+            end else if (resp_sample !== 1'b0) begin
+              fail("AHB: hresp unknown in a wait state");
+            end else if (error_first) begin
+              fail("AHB: ERROR response dropped after its first cycle");
+            end
+          end else begin
+            fail("AHB: hreadyout unknown");
+          end
+        end else if (ready_sample !== 1'b1 || resp_sample !== 1'b0) begin
+          fail("AHB: slave not ready with OKAY outside a data phase");
+        end
+
+        if (ready_sample === 1'b1 && address_index < sequence_count) begin
+          data_index = address_index;
+          address_index++;
+        end
+        if (data_index < 0 && address_index >= sequence_count)
+          break;
+
+        #(ahb_drive_ns);
+        if (data_index >= 0)
+          hwdata = sequence_write[data_index] ? sequence_wdata[data_index] : random.next();
+        if (address_index < sequence_count)
+          ahb_present(address_index);
+        else
+          ahb_idle();
+      end
+      if (sequence_aborted)
+        for (int index = 0; index < sequence_count; index++)
+          if (sequence_check[index] != CHECK_NONE)
+            fail($sformatf("AHB transfer at %h abandoned by a bus reset", sequence_addr[index]));
+      for (int index = 0; index < MAX_SEQUENCE; index++)
+        sequence_check[index] = CHECK_NONE;
+      #(ahb_drive_ns);
+      ahb_idle();
+      ahb_busy = 0;
+      ahb_completed++;
+    end
+  end
+
+  task automatic ahb_post(bit write, logic [15:0] address, logic [31:0] wdata, int check,
+                          logic [31:0] expected = '0, logic [31:0] mask = '1,
+                          logic [2:0] size = HSIZE_WORD, bit aligned = 0);
+    if (!aligned)
+      ahb_wait_idle();
+    sequence_count = 1;
+    sequence_burst = 0;
+    sequence_addr[0] = address;
+    sequence_write[0] = write;
+    sequence_wdata[0] = wdata;
+    sequence_size[0] = size;
+    sequence_check[0] = check;
+    sequence_expected[0] = expected;
+    sequence_mask[0] = mask;
+    ahb_run_sequence(aligned);
+  endtask
+
+  task automatic ahb_single(bit write, logic [15:0] address, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, input bit aligned = 0);
+    ahb_post(write, address, wdata, CHECK_NONE, '0, '1, HSIZE_WORD, aligned);
+    rdata = sequence_rdata[0];
+    error = sequence_error[0] || sequence_aborted;
+  endtask
+
+  task automatic read_ok(logic [15:0] address, output logic [31:0] data);
+    ahb_post(0, address, '0, CHECK_OKAY);
+    data = sequence_rdata[0];
+  endtask
+
+  task automatic read_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    ahb_post(0, address, '0, CHECK_VALUE, expected, mask);
+  endtask
+
+  task automatic write_ok(logic [15:0] address, logic [31:0] data);
+    ahb_post(1, address, data, CHECK_OKAY);
+  endtask
+
+  // a refused transfer gets exactly one wait state before its second ERROR cycle
+  task automatic access_error(bit write, logic [15:0] address, logic [2:0] size = HSIZE_WORD);
+    ahb_post(write, address, random.next(), CHECK_ERROR, '0, '1, size);
+  endtask
+
+  // transfers of another slave, with wait states, which ours must ignore
+  task automatic other_slave_traffic(int transfers);
+    ahb_lock();
+    @(posedge hclk);
+    #(ahb_drive_ns);
+    for (int index = 0; index < transfers; index++) begin
+      hsel = 1'b0;
+      htrans = HTRANS_NONSEQ;
+      haddr = 16'(random.next());
+      hwrite = random.chance(50);
+      hsize = HSIZE_WORD;
+      @(posedge hclk);
+      #(ahb_drive_ns);
+      other_slave_active = 1'b1;
+      hwdata = random.next();
+      ahb_idle();
+      hsel = 1'b0;
+      repeat (random.range(0, 3)) begin
+        other_slave_ready = 1'b0;
+        haddr = 16'(random.next());
+        htrans = HTRANS_NONSEQ;
+        hsel = random.chance(50);
+        @(posedge hclk);
+        #(ahb_drive_ns);
+      end
+      other_slave_ready = 1'b1;
+      hsel = 1'b0;
+      htrans = HTRANS_IDLE;
+      @(posedge hclk);
+      #(ahb_drive_ns);
+      other_slave_active = 1'b0;
+    end
+    ahb_idle();
+    ahb_busy = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Time and waiting
+  //--------------------------------------------------------------------------
+
+  task automatic wait_dec_edges(int count);
+    repeat (count) @(posedge dec_clk);
+  endtask
+
+  task automatic wait_hclk_edges(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_words(int frame_count, int timeout_edges, string what);
+    longint deadline;
+    deadline = dec_edges + timeout_edges;
+    while (frames_checked < frame_count) begin
+      @(posedge dec_clk);
+      if (dec_edges > deadline)
+        fail($sformatf("%s: %0d of %0d frames published (%0d words) after %0d cycles", what,
+                       frames_checked, frame_count, words_received, timeout_edges));
+    end
+  endtask
+
+  task automatic wait_word_index(int index, int timeout_edges, string what);
+    longint deadline;
+    deadline = dec_edges + timeout_edges;
+    while (expect_index < index) begin
+      @(posedge dec_clk);
+      if (dec_edges > deadline)
+        fail($sformatf("%s: word %0d not published after %0d cycles", what, index, timeout_edges));
+    end
+  endtask
+
+  task automatic wait_source(int source, int timeout_ns, string what);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (clock_source != source) begin
+      #(10.0);
+      if ($realtime > deadline)
+        fail($sformatf("%s: dec_clk not on the expected source after %0d ns", what, timeout_ns));
+    end
+  endtask
+
+  task automatic wait_until(realtime moment);
+    if ($realtime < moment)
+      #(moment - $realtime);
+  endtask
+
+  function automatic int frame_cycles();
+    return frame_samples;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Resets, configuration and start
+  //--------------------------------------------------------------------------
+
+  task automatic release_hreset();
+    @(posedge hclk);
+    #(1.0);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic reset_expectations();
+    expect_index = 0;
+    restart_at_frame_end = 0;
+    last_sample_edges.delete();
+    measured_cycles.delete();
+    frames_checked = 0;
+    words_received = 0;
+    stall_left = 0;
+  endtask
+
+  // power-up: both resets at their minimum length once every clock runs
+  task automatic bring_up(bit use_sb);
+    realtime released;
+    cal_clk_sel = use_sb;
+    cal_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(CAL_RESET_MIN_NS + 10.0);
+    release_hreset();
+    #(random.delay_ns(0.0, 20.0));
+    cal_rst_n = 1'b1;
+    released = $realtime;
+    wait_source(use_sb ? SOURCE_SB : SOURCE_SA, 2000, "start");
+    wait_until(released + CORE_ACCESS_NS);
+    wait_dec_edges(4);
+    monitors_on = 1;
+  endtask
+
+  task automatic configure();
+    logic [31:0] capability;
+    read_expect(ADDR_ID, ID_VALUE);
+    read_ok(ADDR_CAPABILITY, capability);
+    lanes = int'(capability[3:0]);
+    if (capability[15:8] != 8'(PAIRS) || capability[23:16] != 8'(RECEIVERS) ||
+        capability[27:24] != 4'(TRANSMITTERS) || lanes < 3 || lanes > 6)
+      fail($sformatf("CAPABILITY reads %h", capability));
+    write_ok(ADDR_CHIRP_LEN, config_words[0]);
+    write_ok(ADDR_TONE1_STEP, config_words[1]);
+    write_ok(ADDR_TONE2_STEP, config_words[2]);
+    write_ok(ADDR_RLS_CFG, config_words[3]);
+    write_ok(ADDR_RLS_P0, config_words[4]);
+    write_ok(ADDR_R_MIN, config_words[5]);
+    check_configuration();
+  endtask
+
+  task automatic check_configuration();
+    read_expect(ADDR_CHIRP_LEN, config_words[0], 32'h0000_07FF);
+    read_expect(ADDR_TONE1_STEP, config_words[1], 32'h0000_FFFF);
+    read_expect(ADDR_TONE2_STEP, config_words[2], 32'h0000_FFFF);
+    read_expect(ADDR_RLS_CFG, config_words[3], 32'h0000_1F0F);
+    read_expect(ADDR_RLS_P0, config_words[4], 32'h0000_FFFF);
+    read_expect(ADDR_R_MIN, config_words[5], 32'h0000_FFFF);
+  endtask
+
+  task automatic wait_restart_done(string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      read_ok(ADDR_STATUS, status);
+      polls++;
+      if (polls > 200)
+        fail($sformatf("%s: restart not finished, STATUS %h", what, status));
+    end while (status[STATUS_CLEARING] || status[STATUS_PENDING]);
+  endtask
+
+  task automatic wait_idle(string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      read_ok(ADDR_STATUS, status);
+      polls++;
+      if (polls > 2000)
+        fail($sformatf("%s: core still busy, STATUS %h", what, status));
+    end while (status[STATUS_BUSY] || status[STATUS_CLEARING] || status[STATUS_PENDING]);
+  endtask
+
+  // restart the filters and enable; the next processed frame is the pool's first
+  task automatic restart_and_enable();
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_RESTART));
+    wait_restart_done("restart");
+    reset_expectations();
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    read_expect(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+  endtask
+
+  task automatic queue_scenes(int first, int count, int gap_low, int gap_high);
+    for (int scene = first; scene < first + count; scene++)
+      queue_frame(scene, frame_samples, random.range(gap_low, gap_high), 1);
+  endtask
+
+  task automatic check_counters(int frames, int aborts, int overruns, int published);
+    read_expect(ADDR_FRAME_COUNT, 32'(frames));
+    read_expect(ADDR_ABORT_COUNT, 32'(aborts));
+    read_expect(ADDR_OVERRUN_COUNT, 32'(overruns));
+    read_expect(ADDR_PUBLISH_COUNT, 32'(published));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // State records over AHB
+  //--------------------------------------------------------------------------
+
+  task automatic read_record(int pair, int first_word, output logic [159:0] record);
+    ahb_wait_idle();
+    sequence_count = 5 - first_word;
+    sequence_burst = 1;
+    for (int word = first_word; word < 5; word++) begin
+      sequence_addr[word - first_word] = state_address(pair, word);
+      sequence_write[word - first_word] = 1'b0;
+      sequence_size[word - first_word] = HSIZE_WORD;
+    end
+    ahb_run_sequence();
+    for (int word = first_word; word < 5; word++) begin
+      if (sequence_error[word - first_word])
+        fail($sformatf("read of pair %0d word %0d ended with ERROR", pair, word));
+      record[word * 32 +: 32] = sequence_rdata[word - first_word];
+    end
+  endtask
+
+  function automatic int record_state(int pair, logic [159:0] record);
+    for (int state = 0; state < 1 + 2 * record_frames; state++)
+      if (expected_records[pair * RECORD_STATES + state] === record)
+        return state;
+    return -1;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Runs
+  //--------------------------------------------------------------------------
+
+  int update_register [$];
+
+  task automatic cross_check_update(int frame);
+    logic [31:0] value;
+    int          measured;
+    read_ok(ADDR_UPDATE_CYCLES, value);
+    measured = measured_cycles[frame];
+    if (measured - int'(value) != WORD_AFTER_WRITE)
+      fail($sformatf("frame %0d: UPDATE_CYCLES %0d, but the last gd word came %0d cycles after the last sample",
+                     frame, value, measured));
+    update_register.push_back(int'(value));
+    note($sformatf("frame %0d: UPDATE_CYCLES %0d, last gd word after %0d cycles", frame, value,
+                   measured));
+  endtask
+
+  task automatic run_workload(bit use_sb, int frames);
+    logic [31:0] worst;
+    int          largest;
+
+    bring_up(use_sb);
+    configure();
+    restart_and_enable();
+    queue_scenes(0, frames, 0, 0);
+
+    for (int frame = 0; frame < frames; frame++) begin
+      wait_words(frame + 1, 2 * frame_cycles() + 6000, "workload");
+      cross_check_update(frame);
+    end
+
+    largest = 0;
+    foreach (update_register[index])
+      if (update_register[index] > largest)
+        largest = update_register[index];
+    read_ok(ADDR_UPDATE_CYCLES_MAX, worst);
+    if (int'(worst) != largest)
+      fail($sformatf("UPDATE_CYCLES_MAX %0d, largest UPDATE_CYCLES %0d", worst, largest));
+    check_counters(frames, 0, 0, frames * WORDS_PER_FRAME);
+    read_expect(ADDR_STATUS, 32'(use_sb) << STATUS_CLK_SB, 32'(1) << STATUS_CLK_SB);
+    $display("FIGURE update_cycles %0d", worst);
+    $display("FIGURE rls_lanes %0d", lanes);
+  endtask
+
+  // written values clamp into range, and a read right behind a write returns the new value
+  task automatic check_clamping();
+    logic [31:0] written [8] = '{32'h0000_0800, 32'd5, 32'd2000, 32'h0000_0001, 32'hFFFF_FFFF,
+                                 32'd0, 32'd0, 32'hFFFF_FFFF};
+    logic [15:0] address [8] = '{ADDR_CHIRP_LEN, ADDR_CHIRP_LEN, ADDR_CHIRP_LEN, ADDR_RLS_CFG,
+                                 ADDR_RLS_CFG, ADDR_RLS_P0, ADDR_R_MIN, ADDR_TONE1_STEP};
+    logic [31:0] stored [8] = '{32'd16, 32'd16, 32'd1024, 32'h0000_0002, 32'h0000_1F0F,
+                                32'd1, 32'd1, 32'h0000_FFFF};
+    for (int index = 0; index < 8; index++) begin
+      ahb_wait_idle();
+      sequence_count = 2;
+      sequence_burst = 0;
+      sequence_addr[0] = address[index];
+      sequence_write[0] = 1'b1;
+      sequence_wdata[0] = written[index];
+      sequence_size[0] = HSIZE_WORD;
+      sequence_addr[1] = address[index];
+      sequence_write[1] = 1'b0;
+      sequence_size[1] = HSIZE_WORD;
+      ahb_run_sequence();
+      if (sequence_error[0] || sequence_error[1] || sequence_rdata[1] !== stored[index])
+        fail($sformatf("register %h written with %h reads %h, expected %h", address[index],
+                       written[index], sequence_rdata[1], stored[index]));
+    end
+  endtask
+
+  // IDLE and BUSY transfers get a zero-wait OKAY
+  task automatic idle_and_busy_cycles(int cycles);
+    ahb_lock();
+    @(posedge hclk);
+    #(ahb_drive_ns);
+    repeat (cycles) begin
+      hsel = 1'b1;
+      htrans = random.chance(50) ? 2'b01 : HTRANS_IDLE;
+      haddr = 16'(random.next());
+      hwrite = random.chance(50);
+      @(posedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail("AHB: IDLE or BUSY transfer not answered with a zero-wait OKAY");
+      #(ahb_drive_ns);
+    end
+    ahb_idle();
+    ahb_busy = 0;
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0]  data;
+    logic [159:0] record;
+    logic [159:0] snapshot;
+    int           pair;
+
+    bring_up(0);
+    check_clamping();
+    configure();
+
+    // A restart write ends once the core is busy, so a configuration write right behind it is
+    // refused, and ENABLE takes bit 0 of the restart write.
+    ahb_wait_idle();
+    sequence_count = 2;
+    sequence_burst = 0;
+    sequence_addr[0] = ADDR_CTRL;
+    sequence_write[0] = 1'b1;
+    sequence_wdata[0] = 32'(1 << CTRL_ENABLE | 1 << CTRL_RESTART);
+    sequence_size[0] = HSIZE_WORD;
+    sequence_check[0] = CHECK_OKAY;
+    sequence_addr[1] = ADDR_CHIRP_LEN;
+    sequence_write[1] = 1'b1;
+    sequence_wdata[1] = 32'd100;
+    sequence_size[1] = HSIZE_WORD;
+    sequence_check[1] = CHECK_ERROR;
+    ahb_run_sequence();
+    read_expect(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    read_expect(ADDR_CHIRP_LEN, config_words[0]);
+    restart_and_enable();
+    bubble_percent = 5;
+    queue_scenes(0, 3, 0, 20);
+
+    // read-back while frame 0 streams in
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    check_configuration();
+
+    // configuration is locked while enabled
+    for (int index = 0; index < 6; index++) begin
+      logic [15:0] address;
+      address = ADDR_CHIRP_LEN + 16'(4 * index);
+      access_error(1, address);
+    end
+    check_configuration();
+
+    // illegal accesses
+    access_error(0, ADDR_ID, HSIZE_BYTE);
+    access_error(0, ADDR_STATUS, HSIZE_HALF);
+    access_error(1, ADDR_CTRL, HSIZE_BYTE);
+    access_error(0, 16'h0040);
+    access_error(0, 16'h1FFC);
+    access_error(0, 16'h4000);
+    access_error(1, 16'hFFFC);
+    access_error(0, state_address(PAIRS, 0));
+    access_error(0, state_address(0, 5));
+    access_error(0, state_address(255, 7));
+    access_error(0, ADDR_CTRL | 16'h0002);
+    access_error(1, ADDR_ID);
+    access_error(1, ADDR_CAPABILITY);
+    access_error(1, ADDR_STATUS);
+    access_error(1, ADDR_FRAME_COUNT);
+    access_error(1, ADDR_UPDATE_CYCLES_MAX);
+    access_error(1, state_address(3, 0));
+    read_expect(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    idle_and_busy_cycles(8);
+
+    // a word above 0 of a pair not held takes its own snapshot
+    for (int pick = 0; pick < 3; pick++) begin
+      logic [31:0] word;
+      bit          found;
+      int          word_index;
+      pair = random.range(0, PAIRS - 1);
+      word_index = random.range(1, 4);
+      read_ok(state_address(pair, word_index), word);
+      found = 0;
+      for (int state = 0; state < 1 + 2 * record_frames; state++)
+        if (expected_records[pair * RECORD_STATES + state][word_index * 32 +: 32] === word)
+          found = 1;
+      if (!found)
+        fail($sformatf("pair %0d word %0d read alone is %h, in none of the model's records", pair,
+                       word_index, word));
+    end
+
+    // other slaves' transfers leave ours alone
+    other_slave_traffic(6);
+    check_configuration();
+    read_expect(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+
+    // back-to-back transfers across both clock domains
+    ahb_wait_idle();
+    sequence_count = 6;
+    sequence_burst = 0;
+    sequence_addr[0] = ADDR_CHIRP_LEN;     sequence_write[0] = 1'b0;
+    sequence_addr[1] = ADDR_CTRL;          sequence_write[1] = 1'b1;
+    sequence_addr[2] = state_address(17, 0); sequence_write[2] = 1'b0;
+    sequence_addr[3] = ADDR_ID;            sequence_write[3] = 1'b0;
+    sequence_addr[4] = ADDR_FRAME_COUNT;   sequence_write[4] = 1'b0;
+    sequence_addr[5] = 16'h0044;           sequence_write[5] = 1'b0;
+    sequence_wdata[1] = 32'(1 << CTRL_ENABLE);
+    for (int index = 0; index < 6; index++)
+      sequence_size[index] = HSIZE_WORD;
+    ahb_run_sequence();
+    if (sequence_error[0] || sequence_rdata[0][10:0] !== config_words[0][10:0])
+      fail("back-to-back: CHIRP_LEN");
+    if (sequence_error[1] || sequence_error[2] || sequence_error[4])
+      fail("back-to-back: unexpected ERROR");
+    if (sequence_error[3] || sequence_rdata[3] !== ID_VALUE)
+      fail("back-to-back: ID");
+    if (!sequence_error[5])
+      fail("back-to-back: unmapped address not answered with ERROR");
+
+    // a record read in five words is one record, with an update between the reads
+    for (int frame = 0; frame < 3; frame++) begin
+      for (int pick = 0; pick < 3; pick++) begin
+        int receiver;
+        int trigger;
+        int target_index;
+        receiver = 2 + 5 * pick + random.range(0, 1);
+        pair = pair_index(random.range(0, TRANSMITTERS - 1), receiver + 1);
+        trigger = -1;
+        target_index = -1;
+        for (int word = 0; word < WORDS_PER_FRAME; word++) begin
+          int published;
+          published = gd_pair(expected_gd[frame * WORDS_PER_FRAME + word]);
+          if (trigger < 0 && published % RECEIVERS == receiver)
+            trigger = frame * WORDS_PER_FRAME + word + 1;
+          if (published == pair)
+            target_index = frame * WORDS_PER_FRAME + word + 1;
+        end
+        if (trigger < 0 || target_index < 0)
+          fail("record read: pair missing from the model's words");
+
+        // word 0 before the pair's updates of this frame, words 1 to 4 after them
+        wait_word_index(trigger, 3 * frame_cycles(), "record read");
+        if (expect_index > trigger + 2)
+          fail("record read: the bench fell behind the published words");
+        read_record(pair, 0, record);
+        snapshot = record;
+        wait_word_index(target_index, 2000, "record read");
+        read_record(pair, 1, record);
+        record[31:0] = snapshot[31:0];
+        if (record !== expected_records[pair * RECORD_STATES + 2 * frame])
+          fail($sformatf("frame %0d pair %0d: words 0 to 4 read around an update give %h, model %h (matches state %0d)",
+                         frame, pair, record, expected_records[pair * RECORD_STATES + 2 * frame],
+                         record_state(pair, record)));
+        read_record(pair, 0, record);
+        if (record !== expected_records[pair * RECORD_STATES + 2 * frame + 2])
+          fail($sformatf("frame %0d pair %0d: record after its update is %h, model %h",
+                         frame, pair, record, expected_records[pair * RECORD_STATES + 2 * frame + 2]));
+      end
+
+      // any record read at any time is one of the model's
+      for (int pick = 0; pick < 4; pick++) begin
+        pair = random.range(0, PAIRS - 1);
+        read_record(pair, 0, record);
+        if (record_state(pair, record) < 0)
+          fail($sformatf("pair %0d: record %h is none of the model's", pair, record));
+      end
+    end
+
+    wait_words(3, 2 * frame_cycles() + 6000, "ahb");
+    check_counters(3, 0, 0, 3 * WORDS_PER_FRAME);
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] worst;
+    int          frames;
+    int          stall_receivers [3] = '{3, 8, 13};
+
+    frames = 4;
+    bring_up(0);
+    configure();
+    restart_and_enable();
+
+    // random ready, 72-cycle stalls inside tone-2 bursts, and one long stall
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    for (int frame = 0; frame < frames; frame++) begin
+      foreach (stall_receivers[index]) begin
+        stall_at_word.push_back(frame * WORDS_PER_FRAME + 12 * stall_receivers[index]);
+        stall_cycles.push_back(72);
+      end
+    end
+    stall_at_word.push_back(WORDS_PER_FRAME + 100);
+    stall_cycles.push_back(150);
+    queue_scenes(0, frames, 300, 500);
+    wait_words(frames, frames * frame_cycles() + 12000, "backpressure");
+    ready_mode = READY_HIGH;
+
+    read_ok(ADDR_UPDATE_CYCLES_MAX, worst);
+    check_counters(frames, 0, 0, frames * WORDS_PER_FRAME);
+    $display("FIGURE update_cycles_stalled %0d", worst);
+  endtask
+
+  // Core reset at its minimum length in mid-traffic. The slave refuses writes and core reads from
+  // three hclk cycles into the reset and shows the configuration at its reset values.
+  task automatic core_reset_in_traffic(bit second, output realtime released);
+    realtime start;
+
+    wait_word_index(60, 2 * frame_cycles() + 6000, "reset_cal");
+
+    // The first reset meets a state read waiting for the core, which then ends with ERROR. The
+    // second meets a stream of CTRL writes, which are taken up to the reset and refused after it.
+    fork
+      begin
+        logic [31:0] data;
+        bit          error;
+        if (!second) begin
+          ahb_single(0, state_address(random.range(0, PAIRS - 1), 0), '0, data, error);
+          if (!error)
+            fail("state read waiting for the core across a core reset ended with OKAY");
+        end else begin
+          ahb_wait_idle();
+          sequence_count = 6;
+          sequence_burst = 0;
+          for (int index = 0; index < 6; index++) begin
+            sequence_addr[index] = ADDR_CTRL;
+            sequence_write[index] = 1'b1;
+            sequence_wdata[index] = 32'(1 << CTRL_ENABLE);
+            sequence_size[index] = HSIZE_WORD;
+          end
+          ahb_run_sequence();
+          for (int index = 1; index < 6; index++)
+            if (sequence_error[index - 1] && !sequence_error[index])
+              fail("CTRL write taken after one refused in a core reset");
+          if (sequence_error[0] || !sequence_error[5])
+            fail("CTRL writes around a core reset: the first must be taken and the last refused");
+        end
+      end
+      begin
+        @(posedge hclk);
+        wait_hclk_edges(second ? 5 : 2);
+        #(random.delay_ns(0.0, 19.0));
+        start = $realtime;
+        cal_rst_n = 1'b0;
+      end
+    join_any
+    wait (cal_rst_n === 1'b0);
+
+    fork
+      begin
+        ahb_wait_idle();
+        sequence_count = second ? 3 : 2;
+        sequence_burst = 0;
+        if (!second) begin
+          sequence_addr[0] = ADDR_FRAME_COUNT;
+          sequence_write[0] = 1'b0;
+          sequence_addr[1] = ADDR_CTRL;
+          sequence_write[1] = 1'b1;
+        end else begin
+          sequence_addr[0] = ADDR_CTRL;
+          sequence_write[0] = 1'b0;
+          sequence_addr[1] = ADDR_CHIRP_LEN;
+          sequence_write[1] = 1'b0;
+          sequence_addr[2] = state_address(random.range(0, PAIRS - 1), 0);
+          sequence_write[2] = 1'b0;
+        end
+        sequence_wdata[1] = 32'(1 << CTRL_ENABLE);
+        for (int index = 0; index < 3; index++)
+          sequence_size[index] = HSIZE_WORD;
+        ahb_run_sequence();
+        if (!second && !(sequence_error[0] && sequence_error[1]))
+          fail("core read or CTRL write during the core reset not answered with ERROR");
+        if (second && (sequence_error[0] || sequence_rdata[0] !== 32'd0 ||
+                       sequence_error[1] || sequence_rdata[1] !== RESET_CHIRP_LEN ||
+                       !sequence_error[2]))
+          fail("in core reset, CTRL and CHIRP_LEN must read their reset values and a state read end with ERROR");
+      end
+      begin
+        wait_until(start + CAL_RESET_MIN_NS);
+        cal_rst_n = 1'b1;
+        released = $realtime;
+        decimator_stop();
+        reset_expectations();
+      end
+    join
+    note($sformatf("core reset of %0.3f ns", released - start));
+  endtask
+
+  task automatic run_reset_cal();
+    realtime released;
+
+    bring_up(0);
+    configure();
+    restart_and_enable();
+    queue_scenes(0, 3, 0, 0);
+    core_reset_in_traffic(0, released);
+
+    // First sample edge and first core access after the release. ENABLE came back at 0, so
+    // the frame starting at once is not taken, and the write a little later is.
+    fork
+      begin
+        wait_dec_edges(FIRST_SAMPLE_EDGE - 1);
+        queue_frame(0, 2 * chirp_len * RECEIVERS, 0, 0);
+      end
+      begin
+        logic [31:0] data;
+        bit          error;
+        wait_until(released + CORE_ACCESS_NS - period_h_ns);
+        ahb_single(1, ADDR_CHIRP_LEN, config_words[0], data, error);
+        if (error)
+          fail("first configuration write after the core reset ended with ERROR");
+      end
+    join
+    read_expect(ADDR_CHIRP_LEN, config_words[0]);
+    read_expect(ADDR_STATUS, 32'd0, 32'h0000_001F);
+    check_counters(0, 0, 0, 0);
+    configure();
+    restart_and_enable();
+    queue_scenes(0, 2, 0, 0);
+    wait_words(2, 3 * frame_cycles() + 6000, "reset_cal, func_a");
+    check_counters(2, 0, 0, 2 * WORDS_PER_FRAME);
+
+    // the same on clk_sb, where the reset takes the mux to clk_sa and the select brings it back
+    cal_clk_sel = 1'b1;
+    wait_source(SOURCE_SB, 4000, "switch to clk_sb");
+    wait_dec_edges(64);
+    restart_and_enable();
+    queue_scenes(0, 2, 0, 0);
+    core_reset_in_traffic(1, released);
+    wait_source(SOURCE_SA, 4000, "core reset on clk_sb");
+    wait_source(SOURCE_SB, 4000, "return to clk_sb after the core reset");
+    wait_until(released + CORE_ACCESS_NS);
+    wait_dec_edges(16);
+    configure();
+    restart_and_enable();
+    queue_scenes(0, 1, 0, 0);
+    wait_words(1, 2 * frame_cycles() + 6000, "reset_cal, func_b");
+    check_counters(1, 0, 0, WORDS_PER_FRAME);
+  endtask
+
+  // the bus reset at its minimum length; the slave takes a transfer in its first cycle after it
+  task automatic bus_reset();
+    realtime start;
+    start = $realtime;
+    hresetn = 1'b0;
+    wait_until(start + HRESET_MIN_NS);
+    release_hreset();
+  endtask
+
+  task automatic run_reset_h();
+    logic [31:0] data;
+    bit          error;
+
+    bring_up(0);
+    configure();
+    restart_and_enable();
+    queue_scenes(0, 4, 0, 0);
+    wait_word_index(60, 2 * frame_cycles() + 6000, "reset_h");
+
+    // a state read is in flight, and its answer must not reach the next read
+    fork
+      ahb_single(0, state_address(random.range(0, PAIRS - 1), 0), '0, data, error);
+      begin
+        wait_hclk_edges(random.range(2, 5));
+        #(random.delay_ns(0.0, 19.0));
+        bus_reset();
+      end
+    join
+    sequence_count = 2;
+    sequence_burst = 0;
+    sequence_addr[0] = ADDR_ID;
+    sequence_write[0] = 1'b0;
+    sequence_size[0] = HSIZE_WORD;
+    sequence_addr[1] = ADDR_FRAME_COUNT;
+    sequence_write[1] = 1'b0;
+    sequence_size[1] = HSIZE_WORD;
+    ahb_run_sequence(1);
+    if (sequence_error[0] || sequence_rdata[0] !== ID_VALUE)
+      fail($sformatf("first read after the bus reset: ID %h", sequence_rdata[0]));
+    if (sequence_error[1] || sequence_rdata[1] !== 32'd1)
+      fail($sformatf("core read after the bus reset: FRAME_COUNT %h", sequence_rdata[1]));
+    read_expect(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    check_configuration();
+
+    // the core goes on through it
+    wait_words(4, 4 * frame_cycles() + 6000, "reset_h");
+    check_counters(4, 0, 0, 4 * WORDS_PER_FRAME);
+
+    // and a write in the first cycle is taken
+    wait_hclk_edges(random.range(1, 3));
+    #(random.delay_ns(0.0, 19.0));
+    bus_reset();
+    ahb_single(1, ADDR_CTRL, 32'd0, data, error, 1);
+    if (error)
+      fail("first write after the bus reset ended with ERROR");
+    read_expect(ADDR_CTRL, 32'd0);
+  endtask
+
+  // A random configuration and random samples give a random start state. In a complete frame
+  // (kind 1 or 2) the filters run as well, and its words are taken without a check.
+  localparam int TRAFFIC_PARTIAL = 0;
+  localparam int TRAFFIC_SPREAD  = 1;
+  localparam int TRAFFIC_WILD    = 2;
+
+  task automatic random_traffic(int kind);
+    int samples;
+    int sent;
+    write_ok(ADDR_CHIRP_LEN, kind != TRAFFIC_PARTIAL ? config_words[0] : 32'(random.range(16, 1024)));
+    write_ok(ADDR_TONE1_STEP, random.next());
+    write_ok(ADDR_TONE2_STEP, random.next());
+
+    // Receivers at levels from 430 to 640 in 2048 with a noise shift of 5 give weights of 2^15
+    // to 2^17, and a P0 of 2^12 to 2^15 then spreads the innovation variances of both updates
+    // over the whole reciprocal table. Wild settings saturate weights and covariances.
+    filler_spread = (kind == TRAFFIC_SPREAD);
+    if (kind == TRAFFIC_SPREAD) begin
+      write_ok(ADDR_RLS_CFG, 32'(random.range(2, 15) | 5 << 8));
+      write_ok(ADDR_RLS_P0, 32'(random.range(4096, 32767)));
+      write_ok(ADDR_R_MIN, 32'(random.range(1, 63)));
+    end else begin
+      write_ok(ADDR_RLS_CFG, 32'(random.range(0, 15) | random.range(0, 31) << 8));
+      write_ok(ADDR_RLS_P0, random.chance(50) ? 32'(random.range(16'hF000, 16'hFFFF)) : random.next());
+      write_ok(ADDR_R_MIN, random.chance(50) ? random.next() : 32'(random.range(0, 63)));
+    end
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE | 1 << CTRL_RESTART));
+    ready_mode = READY_RANDOM;
+    ready_percent = (kind == TRAFFIC_PARTIAL) ? random.range(10, 100) : random.range(60, 100);
+    samples = (kind != TRAFFIC_PARTIAL) ? frame_samples : random.range(50, 1500);
+    sent = frames_sent;
+    queue_frame(-1, samples, random.range(0, 30), 0);
+    repeat (random.range(0, 4)) begin
+      logic [31:0] data;
+      bit          error;
+      ahb_single(0, random.chance(50) ? ADDR_STATUS : state_address(random.range(0, PAIRS - 1), 0),
+                 '0, data, error);
+    end
+    if (kind != TRAFFIC_PARTIAL) begin
+      wait (frames_sent == sent + 1);
+      wait_dec_edges(random.range(2500, 4000));
+    end else begin
+      wait_dec_edges(random.range(0, samples));
+    end
+  endtask
+
+  task automatic run_reset_both();
+    int read_steps;
+    int write_steps;
+
+    bring_up(0);
+    gd_checking = 0;
+    random_traffic(TRAFFIC_WILD);
+
+    // a state read crossing to cal_clk and back, then a restart doing the same
+    read_steps = 14;
+    write_steps = 10;
+    for (int step = 0; step < read_steps + write_steps; step++) begin
+      realtime     start;
+      realtime     released;
+      logic [31:0] data;
+      bit          error;
+      bit          write;
+      int          offset;
+
+      write = step >= read_steps;
+      offset = write ? step - read_steps : step;
+
+      // both resets land in cycle 'offset' of the transfer
+      fork
+        ahb_single(write, write ? ADDR_CTRL : state_address(random.range(0, PAIRS - 1), 0),
+                   32'(1 << CTRL_ENABLE | 1 << CTRL_RESTART), data, error);
+        begin
+          @(posedge hclk);
+          wait_hclk_edges(offset);
+          #(random.delay_ns(0.0, 19.9));
+          start = $realtime;
+          cal_rst_n = 1'b0;
+          hresetn = 1'b0;
+        end
+      join
+      decimator_stop();
+      wait_until(start + HRESET_MIN_NS);
+      fork
+        begin
+          wait_until(start + CAL_RESET_MIN_NS);
+          cal_rst_n = 1'b1;
+          released = $realtime;
+        end
+        begin
+          release_hreset();
+          ahb_single(0, ADDR_ID, '0, data, error, 1);
+          if (error || data !== ID_VALUE)
+            fail($sformatf("first ID read after both resets: error %0d, data %h", error, data));
+          read_expect(ADDR_CTRL, 32'd0);
+          read_expect(ADDR_CHIRP_LEN, RESET_CHIRP_LEN);
+        end
+      join
+      reset_expectations();
+      wait_until(released + CORE_ACCESS_NS - period_h_ns);
+      read_expect(ADDR_FRAME_COUNT, 32'd0);
+      read_expect(ADDR_STATUS, 32'd0, 32'h0000_001F);
+
+      // fresh random state for the next step
+      random_traffic(step % 3 != 2 ? TRAFFIC_PARTIAL : step % 9 == 8 ? TRAFFIC_WILD : TRAFFIC_SPREAD);
+    end
+
+    // and the design still calibrates
+    ready_mode = READY_HIGH;
+    decimator_stop();
+    write_ok(ADDR_CTRL, 32'd0);
+    wait_idle("reset_both");
+
+    // the last words of the random frame leave the port after its last state write
+    wait_dec_edges(64);
+    gd_checking = 1;
+    configure();
+    restart_and_enable();
+    queue_scenes(0, 2, 0, 0);
+    wait_words(2, 3 * frame_cycles() + 6000, "reset_both");
+  endtask
+
+  task automatic run_frames();
+    bring_up(0);
+    configure();
+    restart_and_enable();
+
+    // frames 0 and 1 fill both banks while gd_ready is held low, so the next one overruns
+    ready_mode = READY_LOW;
+    queue_frame(0, frame_samples, 0, 1);
+    queue_frame(1, frame_samples, 0, 1);
+    queue_frame(-1, frame_samples, 0, 0);
+    wait (frames_sent == 3);
+    wait_dec_edges(32);
+    ready_mode = READY_HIGH;
+    wait_words(2, 3 * frame_cycles() + 6000, "overrun");
+    read_expect(ADDR_OVERRUN_COUNT, 32'd1);
+    read_expect(ADDR_FRAME_COUNT, 32'd2);
+
+    // a short frame, then a full one
+    queue_frame(-1, 7 * chirp_len * RECEIVERS, 0, 0);
+    queue_frame(2, frame_samples, 0, 1);
+
+    // ENABLE falling in mid-frame drops that frame
+    queue_frame(-1, frame_samples, 0, 0);
+    wait (frames_sent == 5);
+    wait_words(3, 2 * frame_cycles() + 6000, "short frame");
+    wait_dec_edges(100);
+    if (!frame_armed)
+      fail("frame for the disable test already sent");
+    write_ok(ADDR_CTRL, 32'd0);
+    wait_dec_edges(random.range(100, 1000));
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    wait (frames_sent == 6);
+    queue_frame(3, frame_samples, 0, 1);
+
+    wait_words(4, 3 * frame_cycles() + 6000, "frames");
+    check_counters(4, 2, 1, 4 * WORDS_PER_FRAME);
+  endtask
+
+  // select change to the first pulse of the new source (Sumbawa-CAL interface)
+  localparam real FIRST_PULSE_TO_SB_MIN_NS = 100.0;
+  localparam real FIRST_PULSE_TO_SB_MAX_NS = 133.3;
+  localparam real FIRST_PULSE_TO_SA_MIN_NS = 106.7;
+  localparam real FIRST_PULSE_TO_SA_MAX_NS = 153.3;
+
+  // a held select change at random phase, then a short pulse back, inside one frame
+  task automatic switch_event(bit to_sb);
+    real     pulse_ns;
+    realtime change;
+    realtime delay;
+    wait_dec_edges(random.range(frame_cycles() / 4, frame_cycles() / 2));
+    #(random.delay_ns(0.0, 20.0));
+    cal_clk_sel = to_sb;
+    change = $realtime;
+    wait_until(change + 400.0);
+    if (clock_pause_end < change)
+      fail("no switch within 400 ns of a held select change");
+    delay = clock_pause_end - change;
+    if (to_sb && (delay < FIRST_PULSE_TO_SB_MIN_NS - 0.05 || delay > FIRST_PULSE_TO_SB_MAX_NS + 0.05))
+      fail($sformatf("first clk_sb pulse %0.3f ns after the select change", delay));
+    if (!to_sb && (delay < FIRST_PULSE_TO_SA_MIN_NS - 0.05 || delay > FIRST_PULSE_TO_SA_MAX_NS + 0.05))
+      fail($sformatf("first clk_sa pulse %0.3f ns after the select change", delay));
+    wait_dec_edges(random.range(200, 600));
+    #(random.delay_ns(0.0, 20.0));
+    pulse_ns = random.delay_ns(period_sa_ns, 40.0);
+    cal_clk_sel = !to_sb;
+    #(pulse_ns);
+    cal_clk_sel = to_sb;
+    note($sformatf("select to %0d with a %0.3f ns pulse back", to_sb, pulse_ns));
+  endtask
+
+  task automatic run_switch();
+    int aborted;
+    bit on_sb;
+
+    bring_up(0);
+    configure();
+    restart_and_enable();
+    on_sb = 0;
+    aborted = 0;
+
+    queue_frame(0, frame_samples, 0, 1);
+    wait (frames_sent == 1);
+    for (int scene = 1; scene < 4; scene++) begin
+      int switches_before;
+      // the scene goes once with a switch inside, and is then resent
+      queue_frame(scene, frame_samples, 0, 0);
+      wait (frame_armed);
+      switches_before = clock_switches;
+      switch_event(!on_sb);
+      on_sb = !on_sb;
+      aborted++;
+      queue_frame(scene, frame_samples, 0, 1);
+      wait (frames_sent == 2 * scene);
+      if (clock_switches == switches_before)
+        fail("no switch seen on dec_clk");
+      wait (frames_sent == 2 * scene + 1);
+    end
+    wait_words(4, 3 * frame_cycles() + 6000, "switch");
+    check_counters(4, aborted, 0, 4 * WORDS_PER_FRAME);
+    read_expect(ADDR_STATUS, 32'(on_sb) << STATUS_CLK_SB, 32'(1) << STATUS_CLK_SB);
+  endtask
+
+  task automatic run_restart();
+    int sweep;
+
+    bring_up(0);
+    configure();
+    restart_and_enable();
+
+    // a restart lands in each cycle of an update (24 / LANES cycles); the frame after it starts fresh
+    sweep = 24 / lanes;
+    for (int step = 0; step <= sweep; step++)
+      queue_frame(0, frame_samples, 0, 1);
+    queue_frame(1, frame_samples, 0, 1);
+    queue_frame(2, frame_samples, 0, 1);
+    for (int step = 0; step < sweep; step++) begin
+      wait_words(step, 3 * frame_cycles() + 6000, "restart");
+      wait_word_index(100, 2 * frame_cycles() + 6000, "restart");
+      wait_dec_edges(step);
+      write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE | 1 << CTRL_RESTART));
+      restart_at_frame_end = 1;
+      wait (expect_index == 0);
+    end
+
+    // silent receiver frame, then its gain returns: frames 1 and 2 follow the model
+    wait_words(sweep + 3, 4 * frame_cycles() + 6000, "restart");
+    check_counters(sweep + 3, 0, 0, (sweep + 3) * WORDS_PER_FRAME);
+  endtask
+
+  // Entering and leaving scan mode are static changes, so the pulse checks rest across them.
+  task automatic run_scan();
+    longint edges;
+
+    bring_up(0);
+    read_expect(ADDR_ID, ID_VALUE);
+
+    // enter scan mode with scan_clk stopped low
+    scan_clk_run = 0;
+    #(period_scan_ns);
+    @(negedge rc_clk);
+    clock_checks = 0;
+    scan_mode = 1'b1;
+    #(2.0 * period_sb_ns);
+    clock_checks = 1;
+    edges = clock_rising_edges;
+    #(30.0 * period_sa_ns);
+    cal_clk_sel = 1'b1;
+    #(30.0 * period_sa_ns);
+    if (clock_rising_edges != edges)
+      fail("dec_clk moved in scan mode with scan_clk stopped");
+
+    // scan_clk alone drives the core clock
+    scan_check = 1;
+    scan_clk_run = 1;
+    #(40.0 * period_scan_ns);
+    cal_clk_sel = 1'b0;
+    #(20.0 * period_scan_ns);
+    if (clock_rising_edges - edges < 50)
+      fail("dec_clk did not follow scan_clk");
+    if (clock_source != SOURCE_SCAN)
+      fail("dec_clk not at the scan_clk period in scan mode");
+    scan_clk_run = 0;
+    #(period_scan_ns);
+    scan_check = 0;
+    edges = clock_rising_edges;
+    #(20.0 * period_sa_ns);
+    if (clock_rising_edges != edges)
+      fail("dec_clk moved after scan_clk stopped");
+
+    // back to functional mode on clk_sa, through a core reset
+    @(negedge rc_clk);
+    clock_checks = 0;
+    scan_mode = 1'b0;
+    cal_rst_n = 1'b0;
+    #(CAL_RESET_MIN_NS);
+    cal_rst_n = 1'b1;
+    clock_checks = 1;
+    wait_source(SOURCE_SA, 2000, "leaving scan mode");
+    #(CORE_ACCESS_NS);
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_FRAME_COUNT, 32'd0);
+    read_expect(ADDR_STATUS, 32'd0, 32'h0000_003F);
+  endtask
+
+  // Each run is a process of its own, which keeps every compiled routine small.
+  bit run_started = 0;
+  bit run_finished = 0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload(0, 5);
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "func_b") begin
+      run_workload(1, 4);
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ahb") begin
+      run_ahb();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_cal") begin
+      run_reset_cal();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_h") begin
+      run_reset_h();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "frames") begin
+      run_frames();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "switch") begin
+      run_switch();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "restart") begin
+      run_restart();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "scan") begin
+      run_scan();
+      run_finished = 1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Main
+  //--------------------------------------------------------------------------
+
+  function automatic bit load_data();
+    for (int index = 0; index < 16; index++)
+      config_words[index] = 'x;
+    expected_gd[0] = 'x;
+    expected_records[0] = 'x;
+    $readmemh(CONFIG_FILE, config_words);
+    $readmemh(SAMPLE_FILE, scene_samples);
+    $readmemh(GD_FILE, expected_gd);
+    $readmemh(RECORD_FILE, expected_records);
+    if ($isunknown(config_words[11]) || $isunknown(expected_gd[0]) || $isunknown(expected_records[0]))
+      return 0;
+    chirp_len = int'(config_words[0]);
+    pool_frames = int'(config_words[6]);
+    record_frames = int'(config_words[11]);
+    frame_samples = CHIRPS * chirp_len * RECEIVERS;
+    expect_limit = pool_frames * WORDS_PER_FRAME;
+    if (chirp_len > MAX_CHIRP_LEN || pool_frames > MAX_FRAMES || record_frames > MAX_RECORD_FRAMES)
+      return 0;
+    if ($isunknown(scene_samples[pool_frames * frame_samples - 1]) ||
+        $isunknown(expected_gd[expect_limit - 1]) ||
+        $isunknown(expected_records[PAIRS * RECORD_STATES - 1]))
+      return 0;
+    return 1;
+  endfunction
+
+  initial begin
+    real period;
+    real watchdog_ns;
+
+    $timeformat(-9, 3, " ns", 12);
+    cal_rst_n = 1'b0;
+    hresetn = 1'b0;
+    cal_clk_sel = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period))
+      period_sa_ns = period;
+    random = new(seed);
+    sample_delay_ns = random.delay_ns(0.5, 6.0);
+    ready_delay_ns = random.delay_ns(0.5, 5.0);
+    ahb_drive_ns = random.delay_ns(1.0, 8.0);
+    rc_drive_delay_ps = random.range(800, 5000);
+
+    if (!load_data())
+      fail("test data missing or incomplete in tests/cases (run tests/cases/gen_cases.py)");
+    note($sformatf("run %s, seed %0d, chirp length %0d, sample delay %0.3f ns", test_name, seed,
+                   chirp_len, sample_delay_ns));
+
+    case (test_name)
+      "workload":     watchdog_ns = 1200000.0;
+      "func_b":       watchdog_ns = 1600000.0;
+      "reset_both":   watchdog_ns = 4000000.0;
+      "restart":      watchdog_ns = 1600000.0;
+      "scan":         watchdog_ns = 100000.0;
+      default:        watchdog_ns = 1600000.0;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog");
+      end
+    join_none
+
+    case (test_name)
+      "workload", "func_b", "ahb", "backpressure", "reset_cal", "reset_h", "reset_both", "frames",
+      "switch", "restart", "scan": begin
+        run_started = 1;
+        wait (run_finished);
+      end
+      default: fail("unknown +test");
+    endcase
+
+    wait_dec_edges(16);
+    if (pass_checked < 100)
+      fail("pass-through checked too rarely");
+    #(1.0);
+    if (!failed && !finished) begin
+      finished = 1;
+      note($sformatf("%0d gd words checked, %0d pass-through cycles checked", words_received,
+                     pass_checked));
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
