@@ -3,7 +3,7 @@
 CI_DIR := $(BUILD)/ci
 CI_CONFIG := signoff/$(TOP).toml
 CI_CORES := 4
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_ITEMS := function flow floorplan_test equivalence early
 
 .PHONY: ci_run ci_tools $(addprefix ci_,$(CI_ITEMS))
