@@ -121,60 +121,28 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
 source flow/pdn.tcl
 
 # Radar-cube bus
-# Its 288 wires cross the macro rows on met5, where the band has no room for them, so the pins sit
-# on free met5 tracks at the west and east edges, rc_in[b] level with rc_out[b]. The lower bits
-# go over the state row, the rest over the store row, in proportion to the free tracks.
-set met5 [[ord::get_db_tech] findLayer met5]
-set met5_spacing [expr {[$met5 getSpacing] / double($dbu)}]
-set taken {}
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $met5} {
-                lappend taken [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
-            }
-        }
+# Its 288 pins sit on met3 at the west and east ends of the logic band, rc_in[b] level with
+# rc_out[b] and evenly spread over the band's height. Pins over the macro rows, on met5, reach
+# the logic only down the 15 um margin, whose vertical tracks cannot carry the bus, and the
+# outside driver cannot take a met5 wire across a macro row within the slew limit.
+set met3 [[ord::get_db_tech] findLayer met3]
+set met3_width [expr {[$met3 getWidth] / double($dbu)}]
+set band_bottom [expr {$core_bottom + $state_height + $pin_edge_clearance}]
+set band_top [expr {$store_y - $pin_edge_clearance}]
+set band_tracks {}
+foreach track [[$block findTrackGrid $met3] getGridY] {
+    set y [expr {$track / double($dbu)}]
+    if {$y >= $band_bottom && $y <= $band_top} {
+        lappend band_tracks $y
     }
 }
-proc free_tracks {low high taken clearance} {
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set free {}
-    foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer met5]] getGridY] {
-        set y [expr {$track / double($dbu)}]
-        if {$y < $low || $y > $high} continue
-        set clear 1
-        foreach {bottom top} $taken {
-            if {$y > $bottom - $clearance && $y < $top + $clearance} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            lappend free $y
-        }
-    }
-    return $free
-}
-set clearance [expr {$met5_spacing + $met5_width / 2}]
-set state_tracks [free_tracks [expr {$core_bottom + $pin_edge_clearance}] \
-    [expr {$core_bottom + $state_height}] $taken $clearance]
-set store_tracks [free_tracks $store_y [expr {$core_top - $pin_edge_clearance}] $taken $clearance]
 set bus_width [llength [get_ports rc_in*]]
-set lower_bits [expr {round($bus_width * [llength $state_tracks] / double([llength $state_tracks] + [llength $store_tracks]))}]
-set pin_length [expr {2 * $met5_width}]
+set pin_length [expr {4 * $met3_width}]
 for {set bit 0} {$bit < $bus_width} {incr bit} {
-    if {$bit < $lower_bits} {
-        set tracks $state_tracks
-        set slot [expr {int($bit * [llength $tracks] / double($lower_bits))}]
-    } else {
-        set tracks $store_tracks
-        set slot [expr {int(($bit - $lower_bits) * [llength $tracks] / double($bus_width - $lower_bits))}]
-    }
-    set y [lindex $tracks $slot]
-    place_pin -pin_name "rc_in\[$bit\]" -layer met5 -pin_size [list $pin_length $met5_width] \
+    set y [lindex $band_tracks [expr {int(($bit + 0.5) * [llength $band_tracks] / double($bus_width))}]]
+    place_pin -pin_name "rc_in\[$bit\]" -layer met3 -pin_size [list $pin_length $met3_width] \
         -location [list [expr {$pin_length / 2}] $y]
-    place_pin -pin_name "rc_out\[$bit\]" -layer met5 -pin_size [list $pin_length $met5_width] \
+    place_pin -pin_name "rc_out\[$bit\]" -layer met3 -pin_size [list $pin_length $met3_width] \
         -location [list [expr {$die_right - $pin_length / 2}] $y]
 }
 
@@ -220,10 +188,13 @@ source flow/scan.tcl
 scan_replace_flops
 global_connect
 
-# Clock mux and pass-through at the centre
-# The gates and the OR gate of the clock mux stand at the centre of the die, so that the cal_clk
-# tree reaches the four corner SRAMs over paths of equal length. Both ranks of the pass-through
-# cluster beside it, and the rc_clk tree stays one compact cluster fed from the nearest south gap.
+# Clock mux under the clock pins, pass-through at the centre
+# The gates, the OR gate and the flops of the clock mux stand right under the clk_sa and clk_sb
+# pins, so that the sources reach the gates without a tree of their own. The cal_clk tree then
+# starts at the OR gate with one driver per half of the die. Both ranks of the pass-through
+# stand in a strip across most of the band's height at the centre, so that the bus wires come
+# in and leave over many tracks, and the rc_clk tree stays one compact cluster fed from the
+# nearest south gap.
 proc keep_in_region {name insts box type} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -239,8 +210,8 @@ proc keep_in_region {name insts box type} {
 set centre_x [expr {($core_left + $core_right) / 2}]
 set centre_y [expr {($core_bottom + $core_top) / 2}]
 
-# The clock mux is the cell that drives cal_clk and the clock gates that feed it, and the
-# pass-through is every register on rc_clk.
+# The clock mux is the cell that drives cal_clk, the clock gates that feed it and the flops on
+# clk_sa and clk_sb, and the pass-through is every register on rc_clk.
 set or_gate [get_full_name [get_cells -of_objects [get_property [get_clocks cal_clk] sources]]]
 set mux_cells [list [$block findInst $or_gate]]
 foreach input [get_pins -of_objects [get_cells $or_gate] -filter "direction == input"] {
@@ -248,10 +219,20 @@ foreach input [get_pins -of_objects [get_cells $or_gate] -filter "direction == i
         lappend mux_cells [$block findInst [get_full_name [get_cells -of_objects $driver]]]
     }
 }
+foreach source {clk_sa clk_sb} {
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_ports $source]] -filter "direction == input"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+        if {$inst ni $mux_cells} {
+            lappend mux_cells $inst
+        }
+    }
+}
 set pass_flops [lmap cell [all_registers -clock rc_clk -cells] {$block findInst [get_full_name $cell]}]
 lassign $clock_mux_box width height
-keep_in_region clock_mux $mux_cells [list [expr {$centre_x - $width / 2}] [expr {$centre_y - $height / 2}] \
-    [expr {$centre_x + $width / 2}] [expr {$centre_y + $height / 2}]] EXCLUSIVE
+set mux_x [expr {$pocket_left + $pocket_clock_span / 2}]
+set mux_y [expr {$core_top - $row_height - $height / 2}]
+keep_in_region clock_mux $mux_cells [list [expr {$mux_x - $width / 2}] [expr {$mux_y - $height / 2}] \
+    [expr {$mux_x + $width / 2}] [expr {$mux_y + $height / 2}]] EXCLUSIVE
 lassign $pass_through_box width height
 keep_in_region pass_through $pass_flops [list [expr {$centre_x + $clock_mux_gap}] [expr {$centre_y - $height / 2}] \
     [expr {$centre_x + $clock_mux_gap + $width}] [expr {$centre_y + $height / 2}]] INCLUSIVE

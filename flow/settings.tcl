@@ -13,6 +13,7 @@ set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set store_master sky130_sram_2kbyte_1rw1r_32x512_8
 set state_master sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_masters [list $store_master $state_master]
@@ -33,9 +34,9 @@ set core_margin 15.0
 set store_channel 20.0
 set macro_halo 4.0
 set tap_distance 14
-set clock_mux_box {20.0 10.88}
+set clock_mux_box {48.0 21.76}
 set clock_mux_gap 20.0
-set pass_through_box {120.0 130.56}
+set pass_through_box {160.0 300.0}
 
 # Pins
 set pin_hor_layer met3
@@ -84,3 +85,68 @@ set start_utilization 0.46
 set check_start_tolerance 0.01
 set check_utilization_max 0.60
 set check_band_density_max 0.62
+
+# Slew and load repair
+# Signoff's extraction reads some long wires a few percent slower than the layout tool's, so
+# the repairs keep a tenth of each limit in hand.
+set repair_slew_margin 10
+set repair_cap_margin 10
+
+# Clock trees
+# cal_clk: about 11,700 sinks split in halves by location, nine times over, give 512 leaves of
+# about 23 sinks, few enough for a clock slew of 150 ps at the typical corner. A leaf whose
+# sinks span more than 200 um, in width and height together, is halved again. Trunk buffers stand at the halving depths below and drive the wire from their
+# parent's branch point to their own, where their children stand.
+set cts_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_trunk_depths {1 3 5 7}
+set cts_leaf_depth 9
+set cts_leaf_span 200.0
+set cts_clock_layers met4-met5
+set cts_first_layers met3-met4
+set cts_source_buffer sky130_fd_sc_hd__clkbuf_4
+# The drivers at depth 5 are sized to even out the tree, among cells whose steps of delay are
+# about 50 to 150 ps at the slow corner. On the routed wires the ECO sizes them again, and then
+# the drivers at depth 7, which take up what the wires of each region left uneven.
+set cts_balance_steps {
+    5 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+}
+set eco_balance_steps {
+    5 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+    7 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+}
+set cts_balance_rounds 2
+set cts_port_sizes {
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+set cts_balance_tolerance 0.02
+# scan_clk: a buffer for its way north, and a line of delay cells for its way to the hclk and
+# rc_clk roots, each stage about 1.6 ns at the slow corner.
+set cts_scan_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_scan_delay sky130_fd_sc_hd__clkdlybuf4s50_2
+set cts_scan_step 1.6
+set cts_scan_route_lag 0.8
+set cts_scan_stages 6
+set cts_setup_margin 0.1
+set cts_hold_margin 0.05
+
+# Routing
+# The horizontal layers lose less capacity to the global router's margin than the stock 0.2:
+# 0.15 on met1 and 0.1 on met3 and met5. With 0.2 about 450 gcell edges in the band ended one
+# track over, which the detailed router then closed with no violation.
+set grt_layer_adjustments {met1 0.15 met2 0.2 met3 0.1 met4 0.2 met5 0.1}
+set grt_setup_margin 0.05
+set grt_hold_margin 0.03
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# ECO
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
+
+# Hand-off views
+set view_libs [dict create \
+    ss $slow_lib \
+    tt $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    ff $fast_lib]

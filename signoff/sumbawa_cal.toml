@@ -3,10 +3,14 @@
 include = "signoff/sumbawa_cal.limits.toml"
 design = "design.json"
 
+# A layout kept apart from the working build can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/final"
+
 [files]
 synth = "build/synth/sumbawa_cal.v"
-def = "build/final/sumbawa_cal.def"
-gds = "build/final/sumbawa_cal.gds"
+def = "$layout/sumbawa_cal.def"
+gds = "$layout/sumbawa_cal.gds"
 
 # Modes, all from one routed database
 

@@ -1,0 +1,126 @@
+# Balancing the cal_clk tree by the sizes of its trunk drivers
+
+# Arrivals are read late, with derates, at the slow corner in func_a. The drivers at one trunk
+# depth are sized so that the latest sink under each comes nearest the latest of the whole tree.
+# Each driver is tried in every size while the others keep theirs, on the parasitics at hand,
+# which a new size leaves as they are. A driver's size also loads its parent's net and so moves
+# its siblings, so further rounds correct each driver by the error that its table made, and the
+# round with the least spread is kept. The latest sink under a leaf stays a fixed time behind
+# the leaf's output.
+
+proc clock_arrival {pin} {
+    with_output_to_variable text {
+        report_arrival -scene func_a_ss -digits 4 $pin
+    }
+    if {[regexp {\(cal_clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+proc sink_arrivals {net} {
+    set arrivals {}
+    foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set arrival [clock_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    return $arrivals
+}
+
+# Earliest, latest and mean sink arrival under the leaves
+proc sink_spread {leaves} {
+    set all {}
+    foreach path $leaves {
+        lappend all {*}[sink_arrivals [[ord::get_db_block] findNet cal_clk_net_leaf_$path]]
+    }
+    list [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+
+proc latest_of {paths lag} {
+    tcl::mathfunc::max {*}[lmap path $paths {
+        expr {[clock_arrival [get_pins cal_clk_leaf_$path/X]] + [dict get $lag $path]}
+    }]
+}
+
+proc nearest_size {times offset target tolerance} {
+    set best ""
+    dict for {master arrival} $times {
+        set arrival [expr {$arrival + $offset}]
+        if {$best eq "" || ($arrival <= $target + $tolerance && abs($arrival - $target) < $best_off)} {
+            set best $master
+            set best_off [expr {abs($arrival - $target)}]
+        }
+    }
+    return $best
+}
+
+# The tree's cells are dont_touch for the repairs, not for this.
+proc resize {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+}
+
+# Sizes the drivers at one depth among the given cells, the fastest first. Returns the drivers
+# whose size changed.
+proc balance_clock_tree {leaves depth sizes} {
+    foreach name {cts_balance_tolerance cts_balance_rounds} {
+        upvar #0 $name $name
+    }
+    set block [ord::get_db_block]
+    lassign [sink_spread $leaves] earliest latest mean
+    puts [format "cal_clk sinks before balancing at depth %d: %.3f to %.3f ns, mean %.3f" $depth $earliest $latest $mean]
+    set lag {}
+    set under {}
+    foreach path $leaves {
+        set output [clock_arrival [get_pins cal_clk_leaf_$path/X]]
+        dict set lag $path [expr {[tcl::mathfunc::max {*}[sink_arrivals [$block findNet cal_clk_net_leaf_$path]]] - $output}]
+        dict lappend under [string range $path 0 $depth-1] $path
+    }
+
+    set table {}
+    set before {}
+    dict for {node paths} $under {
+        set inst [$block findInst cal_clk_trunk_$node]
+        dict set before $node [[$inst getMaster] getName]
+        foreach master $sizes {
+            resize $inst $master
+            dict set table $node $master [latest_of $paths $lag]
+        }
+        resize $inst [dict get $before $node]
+    }
+    set target [tcl::mathfunc::max {*}[lmap {node times} $table {dict get $times [lindex $sizes 0]}]]
+    set chosen [dict map {node times} $table {nearest_size $times 0 $target $cts_balance_tolerance}]
+    set best_spread ""
+    for {set round 0} {$round <= $cts_balance_rounds} {incr round} {
+        dict for {node master} $chosen {
+            resize [$block findInst cal_clk_trunk_$node] $master
+        }
+        set latest [dict map {node paths} $under {latest_of $paths $lag}]
+        set low [tcl::mathfunc::min {*}[dict values $latest]]
+        set high [tcl::mathfunc::max {*}[dict values $latest]]
+        puts [format "balance at depth %d, round %d: latest sinks by driver %.3f to %.3f ns" $depth $round $low $high]
+        if {$best_spread eq "" || $high - $low < $best_spread} {
+            set best_spread [expr {$high - $low}]
+            set best $chosen
+        }
+        set chosen [dict map {node master} $chosen {
+            set times [dict get $table $node]
+            nearest_size $times [expr {[dict get $latest $node] - [dict get $times $master]}] $target $cts_balance_tolerance
+        }]
+    }
+    set changed {}
+    dict for {node master} $best {
+        resize [$block findInst cal_clk_trunk_$node] $master
+        if {$master ne [dict get $before $node]} {
+            lappend changed cal_clk_trunk_$node
+        }
+    }
+    lassign [sink_spread $leaves] earliest latest mean
+    puts [format "cal_clk sinks after balancing at depth %d: %.3f to %.3f ns, mean %.3f" $depth $earliest $latest $mean]
+    return $changed
+}

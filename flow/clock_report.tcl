@@ -1,0 +1,91 @@
+# Insertion delay and skew of cal_clk and rc_clk on the routed design
+
+source flow/settings.tcl
+set_thread_count $thread_count
+set out_dir $build_dir/final
+
+# Limits, which the environment may tighten
+foreach name {cal_clk_insertion_limit cal_clk_skew_limit rc_clk_insertion_limit rc_clk_skew_limit} {
+    if {[info exists ::env([string toupper $name])]} {
+        set $name $::env([string toupper $name])
+    }
+}
+
+read_liberty $slow_lib
+set sram_libs [lmap master $sram_masters {expr {"$kit_dir/${master}_TT_1p8V_25C.lib"}}]
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+read_db $out_dir/$top.odb
+set ::clock_tree_built 1
+foreach mode {func_a func_b} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    define_scene ${mode}_ss -mode $mode -liberty [concat $slow_lib $sram_libs]
+}
+read_spef $out_dir/${top}_ss.spef
+
+# Timing at ss_100C_1v60 on the extracted parasitics, with the derates of the constraints.
+# Insertion counts from the source clock's port, through the clock mux, to the clock pins of
+# the registers and SRAMs. Skew is the latest late arrival less the earliest early one, without
+# credit for the part of the tree that two sinks share.
+proc latency {mode clock} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    with_output_to_variable text {
+        report_clock_latency -clock $clock -scenes ${mode}_ss -digits 3
+    }
+    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n\s*([-\d.]+)\s+skew} $text -> early late skew]} {
+        error "no latency of $clock in $mode"
+    }
+    list $early $late $skew
+}
+
+set misses 0
+set lines [list [format "%-7s %-8s %-19s %-9s %-13s %s" mode clock "insertion ns" "skew ns" "limits ns" verdict]]
+foreach {mode clock insertion_limit skew_limit} [list \
+        func_a cal_clk $cal_clk_insertion_limit $cal_clk_skew_limit \
+        func_b cal_clk $cal_clk_insertion_limit $cal_clk_skew_limit \
+        func_a rc_clk $rc_clk_insertion_limit $rc_clk_skew_limit] {
+    lassign [latency $mode $clock] early late skew
+    set pass [expr {$late <= $insertion_limit && $skew <= $skew_limit}]
+    incr misses [expr {!$pass}]
+    lappend lines [format "%-7s %-8s %5.2f to %5.2f     %5.2f     %4.2f / %4.2f   %s" $mode $clock \
+        $early $late $skew $insertion_limit $skew_limit [expr {$pass ? "pass" : "MISS"}]]
+}
+
+# Forwarded clocks
+# For reference: where dec_clk and gd_clk reach their pins against the mean register arrival,
+# late, in func_a.
+set_mode func_a
+proc late_arrival {pin} {
+    with_output_to_variable text {
+        report_arrival -scene func_a_ss -digits 4 $pin
+    }
+    if {[regexp {\(cal_clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+        return $late
+    }
+    return ""
+}
+set arrivals {}
+foreach pin [all_registers -clock cal_clk -rise_clock cal_clk -edge_triggered -clock_pins] {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+        lappend arrivals $arrival
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set forwarded [format "forwarded clocks, func_a late: registers' mean %.2f ns" $mean]
+foreach port {dec_clk gd_clk} {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == output"]
+    append forwarded [format ", %s %.2f ns" $port [late_arrival $driver]]
+}
+lappend lines "" $forwarded
+
+set report [open $out_dir/clock_report.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {$misses} {
+    puts "clock_report: $misses of 3 figures miss their limits"
+    exit 1
+}

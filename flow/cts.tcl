@@ -1,0 +1,327 @@
+# Clock trees of sumbawa_cal
+
+source flow/settings.tcl
+source flow/scenes.tcl
+source flow/clock_balance.tcl
+set_thread_count $thread_count
+set out_dir $build_dir/cts
+file mkdir $out_dir
+
+load_scenes place
+set block [ord::get_db_block]
+
+proc iterm {pin} {
+    set name [get_full_name $pin]
+    set split [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 $split-1]]
+    $inst findITerm [string range $name $split+1 end]
+}
+
+# The OR gate of the clock mux drives cal_clk. Synthesis named its net after the dec_clk port.
+set cal_root [iterm [get_property [get_clocks cal_clk] sources]]
+set cal_net [$cal_root getNet]
+$cal_net rename cal_clk
+
+# Forwarded clocks off the tree
+# dec_clk and gd_clk get their own drivers once the tree stands, so they are taken off the root
+# net here, with the buffer that synthesis left on gd_clk.
+set port_nets {}
+foreach port {dec_clk gd_clk} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq $cal_net} {
+        $bterm disconnect
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    } else {
+        foreach driver [$net getITerms] {
+            odb::dbInst_destroy [$driver getInst]
+        }
+    }
+    dict set port_nets $port $net
+}
+
+proc loads_of {port} {
+    get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"
+}
+
+# Sources of the clock mux
+# The clock gates take clk_sa and clk_sb straight from their pins, a few microns away. The mux's
+# own flops get one buffer, so that no clock pin drives registers without a tree.
+foreach source {clk_sa clk_sb} {
+    set flops {}
+    foreach pin [loads_of $source] {
+        if {![string match *clkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend flops $pin
+        }
+    }
+    insert_buffer -buffer_cell $cts_source_buffer -load_pins $flops \
+        -buffer_name ${source}_flops -net_name ${source}_flops
+}
+
+# hclk and rc_clk trees
+# Both start at the clock_mux2 cells that their pins feed, which select scan_clk in shift.
+set tree_nets {}
+set scan_muxes {}
+foreach port {hclk rc_clk} {
+    set mux [get_cells -of_objects [loads_of $port]]
+    lappend scan_muxes {*}[get_pins -of_objects $mux -filter "direction == input && lib_pin_name == A1"]
+    set mux_output [get_pins -of_objects $mux -filter "direction == output"]
+    lappend tree_nets [get_full_name [get_nets -of_objects $mux_output]]
+}
+# CTS_ARGS carries options that only the layout tool's own tree builder takes.
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    {*}$cts_args
+
+# cal_clk tree
+# The sinks are halved by location, across the longer side of their box each time, down to the
+# leaves. A leaf whose sinks still spread over a macro or two regions is halved further. A trunk
+# buffer stands at its parent's branch point and drives one wire to its own, where its children
+# stand, so every long wire has a driver of its own. Leaf buffers stand at the middle of their
+# sinks.
+proc halve {sinks depth path} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {($width + $height) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    if {$depth <= 0 && ($span <= $::cts_leaf_span || [llength $sinks] < 2)} {
+        return [list $path $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [halve [lrange $sorted 0 $half-1] [expr {$depth - 1}] ${path}0] \
+        [halve [lrange $sorted $half end] [expr {$depth - 1}] ${path}1]
+}
+
+# Nets take a name apart from their driver's, since in SPEF a net's node and an instance's pin
+# would read alike.
+proc add_clock_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [string map {cal_clk_ cal_clk_net_} $name]]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+set sinks {}
+foreach sink [$cal_net getITerms] {
+    if {$sink eq $cal_root} continue
+    lassign [$sink getAvgXY] found x y
+    lappend sinks [list $sink $x $y]
+}
+set leaves [halve $sinks $cts_leaf_depth ""]
+
+# Sum and count of the sink positions under every node, by its path
+foreach {path group} $leaves {
+    foreach depth [concat $cts_trunk_depths [string length $path]] {
+        set node [string range $path 0 $depth-1]
+        foreach sink $group {
+            dict incr count $node
+            dict incr sum_x $node [lindex $sink 1]
+            dict incr sum_y $node [lindex $sink 2]
+        }
+    }
+}
+proc centre {node} {
+    upvar count count sum_x sum_x sum_y sum_y
+    list [expr {[dict get $sum_x $node] / [dict get $count $node]}] \
+        [expr {[dict get $sum_y $node] / [dict get $count $node]}]
+}
+
+# The first trunk buffers stand beside the OR gate.
+lassign [$cal_root getAvgXY] found root_x root_y
+set buffer_master [[ord::get_db] findMaster $cts_buffer]
+set nets [dict create]
+set parent_depth 0
+set trunk_nets {}
+foreach depth $cts_trunk_depths {
+    foreach node [lsort -unique [lmap {path group} $leaves {string range $path 0 $depth-1}]] {
+        set parent [string range $node 0 $parent_depth-1]
+        if {$parent_depth == 0} {
+            set input $cal_net
+            set place [list $root_x $root_y]
+        } else {
+            set input [dict get $nets $parent]
+            set place [centre $parent]
+        }
+        set net [add_clock_buffer cal_clk_trunk_$node $buffer_master $input {*}$place]
+        dict set nets $node $net
+        lappend trunk_nets $net
+    }
+    set parent_depth $depth
+}
+foreach {path group} $leaves {
+    set input [dict get $nets [string range $path 0 $parent_depth-1]]
+    set net [add_clock_buffer cal_clk_leaf_$path $buffer_master $input {*}[centre $path]]
+    foreach sink $group {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $net
+    }
+}
+global_connect
+detailed_placement
+
+# Forwarded clock drivers
+# Each port hangs on the trunk net that feeds the leaves nearest its pin, through a buffer beside
+# the pin, so that it sees the clock about when the registers do.
+set last_trunk [lindex $cts_trunk_depths end]
+dict for {port net} $port_nets {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    set nearest ""
+    set best 1e30
+    foreach {path group} $leaves {
+        lassign [centre $path] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $path
+        }
+    }
+    set feed [dict get $nets [string range $nearest 0 $last_trunk-1]]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cts_port_buffer] ${port}_driver]
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $net
+    $net setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# Balance
+set_routing_layers -clock $cts_clock_layers
+estimate_parasitics -placement
+set leaf_paths [lmap {path group} $leaves {set path}]
+foreach {depth sizes} $cts_balance_steps {
+    balance_clock_tree $leaf_paths $depth $sizes
+}
+estimate_parasitics -placement
+lassign [sink_spread $leaf_paths] earliest latest mean
+
+# Forwarded clock drivers take the size that brings their pins nearest the mean of the sinks.
+dict for {port net} $port_nets {
+    set driver [$block findInst ${port}_driver]
+    set best ""
+    foreach master $cts_port_sizes {
+        resize $driver $master
+        estimate_parasitics -placement
+        set off [expr {abs([clock_arrival [get_pins ${port}_driver/X]] - $mean)}]
+        if {$best eq "" || $off < $best_off} {
+            set best $master
+            set best_off $off
+        }
+    }
+    resize $driver $best
+    puts [format "%s driver %s, %.3f ns from the mean" $port $best $best_off]
+}
+estimate_parasitics -placement
+
+# scan_clk
+# scan_clk comes in at the south edge. One buffer there drives its long wire to the scan gate of
+# the clock mux under the north pins, and a delay line feeds the two clock_mux2 cells at the
+# centre. Through the clock mux and the cal_clk tree the clock comes about 2 ns later than
+# through the short hclk and rc_clk trees, and in shift every register on a scan port must be
+# within 1.2 ns of the mean. The line takes as many stages as bring the registers of hclk and
+# rc_clk nearest the mean of the cal_clk tree's once routed, which delays the large tree about
+# 0.8 ns more than the small ones. It carries no clock outside shift.
+proc shift_mean {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text {
+            report_arrival -scene shift_ss -digits 4 $pin
+        }
+        if {[regexp {\(scan_clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+            set sum [expr {$sum + $late}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+
+set scan_gate [get_pins -of_objects [get_cells -of_objects [loads_of scan_clk]] -filter "lib_pin_name == CLK"]
+set box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+insert_buffer -buffer_cell $cts_scan_buffer -load_pins $scan_gate -location [list $scan_pin_x $core_bottom] \
+    -buffer_name scan_clk_north -net_name scan_clk_north
+set mux_sinks [concat [all_registers -clock hclk -clock_pins] [all_registers -clock rc_clk -clock_pins]]
+set core_sinks [lmap {path group} $leaves {
+    set sink [lindex $group 0 0]
+    get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]
+}]
+set_mode shift
+set_propagated_clock [all_clocks]
+set stages 0
+while {1} {
+    estimate_parasitics -placement
+    set lead [expr {[shift_mean $core_sinks] - [shift_mean $mux_sinks]}]
+    puts [format "scan_clk delay line of %d stages: hclk and rc_clk %.2f ns ahead of cal_clk" $stages $lead]
+    if {$lead < $cts_scan_step / 2 - $cts_scan_route_lag || $stages >= $cts_scan_stages} break
+    insert_buffer -buffer_cell $cts_scan_delay -load_pins $scan_muxes \
+        -buffer_name scan_clk_delay -net_name scan_clk_delay
+    incr stages
+}
+set_mode func_a
+detailed_placement
+
+# Trunk wiring
+# Trunk nets go on met4 and met5 at twice the spacing, which keeps their capacitance down.
+create_ndr -name clock_trunk -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Timing with the trees
+# The repairs must leave the trees as they were built and balanced.
+set tree_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getName] ni $tree_cells} {
+            lappend tree_cells [$inst getName]
+        }
+    }
+}
+set_dont_touch [get_cells $tree_cells]
+puts "[llength $tree_cells] clock tree cells kept"
+reread_constraints
+estimate_parasitics -placement
+timing_summary $out_dir/timing_tree.txt
+
+# Port buffers
+# Every port that switches meets a buffer of its own, kept through the repairs. The forwarded
+# clocks already have theirs.
+buffer_ports -inputs -outputs
+set_opt_config -keep_port_buffers 1
+detailed_placement
+
+# Repair at both corners
+repair_design_all_nets
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+timing_summary $out_dir/timing.txt
+report_clock_latency -clock {cal_clk rc_clk hclk} -scenes func_a_ss
+report_design_area
+write_db $out_dir/$top.odb
+write_def $out_dir/$top.def

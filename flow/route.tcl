@@ -1,0 +1,72 @@
+# Routing of sumbawa_cal
+
+source flow/settings.tcl
+source flow/scenes.tcl
+set_thread_count $thread_count
+set out_dir $build_dir/route
+file mkdir $out_dir
+
+load_scenes cts
+reread_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $cts_clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_pad_sites -right $place_pad_sites
+
+# Ties of the SRAMs' second port
+# Some of these pins face the die edge, and their ties come round the macro through the
+# margin. Kept below met5, such a wire can be cut by a met5 bridge at the pin, where a route
+# over the macro on met5 would break the antenna rule with no room for a diode.
+set port1_ties {}
+foreach master $sram_masters {
+    foreach sram [get_cells -quiet -filter "ref_name == $master" *] {
+        foreach pin [get_pins -quiet -of_objects $sram -filter "direction == input"] {
+            if {[regexp {(clk|csb|addr)1} [get_name $pin]]} {
+                lappend port1_ties [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+}
+set_net_routing -layers met1-met4 [get_nets [lsort -unique $port1_ties]]
+
+# cal_clk trunk from the clock mux
+# The two wires from the clock mux to the halves of the die are the longest of the tree. On met5,
+# whose least width is 1.6 um, they would carry so much capacitance that their far ends miss the
+# slew limit, so they keep to met3 and met4.
+set_net_routing -layers $cts_first_layers [get_nets -of_objects [get_pins cal_clk_trunk_?/X]]
+
+# Global route
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+write_db $out_dir/${top}_global.odb
+
+# Repair on global routes
+estimate_parasitics -global_routing
+timing_summary $out_dir/timing_global.txt
+global_route -start_incremental
+repair_design_all_nets
+repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -hold -hold_margin $grt_hold_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+timing_summary $out_dir/timing_repaired.txt
+
+# Antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+global_connect
+check_placement
+
+# Detailed route
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+check_antennas -report_file $out_dir/antenna.rpt
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $out_dir/$top.odb
+write_def $out_dir/$top.def
+report_wire_length -summary
