@@ -126,3 +126,13 @@ runtimes:
 
 include tests/checks.mk
 include flow/backend.mk
+
+# Sign-off
+# Everything from synthesis to GDS and the hand-off views, the whole sign-off on that layout, and
+# the project's own checks: clock report, switch test, scan shift on the final netlist and the
+# four-state reset check. The sign-off's verdict decides; the own checks must pass as well.
+.PHONY: signoff
+signoff: final gds views clock_report
+	$(MAKE) switch_test xcheck
+	$(MAKE) scan_shift SCAN_STAGE=final
+	signoff run signoff/$(TOP).toml
