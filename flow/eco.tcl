@@ -55,17 +55,17 @@ if {[llength $resized]} {
 }
 
 # Repair
-# Only where the routed design comes within its margins. The repair extracts at the slow corner
-# alone, so hold keeps a margin for the fast corner's lighter wires.
+# Only where the routed design misses. The repair extracts at the slow corner alone, so hold
+# keeps a margin for the fast corner's lighter wires.
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -max -scene [get_name $scene]}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -min -scene [get_name $scene]}]]
-if {$worst_setup < $eco_setup_margin || $worst_hold < $eco_hold_margin} {
+if {$worst_setup < 0 || $worst_hold < 0} {
     repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -extract_args [list -ext_model_file [rcx_rules max]]
     check_antennas -report_file $out_dir/antenna.rpt
     extract_corners $out_dir
 } else {
-    puts "eco: every scene meets setup and hold with margin, nothing to repair"
+    puts "eco: every scene meets setup and hold, nothing to repair"
 }
 timing_summary $out_dir/timing.txt
 

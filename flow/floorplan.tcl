@@ -113,26 +113,6 @@ foreach row [$block getRows] {
 }
 create_blockage -region [list $channel_left $store_y $channel_right $core_top]
 
-# Pin faces in the gaps
-# The state macros turn their data faces to the gaps, and the wires of those pins leave level
-# with them, all in the first few microns of the gap. Cells in a strip beside each face that
-# looks into a gap are held to a lower density, so that those wires find tracks.
-foreach name $state {
-    set box [[$block findInst $name] getBBox]
-    set left [expr {[$box xMin] / double($dbu)}]
-    set right [expr {[$box xMax] / double($dbu)}]
-    set bottom [expr {[$box yMin] / double($dbu)}]
-    set top [expr {[$box yMax] / double($dbu)}]
-    if {$left > $core_left + $macro_halo} {
-        create_blockage -region [list [expr {$left - $pin_face_strip}] $bottom $left $top] \
-            -max_density $pin_face_density
-    }
-    if {$right < $core_right - $macro_halo} {
-        create_blockage -region [list $right $bottom [expr {$right + $pin_face_strip}] $top] \
-            -max_density $pin_face_density
-    }
-}
-
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -33,8 +33,6 @@ set core_height 1273.0
 set core_margin 15.0
 set store_channel 20.0
 set macro_halo 4.0
-set pin_face_strip 12.0
-set pin_face_density 30
 set tap_distance 14
 set clock_mux_box {48.0 21.76}
 set clock_mux_gap 20.0
