@@ -8,7 +8,6 @@ set out_dir $build_dir/cts
 file mkdir $out_dir
 
 load_scenes place
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_pad_sites -right $place_pad_sites
 set block [ord::get_db_block]
 
 proc iterm {pin} {
@@ -137,11 +136,9 @@ proc centre {node} {
         [expr {[dict get $sum_y $node] / [dict get $count $node]}]
 }
 
-# The first trunk buffers stand beside the OR gate, behind one root buffer. The OR gate alone
-# gave their inputs a slew of 0.51 ns at ss, over the 0.5 ns limit.
+# The first trunk buffers stand beside the OR gate.
 lassign [$cal_root getAvgXY] found root_x root_y
 set buffer_master [[ord::get_db] findMaster $cts_buffer]
-set root_net [add_clock_buffer cal_clk_root $buffer_master $cal_net $root_x $root_y]
 set nets [dict create]
 set parent_depth 0
 set trunk_nets {}
@@ -149,7 +146,7 @@ foreach depth $cts_trunk_depths {
     foreach node [lsort -unique [lmap {path group} $leaves {string range $path 0 $depth-1}]] {
         set parent [string range $node 0 $parent_depth-1]
         if {$parent_depth == 0} {
-            set input $root_net
+            set input $cal_net
             set place [list $root_x $root_y]
         } else {
             set input [dict get $nets $parent]

@@ -8,7 +8,6 @@ set out_dir $build_dir/eco
 file mkdir $out_dir
 
 load_scenes route
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_pad_sites -right $place_pad_sites
 reread_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $cts_clock_layers

@@ -14,11 +14,13 @@ r01  9291f74 + LANES    synthesis         n/a       n/a       n/a       n/a     
 r02  9291f74 (tree)     placement         -0.132    -0.252    -0.53     n/a       n/a    718,000
 r03  dd685eb            placement, tree   +0.085    0.000     -0.334    n/a       n/a    657,785
 r04  e88685a            GDS, sign-off     +0.232    0.000     +0.053    0         10     836,480
+r05  8cc9a3f            GDS, sign-off     +0.316    0.000     +0.072    0         20     826,892
 ===  =================  ================  ========  ========  ========  ========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
 parasitics; overflow is that left after detailed routing, and DRC counts the KLayout deck's
-markers (the router's own checker found none). Area from r04 on is the placed cell area after
+markers (the router's own checker found none). The flow at the newest commit builds r04's layout
+again, to the same DEF content; r05 was taken back. Area from r04 on is the placed cell area after
 tree, repair and routing, without taps and fill.
 
 Records:
@@ -29,4 +31,5 @@ Records:
    r02_first_floorplan
    r03_trial_placement
    r04_first_full_pass
+   r05_root_buffer_trial
    rtl_freeze
