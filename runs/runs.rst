@@ -25,11 +25,9 @@ tree, repair and routing, without taps and fill.
 
 Records:
 
-.. toctree::
-
-   r01_sizing
-   r02_first_floorplan
-   r03_trial_placement
-   r04_first_full_pass
-   r05_root_buffer_trial
-   rtl_freeze
+* r01_sizing.rst: cell count against LANES
+* r02_first_floorplan.rst: first floorplan at the planned outline
+* r03_trial_placement.rst: trial placement and trial tree
+* r04_first_full_pass.rst: first full pass and sign-off
+* r05_root_buffer_trial.rst: clock root buffer and tie-cell padding, taken back
+* rtl_freeze.rst: RTL freeze and outline
