@@ -143,3 +143,12 @@ while writing the specification. Bench runs are named as in ``design.json`` (``t
      - serious
      - ``LANES`` = 3 by the sizing rule, and the outline follows the measured area at 46%.
      - Run records r01 to r03
+   * - F3
+     - Ours, open. ENABLE falls in hclk while a dec_sof arrives in the two or three cal_clk
+       cycles before the synchronized enable falls, so a frame starts; core_busy then takes up to
+       about 60 ns to reach hclk, and a CHIRP_LEN write in that window is accepted while the
+       frame runs.
+     - minor
+     - None yet. The fix is to refuse configuration writes for a few hclk cycles after ENABLE
+       falls, or until the synchronized busy has been seen low twice.
+     - Not covered: no run writes the configuration in that window
