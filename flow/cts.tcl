@@ -41,6 +41,16 @@ foreach port {dec_clk gd_clk} {
     dict set port_nets $port $net
 }
 
+# Cells that break npc.2 beside some neighbours take a twin of the same footprint.
+foreach {from to} $npc_replacements {
+    set master [[ord::get_db] findMaster $to]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $from} {
+            $inst swapMaster $master
+        }
+    }
+}
+
 proc loads_of {port} {
     get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"
 }
@@ -136,7 +146,9 @@ proc centre {node} {
         [expr {[dict get $sum_y $node] / [dict get $count $node]}]
 }
 
-# The first trunk buffers stand beside the OR gate.
+# The first trunk buffers stand beside the OR gate. The halves branch part of the way toward
+# it, which shortens the two longest wires of the tree, whose far ends would otherwise miss the
+# slew limit, and lengthens the eight after them, which have room.
 lassign [$cal_root getAvgXY] found root_x root_y
 set buffer_master [[ord::get_db] findMaster $cts_buffer]
 set nets [dict create]
@@ -148,6 +160,10 @@ foreach depth $cts_trunk_depths {
         if {$parent_depth == 0} {
             set input $cal_net
             set place [list $root_x $root_y]
+        } elseif {$parent_depth == [lindex $cts_trunk_depths 0]} {
+            set input [dict get $nets $parent]
+            lassign [centre $parent] x y
+            set place [list [expr {$x + $cts_half_pull * ($root_x - $x)}] [expr {$y + $cts_half_pull * ($root_y - $y)}]]
         } else {
             set input [dict get $nets $parent]
             set place [centre $parent]

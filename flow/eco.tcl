@@ -16,10 +16,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $cts_clo
 extract_corners $out_dir
 timing_summary $out_dir/timing_routed.txt
 
-# Clock balance on the routed wires
+# Clock balance and slew on the routed wires
 # Routing moves the arrivals that the tree was balanced for at placement, so the trunk drivers
-# are sized again on the extracted parasitics, which a new size leaves as they are. Only the
-# resized drivers move to legal sites, and their nets are routed again.
+# are sized again on the extracted parasitics, which a new size leaves as they are. Slew and
+# load are then repaired on the same parasitics, with the scan inputs' case analysis lifted as
+# before. Whatever changed is legalized and routed again.
 set leaf_paths {}
 foreach inst [$block getInsts] {
     if {[regexp {^cal_clk_leaf_([01]+)$} [$inst getName] -> path]} {
@@ -30,28 +31,17 @@ set resized {}
 foreach {depth sizes} $eco_balance_steps {
     lappend resized {*}[balance_clock_tree $leaf_paths $depth $sizes]
 }
-set resized [lsort -unique $resized]
-puts "eco: [llength $resized] clock drivers resized"
-if {[llength $resized]} {
-    remove_fillers
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    global_route -start_incremental
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $out_dir/drc_balance.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    extract_corners $out_dir
-    timing_summary $out_dir/timing_balanced.txt
-}
+puts "eco: [llength [lsort -unique $resized]] clock drivers resized"
+remove_fillers
+global_route -start_incremental
+repair_design_all_nets
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+extract_corners $out_dir
+timing_summary $out_dir/timing_balanced.txt
 
 # Repair
 # Only where the routed design misses. The repair extracts at the slow corner alone, so hold

@@ -27,6 +27,21 @@ foreach master $sram_masters {
 }
 set_net_routing -layers met1-met4 [get_nets [lsort -unique $port1_ties]]
 
+# State macro data inputs
+# The data pins of the state macros lie on met4 along their faces in the gaps, and the macro's
+# LEF gives each a small gate area. A met4 wire along the face breaks the side-area ratio of
+# met4, which the layout tool's own antenna check does not apply, so these nets keep below met4
+# up to the pin.
+set sram_inputs {}
+foreach sram [get_cells -quiet -filter "ref_name == $state_master" *] {
+    foreach pin [get_pins -quiet -of_objects $sram -filter "direction == input"] {
+        if {[string match din0* [get_name $pin]]} {
+            lappend sram_inputs [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+}
+set_net_routing -layers $sram_input_layers [get_nets [lsort -unique $sram_inputs]]
+
 # cal_clk trunk from the clock mux
 # The two wires from the clock mux to the halves of the die are the longest of the tree. On met5,
 # whose least width is 1.6 um, they would carry so much capacitance that their far ends miss the

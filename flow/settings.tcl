@@ -19,9 +19,13 @@ set state_master sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_masters [list $store_master $state_master]
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+# and2_0 beside a buf_1 or an o21ai_1 breaks npc.2 (ten markers in the first routed layout);
+# and2_1 has the same footprint and takes its place.
 set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
 }
+set npc_replacements {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
 set min_routing_layer met1
 set max_routing_layer met5
 
@@ -103,6 +107,8 @@ set cts_leaf_depth 9
 set cts_leaf_span 200.0
 set cts_clock_layers met4-met5
 set cts_first_layers met3-met4
+# The halves of the die branch this share of the way from their centres toward the clock mux.
+set cts_half_pull 0.3
 set cts_source_buffer sky130_fd_sc_hd__clkbuf_4
 # The drivers at depth 5 are sized to even out the tree, among cells whose steps of delay are
 # about 50 to 150 ps at the slow corner. On the routed wires the ECO sizes them again, and then
@@ -138,6 +144,7 @@ set grt_layer_adjustments {met1 0.15 met2 0.2 met3 0.1 met4 0.2 met5 0.1}
 set grt_setup_margin 0.05
 set grt_hold_margin 0.03
 set antenna_diode sky130_fd_sc_hd__diode_2
+set sram_input_layers met1-met3
 set antenna_ratio_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
