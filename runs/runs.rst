@@ -15,12 +15,13 @@ r02  9291f74 (tree)     placement         -0.132    -0.252    -0.53     n/a     
 r03  dd685eb            placement, tree   +0.085    0.000     -0.334    n/a       n/a    657,785
 r04  e88685a            GDS, sign-off     +0.232    0.000     +0.053    0         10     836,480
 r05  8cc9a3f            GDS, sign-off     +0.316    0.000     +0.072    0         20     826,892
+r06  cff6479            GDS, sign-off     +0.358    0.000     +0.033    0         0      838,060
 ===  =================  ================  ========  ========  ========  ========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
 parasitics; overflow is that left after detailed routing, and DRC counts the KLayout deck's
-markers (the router's own checker found none). The flow at the newest commit builds r04's layout
-again, to the same DEF content; r05 was taken back. Area from r04 on is the placed cell area after
+markers (the router's own checker found none). r05 was taken back, and the
+flow at the newest commit builds r06's layout to the same DEF content. Area from r04 on is the placed cell area after
 tree, repair and routing, without taps and fill.
 
 Records:
@@ -30,4 +31,5 @@ Records:
 * r03_trial_placement.rst: trial placement and trial tree
 * r04_first_full_pass.rst: first full pass and sign-off
 * r05_root_buffer_trial.rst: clock root buffer and tie-cell padding, taken back
+* r06_pending_items_closed.rst: antenna, npc.2 and trunk slew cleared
 * rtl_freeze.rst: RTL freeze and outline
