@@ -49,7 +49,13 @@ global-route overflow from 1,345 to 434 tracks.
 
 Sign-off's verdict was SIGNOFF FAIL only because the three pending rows of r04 no longer had
 anything under them ("nothing fails under the pending row ...: remove the row"); every other
-check passed, with IR drop 1.05% and power 134.6 mW. The rows were removed.
+check passed, with IR drop 1.05% and power 134.6 mW. The rows were removed (commit ecbddd9),
+and the whole sign-off ran again on the same layout with the empty list::
+
+   SIGNOFF PASS sumbawa_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The scan-shift simulation of this layout's final netlist shifted 1,463 cycles through all ten
+chains with every clock running and found every scan_out right.
 
 Worst slack by mode and corner in sign-off: setup +0.358 ns (func_a, ss), hold +0.033 ns (shift,
 ff).
