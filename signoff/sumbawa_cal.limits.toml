@@ -109,3 +109,8 @@ max = 0
 figure = "bench_rls_lanes"
 min = 3
 max = 6
+
+# Outline, frozen with the RTL: a 2:1 die at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3362000
