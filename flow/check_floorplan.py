@@ -175,9 +175,15 @@ def main():
     core = (min(box_of(n)[0] for _, n in store + state), min(box_of(n)[1] for _, n in state),
             max(box_of(n)[2] for _, n in store + state), max(box_of(n)[3] for _, n in store))
     width, height = core[2] - core[0], core[3] - core[1]
-    check.report("outline", abs(width / height - 2.0) < 0.02 and abs(width - float(settings["core_width"])) < 5
+    check.report("outline", abs(width - float(settings["core_width"])) < 5
                  and abs(height - float(settings["core_height"])) < 5,
                  f"core {width:.1f} x {height:.1f} um, plan {settings['core_width']} x {settings['core_height']}")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    die_area = die_width * die_height
+    check.report("die", abs(die_width - 2 * die_height) <= float(settings["die_aspect_tolerance"]) + 1e-6
+                 and die_area <= float(settings["die_area_limit"]),
+                 f"die {die_width:.2f} x {die_height:.2f} um, {die_area:,.0f} um2, 2:1 within "
+                 f"{settings['die_aspect_tolerance']} um and at most {float(settings['die_area_limit']):,.0f} um2")
     margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
     check.report("margin", all(abs(m - margin_x) < 2.8 for m in margins),
                  "die edge to core " + ", ".join(f"{m:.2f}" for m in margins) + f" um, plan {margin_x}")

@@ -28,8 +28,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set site_count [expr {int(floor($core_width / $site_width))}]
-set row_count [expr {int(floor($core_height / $row_height))}]
+set site_count [expr {int(floor($core_width / $site_width + 1e-6))}]
+set row_count [expr {int(floor($core_height / $row_height + 1e-6))}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 initialize_floorplan -site $site -sites $site_count -rows $row_count \

@@ -30,11 +30,14 @@ set min_routing_layer met1
 set max_routing_layer met5
 
 # Floorplan
-# The core is a 2:1 rectangle that holds the macros and the standard cells at 46% of the area
-# left over. The margin carries the ties of the SRAMs' second port.
-set core_width 2544.3
-set core_height 1273.0
+# The die is a 2:1 rectangle, long axis west to east, whose core holds the macros and the
+# standard cells at 46% of the area left over. 464 rows and 5,563 sites give a die of
+# 2,589.34 x 1,294.72 um with the margins, which carry the ties of the SRAMs' second port.
+set core_width 2558.98
+set core_height 1262.08
 set core_margin 15.0
+set die_aspect_tolerance 0.46
+set die_area_limit 3362000
 set store_channel 20.0
 set macro_halo 4.0
 set tap_distance 14
@@ -86,7 +89,7 @@ set rc_clk_skew_limit 0.5
 # Standard cells start at 46% of the core outside the macros. Placement repair adds buffers,
 # about eight points, and the tree and hold repair add more before routing.
 set start_utilization 0.46
-set check_start_tolerance 0.01
+set check_start_tolerance 0.005
 set check_utilization_max 0.60
 set check_band_density_max 0.62
 

@@ -33,7 +33,13 @@ def broken_chain(text):
     return re.sub(r"(- scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ \S+ \)", r"\1", text, count=1)
 
 
+def earlier_outline(text):
+    # The die of the first full pass, 2,574.62 x 1,305.60 um, which is 1.97:1.
+    return re.sub(r"DIEAREA \( 0 0 \) \( \d+ \d+ \)", "DIEAREA ( 0 0 ) ( 2574620 1305600 )", text, count=1)
+
+
 CASES = [
+    ("die of the first full pass", earlier_outline, "FAIL die"),
     ("unturned state macro", unturned_state_macro, "FAIL state row"),
     ("bus pin on the wrong edge", north_bus_pin, "FAIL pins radar-cube input"),
     ("broken scan chain", broken_chain, "FAIL scan chains"),
