@@ -215,7 +215,8 @@ def main():
                  + ", ".join(components[n]["orient"] for _, n in state))
     gaps = [box_of(state[i + 1][1])[0] - box_of(state[i][1])[2] for i in range(len(state) - 1)]
     plan_gap = (width - sum(box_of(n)[2] - box_of(n)[0] for _, n in state)) / 4
-    check.report("state gaps", len(gaps) == 4 and all(abs(g - plan_gap) < 4 for g in gaps),
+    # Each state macro may move by up to a gcell to put its data face on the gcell grid.
+    check.report("state gaps", len(gaps) == 4 and all(abs(g - plan_gap) < float(settings["gcell_size"]) for g in gaps),
                  "gaps " + ", ".join(f"{g:.1f}" for g in gaps) + f" um, plan {plan_gap:.1f} each")
     data_faces = [face(n, "dout0[0]") for _, n in state]
     edge_facing = [i for i, f in enumerate(data_faces) if (i == 0 and f == "west") or (i == 4 and f == "east")]

@@ -88,6 +88,34 @@ foreach name $store x $store_x orient $store_orient {
 lassign [master_size $state_master] state_height state_width
 set gap [expr {($core_width - 5 * $state_width) / 4}]
 set state_orient {MYR90 R270 MYR90 R270 R270}
+
+# A data face that ends deep inside a gcell leaves that gcell little room beside its pins, and
+# the global router overflowed there. Each state macro moves by whole sites, within the core,
+# until its data face enters its gcell by a small overlap only.
+proc face_on_grid {x width face} {
+    global site_width gcell_size face_overlap core_left core_right
+    lassign $face_overlap least most
+    for {set step 0} {$step < 2 * $gcell_size / $site_width} {incr step} {
+        foreach shift [list $step [expr {-$step}]] {
+            set left [expr {$x + $shift * $site_width}]
+            if {$left < $core_left - 1e-6 || $left + $width > $core_right + 1e-6} {
+                continue
+            }
+            if {$face eq "east"} {
+                set edge [expr {$left + $width}]
+                set overlap [expr {$edge - floor($edge / $gcell_size + 1e-9) * $gcell_size}]
+            } else {
+                set overlap [expr {ceil($left / $gcell_size - 1e-9) * $gcell_size - $left}]
+            }
+            if {$overlap >= $least && $overlap <= $most} {
+                return $left
+            }
+        }
+    }
+    error "no place for a state macro near $x with its $face face on the gcell grid"
+}
+
+set state_x {}
 set index 0
 foreach name $state orient $state_orient {
     if {$index == 4} {
@@ -95,7 +123,9 @@ foreach name $state orient $state_orient {
     } else {
         set x [expr {$core_left + [snap [expr {$index * ($state_width + $gap)}] $site_width]}]
     }
+    set x [face_on_grid $x $state_width [expr {$orient eq "MYR90" ? "east" : "west"}]]
     place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orient -exact
+    lappend state_x $x
     incr index
 }
 
@@ -153,8 +183,8 @@ set pocket_left [expr {[lindex $store_x 1] + $store_width + $pin_edge_clearance}
 set pocket_right [expr {[lindex $store_x 2] - $pin_edge_clearance}]
 set gaps {}
 for {set index 0} {$index < 4} {incr index} {
-    set left [expr {$core_left + [snap [expr {$index * ($state_width + $gap)}] $site_width] + $state_width}]
-    set right [expr {$core_left + [snap [expr {($index + 1) * ($state_width + $gap)}] $site_width]}]
+    set left [expr {[lindex $state_x $index] + $state_width}]
+    set right [lindex $state_x [expr {$index + 1}]]
     lappend gaps [list [expr {$left + $pin_edge_clearance}] [expr {$right - $pin_edge_clearance}]]
 }
 proc region {edge span} {
@@ -192,9 +222,11 @@ global_connect
 # The gates, the OR gate and the flops of the clock mux stand right under the clk_sa and clk_sb
 # pins, so that the sources reach the gates without a tree of their own. The cal_clk tree then
 # starts at the OR gate with one driver per half of the die. Both ranks of the pass-through
-# stand in a strip across most of the band's height at the centre, so that the bus wires come
-# in and leave over many tracks, and the rc_clk tree stays one compact cluster fed from the
-# nearest south gap.
+# stand in a strip at the centre that rises from the state row over most of the band, so that
+# the bus wires come in and leave over many tracks, and the rc_clk tree stays one compact cluster
+# fed from the nearest south gap. The placer keeps other cells out of the strip, so it stops
+# short of the store row and leaves the band's two halves a passage above it. A strip across
+# the whole band walled them apart and overflowed the global router beside it.
 proc keep_in_region {name insts box type} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -208,7 +240,6 @@ proc keep_in_region {name insts box type} {
     }
 }
 set centre_x [expr {($core_left + $core_right) / 2}]
-set centre_y [expr {($core_bottom + $core_top) / 2}]
 
 # The clock mux is the cell that drives cal_clk, the clock gates that feed it and the flops on
 # clk_sa and clk_sb, and the pass-through is every register on rc_clk.
@@ -234,8 +265,8 @@ set mux_y [expr {$core_top - $row_height - $height / 2}]
 keep_in_region clock_mux $mux_cells [list [expr {$mux_x - $width / 2}] [expr {$mux_y - $height / 2}] \
     [expr {$mux_x + $width / 2}] [expr {$mux_y + $height / 2}]] EXCLUSIVE
 lassign $pass_through_box width height
-keep_in_region pass_through $pass_flops [list [expr {$centre_x + $clock_mux_gap}] [expr {$centre_y - $height / 2}] \
-    [expr {$centre_x + $clock_mux_gap + $width}] [expr {$centre_y + $height / 2}]] INCLUSIVE
+keep_in_region pass_through $pass_flops [list [expr {$centre_x + $clock_mux_gap}] $band_bottom \
+    [expr {$centre_x + $clock_mux_gap + $width}] [expr {$band_bottom + $height}]] INCLUSIVE
 
 write_db $out_dir/$top.odb
 write_def $out_dir/$top.def

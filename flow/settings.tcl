@@ -40,10 +40,14 @@ set die_aspect_tolerance 0.46
 set die_area_limit 3362000
 set store_channel 20.0
 set macro_halo 4.0
+# The global router's gcells are 6.9 um squares from the die origin. A state macro's data face
+# enters its gcell by this much at most.
+set gcell_size 6.9
+set face_overlap {0.4 1.4}
 set tap_distance 14
 set clock_mux_box {48.0 21.76}
 set clock_mux_gap 20.0
-set pass_through_box {160.0 300.0}
+set pass_through_box {100.0 300.0}
 
 # Pins
 set pin_hor_layer met3
