@@ -8,6 +8,7 @@ KIT := $(BUILD)/kit
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SDC_FUNC_A := constraints/func_a.sdc
+SDC_SYNTH := constraints/synthesis.sdc
 MODES := func_a func_b shift
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_VIEWS := $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef $(KIT)/$(sram)_TT_1p8V_25C.lib)
@@ -19,7 +20,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk
 export BUILD_DIR := $(BUILD)
 export KIT_DIR := $(KIT)
 
-.PHONY: synth floorplan place cts_trial report images check ci runtimes FORCE
+.PHONY: synth floorplan place cts_trial report images congestion_map check ci runtimes FORCE
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -27,6 +28,7 @@ place: $(BUILD)/place/$(TOP).odb
 cts_trial: $(BUILD)/cts_trial/clock_figures.txt
 report: $(BUILD)/report/timing_func_a.rpt
 images: $(BUILD)/report/$(TOP)_floorplan.png $(BUILD)/report/$(TOP)_place.png
+congestion_map: $(BUILD)/route/congestion.png
 
 # Function sign-off, the flow through placement with its checks, equivalence of the placed
 # netlist and early sign-off, closing with one line of counts
@@ -63,7 +65,7 @@ $(BUILD)/synth/inputs.sha256: FORCE | $(KIT_VIEWS)
 	$(call stamp,tools/synth.tcl tools/tools.mk $(RTL) $(CONSTRAINTS) $(KIT_VIEWS))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
-	$(call run,synth,$(call synth_step,$(BUILD)/synth,$(SDC_FUNC_A),$(KIT),$(RTL)))
+	$(call run,synth,$(call synth_step,$(BUILD)/synth,$(SDC_SYNTH),$(KIT),$(RTL)))
 
 # Floorplan, power grid and scan flops
 $(BUILD)/floorplan/inputs.sha256: FORCE | $(BUILD)/synth/$(TOP).v
@@ -102,6 +104,11 @@ $(BUILD)/report/$(TOP)_%.png: $(BUILD)/%/$(TOP).def flow/image.tcl flow/settings
 	@mkdir -p $(BUILD)/report
 	IMAGE_STAGE=$* $(call image_step,flow/image.tcl) > $(BUILD)/report/image_$*.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/report/image_$*.log; exit 1)
+
+# Global-route overflow over the floorplan
+$(BUILD)/route/congestion.png: $(BUILD)/route/$(TOP).def flow/congestion_map.py
+	python3 flow/congestion_map.py --def $< $(foreach sram,$(SRAMS),--lef $(KIT)/$(sram).lef) \
+		--report $(BUILD)/route/congestion.rpt --out $@
 
 # Checks of the placed design
 # Each mode's constraints must time every endpoint and match what they name, every macro must be
