@@ -101,6 +101,11 @@ module ahb_regs #(
   logic        enable;
   logic [10:0] chirp_len_clamped;
   logic [3:0]  forget_shift_clamped;
+  logic        enable_falls;
+  logic        stop_toggle;
+  logic        stop_again;
+  logic        stop_done_h;
+  logic        stopping;
 
   // bus bits without a function here
   logic        unused_bits;
@@ -112,6 +117,9 @@ module ahb_regs #(
   logic        ack_c;
   logic        outstanding;
   logic [31:0] data_c;
+  logic        stop_toggle_c;
+  logic        enable_last;
+  logic        stop_done_c;
 
   // core state seen from hclk
   sync_2ff u_sync_core_ready (
@@ -126,6 +134,13 @@ module ahb_regs #(
     .rst_n (1'b1),
     .d     (core_busy),
     .q     (busy_h)
+  );
+
+  sync_2ff u_sync_stop_done (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (stop_done_c),
+    .q     (stop_done_h)
   );
 
   sync_2ff u_sync_ack (
@@ -199,13 +214,14 @@ module ahb_regs #(
   end
 
   // Writes go only to CTRL and the configuration, and never while the core is in reset.
-  // The configuration takes writes only while ENABLE is 0 and the core is idle.
+  // The configuration takes writes only while ENABLE is 0, the core is idle and the last fall of
+  // ENABLE has been returned by the core.
   assign refuse = (hsize != 3'b010)
                 | (haddr[1:0] != 2'b00)
                 | (kind == KIND_NONE)
                 | (hwrite & (kind == KIND_FIXED || kind == KIND_CORE))
                 | (~core_ready_h & (hwrite | kind == KIND_CORE))
-                | (hwrite & kind == KIND_CONFIG & (enable | busy_h));
+                | (hwrite & kind == KIND_CONFIG & (enable | busy_h | stopping | stop_again));
 
   // transfer state
   always_comb begin
@@ -372,6 +388,27 @@ module ahb_regs #(
     end
   end
 
+  // Stop handshake
+  // A dec_sof in the last cal_clk cycles of ENABLE starts a frame whose busy reaches hclk well
+  // after ENABLE has fallen there. Each fall therefore sends a toggle to cal_clk, which returns it
+  // only once the core is idle with ENABLE low, and configuration writes wait for it. A fall while
+  // one is still out is sent after that one returns, so that at most one toggle is ever in flight.
+  assign enable_falls = enable & (((state == S_CTRL) & ~hwdata[1] & ~hwdata[0])
+                                | ((state == S_CORE) & req_h & ack_h & restart_h & ~enable_after));
+  assign stopping = stop_toggle ^ stop_done_h;
+
+  always_ff @(posedge hclk) begin
+    if (!core_ready_h) begin
+      stop_toggle <= 1'b0;
+      stop_again <= 1'b0;
+    end else if (enable_falls && stopping) begin
+      stop_again <= 1'b1;
+    end else if (enable_falls || (stop_again && !stopping)) begin
+      stop_toggle <= ~stop_toggle;
+      stop_again <= 1'b0;
+    end
+  end
+
   // cal_clk half, cleared by either side's reset
   assign chan_rst_n = hrst_cal_n & core_rst_n;
 
@@ -457,5 +494,26 @@ module ahb_regs #(
     .d     (enable),
     .q     (cal_enable)
   );
+
+  sync_2ff u_sync_stop (
+    .clk   (cal_clk),
+    .rst_n (core_rst_n),
+    .d     (stop_toggle),
+    .q     (stop_toggle_c)
+  );
+
+  // A frame started in the last cycle of cal_enable shows in core_busy two cycles later, so the
+  // toggle is returned only after cal_enable has been low for two cycles as well.
+  always_ff @(posedge cal_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      enable_last <= 1'b0;
+      stop_done_c <= 1'b0;
+    end else begin
+      enable_last <= cal_enable;
+      if (!cal_enable && !enable_last && !core_busy) begin
+        stop_done_c <= stop_toggle_c;
+      end
+    end
+  end
 
 endmodule

@@ -102,6 +102,11 @@ from = ["u_ahb.enable*"]
 reason = "CTRL.ENABLE reaches cal_clk through a two-flop synchronizer."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.stop_toggle*", "u_ahb.stop_done_c*"]
+reason = "Each fall of ENABLE sends a toggle to cal_clk, which the core returns to hclk once it is idle, each way through a two-flop synchronizer."
+
+[[crossing]]
 scheme = "static"
 from = ["u_ahb.cfg_*"]
 reason = "The configuration registers take writes only while ENABLE is low and the core is idle, so they are static whenever the core uses them."
