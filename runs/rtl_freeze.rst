@@ -25,3 +25,26 @@ Die                    2,574.62     1,305.60     3,361,400
 
 The die adds a margin of 15.18 um on the west and east and 16.32 um on the north and south,
 whole sites and rows of at least 15 um. The starting utilization at the floorplan is 45.9%.
+
+Changes after the freeze
+========================
+
+The review table's finding F3 changed the AHB slave in 89fe36d. ENABLE falls in hclk first, and
+a ``dec_sof`` in the two or three ``cal_clk`` cycles before the synchronized ENABLE falls still
+starts a frame. That frame's busy reaches hclk up to about 60 ns later, so a configuration write
+in between was accepted while the frame ran, and the configuration was not static for the core as
+the crossing list states. Every fall of ENABLE now sends a toggle to ``cal_clk``, the core returns
+it once it is idle with ENABLE low, and configuration writes are refused until it is back.
+
+Synthesis maps the change with 8 more registers. The cell totals are the synthesis log's
+summary line for the RTL before and after the change:
+
+=================  ==========  ==========  ============
+Synthesis          Cells       Registers   Area um2
+=================  ==========  ==========  ============
+Before (c12b238)   48,538      12,083      2,389,869.5
+After (89fe36d)    48,320      12,091      2,389,565.4
+=================  ==========  ==========  ============
+
+The 218 fewer cells come from a mapping that differs over many cell types across the whole
+design, and the area changed by 0.01%, so the outline stays as frozen.
