@@ -58,7 +58,8 @@
       "+test=frames",
       "+test=switch +seed=5",
       "+test=restart",
-      "+test=scan"
+      "+test=scan",
+      "+test=enable_fall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -352,7 +352,7 @@ if any of these holds:
   or a word above 4;
 * it writes a read-only register (ID, CAPABILITY, STATUS, a counter, the state window);
 * it writes a configuration register (CHIRP_LEN to R_MIN) while ENABLE is 1 or STATUS.busy, as
-  seen in hclk, is 1;
+  seen in hclk, is 1, or before the core has returned the last fall of ENABLE (see CTRL);
 * it writes any register, or reads STATUS, a counter or the state window, while the core is in
   reset as seen in hclk;
 * the core enters reset while the transfer waits for it, before the answer has reached hclk.
@@ -498,6 +498,27 @@ ENABLE reaches the core through a two-flop synchronizer. While it is 1, new fram
 When it falls, the frame being captured is aborted and frames already complete are processed as
 usual.
 
+A ``dec_sof`` that arrives just before the core sees ENABLE at 0 still starts a frame, and its
+busy reaches hclk only after ENABLE has fallen there. Every fall of ENABLE is therefore sent to the
+core, which returns it once it has seen ENABLE at 0 for two cycles and is idle, and configuration
+writes are refused until it is back. The fall takes two or three ``cal_clk`` edges into the core,
+the core returns it two edges later (three when a frame started and was aborted), and the return
+takes two or three hclk edges. Counting the cycle directly behind the CTRL write that clears
+ENABLE as cycle 1, a configuration write gets this response when no frame was complete and no
+restart was pending at the fall:
+
+======================  ================  ======================
+Clock                   ERROR in cycles   OKAY from cycle
+======================  ================  ======================
+func_a (clk_sa)         1 to 4            8
+func_b (clk_sb)         1 to 5            10
+======================  ================  ======================
+
+Between the two, either response can occur. If ENABLE rises and falls again before the core has
+returned the first fall, the second is sent once the first is back, so the refusal can last up to
+twice as long. A write of CTRL with RESTART = 1 and ENABLE = 0 clears ENABLE when the restart has
+been taken, and the clear then keeps the configuration locked as busy.
+
 A restart waits until no frame is being processed and the filter pipeline is empty. It then writes
 every one of the 192 records with g = s = 0, p11 = p22 = RLS_P0 and p12 = 0, one record per cycle
 (192 cycles), and no new processing starts until the last record is written. Frames completed
@@ -635,6 +656,16 @@ meet a reset are under Resets.
    * - ENABLE falling mid-frame
      - The frame being captured is aborted once the core sees ENABLE at 0. Complete frames are
        processed as usual. A ``dec_sof`` is ignored until ENABLE is 1 again.
+   * - ENABLE falling and a ``dec_sof`` close to it
+     - A ``dec_sof`` taken at the first ``dec_clk`` edge after the hclk edge at which ENABLE
+       falls, or earlier, starts a frame, which is aborted once the core sees ENABLE at 0 and is
+       counted once in ABORT_COUNT. One taken at the second edge may start such a frame or be
+       ignored, and one taken at the third edge or later is ignored.
+   * - Configuration write behind a fall of ENABLE
+     - ERROR in the first cycles and OKAY later, as the cycle table under CTRL gives, whether or
+       not a ``dec_sof`` started a frame just before the fall. After ERROR the register keeps its
+       value, and after OKAY it holds the written value, clamped. No frame ever runs with a
+       value written after it started.
    * - An abort and a sample in the same cycle
      - The abort comes first. The sample is not taken for the old frame, and if it carries
        ``dec_sof`` with ENABLE at 1 it starts the next frame. The frame counts as one abort.

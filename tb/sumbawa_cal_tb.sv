@@ -1885,6 +1885,212 @@ module sumbawa_cal_tb;
   end
 
   //--------------------------------------------------------------------------
+  // Configuration writes behind a fall of ENABLE
+  //--------------------------------------------------------------------------
+
+  // Cycle bounds of the Sumbawa-CAL interface (Register port, CTRL), counted from the cycle
+  // directly behind the CTRL write that clears ENABLE
+  localparam int FALL_ERROR_LAST_A  = 4;
+  localparam int FALL_ERROR_LAST_B  = 5;
+  localparam int FALL_OKAY_FIRST_A  = 8;
+  localparam int FALL_OKAY_FIRST_B  = 10;
+  localparam int FALL_SOF_FIRST     = -2;
+  localparam int FALL_SOF_LAST      = 4;
+  localparam int FALL_SOF_NONE      = FALL_SOF_LAST + 1;
+  localparam int FALL_CYCLES        = 10;
+  localparam int FALL_DOUBLE_CYCLES = 12;
+
+  logic [31:0] fall_config [6];
+  int          fall_aborts;
+  int          fall_okay_seen [2];
+  int          fall_error_seen [2];
+
+  function automatic logic [31:0] config_stored(logic [15:0] address, logic [31:0] data);
+    logic [10:0] length;
+    case (address)
+      ADDR_CHIRP_LEN: begin
+        length = data[10:0];
+        if (length < 11'd16)
+          length = 11'd16;
+        if (length > 11'd1024)
+          length = 11'd1024;
+        return {21'd0, length};
+      end
+      ADDR_RLS_CFG: return {19'd0, data[12:8], 4'd0, (data[3:0] < 4'd2) ? 4'd2 : data[3:0]};
+      ADDR_RLS_P0, ADDR_R_MIN: return (data[15:0] == 16'd0) ? 32'd1 : {16'd0, data[15:0]};
+      default: return {16'd0, data[15:0]};
+    endcase
+  endfunction
+
+  // a value that the register does not hold yet
+  function automatic logic [31:0] fall_new_value(int word);
+    logic [31:0] value;
+    logic [15:0] address;
+    address = ADDR_CHIRP_LEN + 16'(4 * word);
+    do
+      value = random.next();
+    while (config_stored(address, value) == fall_config[word]);
+    return value;
+  endfunction
+
+  // The dec_sof that the sample port takes at cal_clk edge `position` after the fall (edge 0 is
+  // the last one before it), pushed to the decimator one edge ahead.
+  task automatic fall_sof(realtime fall, int position);
+    real period;
+    period = (clock_source == SOURCE_SB) ? period_sb_ns : period_sa_ns;
+    wait_until(fall + real'(position - 2) * period);
+    @(posedge dec_clk);
+    queue_frame(-1, RECEIVERS, 0, 0);
+  endtask
+
+  // One case: ENABLE set and seen by the core, then cleared by a CTRL write (three, with ENABLE
+  // 0, 1 and 0, when `twice` is set), with a dec_sof at sample edge `sof_edge` and a write of
+  // configuration word `word` in the `cycle`-th hclk cycle behind the last CTRL write.
+  task automatic fall_case(int sof_edge, int word, int cycle, bit twice, bit on_sb);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] aborts;
+    realtime     fall;
+    int          controls;
+    int          index;
+    bit          refused;
+    string       name;
+
+    address = ADDR_CHIRP_LEN + 16'(4 * word);
+    value = fall_new_value(word);
+    name = $sformatf("%s, dec_sof at edge %0d, word %h written in cycle %0d%s",
+                     on_sb ? "clk_sb" : "clk_sa", sof_edge, address, cycle,
+                     twice ? " after ENABLE 0, 1, 0" : "");
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    wait_hclk_edges(4);
+
+    // The first CTRL write goes out three cycles from here, so that the earliest dec_sof can be
+    // placed before it. ENABLE falls at the end of the last CTRL write's wait state.
+    ahb_wait_idle();
+    @(posedge hclk);
+    controls = twice ? 3 : 1;
+    fall = $realtime + period_h_ns * real'(5 + 2 * (controls - 1));
+    sequence_count = controls + cycle;
+    sequence_burst = 0;
+    for (index = 0; index < sequence_count; index++) begin
+      sequence_addr[index] = ADDR_ID;
+      sequence_write[index] = 1'b0;
+      sequence_size[index] = HSIZE_WORD;
+      sequence_check[index] = CHECK_VALUE;
+      sequence_expected[index] = ID_VALUE;
+      sequence_mask[index] = '1;
+    end
+    for (index = 0; index < controls; index++) begin
+      sequence_addr[index] = ADDR_CTRL;
+      sequence_write[index] = 1'b1;
+      sequence_wdata[index] = 32'(index % 2) << CTRL_ENABLE;
+      sequence_check[index] = CHECK_OKAY;
+    end
+    index = sequence_count - 1;
+    sequence_addr[index] = address;
+    sequence_write[index] = 1'b1;
+    sequence_wdata[index] = value;
+    sequence_check[index] = CHECK_NONE;
+    fork
+      begin
+        wait_hclk_edges(3);
+        #(ahb_drive_ns);
+        ahb_run_sequence(1);
+      end
+      if (sof_edge != FALL_SOF_NONE)
+        fall_sof(fall, sof_edge);
+    join
+    refused = sequence_error[index];
+
+    if (!refused && cycle <= (on_sb ? FALL_ERROR_LAST_B : FALL_ERROR_LAST_A))
+      fail($sformatf("%s: taken, ERROR expected", name));
+    if (refused && !twice && cycle >= (on_sb ? FALL_OKAY_FIRST_B : FALL_OKAY_FIRST_A))
+      fail($sformatf("%s: refused, OKAY expected", name));
+    if (refused)
+      fall_error_seen[on_sb]++;
+    else
+      fall_okay_seen[on_sb]++;
+
+    // the register follows the response, and a frame started before the fall is aborted
+    wait_hclk_edges(FALL_OKAY_FIRST_A);
+    if (!refused)
+      fall_config[word] = config_stored(address, value);
+    read_expect(address, fall_config[word]);
+    read_ok(ADDR_ABORT_COUNT, aborts);
+    if (sof_edge <= 1)
+      fall_aborts++;
+    if (sof_edge == 2 && int'(aborts) == fall_aborts + 1)
+      fall_aborts++;
+    if (int'(aborts) != fall_aborts)
+      fail($sformatf("%s: ABORT_COUNT %0d, expected %0d", name, aborts, fall_aborts));
+  endtask
+
+  task automatic fall_sweep(bit on_sb);
+    logic [31:0] status;
+
+    for (int word = 0; word < 6; word++)
+      read_ok(ADDR_CHIRP_LEN + 16'(4 * word), fall_config[word]);
+    read_ok(ADDR_ABORT_COUNT, status);
+    fall_aborts = int'(status);
+
+    for (int sof_edge = FALL_SOF_FIRST; sof_edge <= FALL_SOF_NONE; sof_edge++)
+      for (int word = 0; word < 6; word++)
+        for (int cycle = 1; cycle <= FALL_CYCLES; cycle++)
+          fall_case(sof_edge, word, cycle, 0, on_sb);
+
+    // a second fall while the first is still out waits for it
+    for (int cycle = 1; cycle <= FALL_DOUBLE_CYCLES; cycle++)
+      fall_case(FALL_SOF_NONE, cycle % 6, cycle, 1, on_sb);
+
+    // a restart that clears ENABLE keeps the configuration locked through its clear
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    wait_hclk_edges(8);
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_RESTART));
+    access_error(1, ADDR_RLS_P0);
+    wait_restart_done("restart behind ENABLE");
+    wait_hclk_edges(2 * FALL_OKAY_FIRST_B);
+    read_expect(ADDR_CTRL, 32'd0);
+    read_expect(ADDR_STATUS, 32'(on_sb) << STATUS_CLK_SB, 32'h0000_003F);
+    read_expect(ADDR_FRAME_COUNT, 32'(on_sb));
+    note($sformatf("%s: %0d writes refused, %0d taken, %0d frames aborted",
+                   on_sb ? "clk_sb" : "clk_sa", fall_error_seen[on_sb], fall_okay_seen[on_sb],
+                   fall_aborts));
+  endtask
+
+  // After each sweep the model's configuration is written back and a frame of the model's
+  // pool must come out word for word.
+  task automatic run_enable_fall();
+    bring_up(0);
+    configure();
+    restart_and_enable();
+    fall_sweep(0);
+    configure();
+    restart_and_enable();
+    queue_scenes(0, 1, 0, 0);
+    wait_words(1, 2 * frame_cycles() + 6000, "enable_fall, clk_sa");
+    write_ok(ADDR_CTRL, 32'd0);
+    wait_idle("enable_fall, clk_sa");
+
+    cal_clk_sel = 1'b1;
+    wait_source(SOURCE_SB, 4000, "switch to clk_sb");
+    wait_dec_edges(16);
+    fall_sweep(1);
+    configure();
+    restart_and_enable();
+    queue_scenes(0, 1, 0, 0);
+    wait_words(1, 2 * frame_cycles() + 6000, "enable_fall, clk_sb");
+    check_counters(2, fall_aborts, 0, 2 * WORDS_PER_FRAME);
+  endtask
+
+  initial begin
+    wait (run_started);
+    if (test_name == "enable_fall") begin
+      run_enable_fall();
+      run_finished = 1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
 
@@ -1948,6 +2154,7 @@ module sumbawa_cal_tb;
       "reset_both":   watchdog_ns = 4000000.0;
       "restart":      watchdog_ns = 1600000.0;
       "scan":         watchdog_ns = 100000.0;
+      "enable_fall":  watchdog_ns = 3000000.0;
       default:        watchdog_ns = 1600000.0;
     endcase
     fork
@@ -1959,7 +2166,7 @@ module sumbawa_cal_tb;
 
     case (test_name)
       "workload", "func_b", "ahb", "backpressure", "reset_cal", "reset_h", "reset_both", "frames",
-      "switch", "restart", "scan": begin
+      "switch", "restart", "scan", "enable_fall": begin
         run_started = 1;
         wait (run_finished);
       end
