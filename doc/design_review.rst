@@ -144,11 +144,15 @@ while writing the specification. Bench runs are named as in ``design.json`` (``t
      - ``LANES`` = 3 by the sizing rule, and the outline follows the measured area at 46%.
      - Run records r01 to r03
    * - F3
-     - Ours, open. ENABLE falls in hclk while a dec_sof arrives in the two or three cal_clk
-       cycles before the synchronized enable falls, so a frame starts; core_busy then takes up to
-       about 60 ns to reach hclk, and a CHIRP_LEN write in that window is accepted while the
-       frame runs.
+     - Ours. ENABLE falls in hclk while a dec_sof arrives in the two or three cal_clk cycles
+       before the synchronized enable falls, so a frame starts. core_busy then takes up to about
+       60 ns to reach hclk, and a CHIRP_LEN write in that window was accepted while the frame ran.
      - minor
-     - None yet. The fix is to refuse configuration writes for a few hclk cycles after ENABLE
-       falls, or until the synchronized busy has been seen low twice.
-     - Not covered: no run writes the configuration in that window
+     - Every fall of ENABLE is sent to cal_clk and returned by the core once it is idle and has
+       seen ENABLE at 0 for two cycles. Configuration writes are refused until it is back, for
+       the first 4 hclk cycles behind the CTRL write at least (5 in func_b), and a second fall
+       waits for the first to return. Changed after the RTL freeze (RTL freeze, Changes after
+       the freeze).
+     - ``test=enable_fall``: a dec_sof at every cal_clk edge from two before to four after the
+       fall, and a write of every configuration word in each of the 10 hclk cycles behind it, on
+       clk_sa and on clk_sb, then a model frame on each

@@ -109,7 +109,7 @@ reason = "Each fall of ENABLE sends a toggle to cal_clk, which the core returns 
 [[crossing]]
 scheme = "static"
 from = ["u_ahb.cfg_*"]
-reason = "The configuration registers take writes only while ENABLE is low and the core is idle, so they are static whenever the core uses them."
+reason = "The configuration registers take writes only while ENABLE is low, STATUS.busy is low in hclk and the core has returned the last fall of ENABLE, which it does only once it has seen ENABLE low for two cycles and is idle. A frame that starts just before ENABLE falls therefore never sees a write, so the registers are static whenever the core uses them. The bench run test=enable_fall places a dec_sof and a write in every cycle around a fall."
 
 [[crossing]]
 scheme = "synchroniser"
