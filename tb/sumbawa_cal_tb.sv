@@ -1426,6 +1426,9 @@ module sumbawa_cal_tb;
     queue_scenes(0, 1, 0, 0);
     wait_words(1, 2 * frame_cycles() + 6000, "reset_cal, func_b");
     check_counters(1, 0, 0, WORDS_PER_FRAME);
+
+    core_reset_read_sweep();
+    core_reset_restart_sweep();
   endtask
 
   // the bus reset at its minimum length; the slave takes a transfer in its first cycle after it
@@ -1484,6 +1487,9 @@ module sumbawa_cal_tb;
     if (error)
       fail("first write after the bus reset ended with ERROR");
     read_expect(ADDR_CTRL, 32'd0);
+
+    bus_reset_read_sweep();
+    bus_reset_restart_sweep();
   endtask
 
   // A random configuration and random samples give a random start state. In a complete frame
@@ -1536,7 +1542,9 @@ module sumbawa_cal_tb;
     int read_steps;
     int write_steps;
 
-    bring_up(0);
+    power_up_at_minimum();
+    mux_reset_sweep(1);
+    mux_reset_sweep(0);
     gd_checking = 0;
     random_traffic(TRAFFIC_WILD);
 
@@ -1790,6 +1798,591 @@ module sumbawa_cal_tb;
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_FRAME_COUNT, 32'd0);
     read_expect(ADDR_STATUS, 32'd0, 32'h0000_003F);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Reset sweeps: each reset at its minimum length in every cycle of a crossing
+  //--------------------------------------------------------------------------
+
+  // Figures of the interface specification (Sumbawa-CAL interface, Resets and Register port)
+  localparam real MUX_RETURN_NS       = 226.7;
+  localparam int  REFUSAL_EDGES       = 3;
+  localparam int  STATUS_WAITS_MIN    = 6;
+  localparam int  STATE_WAITS_MIN     = 9;
+  localparam int  RESTART_WAITS_MIN   = 7;
+
+  // Reset starts 6.5 ns apart fall at least once into every cal_clk cycle and three times into
+  // every hclk cycle. The quarter nanosecond keeps every release off an hclk edge.
+  localparam real SWEEP_STEP_NS       = 6.5;
+  localparam real SWEEP_SKEW_NS       = 0.25;
+  localparam real TIME_TOLERANCE_NS   = 0.1;
+
+  realtime hclk_rise = 0;
+  realtime dec_rise = -100.0;
+  realtime sa_run_start = 0;
+
+  always @(posedge hclk) hclk_rise = $realtime;
+
+  // first rise of the present run of clk_sa periods on dec_clk
+  always @(posedge dec_clk) begin
+    realtime interval;
+    interval = $realtime - dec_rise;
+    if (interval < period_sa_ns - 0.05 || interval > period_sa_ns + 0.05)
+      sa_run_start = $realtime;
+    dec_rise = $realtime;
+  end
+
+  function automatic realtime next_hclk_edge();
+    realtime sampled;
+    sampled = hclk_rise + period_h_ns;
+    if (sampled <= $realtime)
+      sampled += period_h_ns;
+    return sampled;
+  endfunction
+
+  // delay to the next moment at which the fabric may assert hresetn and release it one period later
+  function automatic real bus_reset_delay();
+    real phase;
+    phase = $realtime - hclk_rise;
+    if (phase < 0.5)
+      return 0.5 - phase;
+    if (phase > 10.0)
+      return period_h_ns - phase + 0.5;
+    return 0.0;
+  endfunction
+
+  function automatic logic [159:0] cleared_record(logic [15:0] p0);
+    logic [159:0] record;
+    record = '0;
+    record[111:96] = p0;
+    record[127:112] = p0;
+    return record;
+  endfunction
+
+  // Reads presented at once, within the hclk cycle that follows 'since' (the end of a bus reset)
+  int          after_count = 0;
+  logic [15:0] after_address [3];
+  logic [31:0] after_data [3];
+  bit          after_error [3];
+  realtime     after_edge [3];
+
+  task automatic present_reads(realtime since);
+    realtime sampled;
+    wait (!ahb_busy && ahb_completed == ahb_requested);
+    sampled = next_hclk_edge();
+    if (sampled - since > period_h_ns)
+      fail("bench: reads after a bus reset missed its first cycle");
+    sequence_count = after_count;
+    sequence_burst = 0;
+    for (int index = 0; index < after_count; index++) begin
+      sequence_addr[index] = after_address[index];
+      sequence_write[index] = 1'b0;
+      sequence_size[index] = HSIZE_WORD;
+    end
+    ahb_run_sequence(1);
+    for (int index = 0; index < after_count; index++) begin
+      after_data[index] = sequence_rdata[index];
+      after_error[index] = sequence_error[index] || sequence_aborted;
+      after_edge[index] = sampled;
+      sampled += (sequence_waits[index] + 1) * period_h_ns;
+    end
+  endtask
+
+  // ID, CHIRP_LEN and STATUS read after a bus reset inside a core reset that began at 'start'
+  task automatic check_reads_in_core_reset(realtime start, logic [31:0] chirp_before);
+    realtime refusing;
+    refusing = start + REFUSAL_EDGES * period_h_ns;
+    if (after_error[0] || after_data[0] !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after a bus reset: error %0d, data %h", after_error[0],
+                     after_data[0]));
+    if (after_error[1] || (after_data[1] !== RESET_CHIRP_LEN &&
+                           (after_edge[1] >= refusing || after_data[1] !== chirp_before)))
+      fail($sformatf("CHIRP_LEN read %0.1f ns into a core reset: error %0d, data %h",
+                     after_edge[1] - start, after_error[1], after_data[1]));
+    if (!after_error[2] && after_edge[2] >= refusing)
+      fail($sformatf("STATUS read %0.1f ns into a core reset ended with OKAY", after_edge[2] - start));
+  endtask
+
+  // Results of the transfer that a reset meets
+  logic [31:0] step_data;
+  bit          step_error;
+  bit          step_abandoned;
+  realtime     step_address_edge;
+  realtime     step_end_edge;
+  realtime     step_start;
+  realtime     step_bus_start;
+  realtime     step_cal_release;
+  logic [31:0] step_chirp;
+
+  // One transfer, and resets at their minimum lengths from 'offset_ns' after the edge that takes
+  // its address phase. After a bus reset the reads of after_address follow in its first cycle.
+  // The task returns when the core reset ends, or after those reads.
+  task automatic reset_in_transfer(bit write, logic [15:0] address, logic [31:0] wdata, real offset_ns,
+                                   bit core_reset, bit bus_reset);
+    bit ended;
+    ended = 0;
+    step_abandoned = 0;
+    step_cal_release = 0;
+    fork
+      begin
+        ahb_single(write, address, wdata, step_data, step_error);
+        step_abandoned = sequence_aborted;
+        step_end_edge = step_address_edge + (sequence_waits[0] + 1) * period_h_ns;
+        ended = 1;
+      end
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        step_address_edge = $realtime;
+        #(offset_ns);
+        step_start = $realtime;
+        if (core_reset)
+          cal_rst_n = 1'b0;
+        fork
+          begin
+            if (bus_reset) begin
+              realtime released;
+              #(bus_reset_delay());
+              step_bus_start = $realtime;
+              hresetn = 1'b0;
+              #(HRESET_MIN_NS);
+              hresetn = 1'b1;
+              released = $realtime;
+              wait (ended);
+              present_reads(released);
+            end
+          end
+          begin
+            if (core_reset) begin
+              wait_until(step_start + CAL_RESET_MIN_NS);
+              cal_rst_n = 1'b1;
+              step_cal_release = $realtime;
+            end
+          end
+        join
+      end
+    join
+  endtask
+
+  // A core access or restart that a core reset meets is decided within three hclk cycles of the
+  // reset and ends two cycles later. It ends with OKAY only if its answer can have reached hclk by
+  // then, which at the fewest wait states is two cycles before its data phase ends.
+  task automatic check_core_reset_transfer(string what, int waits_min, logic [31:0] expected, bit check_data,
+                                           ref int answered, ref int refused);
+    realtime latest;
+    if (step_end_edge <= step_start) begin
+      if (step_error || (check_data && step_data !== expected))
+        fail($sformatf("%s finished before the core reset: error %0d, data %h", what, step_error, step_data));
+      return;
+    end
+    latest = step_start + (REFUSAL_EDGES + 2) * period_h_ns + TIME_TOLERANCE_NS;
+    if (step_end_edge > latest)
+      fail($sformatf("%s ended %0.1f ns after a core reset started", what, step_end_edge - step_start));
+    if (!step_error && step_start < step_address_edge + (waits_min - 1 - REFUSAL_EDGES) * period_h_ns)
+      fail($sformatf("%s ended with OKAY although a core reset started %0.1f ns after its address phase",
+                     what, step_start - step_address_edge));
+    if (!step_error && check_data && step_data !== expected)
+      fail($sformatf("%s across a core reset returned %h, expected %h", what, step_data, expected));
+    if (step_error)
+      refused++;
+    else
+      answered++;
+  endtask
+
+  // Transfers back to back from the first hclk cycle after a core reset ends. Writes and core
+  // reads are refused while the core is in reset, which lasts at least one clk_sa period after the
+  // release, are taken 90 ns after it, and are not refused again once one has been taken.
+  task automatic check_core_release(realtime released, logic [31:0] chirp_base);
+    realtime     sampled;
+    bit          taken;
+    logic [31:0] chirp;
+    if (ahb_busy || ahb_completed != ahb_requested)
+      fail("bench: bus master busy at the end of a core reset");
+    sampled = next_hclk_edge();
+    sequence_count = 8;
+    sequence_burst = 0;
+    for (int group = 0; group < 2; group++) begin
+      sequence_addr[4 * group] = ADDR_CHIRP_LEN;
+      sequence_write[4 * group] = 1'b1;
+      sequence_wdata[4 * group] = chirp_base + 32'(group);
+      sequence_addr[4 * group + 1] = ADDR_CHIRP_LEN;
+      sequence_write[4 * group + 1] = 1'b0;
+      sequence_addr[4 * group + 2] = ADDR_FRAME_COUNT;
+      sequence_write[4 * group + 2] = 1'b0;
+      sequence_addr[4 * group + 3] = ADDR_CTRL;
+      sequence_write[4 * group + 3] = 1'b1;
+      sequence_wdata[4 * group + 3] = 32'd0;
+    end
+    for (int index = 0; index < 8; index++)
+      sequence_size[index] = HSIZE_WORD;
+    ahb_run_sequence(1);
+
+    taken = 0;
+    chirp = RESET_CHIRP_LEN;
+    for (int index = 0; index < 8; index++) begin
+      bit needs_core;
+      needs_core = (index % 4 != 1);
+      if (needs_core && !sequence_error[index]) begin
+        if (sampled < released + period_sa_ns)
+          fail($sformatf("transfer at %h taken %0.1f ns after a core reset ended, with the core still in reset",
+                         sequence_addr[index], sampled - released));
+        taken = 1;
+      end
+      if (needs_core && sequence_error[index] && (taken || sampled >= released + CORE_ACCESS_NS))
+        fail($sformatf("transfer at %h refused %0.1f ns after a core reset ended", sequence_addr[index],
+                       sampled - released));
+      if (index % 4 == 0 && !sequence_error[index])
+        chirp = sequence_wdata[index];
+      if (index % 4 == 1 && (sequence_error[index] || sequence_rdata[index] !== chirp))
+        fail($sformatf("CHIRP_LEN read %0.1f ns after a core reset: error %0d, data %h, expected %h",
+                       sampled - released, sequence_error[index], sequence_rdata[index], chirp));
+      if (index % 4 == 2 && !sequence_error[index] && sequence_rdata[index] !== 32'd0)
+        fail($sformatf("FRAME_COUNT reads %h after a core reset", sequence_rdata[index]));
+      sampled += (sequence_waits[index] + 1) * period_h_ns;
+    end
+    if (!taken)
+      fail("no transfer taken after a core reset");
+    step_chirp = chirp;
+  endtask
+
+  // cal_clk runs from clk_sa at the end of a core reset, and has since 226.7 ns into it
+  task automatic check_clock_after_reset(realtime start, realtime released);
+    wait_until(released + period_sa_ns + TIME_TOLERANCE_NS);
+    if ($realtime - dec_rise > period_sa_ns + 0.05 || dec_rise <= sa_run_start)
+      fail("dec_clk not running from clk_sa at the end of a core reset");
+    else if (sa_run_start > start + MUX_RETURN_NS + 0.05)
+      fail($sformatf("dec_clk back on clk_sa only %0.3f ns after a core reset started",
+                     sa_run_start - start));
+  endtask
+
+  task automatic core_release_checks(realtime start, realtime released, logic [31:0] chirp_base);
+    fork
+      check_core_release(released, chirp_base);
+      check_clock_after_reset(start, released);
+    join
+  endtask
+
+  // cal_rst_n alone, and with hresetn, in each cycle of a state read or a counter read
+  task automatic core_reset_read_sweep();
+    int          pair;
+    logic [31:0] word;
+    logic [31:0] frames;
+    int          answered;
+    int          refused;
+    int          steps;
+
+    cal_clk_sel = 1'b0;
+    wait_source(SOURCE_SA, 2000, "read sweep");
+    wait_dec_edges(32);
+    do
+      pair = random.range(0, PAIRS - 1);
+    while (expected_records[pair * RECORD_STATES + 2][31:0] == 32'd0);
+    word = expected_records[pair * RECORD_STATES + 2][31:0];
+    read_ok(ADDR_FRAME_COUNT, frames);
+    read_ok(ADDR_CHIRP_LEN, step_chirp);
+    answered = 0;
+    refused = 0;
+    steps = int'(16.0 * period_h_ns / SWEEP_STEP_NS);
+
+    for (int step = 0; step < steps; step++) begin
+      bit together;
+      bit state_read;
+      logic [31:0] chirp_before;
+      together = (step % 3 == 2);
+      state_read = (step % 2 == 0);
+      chirp_before = step_chirp;
+      after_count = 3;
+      after_address[0] = ADDR_ID;
+      after_address[1] = ADDR_CHIRP_LEN;
+      after_address[2] = ADDR_STATUS;
+      reset_in_transfer(0, state_read ? state_address(pair, 0) : ADDR_FRAME_COUNT, '0,
+                        step * SWEEP_STEP_NS + SWEEP_SKEW_NS, 1, together);
+      if (!step_abandoned) begin
+        if (state_read)
+          check_core_reset_transfer("state read", STATE_WAITS_MIN, word, 1, answered, refused);
+        else
+          check_core_reset_transfer("FRAME_COUNT read", STATUS_WAITS_MIN, frames, 1, answered, refused);
+      end
+      if (together)
+        check_reads_in_core_reset(step_start, chirp_before);
+      frames = 0;
+      core_release_checks(step_start, step_cal_release, 32'(100 + 2 * step));
+    end
+    if (answered == 0 || refused == 0)
+      fail($sformatf("read sweep: %0d reads answered and %0d refused, so it missed part of the handshake",
+                     answered, refused));
+    note($sformatf("read sweep: %0d core resets, %0d reads answered and %0d refused", steps, answered,
+                   refused));
+  endtask
+
+  // cal_rst_n alone in each cycle of a restart. The restart is cancelled: no clear follows the
+  // reset, and a record is either as before or written with this step's P0.
+  task automatic core_reset_restart_sweep();
+    logic [159:0] kept [2];
+    int           pairs [2] = '{0, PAIRS - 1};
+    int           answered;
+    int           refused;
+    int           steps;
+
+    foreach (pairs[index])
+      read_record(pairs[index], 0, kept[index]);
+    answered = 0;
+    refused = 0;
+    steps = int'(15.0 * period_h_ns / SWEEP_STEP_NS);
+
+    for (int step = 0; step < steps; step++) begin
+      logic [15:0] p0;
+      logic [31:0] status;
+      p0 = 16'h0200 + 16'(step);
+      write_ok(ADDR_RLS_P0, 32'(p0));
+      reset_in_transfer(1, ADDR_CTRL, 32'(1 << CTRL_ENABLE | 1 << CTRL_RESTART),
+                        step * SWEEP_STEP_NS + SWEEP_SKEW_NS, 1, 0);
+      check_core_reset_transfer("restart", RESTART_WAITS_MIN, '0, 0, answered, refused);
+      core_release_checks(step_start, step_cal_release, 32'(300 + 2 * step));
+
+      // longer than a whole clear
+      wait_dec_edges(PAIRS + 40);
+      read_ok(ADDR_STATUS, status);
+      if (status[4:0] != 5'd0)
+        fail($sformatf("STATUS %h after a core reset cancelled a restart", status));
+      foreach (pairs[index]) begin
+        logic [159:0] record;
+        read_record(pairs[index], 0, record);
+        if (record !== kept[index] && record !== cleared_record(p0))
+          fail($sformatf("restart sweep step %0d: pair %0d is %h, neither as before nor cleared",
+                         step, pairs[index], record));
+        if (record !== kept[index] && step_start < step_address_edge + period_h_ns)
+          fail($sformatf("pair %0d cleared by a restart whose core reset began %0.1f ns after its address phase",
+                         pairs[index], step_start - step_address_edge));
+        kept[index] = record;
+      end
+    end
+    if (answered == 0 || refused == 0)
+      fail($sformatf("restart sweep: %0d restarts answered and %0d refused", answered, refused));
+    note($sformatf("restart sweep: %0d core resets, %0d restarts answered and %0d refused", steps,
+                   answered, refused));
+  endtask
+
+  // hresetn alone in each cycle of a core read. The read in flight is abandoned, and the reads
+  // in the first cycles after the bus reset get their own answers.
+  task automatic bus_reset_read_sweep();
+    int          pair_a;
+    int          pair_b;
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    logic [31:0] frames;
+    logic [31:0] published;
+    real         phases [4] = '{1.0, 4.0, 7.0, 10.0};
+    int          abandoned;
+
+    do begin
+      pair_a = random.range(0, PAIRS - 1);
+      pair_b = random.range(0, PAIRS - 1);
+      word_a = expected_records[pair_a * RECORD_STATES + 2 * record_frames][31:0];
+      word_b = expected_records[pair_b * RECORD_STATES + 2 * record_frames][31:0];
+    end while (word_a == word_b);
+    read_ok(ADDR_FRAME_COUNT, frames);
+    read_ok(ADDR_PUBLISH_COUNT, published);
+    if (frames == published || frames == word_b || published == word_b)
+      fail("bus reset sweep: the values read cannot tell the reads apart");
+    abandoned = 0;
+
+    for (int cycle = 0; cycle < 17; cycle++) begin
+      foreach (phases[index]) begin
+        bit          state_first;
+        logic [31:0] expected [2];
+        state_first = (index % 2 == 0);
+        after_count = 2;
+        after_address[0] = state_first ? ADDR_FRAME_COUNT : state_address(pair_b, 0);
+        after_address[1] = state_first ? state_address(pair_b, 0) : ADDR_FRAME_COUNT;
+        expected[0] = state_first ? frames : word_b;
+        expected[1] = state_first ? word_b : frames;
+        reset_in_transfer(0, state_first ? state_address(pair_a, 0) : ADDR_PUBLISH_COUNT, '0,
+                          cycle * period_h_ns + phases[index], 0, 1);
+        if (step_abandoned)
+          abandoned++;
+        else if (step_error || step_data !== (state_first ? word_a : published))
+          fail($sformatf("read finished before a bus reset: error %0d, data %h", step_error, step_data));
+        for (int read = 0; read < 2; read++)
+          if (after_error[read] || after_data[read] !== expected[read])
+            fail($sformatf("read of %h after a bus reset %0.1f ns into a read: error %0d, data %h, expected %h",
+                           after_address[read], step_bus_start - step_address_edge, after_error[read],
+                           after_data[read], expected[read]));
+      end
+    end
+    if (abandoned == 0 || abandoned == 17 * 4)
+      fail($sformatf("bus reset read sweep: %0d of %0d reads abandoned", abandoned, 17 * 4));
+    note($sformatf("bus reset read sweep: %0d bus resets, %0d reads abandoned", 17 * 4, abandoned));
+  endtask
+
+  // hresetn alone in each cycle of a restart. A restart that reached the core runs in full, one
+  // that ended with OKAY has reached it, and ENABLE keeps its value unless the write was answered.
+  task automatic bus_reset_restart_sweep();
+    logic [159:0] kept [2];
+    int           pairs [2] = '{0, PAIRS - 1};
+    real          phases [3] = '{1.0, 5.5, 10.0};
+    int           taken_count;
+    int           steps;
+
+    write_ok(ADDR_CTRL, 32'd0);
+    foreach (pairs[index])
+      read_record(pairs[index], 0, kept[index]);
+    taken_count = 0;
+    steps = 0;
+
+    for (int cycle = 0; cycle < 15; cycle++) begin
+      foreach (phases[index]) begin
+        logic [15:0] p0;
+        bit          answered;
+        bit          taken [2];
+        p0 = 16'h0300 + 16'(steps);
+        steps++;
+        write_ok(ADDR_RLS_P0, 32'(p0));
+        after_count = 2;
+        after_address[0] = ADDR_STATUS;
+        after_address[1] = ADDR_CTRL;
+        reset_in_transfer(1, ADDR_CTRL, 32'(1 << CTRL_ENABLE | 1 << CTRL_RESTART),
+                          cycle * period_h_ns + phases[index], 0, 1);
+        answered = !step_abandoned && !step_error;
+        if (!step_abandoned && step_error)
+          fail("restart write refused before a bus reset");
+        if (after_error[0] || after_error[1])
+          fail("STATUS or CTRL read in the first cycles after a bus reset ended with ERROR");
+        wait_idle("bus reset restart sweep");
+
+        foreach (pairs[pick]) begin
+          logic [159:0] record;
+          read_record(pairs[pick], 0, record);
+          taken[pick] = (record === cleared_record(p0));
+          if (!taken[pick] && record !== kept[pick])
+            fail($sformatf("bus reset sweep: pair %0d is %h, neither as before nor cleared", pairs[pick],
+                           record));
+          kept[pick] = record;
+        end
+        if (taken[0] != taken[1])
+          fail("a restart that met a bus reset cleared only part of the records");
+        if (answered && !taken[0])
+          fail("a restart answered with OKAY before a bus reset did not take effect");
+        if (taken[0] && step_bus_start < step_address_edge + period_h_ns)
+          fail($sformatf("a restart took effect although a bus reset began %0.1f ns after its address phase",
+                         step_bus_start - step_address_edge));
+        if (!taken[0] && (after_data[0][STATUS_PENDING] || after_data[0][STATUS_CLEARING]))
+          fail("STATUS showed a restart that never took effect");
+        if (after_data[1][CTRL_ENABLE] !== answered && !(taken[0] && after_data[1][CTRL_ENABLE]))
+          fail($sformatf("CTRL reads %h after a bus reset met a restart write (answered %0d, taken %0d)",
+                         after_data[1], answered, taken[0]));
+        if (taken[0])
+          taken_count++;
+        write_ok(ADDR_CTRL, 32'd0);
+      end
+    end
+    if (taken_count == 0 || taken_count == steps)
+      fail($sformatf("bus reset restart sweep: %0d of %0d restarts took effect", taken_count, steps));
+    note($sformatf("bus reset restart sweep: %0d bus resets, %0d restarts took effect", steps, taken_count));
+  endtask
+
+  // Power-up from any state: hresetn for one hclk period and cal_rst_n for 240 ns, both counted
+  // from the first hclk edge, the last of the three clocks to start.
+  task automatic power_up_at_minimum();
+    realtime running;
+    realtime released;
+    cal_clk_sel = 1'b0;
+    cal_rst_n = 1'b0;
+    hresetn = 1'b0;
+    @(posedge hclk);
+    running = $realtime;
+    @(posedge hclk);
+    #(0.5);
+    hresetn = 1'b1;
+    after_count = 1;
+    after_address[0] = ADDR_ID;
+    present_reads($realtime);
+    if (after_error[0] || after_data[0] !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after power-up: error %0d, data %h", after_error[0],
+                     after_data[0]));
+    wait_until(running + CAL_RESET_MIN_NS);
+    cal_rst_n = 1'b1;
+    released = $realtime;
+    monitors_on = 1;
+    core_release_checks(running, released, 32'd40);
+    read_expect(ADDR_STATUS, 32'd0, 32'h0000_003F);
+    check_counters(0, 0, 0, 0);
+  endtask
+
+  // Core resets alone and with hresetn, in each phase of a clock switch. cal_clk keeps running
+  // through them and is back on clk_sa within 226.7 ns, and after the release the mux follows
+  // the select again like any switch.
+  task automatic mux_reset_sweep(bit to_sb);
+    int steps;
+    steps = int'((FIRST_PULSE_TO_SA_MAX_NS + 20.0) / (period_sa_ns / 2.0));
+
+    for (int step = 0; step < steps; step++) begin
+      bit          together;
+      realtime     change;
+      realtime     start;
+      realtime     released;
+      logic [31:0] chirp_before;
+      together = (step % 3 == 2);
+      chirp_before = step_chirp;
+
+      // settled on the old source
+      cal_clk_sel = !to_sb;
+      wait_source(to_sb ? SOURCE_SA : SOURCE_SB, 2000, "reset sweep of the clock mux");
+      #(300.0 + random.delay_ns(0.0, 20.0));
+      cal_clk_sel = to_sb;
+      change = $realtime;
+
+      #(step * period_sa_ns / 2.0 + random.delay_ns(0.0, 1.0));
+      start = $realtime;
+      cal_rst_n = 1'b0;
+      fork
+        begin
+          if (together) begin
+            realtime bus_released;
+            #(bus_reset_delay());
+            hresetn = 1'b0;
+            #(HRESET_MIN_NS);
+            hresetn = 1'b1;
+            bus_released = $realtime;
+            after_count = 3;
+            after_address[0] = ADDR_ID;
+            after_address[1] = ADDR_CHIRP_LEN;
+            after_address[2] = ADDR_STATUS;
+            present_reads(bus_released);
+          end else begin
+            wait_until(start + REFUSAL_EDGES * period_h_ns + 1.0);
+            after_count = 3;
+            after_address[0] = ADDR_ID;
+            after_address[1] = ADDR_CHIRP_LEN;
+            after_address[2] = ADDR_STATUS;
+            @(posedge hclk);
+            #(1.0);
+            present_reads($realtime);
+          end
+          check_reads_in_core_reset(start, chirp_before);
+        end
+        begin
+          wait_until(start + CAL_RESET_MIN_NS);
+          cal_rst_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      core_release_checks(start, released, 32'(500 + 2 * step));
+
+      if (to_sb) begin
+        wait_until(released + 2.0 * period_sa_ns + FIRST_PULSE_TO_SB_MAX_NS + 1.0);
+        if (clock_pause_end < released ||
+            clock_pause_end > released + 2.0 * period_sa_ns + FIRST_PULSE_TO_SB_MAX_NS + 0.05)
+          fail($sformatf("no switch to clk_sb within %0.1f ns of a core reset's end with the select at 1",
+                         2.0 * period_sa_ns + FIRST_PULSE_TO_SB_MAX_NS));
+        wait_source(SOURCE_SB, 200, "switch after a core reset");
+      end else begin
+        wait_until(released + 300.0);
+        if (clock_pause_end >= released || clock_source != SOURCE_SA)
+          fail("dec_clk left clk_sa after a core reset with the select at 0");
+      end
+    end
+    note($sformatf("clock mux sweep to %s: %0d core resets", to_sb ? "clk_sb" : "clk_sa", steps));
   endtask
 
   // Each run is a process of its own, which keeps every compiled routine small.
