@@ -52,9 +52,9 @@
       "+test=func_b",
       "+test=ahb",
       "+test=backpressure",
-      "+test=reset_cal",
-      "+test=reset_h",
-      "+test=reset_both +seed=3",
+      "+test=reset_cal +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_h +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+13",
       "+test=frames",
       "+test=switch +seed=5",
       "+test=restart",
