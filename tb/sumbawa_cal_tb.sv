@@ -2212,7 +2212,23 @@ module sumbawa_cal_tb;
     end
     if (abandoned == 0 || abandoned == 17 * 4)
       fail($sformatf("bus reset read sweep: %0d of %0d reads abandoned", abandoned, 17 * 4));
-    note($sformatf("bus reset read sweep: %0d bus resets, %0d reads abandoned", 17 * 4, abandoned));
+
+    // A state read that waits for a restart clear is still answered in the core after the bus
+    // reset, while the next reads wait for that answer and drop it.
+    for (int pick = 0; pick < 3; pick++) begin
+      write_ok(ADDR_CTRL, 32'(1 << CTRL_RESTART));
+      after_count = 2;
+      after_address[0] = ADDR_FRAME_COUNT;
+      after_address[1] = ADDR_PUBLISH_COUNT;
+      reset_in_transfer(0, state_address(pair_a, 0), '0, 150.0 + 400.0 * pick + phases[pick], 0, 1);
+      if (!step_abandoned)
+        fail("bus reset sweep: a state read behind a restart clear was not abandoned");
+      if (after_error[0] || after_data[0] !== frames || after_error[1] || after_data[1] !== published)
+        fail($sformatf("reads after a bus reset met a state read behind a clear: FRAME_COUNT %h, PUBLISH_COUNT %h",
+                       after_data[0], after_data[1]));
+      wait_restart_done("bus reset sweep");
+    end
+    note($sformatf("bus reset read sweep: %0d bus resets, %0d reads abandoned", 17 * 4 + 3, abandoned));
   endtask
 
   // hresetn alone in each cycle of a restart. A restart that reached the core runs in full, one
