@@ -2,215 +2,394 @@
 Sumbawa-CAL integration notes
 =============================
 
-Sumbawa-CAL is one flat hard block on sky130hd with eight SRAMs, placed between the decimators to
-the north, channel correction and the AHB fabric to the south, and the radar-cube bus that enters
-from the DSP on the west and leaves to its far neighbour on the east. These notes tell the chip team
-how to place, clock, reset, power and test it, and which views it comes with. What is seen at the
-ports and in the registers is specified in the Sumbawa-CAL interface.
+Sumbawa-CAL is one flat hard block on sky130hd with eight SRAMs. It sits between the decimators to
+the north and channel correction and the AHB fabric to the south, and the DSP's radar-cube write
+bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
+and in the registers is specified in the Sumbawa-CAL interface.
 
-Outline and pins
-================
+Figures are from run r06, the signed-off layout, unless a line says otherwise. Outline sizes follow
+the floorplan settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
+``flow/settings.tcl``), so they change with those settings.
 
-The die is 2,574.6 x 1,305.6 um, long axis west to east, with the core inset about 15 um on every
-side. The three correlation SRAMs stand on the north edge and the five state SRAMs on the south
-edge, and the logic runs in the band between them. The block uses every layer up to met5, for its
-signals and for its met4 and met5 grid, so the chip routes nothing over it. The LEF abstract gives
-every pin's exact position.
+Placement
+=========
 
-=======  ==================================================================  ===================
-Edge     Pins                                                                Layer
-=======  ==================================================================  ===================
-North    clk_sa, clk_sb, dec_clk, cal_clk_sel, then dec_valid, dec_sof,      met2
-         dec_i, dec_q, all in the gap between the second and third
-         correlation SRAM (near the middle of the edge)
-West     rc_in, on free met5 tracks over both SRAM rows                      met5
-East     rc_out, bit b level with rc_in[b]                                   met5
-South    scan_in, scan_out in the gap between state SRAMs 0 and 1            met2
-South    hclk, hresetn and the AHB-Lite ports between state SRAMs 1 and 2    met2
-South    rc_clk, scan_clk, scan_mode, scan_en, cal_rst_n between state       met2
-         SRAMs 2 and 3, next to the centre
-South    gd_clk, gd_valid, gd_data, gd_ready between state SRAMs 3 and 4     met2
-West,    VDD and VSS, at the ends of the met5 straps                         met5
+The block is placed unrotated (orientation N), long axis west to east, so that its pins face the
+neighbours in the order of the data flow. A mirrored or rotated placement would put the radar-cube
+pins on the wrong sides and has not been checked. The core is ``core_width`` x ``core_height``
+rounded down to whole sites (0.46 um) and rows (2.72 um), and the margin ``core_margin`` is rounded
+up to whole sites and rows on each side.
+
+=====================  ======================  ================================
+Outline (r06)          Size um                 Made of
+=====================  ======================  ================================
+Die                    2,574.62 x 1,305.60     5,597 sites x 480 rows
+Core                   2,544.26 x 1,272.96     5,531 sites x 468 rows
+Margin                 15.18 west and east,    33 sites, 6 rows
+                       16.32 north and south
+=====================  ======================  ================================
+
+The three correlation SRAMs stand along the north edge of the core and the five state SRAMs along
+the south edge, and the logic runs in the band between them. The block's own signals use met1 to
+met5 and its grid uses met4 and met5, so the chip must not route over it. The LEF abstract carries
+the obstructions. To keep the block's met2 and met3 pins on the chip's routing tracks, put its
+origin on a multiple of 0.46 um in x and 2.72 um in y.
+
+Pins
+====
+
+Signal pins sit on met2 on the north and south edges and on met3 on the west and east edges. The
+north pins are in the pocket between the second and third correlation SRAMs, and the south pins in
+the four gaps between the state SRAMs (gap 0 lies between state SRAMs 0 and 1, counted from the
+west). The LEF abstract gives every pin's exact position, and the spans below are r06's, in die
+coordinates.
+
+=======  =====  ==================================================  =================
+Edge     Layer  Pins                                                Span (r06) um
+=======  =====  ==================================================  =================
+North    met2   dec_clk, clk_sb, clk_sa, cal_clk_sel, dec_i,        x 1,406 to 1,459
+                dec_q, dec_sof, dec_valid, in this order from the
+                west
+West     met3   rc_in[0] (bottom) to rc_in[143] (top)               y 500.8 to 868.0
+East     met3   rc_out[0] to rc_out[143], level with rc_in          y 500.8 to 868.0
+South    met2   scan_in, scan_out (gap 0)                           x 417 to 547
+South    met2   hclk, hresetn and the AHB-Lite ports (gap 1)        x 953 to 1,084
+South    met2   rc_clk, scan_clk, scan_en, cal_rst_n, scan_mode     x 1,490 to 1,504
+                (gap 2)
+South    met2   gd_data, gd_ready, gd_valid, gd_clk (gap 3)         x 2,027 to 2,146
+West,    met5   VDD and VSS, at both ends of every met5 strap       see Power
 east
-=======  ==================================================================  ===================
+=======  =====  ==================================================  =================
 
-Clocks
-======
-
-==========  =============================  =========  ===================================================
-Clock       Source                         Period     Use in the block
-==========  =============================  =========  ===================================================
-clk_sa      PLL divider, wideband profile  13.333 ns  ``cal_clk`` in func_a, and the clock mux's flops
-clk_sb      PLL divider, long-range        20 ns      ``cal_clk`` in func_b, and the clock mux's flops
-            profile
-hclk        fabric                         20 ns      AHB-Lite slave and configuration
-rc_clk      DSP bus                        10 ns      The two pass-through ranks
-scan_clk    tester                         40 ns      Every scanned flop, in shift only
-==========  =============================  =========  ===================================================
-
-All of them are asynchronous to each other. clk_sa and clk_sb meet only inside the glitch-free
-clock mux, which makes ``cal_clk`` for the core and all eight SRAMs. 50 MHz is not a whole fraction
-of 75 MHz, so clk_sb cannot be made from clk_sa by an enable and must come from its own divider.
-
-clk_sa and clk_sb must run at all times, whichever is selected. The mux hands over between them
-through flops in both domains, and a reset clears the mux's request through the same handshake, so
-a stopped source stalls a switch or a reset and stops ``cal_clk`` with it. hclk must run whenever
-``cal_rst_n`` is asserted, because the configuration registers are cleared on hclk edges.
-
-``cal_clk_sel`` is asynchronous and may change at any time. It picks the chirp profile: 0 for
-clk_sa, 1 for clk_sb. The switch is glitch-free, aborts the frame being captured, and stops
-``cal_clk`` for a few periods of the new clock. Its timing and rules are in the Sumbawa-CAL
-interface, section Clocks seen at the ports.
-
-``dec_clk`` (north) and ``gd_clk`` (south) are ``cal_clk`` sent to the neighbours. The decimators
-must launch their samples on ``dec_clk`` and the gain and delay receiver must take ``gd_valid`` and
-``gd_data`` on ``gd_clk``, so that both see exactly the core's edges, the pause of a switch
-included. Route each with its data bus. The neighbours must also expect these:
-
-* both clocks stop during a switch and run at the new rate afterwards;
-* both carry ``scan_clk`` in scan test;
-* before the first ``cal_rst_n`` has settled the mux, both can carry short pulses, so the neighbours must
-  stay in reset until ``cal_rst_n`` has been released.
-
-At the chip level, ``dec_clk`` and ``gd_clk`` are generated clocks (divide by 1) of clk_sa in func_a
-and of clk_sb in func_b, and the neighbours' ports are timed against them. Our own constraints do
-the same at the pins. Budgets on ``dec_*`` and ``gd_*`` count from the edges at these pins, and the
-budgets of the radar-cube bus and the AHB ports count from the clock at our registers. The
-``cal_clk`` tree, mux included, is built to an insertion delay of at most 3.5 ns and a skew of at
-most 0.6 ns in both functional modes, and the ``rc_clk`` tree to 3.0 ns and 0.5 ns. The README's
-table gives the measured figures.
-
-Resets
-======
-
-==============  ==============  ==============  =======================================================
-Reset           Release         Minimum length  Clears
-==============  ==============  ==============  =======================================================
-``cal_rst_n``   asynchronous    240 ns          The core, the configuration and ENABLE, and the clock
-                                                mux's request. ``cal_clk`` keeps running and ends on
-                                                clk_sa. The filter records in the SRAMs are kept.
-``hresetn``     synchronous to  20 ns           The AHB slave only. A calibration in progress goes on.
-                hclk
-==============  ==============  ==============  =======================================================
-
-``cal_rst_n`` counts its length with clk_sa, clk_sb and hclk running, and at power-up from the
-time that all three run. The 240 ns cover a clock switch that has just begun when the reset
-arrives, which must settle and switch back to clk_sa before the core can be released. ``hresetn``
-is used directly by the slave, which takes a transfer in the first cycle after release, so the
-fabric must release it synchronously to hclk. Either reset can be asserted alone or with the other
-at any time. The pass-through has no reset.
-
-Bring-up
-========
-
-1. Start clk_sa, clk_sb and hclk with ``cal_rst_n`` and ``hresetn`` low, ``scan_mode``,
-   ``scan_en`` and ``scan_clk`` low, and ``cal_clk_sel`` at the profile wanted. Hold the
-   decimators and the gain and delay receiver in reset.
-2. Release ``hresetn`` and ``cal_rst_n`` after their minimum lengths. ``cal_clk`` runs from clk_sa,
-   and if ``cal_clk_sel`` is 1 it moves to clk_sb within 160 ns. Release the neighbours.
-3. Read ID (0x5CA1_0100) and CAPABILITY, which gives the number of filter lanes. Until the core
-   has left reset, a read of STATUS ends with ERROR, so software polls it until it answers OKAY.
-4. Write the configuration (CHIRP_LEN, TONE1_STEP, TONE2_STEP, RLS_CFG, RLS_P0, R_MIN).
-5. Write CTRL with RESTART = 1. This writes every filter record to its start values. It must come
-   before the first ENABLE, because the state SRAMs hold unknown values after power-up. Wait
-   until STATUS.busy reads 0 (the clear takes 192 ``cal_clk`` cycles).
-6. Write CTRL with ENABLE = 1. The next ``dec_sof`` starts a frame, and gain and delay words
-   follow on the gd port after every frame.
-
-To change the configuration, write ENABLE = 0, wait until STATUS.busy reads 0, write the
-registers, and set ENABLE again. Configuration writes while the core is enabled or busy end with
-ERROR. After a ``cal_rst_n`` alone the configuration and ENABLE are back at their reset values and
-must be written again. The filter records survive that reset, but a restart is needed if the reset
-came during a clear.
+The 144 bits of the radar-cube bus are spread over the height of the logic band, about 2.6 um
+apart. Both pass-through ranks sit at the centre of the band, so each bit runs more than a
+millimetre inside the block on its way in and again on its way out.
 
 Power
 =====
 
-The block has one supply, VDD and VSS at 1.8 V nominal. The met1 rails are strapped on met4, and
-met5 straps run west to east across the block, including a pair over the ring of every state SRAM.
-Each met5 strap ends at the west and east die edges in a pin, and these pins are where the chip's
-ring connects. All of them must be connected, because the IR analysis feeds the grid at exactly
-those points.
+The block has one supply, VDD and VSS at 1.8 V nominal, and no other supply pin. The grid has met1
+rails under the standard-cell rows, vertical met4 straps (1.6 um wide, 54.4 um pitch) and
+horizontal met5 straps (1.6 um wide, 27.2 um pitch per net, VDD and VSS 13.6 um apart). Over the
+state row, where the SRAMs' own met4 rings run west to east, met5 has only two pairs of straps, one
+over the bottom bars of those rings and one over the top bars. In r06 that gives 31 straps of each
+net, from y = 18.6 um to y = 1,283.5 um.
 
-Static IR drop inside the block is held to 3% of the supply per rail (54 mV at the typical corner),
-from the supply pins to every cell, with the activity of the testbench's sustained workload and
-4 mW assumed for each SRAM. That is the block's share of the chip's budget. The chip's ring and grid
-up to our pins add their own drop to it, so they must stay within the rest: a chip budget of 5%,
-for example, leaves 2% for the chip's grid. The block's power for the chip's analysis is in the
-sign-off power report.
+Every met5 strap ends at the west and east die edges in a 1.6 x 1.6 um pin, so each net has 62 pin
+shapes and the north and south edges have none. The chip's grid must meet every one of them, for
+example with chip met5 straps that run up to each pin on both sides, or with a met4 column along
+each edge of the block that takes a short met5 stub to each pin. The block's IR figures were made
+with all 62 pins of a net fed at one voltage, so a chip grid that feeds one side more weakly than
+the other moves the block's worst point toward the middle.
 
-Modes
-=====
+Static IR drop
+--------------
+
+The specification's limit of 3% per rail covers the whole drop from the chip's supply to any cell
+of the block, since the drop of the chip's grid and the drop inside the block add. Sign-off measured
+the block's part at the typical corner (tt_025C_1v80), with the activity of the testbench's
+sustained workload (134.6 mW in all) and 4 mW assumed for each SRAM. The worst point is at state
+SRAM 2, in the middle of the south row, the place farthest from both pin edges.
+
+=====  ==============  ================  =================================
+Rail   Limit           Block (r06)       Left for the chip's grid
+=====  ==============  ================  =================================
+VDD    3% (54.0 mV)    1.05% (18.8 mV)   1.95% (35.2 mV)
+VSS    3% (54.0 mV)    0.97% (17.4 mV)   2.03% (36.6 mV)
+=====  ==============  ================  =================================
+
+The chip's grid must therefore hold its own drop, from its supply to the block's pins, to 35 mV on
+VDD and 36 mV on VSS, with the block drawing about 75 mA (134.6 mW at 1.8 V) spread over its pins.
+The SRAM figure is assumed and not taken from a power model, so the block's part is an estimate.
+
+Clocks
+======
+
+The chip provides five clocks and one asynchronous select. The constraints take every clock with a
+50% duty cycle. The block was closed with a setup uncertainty of 3% of each period and 50 ps for
+hold, so source jitter beyond that comes out of the port budgets.
+
+===========  =================================  ==========  ====================================
+Pin          Source                             Period      Rule
+===========  =================================  ==========  ====================================
+clk_sa       PLL divider, wideband profile      13.333 ns   Runs at all times
+clk_sb       PLL divider, long-range profile    20 ns       Runs at all times, from its own
+                                                            divider
+hclk         AHB fabric                         20 ns       Runs whenever ``cal_rst_n`` is low
+rc_clk       DSP bus                            10 ns       Clocks the pass-through only
+scan_clk     tester                             40 ns       Held low outside scan test
+cal_clk_sel  chirp profile select               async       0 for clk_sa, 1 for clk_sb
+===========  =================================  ==========  ====================================
+
+clk_sa and clk_sb meet only inside the glitch-free clock mux, which makes ``cal_clk`` for the core
+and all eight SRAMs. Both must run whichever is selected, because the mux hands over between them
+through flops in both domains and a reset moves ``cal_clk`` back to clk_sa by the same handshake. A
+stopped source stalls a switch or a reset and stops ``cal_clk`` with it. 50 MHz is not a whole
+fraction of 75 MHz, so clk_sb cannot be made from clk_sa by an enable. hclk must run during a
+``cal_rst_n`` because the configuration registers are hclk flops that the core reset clears
+synchronously.
+
+``cal_clk_sel`` may change at any time. A level held for 300 ns or more is always followed, and a
+shorter pulse either switches the clock or does not, without a glitch in either case. A switch
+aborts the frame being captured and stops ``cal_clk`` for a few periods of the new clock
+(Sumbawa-CAL interface, Clocks seen at the ports).
+
+Forwarded clocks
+----------------
+
+``dec_clk`` (north) and ``gd_clk`` (south) are ``cal_clk`` taken from the block's tree. The
+decimators must launch their samples on ``dec_clk``, and the gain and delay receiver must take
+``gd_valid`` and ``gd_data`` and launch ``gd_ready`` on ``gd_clk``. Neither neighbour may use its
+own copy of clk_sa or clk_sb for these ports, because only the forwarded clocks pause with the
+core during a switch. Route each forwarded clock with its data bus. The neighbours must expect the
+following:
+
+* both clocks stay low during a switch, for 53.3 to 73.3 ns from clk_sa to clk_sb and 30.0 to
+  43.3 ns from clk_sb to clk_sa, and then run at the new rate;
+* both carry ``scan_clk`` in scan test;
+* at power-up, before the first ``cal_rst_n`` has settled the mux, both can carry short pulses, so
+  the neighbours must stay in reset until ``cal_rst_n`` has been released.
+
+At the chip level ``dec_clk`` and ``gd_clk`` are generated clocks of clk_sa in func_a and of clk_sb
+in func_b, and the neighbours' ports are timed against them. For example, in func_a with the block
+instance ``u_cal``:
+
+.. code-block:: tcl
+
+   create_generated_clock -name dec_clk -source [get_pins u_cal/clk_sa] -divide_by 1 \
+       [get_pins u_cal/dec_clk]
+   create_generated_clock -name gd_clk -source [get_pins u_cal/clk_sa] -divide_by 1 \
+       [get_pins u_cal/gd_clk]
+
+Insertion delay
+---------------
+
+The ``cal_clk`` tree, mux included, is built to an insertion delay of at most 3.5 ns and a skew of
+at most 0.6 ns in both functional modes, and the ``rc_clk`` tree to 3.0 ns and 0.5 ns. The chip's
+tree must balance the block's ``rc_clk`` and hclk pins against the DSP's and the fabric's
+registers with the block's own insertion delay, because the budgets of those ports count from the
+clock at the block's port registers. The block's Liberty views count from its clock pins and so
+include these latencies.
+
+=================================================  ======  ======  ======
+Mean insertion, clock pin to port registers (r06)  ss ns   tt ns   ff ns
+=================================================  ======  ======  ======
+rc_clk                                             1.86    1.02    0.68
+hclk                                               1.39    0.74    0.50
+cal_clk from clk_sa                                2.80    1.53    1.01
+=================================================  ======  ======  ======
+
+Over all its registers the ``cal_clk`` tree gives 2.51 to 3.01 ns at ss from clk_sa (2.50 to
+3.00 ns from clk_sb), and ``rc_clk`` 1.63 to 1.94 ns, with the 5% derates. The forwarded clocks
+reach their pins at 2.95 ns (``dec_clk``) and 2.91 ns (``gd_clk``) from clk_sa at ss, against a
+mean of 2.91 ns at the core's registers.
+
+Timing modes
+------------
 
 The block is closed in three modes from one routed database, and the hand-off includes each mode's
 SDC. The timer cannot see through the latch of a clock gate, so each mode also holds the output of
 the idle source's gate at 0.
 
-==========  =========  =======  ========  =================================  =================================
-Mode        scan_mode  scan_en  scan_clk  Gate outputs held at 0             Clocks
-==========  =========  =======  ========  =================================  =================================
-func_a      0          0        0         clk_sb gate                        clk_sa, clk_sb, hclk, rc_clk,
-                                                                             cal_clk from clk_sa, dec_clk,
-                                                                             gd_clk
-func_b      0          0        0         clk_sa gate                        clk_sa, clk_sb, hclk, rc_clk,
-                                                                             cal_clk from clk_sb, dec_clk,
-                                                                             gd_clk
-shift       1          1        clock     clk_sa and clk_sb gates            scan_clk at the cal_clk, hclk
-                                                                             and rc_clk roots, clk_sa and
-                                                                             clk_sb for the mux flops
-==========  =========  =======  ========  =================================  =================================
+======  =========  =======  ========  =====================  =================================
+Mode    scan_mode  scan_en  scan_clk  Gate held at 0         Clocks
+======  =========  =======  ========  =====================  =================================
+func_a  0          0        0         clk_sb                 clk_sa, clk_sb, hclk, rc_clk,
+                                                             cal_clk from clk_sa, dec_clk,
+                                                             gd_clk
+func_b  0          0        0         clk_sa                 clk_sa, clk_sb, hclk, rc_clk,
+                                                             cal_clk from clk_sb, dec_clk,
+                                                             gd_clk
+shift   1          1        clock     clk_sa and clk_sb      scan_clk at the cal_clk, hclk and
+                                                             rc_clk roots, clk_sa and clk_sb
+                                                             for the mux flops
+======  =========  =======  ========  =====================  =================================
 
 Setup is signed off at ss_100C_1v60 with 5% on-chip variation, and hold at ss_100C_1v60 and
-ff_n40C_1v95. The setup uncertainty is 3% of each period and the hold uncertainty 50 ps.
-``cal_clk_sel`` and ``cal_rst_n`` enter through synchronizers and are bounded to one clk_sa period
-from the pin, without a hold check.
+ff_n40C_1v95.
+
+Port budgets
+============
+
+Budgets are stated in the receiver's terms. For an input, the figures say when the neighbour's data
+is valid after the clock edge, and for an output they are the setup and hold that the neighbour
+needs, its own wire and clock tree included. An output's hold is therefore a negative minimum output
+delay in the SDC. The block was timed with a sky130_fd_sc_hd__buf_4 driving every input and 10 fF
+on every output, so the chip should place a buffer close to each pin or time the real load with the
+block's Liberty view.
+
+================================  =====  =================  =======================================
+Ports                             Edge   Clock reference    Budget
+================================  =====  =================  =======================================
+rc_in[143:0]                      west   rc_clk at the      valid 0.8 to 5.0 ns after the edge
+                                         port registers
+rc_out[143:0]                     east   rc_clk at the      neighbour setup 4.5 ns, hold 0.2 ns
+                                         port registers
+dec_valid, dec_sof, dec_i, dec_q  north  dec_clk pin        valid 0.5 to 6.0 ns after the edge
+gd_valid, gd_data[63:0]           south  gd_clk pin         neighbour setup 6.5 ns, hold 0.3 ns
+gd_ready                          south  gd_clk pin         valid by half the period (6.67 ns in
+                                                            func_a, 10 ns in func_b), hold 0
+AHB-Lite inputs                   south  hclk at the        valid 0 to 9.0 ns after the edge
+                                         port registers
+hrdata, hreadyout, hresp          south  hclk at the        neighbour setup 10.0 ns, hold 0.3 ns
+                                         port registers
+hresetn                           south  hclk at the        valid by 10.0 ns, hold 0
+                                         port registers
+cal_clk_sel, cal_rst_n            N, S   asynchronous       reach their synchronizers within one
+                                                            clk_sa period of the pin
+scan_in, scan_out                 south  cal_clk, or        half the period each side
+                                         scan_clk in shift
+================================  =====  =================  =======================================
+
+In shift every data port is timed at half the ``scan_clk`` period (20 ns) on each side of the
+``scan_clk`` edge. The rc bus passes through in exactly two ``rc_clk`` cycles, pin to pin, and the
+far neighbour may count on that latency.
+
+Two examples show how the neighbours' own delays fit. A decimator whose flops see ``dec_clk``
+1.0 ns after the block's pin, with a clock-to-output of 0.4 to 0.6 ns and a wire of 0.5 to 1.2 ns
+back to the block, delivers its samples 1.9 to 2.8 ns after the edge at the pin, inside 0.5 to
+6.0 ns. A gain and delay receiver whose flops see ``gd_clk`` 1.0 ns after the block's pin, with a
+data wire of 0.8 ns and flops of 0.1 ns setup and 0.05 ns hold, needs 0.8 - 1.0 + 0.1 = -0.1 ns
+of setup at the pin, well inside 6.5 ns, and 1.0 - 0.8 + 0.05 = 0.25 ns of hold, just inside
+0.3 ns. The receiver's clock tree from ``gd_clk`` must therefore not lag its data wire by more
+than 0.3 ns less its flop hold.
+
+In r06 the tightest output met its setup budget with 1.67 ns to spare (``rc_out[73]`` at ss) and
+its hold budget with 0.17 ns (``gd_data[60]`` at ff).
+
+Resets
+======
+
+Both resets are active low.
+
+==============  ====================  ==============  ===========================================
+Reset           Release               Minimum length  Clears
+==============  ====================  ==============  ===========================================
+``cal_rst_n``   asynchronous          240 ns          The core, the configuration and ENABLE, and
+                                                      the clock mux's request. ``cal_clk`` keeps
+                                                      running and ends on clk_sa. The filter
+                                                      records in the SRAMs are kept.
+``hresetn``     synchronous to hclk   20 ns           The AHB slave only. A calibration in
+                                                      progress goes on.
+==============  ====================  ==============  ===========================================
+
+``cal_rst_n`` counts its length with clk_sa, clk_sb and hclk running, and at power-up from the time
+that all three run. The 240 ns (18 clk_sa periods) cover the longest job of the reset, which is to
+bring ``cal_clk`` back to clk_sa from any phase of a switch, with a margin over the bound of
+126.7 ns that the specification derives. ``hresetn`` needs one hclk period, so that the two bus
+outputs see an edge. The slave uses ``hresetn`` directly and takes a transfer in the first hclk
+cycle after release, so the fabric must release it synchronously to hclk. The pass-through has no
+reset, and no reset of the block changes ``rc_out``.
+
+Either reset can be asserted alone or with the other at any time. A ``cal_rst_n`` alone loses the
+frames in flight and in the store, and the slave answers core accesses with ERROR until the core
+has left reset. An ``hresetn`` alone returns the slave to idle and leaves the core, the
+configuration and the gd port running. The full outcome, including transfers in flight, is in the
+Sumbawa-CAL interface, section Resets.
+
+Bring-up
+--------
+
+1. Start clk_sa, clk_sb and hclk with ``cal_rst_n`` and ``hresetn`` low, ``scan_mode``,
+   ``scan_en`` and ``scan_clk`` low, and ``cal_clk_sel`` at the profile wanted. Hold the
+   decimators and the gain and delay receiver in reset.
+2. Release ``hresetn`` and ``cal_rst_n`` after their minimum lengths. ``cal_clk`` runs from
+   clk_sa, and the core leaves reset two ``cal_clk`` edges later (26.7 ns). If ``cal_clk_sel`` is
+   1, ``cal_clk`` moves to clk_sb about 140 to 160 ns after the release (four clk_sa edges for the
+   mux to leave reset, two more to close the clk_sa gate, then three to four clk_sb periods).
+   Release the neighbours.
+3. Read ID (0x5CA1_0100) and CAPABILITY, which gives the number of filter lanes. Until the core has
+   left reset, a read of STATUS ends with ERROR, so software polls it until it answers OKAY.
+4. Write the configuration (CHIRP_LEN, TONE1_STEP, TONE2_STEP, RLS_CFG, RLS_P0, R_MIN).
+5. Write CTRL with RESTART = 1. This writes every filter record to its start values. It must come
+   before the first ENABLE, because the state SRAMs hold unknown values after power-up. Wait until
+   STATUS.busy reads 0 (the clear takes 192 ``cal_clk`` cycles).
+6. Write CTRL with ENABLE = 1. The next ``dec_sof`` starts a frame, and 192 gain and delay words
+   follow on the gd port after every frame.
+
+To change the configuration, write ENABLE = 0, wait until STATUS.busy reads 0, write the registers
+and set ENABLE again. Configuration writes while the core is enabled or busy end with ERROR. After a
+``cal_rst_n`` alone, the configuration and ENABLE are back at their reset values and must be written
+again. The filter records survive that reset, but a restart is needed if the reset came during a
+clear.
 
 Scan
 ====
 
-The block has ten scan chains of equal length within one flop, from ``scan_in[i]`` to
-``scan_out[i]``, stitched by location after placement. Lockup latches join the segments of a chain
-that run on different clock trees. ``scan_mode`` = 1 puts ``scan_clk`` at the roots of ``cal_clk``,
-hclk and ``rc_clk``, closes both source gates of the clock mux, holds every reset synchronizer
-inactive and deselects the SRAMs. ``scan_en`` = 1 shifts the chains. The clock mux's flops and
-the reset synchronizers are on no chain, and clk_sa and clk_sb may keep running for them during
-shift.
+The block has ten scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after
+placement. Lockup latches join the segments of a chain that run on different clock trees. The clock
+mux's flops and the reset synchronizers are on no chain.
 
-During scan test ``hresetn`` must be held high, because it clears the AHB slave's flops directly,
-and ``cal_clk_sel`` should be held still. The chains pass through the output flops, so ``rc_out``,
-``gd_valid``, ``gd_data`` and the AHB outputs toggle while shifting, and the neighbours must ignore
-them. Only shift is a signed-off mode. Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) are not
-constrained, and paths between the functional clock domains all run on ``scan_clk`` then, so
-pattern generation must mask their captures.
+===============  ===========  ==============
+Chains (r06)     Flops each   Lockup latches
+===============  ===========  ==============
+0 and 1          1,207        0
+2 to 4, 6 to 9   1,206        0
+5                1,206        3
+===============  ===========  ==============
 
-Hand-off views
-==============
+The chains hold 12,062 flops in all, and their order is written with the netlist. The scan-shift
+simulation of the r06 final netlist shifted 1,463 cycles through all ten chains with every clock
+running and found every ``scan_out`` bit right.
 
-The Makefile builds the views from the routed database: ``make gds`` the GDS and ``make views`` the
-rest.
+The tester sets up shift as follows.
 
-==================  ========================================================================
-View                Content
-==================  ========================================================================
-GDS                 The routed block merged with the kit's cell GDS and the SRAM GDS, with
-                    every pin shape copied to the drawing datatype of its layer
-LEF                 Abstract with pins and obstructions
-Liberty             Timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-Netlist             Verilog of the routed block, scan chains included
-SPEF                Parasitics of the routed block, one file per corner
-SDC                 func_a, func_b and shift, as the block was signed off with them
-==================  ========================================================================
+==============  ==================================================================
+Pin             Value in shift
+==============  ==================================================================
+scan_mode       1. Puts ``scan_clk`` at the roots of ``cal_clk``, hclk and
+                ``rc_clk``, closes both source gates of the clock mux, holds every
+                reset synchronizer inactive and deselects the SRAMs
+scan_en         1 shifts the chains
+scan_clk        25 MHz (40 ns), data at half the period on each side of the edge
+hresetn         held high, because it clears the AHB slave's flops directly
+cal_rst_n       no effect on the chains
+cal_clk_sel     held still
+clk_sa, clk_sb  may keep running, for the mux flops only
+==============  ==================================================================
 
-The timing reports at both corners and the log of the clock switch test (200 select changes at
-random phase) go with them.
+The chains pass through the output flops, so ``rc_out``, ``gd_valid``, ``gd_data`` and the AHB
+outputs toggle while shifting, and the neighbours must ignore them. Only shift is a signed-off mode.
+Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) are not constrained, and paths between the
+functional clock domains all run on ``scan_clk`` then, so pattern generation must mask their
+captures. The SRAMs keep their contents through scan test and are not tested by it.
 
-What is estimated
-=================
+SRAM models
+===========
 
-The SRAMs come with a typical Liberty view only (tt, 1.8 V, 25 C). We time them at ss and ff with a
-10% derate on their cell delays, so every timing figure at ss or ff on a path through an SRAM,
-including the arcs of the block's own Liberty views that reach one, is an estimate. The same
-Liberty limits slews on the SRAM address and mask pins to 0.04 ns, which no cell of the kit meets.
-These pins are held to 0.5 ns instead, the limit that the Liberty gives the SRAMs' other inputs.
-The IR analysis takes an assumed 4 mW for each SRAM in place of a figure from a power model, and
-the layout reads a copy of the SRAM LEF that gives every SRAM input an antenna gate area.
+The SRAMs come with a typical Liberty view only (tt, 1.8 V, 25 C). We time them at ss and ff with
+a 10% derate on their cell delays, while the kit's standard cells are 3.08 times as slow at ss as at
+ff in this layout. Every figure at ss or ff on a path through an SRAM is therefore an estimate. The
+block's port paths start or end at registers near the pins and do not pass through an SRAM, so the
+port budgets above do not rest on the SRAM models, but the block's internal margins do. In r06 the
+most exposed paths are these:
+
+=================================================  ======  =========  ===========
+Path (r06)                                         Check   Corner     Slack ns
+=================================================  ======  =========  ===========
+Correlation SRAM 2 read data to its read register  setup   ss         +1.68
+State SRAM 2 address register to its address pin   hold    ff         +0.12
+=================================================  ======  =========  ===========
+
+The same Liberty limits slews on the SRAM address and mask pins to 0.04 ns, which no cell of the
+kit meets, and these pins are held to 0.5 ns instead, the limit that the Liberty gives the SRAMs'
+other inputs. The power and IR figures take an assumed 4 mW for each SRAM. The layout reads a copy
+of the SRAM LEF that gives every SRAM input an antenna gate area. A chip that gets real ss and ff
+views of the SRAMs should time the block again with them.
+
+Open items
+==========
+
+* The die of r06 is 1.97:1, because the 2:1 rule was applied to the core. The 2:1 die for the same
+  cell area is 2,589.34 x 1,294.72 um (Sumbawa-CAL specification, Floorplan), and no layout has
+  been built on it yet. Pin spans, strap counts and IR figures in this note are r06's.
+* A configuration write that the slave takes in the 60 ns or so after ENABLE falls can land in a
+  frame that started in the same few cycles (finding F3 of the design review). The bring-up
+  sequence above waits for STATUS.busy to read 0 after ENABLE falls, and that STATUS read reaches
+  the core no earlier than ENABLE does, so software that follows it is not expected to meet the
+  window. No test covers this yet.
+* Hold in shift at ff has 33 ps of slack, on ``dec_q[4]`` into its port register, so the tester's
+  hold on the sample inputs must be at least 0 ns after ``scan_clk`` at the block's registers.
+* Global routing of r06 ends with about 119 tracks of overflow beside the data pins of state
+  SRAM 0. Detailed routing ends with no violation.
+* Scan capture is not constrained, and no pattern generation has been run on the block.
