@@ -30,7 +30,7 @@ Margin                 15.18 west and east,    33 sites, 6 rows
 =====================  ======================  ================================
 
 The three correlation SRAMs stand along the north edge of the core and the five state SRAMs along
-the south edge, and the logic runs in the band between them. The block's own signals use met1 to
+the south edge, and the logic runs in the band between them. The block's signals use met1 to
 met5 and its grid uses met4 and met5, so the chip must not route over it. The LEF abstract carries
 the obstructions. To keep the block's met2 and met3 pins on the chip's routing tracks, put its
 origin on a multiple of 0.46 um in x and 2.72 um in y.
@@ -41,7 +41,7 @@ Pins
 Signal pins sit on met2 on the north and south edges and on met3 on the west and east edges. The
 north pins are in the pocket between the second and third correlation SRAMs, and the south pins in
 the four gaps between the state SRAMs (gap 0 lies between state SRAMs 0 and 1, counted from the
-west). The LEF abstract gives every pin's exact position, and the spans below are r06's, in die
+west). The LEF abstract gives the exact position of each pin, and the spans below are r06's, in die
 coordinates.
 
 =======  =====  ==================================================  =================
@@ -76,7 +76,7 @@ over the bottom bars of those rings and one over the top bars. In r06 that gives
 net, from y = 18.6 um to y = 1,283.5 um.
 
 Every met5 strap ends at the west and east die edges in a 1.6 x 1.6 um pin, so each net has 62 pin
-shapes and the north and south edges have none. The chip's grid must meet every one of them, for
+shapes and the north and south edges have none. The chip's grid must meet all of them, for
 example with chip met5 straps that run up to each pin on both sides, or with a met4 column along
 each edge of the block that takes a short met5 stub to each pin. The block's IR figures were made
 with all 62 pins of a net fed at one voltage, so a chip grid that feeds one side more weakly than
@@ -98,14 +98,14 @@ VDD    3% (54.0 mV)    1.05% (18.8 mV)   1.95% (35.2 mV)
 VSS    3% (54.0 mV)    0.97% (17.4 mV)   2.03% (36.6 mV)
 =====  ==============  ================  =================================
 
-The chip's grid must therefore hold its own drop, from its supply to the block's pins, to 35 mV on
+The chip's grid must therefore hold its drop, from its supply to the block's pins, to 35 mV on
 VDD and 36 mV on VSS, with the block drawing about 75 mA (134.6 mW at 1.8 V) spread over its pins.
 The SRAM figure is assumed and not taken from a power model, so the block's part is an estimate.
 
 Clocks
 ======
 
-The chip provides five clocks and one asynchronous select. The constraints take every clock with a
+The chip provides five clocks and one asynchronous select. The constraints take each clock with a
 50% duty cycle. The block was closed with a setup uncertainty of 3% of each period and 50 ps for
 hold, so source jitter beyond that comes out of the port budgets.
 
@@ -167,7 +167,7 @@ Insertion delay
 The ``cal_clk`` tree, mux included, is built to an insertion delay of at most 3.5 ns and a skew of
 at most 0.6 ns in both functional modes, and the ``rc_clk`` tree to 3.0 ns and 0.5 ns. The chip's
 tree must balance the block's ``rc_clk`` and hclk pins against the DSP's and the fabric's
-registers with the block's own insertion delay, because the budgets of those ports count from the
+registers with the block's insertion delay, because the budgets of those ports count from the
 clock at the block's port registers. The block's Liberty views count from its clock pins and so
 include these latencies.
 
@@ -213,9 +213,9 @@ Port budgets
 
 Budgets are stated in the receiver's terms. For an input, the figures say when the neighbour's data
 is valid after the clock edge, and for an output they are the setup and hold that the neighbour
-needs, its own wire and clock tree included. An output's hold is therefore a negative minimum output
-delay in the SDC. The block was timed with a sky130_fd_sc_hd__buf_4 driving every input and 10 fF
-on every output, so the chip should place a buffer close to each pin or time the real load with the
+needs, its wire and clock tree included. An output's hold is therefore a negative minimum output
+delay in the SDC. The block was timed with a sky130_fd_sc_hd__buf_4 driving each input and 10 fF
+on each output, so the chip should place a buffer close to each pin or time the real load with the
 block's Liberty view.
 
 ================================  =====  =================  =======================================
@@ -245,7 +245,7 @@ In shift every data port is timed at half the ``scan_clk`` period (20 ns) on eac
 ``scan_clk`` edge. The rc bus passes through in exactly two ``rc_clk`` cycles, pin to pin, and the
 far neighbour may count on that latency.
 
-Two examples show how the neighbours' own delays fit. A decimator whose flops see ``dec_clk``
+Two examples show how the neighbours' delays fit. A decimator whose flops see ``dec_clk``
 1.0 ns after the block's pin, with a clock-to-output of 0.4 to 0.6 ns and a wire of 0.5 to 1.2 ns
 back to the block, delivers its samples 1.9 to 2.8 ns after the edge at the pin, inside 0.5 to
 6.0 ns. A gain and delay receiver whose flops see ``gd_clk`` 1.0 ns after the block's pin, with a
@@ -305,7 +305,7 @@ Bring-up
    before the first ENABLE, because the state SRAMs hold unknown values after power-up. Wait until
    STATUS.busy reads 0 (the clear takes 192 ``cal_clk`` cycles).
 6. Write CTRL with ENABLE = 1. The next ``dec_sof`` starts a frame, and 192 gain and delay words
-   follow on the gd port after every frame.
+   follow on the gd port after each frame.
 
 To change the configuration, write ENABLE = 0, wait until STATUS.busy reads 0, write the registers
 and set ENABLE again. Configuration writes while the core is enabled or busy end with ERROR. After a
@@ -329,8 +329,8 @@ Chains (r06)     Flops each   Lockup latches
 ===============  ===========  ==============
 
 The chains hold 12,062 flops in all, and their order is written with the netlist. The scan-shift
-simulation of the r06 final netlist shifted 1,463 cycles through all ten chains with every clock
-running and found every ``scan_out`` bit right.
+simulation of the r06 final netlist shifted 1,463 cycles through all ten chains with all clocks
+running and found no wrong ``scan_out`` bit.
 
 The tester sets up shift as follows.
 
@@ -374,7 +374,7 @@ State SRAM 2 address register to its address pin   hold    ff         +0.12
 The same Liberty limits slews on the SRAM address and mask pins to 0.04 ns, which no cell of the
 kit meets, and these pins are held to 0.5 ns instead, the limit that the Liberty gives the SRAMs'
 other inputs. The power and IR figures take an assumed 4 mW for each SRAM. The layout reads a copy
-of the SRAM LEF that gives every SRAM input an antenna gate area. A chip that gets real ss and ff
+of the SRAM LEF that gives each SRAM input an antenna gate area. A chip that gets real ss and ff
 views of the SRAMs should time the block again with them.
 
 Open items
