@@ -45,9 +45,8 @@ instant and are written to the correlation store one receiver a cycle, at the ra
 arrive. At frame end the despreader reads the finished bank, and the RLS updates every pair twice,
 once per tone. After its second update a pair goes to the publish unit.
 
-The sections below give the rules of each part. What is seen at the ports and in the registers is
-collected in the interface specification (Sumbawa-CAL interface), which is the reference for
-verification.
+What is seen at the ports and in the registers is collected in the Sumbawa-CAL interface, which
+is the reference for verification.
 
 .. include:: plan/front.rst
 
@@ -93,64 +92,148 @@ Samples             dec\_*      dec_clk   0.5 to 6.0 ns    6.93 ns          13.4
 Gain and delay      gd\_*       gd_clk    6.5 / -0.3 ns    6.43 ns          12.90 ns in func_b
 AHB-Lite inputs     h*          hclk      0 to 9.0 ns      10.40 ns
 AHB-Lite outputs    h*          hclk      10.0 / -0.3 ns   9.40 ns
-Other ports         scan, sel   own       50% of period    50% of period
+Scan chain ends     scan\_*     cal_clk   50% of period    50% of period    scan_clk in shift
 ==================  ==========  ========  ===============  ===============  ====================
 
 The pass-through ranks sit together at the middle of the band, so each port path is a wire of
 about 1.2 mm, well inside 4.7 ns. The sample and gain/delay budgets count from the ``dec_clk`` and
 ``gd_clk`` pins, which carry cal_clk to the decimators and the gain/delay receiver, so they are
 timed against generated clocks on those output ports. The other port delays count from the mean
-arrival of their clock at the registers.
+arrival of their clock at the registers. ``gd_ready`` is valid by half the period after the
+``gd_clk`` edge. ``cal_clk_sel`` and ``cal_rst_n`` meet synchronizers first and are bounded to one
+clk_sa period from the pin, without a hold check. In shift every data port is timed at half the
+``scan_clk`` period on each side.
 
 Floorplan
 =========
 
-The outline is a 2:1 rectangle, long axis west to east, fixed at RTL freeze so that standard cells
-(with scan flops, without taps and fill) fill 46% of the core area outside the macros. With the
-planned 40,000 cells of about 12.5 um2 each, the core is
+The outline is a 2:1 die, long axis west to east, fixed at RTL freeze so that standard cells (with
+scan flops, without taps and fill) fill 46% of the core area outside the macros. The core is inset
+from the die by whole sites and rows of at least 15 um, 15.18 um (33 sites) on the west and east
+and 16.32 um (6 rows) on the north and south, and the ties of the SRAMs' port 1 run in that margin.
+With the die height H, the die width 2H and the margins m_x and m_y, the core area is
 
 .. math::
 
-   A_{core} = A_{macros} + A_{cells} / 0.46 = 1.807 + 0.500 / 0.46 = 2.894\ \mathrm{mm^2}
+   (2H - 2 m_x)(H - 2 m_y) = A_{macros} + A_{cells} / 0.46
+   = 1{,}807{,}178 + 657{,}785 / 0.46 = 3{,}237{,}146\ \mathrm{um^2}
 
-so the core is near 2,406 x 1,203 um and the SRAMs take 62% of it. The die is the core plus a 15 um
-margin on every side, in which the ties of port 1 run. The figures of the frozen outline, from the
-measured cell area, are in the run records.
+where the macros are three 683.1 x 416.54 um and five 479.78 x 397.5 um SRAMs, and A_cells is the
+standard-cell area with scan flops measured at the floorplan of r03 (48,250 cells at ``LANES`` =
+3). That gives H = 1,296.2 um. Rounding the core down to whole rows and sites gives the outline
+below, with the die width 0.10 um short of twice its height, inside one site. One row more would
+take the die to 3,366,654 um2, over the frozen limit of 3,362,000 um2.
+
+=====================  ======================  ========================  =============
+Outline                Size um                 Made of                   Area um2
+=====================  ======================  ========================  =============
+Die                    2,589.34 x 1,294.72     5,629 sites x 476 rows    3,352,470
+Core                   2,558.98 x 1,262.08     5,563 sites x 464 rows    3,229,637
+=====================  ======================  ========================  =============
+
+The starting utilization is then 46.2%. The layout of r06 was built on an earlier outline that
+applied the 2:1 rule to the core (2,544.26 x 1,272.96 um, at 45.9%), whose die of 2,574.62 x
+1,305.60 um is 1.97:1. The flow takes the core from ``core_width`` and ``core_height`` in its
+settings, and the run records give the outline of each layout.
+
+The planned 40,000 cells of about 12.5 um2 would have needed a core near 2,406 x 1,203 um, and the
+first placement at that size started at 66% (r02), which is why the outline follows the measured
+area.
 
 ::
 
-              north: dec_*, dec_clk, clk_sa, clk_sb, cal_clk_sel between S1 and S2
+              north: dec_clk, clk_sb, clk_sa, cal_clk_sel, dec_* in the pocket
      +--------------------------------------------------------------------------+
-     | [S0 512x32] [S1 512x32]   intake, NCO,     [S2 512x32]   port 0 faces south|
-     |                           correlator                                      |
-   W |   despreader     RLS lanes     clock mux   pass-through ranks   publish    | E
-     |   frame control        state wrapper flops and AHB slave in the gaps      |
-     | [R0]   [R1]   [R2]   [R3]   [R4]   256x32 turned, address face up         |
+     | [S0 512x32] [S1 512x32]  clock mux, intake,   [S2 512x32]  port 0 faces  |
+     |                          NCO, correlator                   south         |
+   W |   despreader      RLS lanes      pass-through ranks      publish         | E
+     |   frame control       state wrapper flops and AHB slave in the gaps      |
+     | [R0]   [R1]   [R2]   [R3]   [R4]   256x32 turned, address face up        |
      +--------------------------------------------------------------------------+
-              south: gd_*, gd_clk, AHB and hclk, rc_clk near the centre, scan, resets
+              south: scan (gap 0), AHB and hclk (gap 1), rc_clk, scan controls
+              and cal_rst_n (gap 2), gd_* and gd_clk (gap 3)
 
 The store row stands on the north edge and the state row on the south edge, each macro flush with
-its edges, and a logic band of about 306 um runs between them. S0 and S1 sit together at the west
-end and S2 at the east end, which leaves a pocket of about 357 x 417 um near the middle of the north
-row for the intake, NCO and correlator, right under their pins. Five state macros do not fit side by
-side unturned (5 x 480 um), so they are turned to 397.5 x 480 um, with four gaps of about 104 um for
-their data pins, their wrapper flops, the AHB slave's port flops and the south pins. The band alone
-would sit at about 66% density if every unit went there, and a final density near 74% did not route
-on sky130hd, so units go into the pockets nearest their pins and macros and the band is held near
-58% at placement. Signals use met1 to met5, and the grid uses met4 and met5 straps over met1 rails.
+its edges. S0 and S1 sit together at the west end with a 20 um channel between them for their
+address pins (S0 is mirrored so that both address faces look into it), and S2 sits at the east
+end. Unturned, the five state macros would fill 2,399 um of the row and leave gaps of about 40 um,
+so they are turned to 397.5 x 479.78 um with their address faces up, and four equal gaps between
+them take their data pins, their wrapper flops, the AHB slave's port flops and the south pins.
+With the core width W and height H_c:
+
+=====================================  ============================  ==========  ==========
+Space                                  Rule                          Outline     r06
+=====================================  ============================  ==========  ==========
+Logic band height                      H_c - 416.54 - 479.78         365.8 um    376.6 um
+North pocket, between S1 and S2        W - 2,069.08, 416.54 high     489.9 um    475.2 um
+State gap, each of four                (W - 5 x 397.5) / 4           142.9 um    139.2 um
+=====================================  ============================  ==========  ==========
+
+The band alone would sit at about 66% density if every unit went there, and a final density near
+74% did not route on sky130hd, so units go into the pocket and the gaps nearest their pins and
+macros, and the band is held near 58% at placement (55.9% in r03). The clock mux stands in the
+pocket right under the clk_sa and clk_sb pins, so the sources reach its gates without a tree of
+their own. Both pass-through ranks stand in a strip 160 um wide and 300 um high just east of the
+centre of the band. The radar-cube pins sit on met3 at the west and east ends of the band,
+``rc_in[b]`` level with ``rc_out[b]``. An earlier plan put them on met5 over the macro rows, but a
+pin there reaches the logic only down the 15 um margin, and the outside driver cannot take a met5
+wire across a macro row within the 0.5 ns slew limit (r06). Signals use met1 to met5.
+
+Clock trees
+-----------
+
+The ``cal_clk`` tree starts at the OR gate of the clock mux, in the pocket, and splits the sinks in
+halves by location nine times over, into 512 leaves of about 23 sinks each. Trunk buffers stand at
+the first, third, fifth and seventh halving and run on met4 and met5, with the first levels on met3
+and met4, and each half of the die branches part of the way toward the mux. ``dec_clk`` and
+``gd_clk`` each get a driver fed from the trunk nearest their pin, sized so that the pin's arrival
+comes nearest the mean of the core's registers (2.95 and 2.91 ns against 2.91 ns at ss in r06).
+The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
+
+==========  ==================================  ===============  ========================
+Clock       Path at ss                          Limit            r06
+==========  ==================================  ===============  ========================
+cal_clk     pin, mux gate and OR gate, trunk,   3.5 ns, skew     2.51 to 3.01 ns, skew
+            leaves                              0.6 ns           0.50 ns
+rc_clk      pin in gap 2, cluster of 288 flops  3.0 ns, skew     1.63 to 1.94 ns, skew
+                                                0.5 ns           0.31 ns
+==========  ==================================  ===============  ========================
+
+Power grid
+----------
+
+The grid is met1 rails (0.48 um), vertical met4 straps (1.6 um at 54.4 um pitch) and horizontal
+met5 straps (1.6 um at 27.2 um pitch per net, VDD and VSS 13.6 um apart). The store macros stand
+upright, so the met5 straps cross their met4 rings. The turned state macros have their met4 ring
+bars running west to east, parallel to met5, so a pair of met5 straps is laid over each pair of
+bars and the regular met5 pattern starts above the state row. Every met5 strap ends in a pin at the
+west and east die edges, where the chip's grid meets it, and sign-off feeds the grid at those pins
+alone (62 per net in r06).
+
+Static drop is at most 3% per rail from the chip's supply to any cell of the block. The drops of the
+chip's grid and of the block add, so the chip's grid gets what the block leaves. A met5 strap of 2,575 um and 1.6 um is
+1,609 squares at 0.0285 ohm, or 46 ohm. At the workload's 134.6 mW (75 mA per rail at 1.8 V) each of
+the 31 straps of a net carries about 2.4 mA, fed from both ends, which drops I R / 8 = 14 mV at its
+middle. The met4 straps and the rails add to that where they carry the state row's current up to
+the nearest met5 strap. Sign-off measured 18.8 mV on VDD (1.05%) and 17.4 mV on VSS (0.97%) in r06,
+worst at state SRAM 2, so the chip's grid keeps 1.95% of VDD and 2.03% of VSS. The 4 mW assumed for
+each SRAM makes these figures estimates.
 
 Sizing
 ======
 
-``LANES`` of rls_engine is the sizing parameter: 4 planned, 3 to 6 accepted. Cells are counted at the
-first synthesis and ``LANES`` is set to come nearest 40,000. A frame's 384 updates must end within
-600 + 8,400 / ``LANES`` cycles of the frame's last sample: 3,400 on three lanes, 2,700 on four and
-2,000 on six. The CAPABILITY register reports ``LANES``.
+``LANES`` of rls_engine is the sizing parameter, with 4 planned and 3 to 6 accepted. Cells are
+counted at the first synthesis and ``LANES`` is set to come nearest 40,000, which gave 3 (48,258
+cells, r01). A frame's 384 updates must end within 600 + 8,400 / ``LANES`` cycles of the frame's last
+sample (3,400 on three lanes, 2,700 on four and 2,000 on six). The CAPABILITY register reports
+``LANES``.
 
 Scan
 ====
 
-Ten chains of equal length within one flop, stitched by location after global placement, with flops
-swapped to scan flops after the floorplan. A lockup latch joins two segments on different clock
-trees. The clock mux's flops and the reset synchronizers stay out of the chains, and no chain ends
-on a synchronizer's first stage. scan_en reaches the scan flops through a buffer tree.
+The flops are swapped to scan flops after the floorplan and stitched by location after global
+placement into ten chains of equal length within one flop, from ``scan_in[i]`` to ``scan_out[i]``.
+A lockup latch joins two segments on different clock trees. The clock mux's flops and the reset
+synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage.
+``scan_en`` reaches the scan flops through a buffer tree. In r06 the chains hold 1,206 or 1,207
+flops each (12,062 in all), and chain 5 has the three lockup latches.
