@@ -44,8 +44,8 @@ synchronizers:
 
 so one enable rises only after the other has been seen low. ``cal_clk_sel`` is synchronized into
 clk_sa and then goes into the request register ``req``, which takes a new value only when the last
-switch has settled on both sides: with ``req`` = 0 that is ``en_a`` = 1 and ``en_b`` seen low, with
-``req`` = 1 it is ``en_a`` = 0 and ``en_b`` seen high. Without this rule a select pulse of 20 to
+switch has settled on both sides. With ``req`` = 0 that means ``en_a`` = 1 and ``en_b`` seen low,
+and with ``req`` = 1 it means ``en_a`` = 0 and ``en_b`` seen high. Without this rule a select pulse of 20 to
 40 ns could reverse the request after ``en_a`` fell and before ``en_b`` rose, so that both enables
 rose together and ``cal_clk`` got a runt pulse. The synchronizers have no reset. The reset acts
 on ``en_b``, ``en_a`` and ``req`` as described under Core reset. ``clk_req_b`` is ``req`` itself (1 means
@@ -188,11 +188,11 @@ A reset of one domain alone
        restart already passed to the core takes effect.
    * - both
      - As for cal_rst_n.
-     - As for both above; the first transfer after ``hresetn`` is released is taken.
+     - As for both above, and the first transfer after ``hresetn`` is released is taken.
      - Abandoned.
 
 The one case left open is a bus reset that starts in the single ``cal_clk`` cycle in which a read
-or a restart is passed to the core: that pulse may or may not reach the core. Either outcome is
+or a restart is passed to the core. That pulse may or may not reach the core, and either outcome is
 consistent, because the transfer that asked for it is abandoned.
 
 Minimum reset lengths
@@ -215,8 +215,9 @@ that bound, which also covers the two ``cal_clk`` edges that clear the output fl
 The other jobs are shorter. Every core register is cleared asynchronously, and the output flops at
 the first rising ``cal_clk`` edge, which comes at most 80 ns (four clk_sb periods, during a switch)
 after the reset starts. The hclk side of the AHB slave sees the core reset within three hclk periods
-(60 ns) and withdraws a request in flight, and this must happen before the cal half leaves reset,
-which is at least two ``cal_clk`` edges after ``cal_rst_n`` rises.
+(60 ns), withdraws a request in flight and clears the configuration and ENABLE at the next hclk
+edge (80 ns). The withdrawal must happen before the cal half leaves reset, which is at least two
+``cal_clk`` edges after ``cal_rst_n`` rises.
 
 At power-up the same length applies, counted from the moment all three clocks run. The mux flops
 start in an unknown state then, and ``cal_clk`` may carry short pulses until ``en_b`` has been

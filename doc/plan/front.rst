@@ -79,8 +79,8 @@ switch, a few source cycles before the pause in ``cal_clk``. From clk_sb to clk_
 seen in ``cal_clk`` before the pause, because the mux needs three clk_sb edges after the change
 before its gate closes. From clk_sa to clk_sb the gate closes one clk_sa edge after the change, so
 the change is seen at the latest in the cycle that handles the first sample after the pause. By
-the rule above that sample belongs to the new clock: a frame whose ``dec_sof`` comes after the pause
-is never aborted by the switch, and no sample outside the frame in flight is lost or taken twice.
+the rule above that sample belongs to the new clock. A frame whose ``dec_sof`` comes after the pause
+is therefore not aborted by the switch, and no sample outside the frame in flight is lost or taken twice.
 A frame whose ``dec_sof`` is the last sample before the pause may be aborted, because the pause
 falls inside it.
 
@@ -141,8 +141,9 @@ The 16 receivers' sums of a part sit in a 16-deep shift register that advances o
 sample, so the sum of receiver r is at the head when r's next sample arrives. On the last instant
 of a chirp every new sum is also written to the store, one receiver a cycle, at address
 {bank, chirp, receiver}. The write is presented five cycles after the port register takes the
-sample (tagging, operands, products, rounding, sums). A store word holds [23:0] tone 1 I, [47:24] tone 1 Q, [71:48]
-tone 2 I and [95:72] tone 2 Q, and macro m of the store holds word bits [32m + 31 : 32m].
+sample (tagging, operands, products, rounding, sums). A store word holds [23:0] tone 1 I, [47:24]
+tone 1 Q, [71:48] tone 2 I and [95:72] tone 2 Q, and macro m of the store holds word bits
+[32m + 31 : 32m].
 
 A tone of complex amplitude a (in LSB) at a receiver gives a chirp sum of about
 a L 2047 / 2048 at its own tone and far less at the other.

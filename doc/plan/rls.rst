@@ -35,7 +35,7 @@ parameter vector theta = [g, s] one update is
    p_{12} \leftarrow p_{12} - d\,u k_2
 
 which is the textbook update with the gain vector P h / S = [k1, d k2]. The regressor is real, so P
-stays real: p12 has no imaginary part, and the record's p12_q is always written as 0. Only g, s and
+stays real. p12 has no imaginary part, and the record's p12_q is always written as 0. Only g, s and
 e are complex, and the same real gains act on both parts.
 
 Forgetting follows each update. Multiplying P by 1/lambda is applied as P + (P >> k), with k the
@@ -285,7 +285,7 @@ The store holds the 192 records in five 256 x 32 SRAMs, record p at address p, a
 record bits [32m + 31:32m]. Only port 0 is used. Three users share it, in this order of priority.
 
 1. The engine. Its request is always served in the cycle in which it is presented, and read data
-   comes back three cycles later on ``st_rdata`` (bits [143:0]; p12_q is never read).
+   comes back three cycles later on ``st_rdata`` (bits [143:0], because p12_q is not read).
 2. The restart clear. ``clear_start`` sets ``clearing`` and starts at record 0. Each cycle without
    an engine request writes one record with the restart values, and ``clearing`` falls after
    record 191 is written. Frame control starts a clear only while the engine is idle and holds the
@@ -332,12 +332,12 @@ The delay is the phase of tone 2 relative to tone 1 as seen through the filter, 
    z = (g + s)\,\overline{(g - s)}
 
 in units of 2^-16 turn. Its angle is the angle of g + s less the angle of g - s, and publish takes
-it that way: one CORDIC gives both angles, and no multiplier or scaling of z is needed. If the two
+it that way. One CORDIC gives both angles, and no multiplier or scaling of z is needed. If the two
 tones are delta_f apart (in cycles per sample instant), the pair's group delay is
 delay / 2^16 / delta_f sample instants, modulo 1 / delta_f.
 
 The CORDIC works in vectoring mode on one vector per cycle. It first folds the vector into the
-right half plane: x < 0 gives (-x, -y) and a starting angle of half a turn. It then normalizes the
+right half plane, so that a vector with x < 0 becomes (-x, -y) with a starting angle of half a turn. It then normalizes the
 vector by the same left shift of both parts, chosen so that the OR of x and y (with ~y taken for a
 negative y) has its leading one at bit 24, and keeps bits [25:7] (19 bits). Sixteen iterations
 follow, i = 0 to 15:
