@@ -80,7 +80,7 @@ shapes and the north and south edges have none. The chip's grid must meet all of
 example with chip met5 straps that run up to each pin on both sides, or with a met4 column along
 each edge of the block that takes a short met5 stub to each pin. The block's IR figures were made
 with all 62 pins of a net fed at one voltage, so a chip grid that feeds one side more weakly than
-the other moves the block's worst point toward the middle.
+the other moves the block's worst point toward that side and deepens it.
 
 Static IR drop
 --------------
@@ -115,7 +115,8 @@ Pin          Source                             Period      Rule
 clk_sa       PLL divider, wideband profile      13.333 ns   Runs at all times
 clk_sb       PLL divider, long-range profile    20 ns       Runs at all times, from its own
                                                             divider
-hclk         AHB fabric                         20 ns       Runs whenever ``cal_rst_n`` is low
+hclk         AHB fabric                         20 ns       Runs in operation and whenever
+                                                            ``cal_rst_n`` is low
 rc_clk       DSP bus                            10 ns       Clocks the pass-through only
 scan_clk     tester                             40 ns       Held low outside scan test
 cal_clk_sel  chirp profile select               async       0 for clk_sa, 1 for clk_sb
@@ -388,8 +389,9 @@ Open items
   sequence above waits for STATUS.busy to read 0 after ENABLE falls, and that STATUS read reaches
   the core no earlier than ENABLE does, so software that follows it is not expected to meet the
   window. No test covers this yet.
-* Hold in shift at ff has 33 ps of slack, on ``dec_q[4]`` into its port register, so the tester's
-  hold on the sample inputs must be at least 0 ns after ``scan_clk`` at the block's registers.
+* Hold in shift at ff has 33 ps of slack, on ``dec_q[4]`` into its port register, against an input
+  hold of 0 ns after ``scan_clk`` at the block's registers. The tester must keep the inputs steady
+  until then.
 * Global routing of r06 ends with about 119 tracks of overflow beside the data pins of state
   SRAM 0. Detailed routing ends with no violation.
 * Scan capture is not constrained, and no pattern generation has been run on the block.
