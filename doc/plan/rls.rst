@@ -257,7 +257,7 @@ Cycle budget
 Take X = 16 (Q - 1) + 2 l_last, where l_last is the lane of update 23, as the span from a
 receiver's first to its last update start. From the start decision, the last write is presented
 X + 31 cycles later, and publish is empty 22 cycles after that (one cycle into the store, two
-CORDIC issues, 18 cycles of CORDIC and one into the output register). The next receiver starts in
+CORDIC entries, 18 cycles of CORDIC and one into the output register). The next receiver starts in
 that cycle, so a receiver occupies X + 53 cycles and a frame, from receiver 0's ``rx_valid`` to
 its last write, 15 (X + 53) + X + 31 = 16 X + 826 cycles when ``gd_ready`` stays high.
 
