@@ -2,6 +2,7 @@
 """Verdict of the clock switch test from the bench's output, with the reference model."""
 
 import argparse
+import collections
 import os
 import sys
 
@@ -30,6 +31,15 @@ FOLLOW_PS = 300000
 COUNT_LATENCY_PS = 1000000
 
 
+# What the bench prints of each frame sent and of each select change
+Frame = collections.namedtuple("Frame", "frame first last time start")
+Window = collections.namedtuple("Window", "change time level held gap dec_high dec_low gd_high gd_low "
+                                          "phase_sa phase_sb source")
+
+# A window with no edge of that kind keeps the bench's starting value
+NO_PULSE_PS = 1000000000
+
+
 def read_hex(path):
     words = []
     with open(path) as handle:
@@ -50,10 +60,10 @@ class Run:
     def __init__(self, path):
         self.setup = None
         self.start_ps = None
-        self.frames = []        # (frame, first edge, last edge, time of the last edge)
+        self.frames = []
         self.pauses = []        # (first edge after the pause, time, rise to rise)
         self.counts = {"frames": [], "aborts": []}
-        self.windows = []       # (change, time, level, held, gap, high, low, source)
+        self.windows = []
         self.words = []
         self.clocks = None
         self.final = None
@@ -70,13 +80,13 @@ class Run:
         if kind == "WORD":
             self.words.append(int(fields[1], 16))
         elif kind == "FRAME":
-            self.frames.append(tuple(int(value) for value in fields[1:5]))
+            self.frames.append(Frame(*(int(value) for value in fields[1:6])))
         elif kind == "PAUSE":
             self.pauses.append(tuple(int(value) for value in fields[1:4]))
         elif kind == "COUNT":
             self.counts[fields[1]].append(tuple(int(value) for value in fields[2:6]))
         elif kind == "SELECT":
-            self.windows.append(tuple(int(value) for value in fields[1:8]) + (fields[8],))
+            self.windows.append(Window(*(int(value) for value in fields[1:12]), fields[12]))
         elif kind == "SETUP":
             self.setup = " ".join(fields[1:])
         elif kind == "START":
@@ -141,23 +151,28 @@ def check(run, settings, pool):
         return problems, notes
 
     # cal_clk pulses at dec_clk and gd_clk
-    if run.clocks["least_high_ps"] < limit_ps or run.clocks["least_low_ps"] < limit_ps:
-        problems.append("cal_clk pulse shorter than %d ps: high %d ps, low %d ps"
-                        % (limit_ps, run.clocks["least_high_ps"], run.clocks["least_low_ps"]))
+    for clock in ("dec", "gd"):
+        high = run.clocks[clock + "_high_ps"]
+        low = run.clocks[clock + "_low_ps"]
+        if high < limit_ps or low < limit_ps:
+            problems.append("cal_clk pulse at %s_clk shorter than %d ps: high %d ps, low %d ps"
+                            % (clock, limit_ps, high, low))
     if len(run.windows) != settings["change_count"]:
         problems.append("%d select changes reported, %d planned" % (len(run.windows), settings["change_count"]))
 
     # Every pause is a switch: the source alternates from clk_sa, and a level held long enough
     # is followed.
     pause_times = [time for _, time, _ in run.pauses]
-    for change, time, level, held, _, _, _, source in run.windows:
-        end = time + held
+    for window in run.windows:
+        end = window.time + window.held
         switches = sum(1 for pause in pause_times if pause <= end)
         expected = "clk_sb" if switches % 2 else "clk_sa"
-        if source != expected:
-            problems.append("change %d: %s at the end of its window after %d switches" % (change, source, switches))
-        if held >= FOLLOW_PS and source != ("clk_sb" if level else "clk_sa"):
-            problems.append("change %d: level %d held %.1f ns was not followed" % (change, level, held / 1000))
+        if window.source != expected:
+            problems.append("change %d: %s at the end of its window after %d switches"
+                            % (window.change, window.source, switches))
+        if window.held >= FOLLOW_PS and window.source != ("clk_sb" if window.level else "clk_sa"):
+            problems.append("change %d: level %d held %.1f ns was not followed"
+                            % (window.change, window.level, window.held / 1000))
 
     # From the last rising edge of the old clock to the first of the new one: 3 to 4 periods of the
     # new clock
@@ -173,7 +188,7 @@ def check(run, settings, pool):
         if new != old + 1:
             problems.append("FRAME_COUNT stepped from %d to %d within one poll" % (old, new))
             continue
-        candidates = [frame for frame, _, _, time in run.frames if since - COUNT_LATENCY_PS <= time <= until]
+        candidates = [item.frame for item in run.frames if since - COUNT_LATENCY_PS <= item.time <= until]
         if len(candidates) != 1:
             problems.append("FRAME_COUNT step %d to %d between %d and %d ps matches frames %s"
                             % (old, new, since, until, candidates))
@@ -183,18 +198,19 @@ def check(run, settings, pool):
         problems.append("frames completed out of order: %s" % completed)
 
     # Only frames in flight at a switch were aborted, and every such frame was
-    sent = [frame for frame, _, _, _ in run.frames]
+    sent = [item.frame for item in run.frames]
     aborted = [frame for frame in sent if frame not in completed]
     ambiguous = 0
-    for frame, first, last, _ in run.frames:
-        outcome = fate(first, last, run.pauses)
-        done = frame in completed
+    for item in run.frames:
+        outcome = fate(item.first, item.last, run.pauses)
+        done = item.frame in completed
         if outcome == "either":
             ambiguous += 1
         elif outcome == "aborted" and done:
-            problems.append("frame %d (edges %d to %d) completed across a switch" % (frame, first, last))
+            problems.append("frame %d (edges %d to %d) completed across a switch" % (item.frame, item.first, item.last))
         elif outcome == "completed" and not done:
-            problems.append("frame %d (edges %d to %d) aborted with no switch in flight" % (frame, first, last))
+            problems.append("frame %d (edges %d to %d) aborted with no switch in flight"
+                            % (item.frame, item.first, item.last))
 
     # Counters
     final = run.final
@@ -227,18 +243,41 @@ def window_switches(run, windows):
     """Direction of the switches whose pause falls inside each select window."""
     labels = []
     count = 0
-    for _, time, _, held, _, _, _, _ in windows:
+    for window in windows:
         label = []
         for _, pause, _ in run.pauses:
-            if time <= pause < time + held:
+            if window.time <= pause < window.time + window.held:
                 label.append("sb>sa" if count % 2 else "sa>sb")
                 count += 1
         labels.append(" ".join(label) if label else "-")
     return labels
 
 
+def switch_changes(run):
+    """Index of the select change whose window holds each pause."""
+    owners = []
+    for _, pause, _ in run.pauses:
+        owner = None
+        for window in run.windows:
+            if window.time <= pause < window.time + window.held:
+                owner = window.change
+        owners.append(owner)
+    return owners
+
+
+def nanoseconds(width_ps):
+    return "-" if width_ps >= NO_PULSE_PS else "%.3f" % (width_ps / 1000)
+
+
+def quarters(phases, period_ps):
+    counts = [0, 0, 0, 0]
+    for phase in phases:
+        counts[min(3, 4 * (phase % period_ps) // period_ps)] += 1
+    return ", ".join(str(count) for count in counts)
+
+
 def report(path, run, settings, problems, notes, tool):
-    widths = [held for _, _, _, held, _, _, _, _ in run.windows if held <= PULSE_LONGEST_PS]
+    widths = [window.held for window in run.windows if window.held <= PULSE_LONGEST_PS]
     lines = []
     lines.append("Clock switch test of sumbawa_cal on RTL")
     lines.append("")
@@ -249,6 +288,10 @@ def report(path, run, settings, problems, notes, tool):
                      % (len(run.windows), len(widths), min(widths) / 1000, max(widths) / 1000))
     else:
         lines.append("select changes      %d, no pulses" % len(run.windows))
+    if run.windows:
+        lines.append("phase of changes    by quarter of the clk_sa period %s, of the clk_sb period %s"
+                     % (quarters([window.phase_sa for window in run.windows], settings["period_sa_ps"]),
+                        quarters([window.phase_sb for window in run.windows], settings["period_sb_ps"])))
     lines.append("switches            %d (pauses of cal_clk)" % len(run.pauses))
     for parity, name in ((0, "clk_sa to clk_sb"), (1, "clk_sb to clk_sa")):
         gaps = [gap for index, (_, _, gap) in enumerate(run.pauses) if index % 2 == parity]
@@ -264,23 +307,44 @@ def report(path, run, settings, problems, notes, tool):
         lines.append("gd words            %d received, %d from the reference model" % (len(run.words), notes.get("words", 0)))
         lines.append("simulated time      %.3f ms" % (run.final["end_ps"] / 1e9))
     if run.clocks is not None:
-        lines.append("shortest cal_clk    high %.3f ns, low %.3f ns at dec_clk and gd_clk"
-                     % (run.clocks["least_high_ps"] / 1000, run.clocks["least_low_ps"] / 1000))
+        for clock in ("dec", "gd"):
+            lines.append("shortest cal_clk    high %.3f ns, low %.3f ns at %s_clk"
+                         % (run.clocks[clock + "_high_ps"] / 1000, run.clocks[clock + "_low_ps"] / 1000, clock))
         lines.append("                    (limit %.3f ns, half the clk_sa period of %.3f ns at 1 ps resolution)"
                      % (settings["period_sa_ps"] // 2 / 1000, settings["period_sa_ps"] / 1000))
     if run.faults:
         lines.append("injected fault      one sample sent twice in %d frames (%s)" % (len(run.faults), run.faults[0]))
     lines.append("")
-    lines.append("Each change is listed with the time the new level was held, the switches whose pause fell")
-    lines.append("before the next change, the longest cal_clk rise-to-rise gap and the shortest pulses.")
+    lines.append("Each change is listed with its phase after the last rise of clk_sa and of clk_sb, the time")
+    lines.append("the new level was held, the switches whose pause fell before the next change, the longest")
+    lines.append("cal_clk rise-to-rise gap and the shortest pulses at dec_clk and gd_clk until the next change.")
+    lines.append("A dash marks a window too short to hold such a pulse.")
     lines.append("")
-    lines.append("%6s %14s %5s %12s  %-12s %8s %8s %8s %7s" % ("change", "time_ns", "level", "held_ns",
-                                                             "switches", "gap_ns", "high_ns", "low_ns", "source"))
+    lines.append("%6s %14s %7s %7s %5s %12s  %-12s %8s %7s %7s %7s %7s %7s"
+                 % ("change", "time_ns", "sa_ns", "sb_ns", "level", "held_ns", "switches", "gap_ns",
+                    "dec_hi", "dec_lo", "gd_hi", "gd_lo", "source"))
     for window, label in zip(run.windows, window_switches(run, run.windows)):
-        change, time, level, held, gap, high, low, source = window
-        lines.append("%6d %14.3f %5d %12.3f  %-12s %8.3f %8.3f %8.3f %7s"
-                     % (change, time / 1000, level, held / 1000, label, gap / 1000, high / 1000, low / 1000,
-                        source))
+        lines.append("%6d %14.3f %7.3f %7.3f %5d %12.3f  %-12s %8.3f %7s %7s %7s %7s %7s"
+                     % (window.change, window.time / 1000, window.phase_sa / 1000, window.phase_sb / 1000,
+                        window.level, window.held / 1000, label, window.gap / 1000,
+                        nanoseconds(window.dec_high), nanoseconds(window.dec_low), nanoseconds(window.gd_high),
+                        nanoseconds(window.gd_low), window.source))
+    lines.append("")
+    lines.append("Each frame sent is listed with the edge that launched its first sample, the edge that took its")
+    lines.append("last, its fate and, for an aborted frame, the select change whose switch fell inside it.")
+    lines.append("")
+    lines.append("%6s %14s %14s  %-10s %6s" % ("frame", "start_ns", "end_ns", "fate", "change"))
+    completed = set(notes.get("completed", []))
+    owners = switch_changes(run)
+    for item in run.frames:
+        cause = "-"
+        if item.frame not in completed:
+            causes = [owner for (edge, _, _), owner in zip(run.pauses, owners)
+                      if item.first - ABORT_EDGES_EARLY <= edge <= item.last]
+            cause = " ".join(str(owner) for owner in sorted(set(causes))) if causes else "?"
+        lines.append("%6d %14.3f %14.3f  %-10s %6s" % (item.frame, item.start / 1000, item.time / 1000,
+                                                       "completed" if item.frame in completed else "aborted",
+                                                       cause))
     lines.append("")
     for problem in problems[:40]:
         lines.append("FAIL " + problem)

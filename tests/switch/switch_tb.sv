@@ -202,11 +202,13 @@ module switch_tb;
   longint  dec_edges;
   longint  last_rise_ps = -1;
   longint  last_fall_ps = -1;
-  longint  window_high_ps;
-  longint  window_low_ps;
   longint  window_gap_ps;
-  longint  least_high_ps = 64'd1_000_000_000;
-  longint  least_low_ps = 64'd1_000_000_000;
+  // Shortest high and low pulse at dec_clk (index 0) and gd_clk (index 1), in the window of the
+  // last change and over the whole run
+  longint  window_high_ps [2];
+  longint  window_low_ps [2];
+  longint  least_high_ps [2] = '{64'd1_000_000_000, 64'd1_000_000_000};
+  longint  least_low_ps [2] = '{64'd1_000_000_000, 64'd1_000_000_000};
   longint  pauses;
   string   source = "none";
   longint  gd_rise_ps = -1;
@@ -214,24 +216,28 @@ module switch_tb;
   int      pauses_since_fault;
 
   function automatic void open_window();
-    window_high_ps = 64'd1_000_000_000;
-    window_low_ps = 64'd1_000_000_000;
+    for (int index = 0; index < 2; index++) begin
+      window_high_ps[index] = 64'd1_000_000_000;
+      window_low_ps[index] = 64'd1_000_000_000;
+    end
     window_gap_ps = 0;
   endfunction
 
   function automatic void pulse(string clock, string phase, longint width_ps);
+    int index;
     if (!monitoring)
       return;
+    index = (clock == "gd_clk");
     if (phase == "high") begin
-      if (width_ps < window_high_ps)
-        window_high_ps = width_ps;
-      if (width_ps < least_high_ps)
-        least_high_ps = width_ps;
+      if (width_ps < window_high_ps[index])
+        window_high_ps[index] = width_ps;
+      if (width_ps < least_high_ps[index])
+        least_high_ps[index] = width_ps;
     end else begin
-      if (width_ps < window_low_ps)
-        window_low_ps = width_ps;
-      if (width_ps < least_low_ps)
-        least_low_ps = width_ps;
+      if (width_ps < window_low_ps[index])
+        window_low_ps[index] = width_ps;
+      if (width_ps < least_low_ps[index])
+        least_low_ps[index] = width_ps;
     end
     if (2 * width_ps < period_sa_ps - 1)
       $display("RUNT %s %s %0d ps at %0d ps", clock, phase, width_ps, now_ps());
@@ -269,8 +275,10 @@ module switch_tb;
   int     frame_index;
   int     position;
   longint frame_first_edge;
+  longint frame_start_ps;
   int     ended_frame = -1;
   longint ended_first_edge;
+  longint ended_start_ps;
   bit     repeat_armed;
 
   always @(posedge dec_clk) begin
@@ -296,7 +304,7 @@ module switch_tb;
     end
     last_rise_ps = rise_ps;
     if (ended_frame >= 0) begin
-      $display("FRAME %0d %0d %0d %0d", ended_frame, ended_first_edge, dec_edges, rise_ps);
+      $display("FRAME %0d %0d %0d %0d %0d", ended_frame, ended_first_edge, dec_edges, rise_ps, ended_start_ps);
       ended_frame = -1;
     end
 
@@ -316,12 +324,15 @@ module switch_tb;
       dec_sof = (position == 0);
       dec_i = sample[23:12];
       dec_q = sample[11:0];
-      if (position == 0)
+      if (position == 0) begin
         frame_first_edge = dec_edges + 1;
+        frame_start_ps = rise_ps;
+      end
       position++;
       if (position == frame_samples) begin
         ended_frame = frame_index;
         ended_first_edge = frame_first_edge;
+        ended_start_ps = frame_start_ps;
         frame_index++;
         position = 0;
       end
@@ -412,16 +423,28 @@ module switch_tb;
     abort_poll_ps = start_ps;
   endtask
 
-  // Select changes, each closing the window of the one before
+  // Select changes, each closing the window of the one before. The phase of a change is its time
+  // after the last rising edge of each source clock.
   bit     changes_done;
   int     window_index = -1;
   longint window_start_ps;
   int     window_level;
+  longint window_phase_sa_ps;
+  longint window_phase_sb_ps;
+  longint sa_rise_ps;
+  longint sb_rise_ps;
+
+  always @(posedge clk_sa)
+    sa_rise_ps = now_ps();
+
+  always @(posedge clk_sb)
+    sb_rise_ps = now_ps();
 
   task automatic close_window();
     if (window_index >= 0)
-      $display("SELECT %0d %0d %0d %0d %0d %0d %0d %s", window_index, window_start_ps, window_level,
-               now_ps() - window_start_ps, window_gap_ps, window_high_ps, window_low_ps, source);
+      $display("SELECT %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %s", window_index, window_start_ps,
+               window_level, now_ps() - window_start_ps, window_gap_ps, window_high_ps[0], window_low_ps[0],
+               window_high_ps[1], window_low_ps[1], window_phase_sa_ps, window_phase_sb_ps, source);
   endtask
 
   task automatic play_changes();
@@ -433,6 +456,8 @@ module switch_tb;
       window_index = index;
       window_start_ps = now_ps();
       window_level = int'(cal_clk_sel);
+      window_phase_sa_ps = now_ps() - sa_rise_ps;
+      window_phase_sb_ps = now_ps() - sb_rise_ps;
       open_window();
     end
     changes_done = 1;
@@ -513,7 +538,8 @@ module switch_tb;
     close_window();
     read_register(ADDR_OVERRUN_COUNT, overruns);
     read_register(ADDR_PUBLISH_COUNT, published);
-    $display("CLOCKS least_high_ps %0d least_low_ps %0d pauses %0d", least_high_ps, least_low_ps, pauses);
+    $display("CLOCKS dec_high_ps %0d dec_low_ps %0d gd_high_ps %0d gd_low_ps %0d pauses %0d",
+             least_high_ps[0], least_low_ps[0], least_high_ps[1], least_low_ps[1], pauses);
     $display("FINAL frames_sent %0d frames %0d aborts %0d overruns %0d published %0d words %0d end_ps %0d",
              frame_index, frame_count, abort_count, overruns, published, words, now_ps());
     $finish;
