@@ -7,15 +7,27 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 HANDOFF := $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(TOP)_$(mode).sdc) $(TOP).gds
 
-.PHONY: cts route eco final gds views clock_report
+# Every mode at the slow and the fast corner, as signed off
+SCENES := $(foreach mode,$(MODES),$(mode)_ss $(mode)_ff)
+scene_corner = $(lastword $(subst _, ,$(1)))
+scene_mode = $(patsubst %_$(call scene_corner,$(1)),%,$(1))
+VIEWS := $(BUILD)/views
+MODELS := $(foreach scene,$(SCENES),$(VIEWS)/$(TOP)_$(scene).lib)
+BOUNDARY_SDC := $(foreach scene,$(SCENES),$(VIEWS)/$(TOP)_$(scene).sdc)
+TIMING_SLACKS := $(foreach scene,$(SCENES),$(VIEWS)/timing/slack_$(scene).txt)
+PORT_GROUPS := rc_in,rc_out,dec_in,gd_out,gd_ready,ahb_in,ahb_out,hresetn,scan_in,scan_out,select_reset
+FINAL_TIMING := $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)_ss.spef $(BUILD)/final/$(TOP)_ff.spef \
+	$(CONSTRAINTS) flow/settings.tcl
+
+.PHONY: cts route eco final gds views clock_report timing_reports check_views views_selftest handoff
 
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
-views: $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) \
-	$(foreach file,$(HANDOFF),$(BUILD)/views/$(file))
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_power.v $(MODELS) $(BOUNDARY_SDC) $(foreach file,$(HANDOFF),$(VIEWS)/$(file))
+timing_reports: $(VIEWS)/timing/summary.txt
 clock_report: $(BUILD)/final/clock_report.txt
 
 # Clock trees and timing repair at both corners
@@ -69,16 +81,99 @@ $(BUILD)/final/clock_report.txt: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)
 		|| (tail -n 8 $(BUILD)/final/clock_report.log; rm -f $@; exit 1)
 	@cat $@
 
-# Hand-off views: a timing model per corner, each in a session of its own, and the abstract
-$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)_%.spef flow/views.tcl $(CONSTRAINTS) \
-		flow/settings.tcl
-	@mkdir -p $(BUILD)/views
-	VIEW_CORNER=$* $(call layout_step,flow/views.tcl) > $(BUILD)/views/views_$*.log 2>&1 \
-		|| (tail -n 20 $(BUILD)/views/views_$*.log; exit 1)
+# Hand-off views: a timing model of each mode at each corner, every one in a session of its own,
+# the abstract and the netlist with supply connections
+$(MODELS): $(VIEWS)/$(TOP)_%.lib: $(FINAL_TIMING) flow/views.tcl
+	@mkdir -p $(VIEWS)/work
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) $(call layout_step,flow/views.tcl) \
+		> $(VIEWS)/work/views_$*.log 2>&1 || (tail -n 20 $(VIEWS)/work/views_$*.log; exit 1)
 
-$(BUILD)/views/$(TOP).lef: $(BUILD)/views/$(TOP)_ss.lib
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_power.v: $(VIEWS)/$(TOP)_func_a_ss.lib
 	@test -f $@
 
-$(BUILD)/views/%: $(BUILD)/final/%
-	@mkdir -p $(BUILD)/views
+$(VIEWS)/%: $(BUILD)/final/%
+	@mkdir -p $(VIEWS)
 	ln -f $< $@
+
+# Timing reports of each mode and corner on the final database, with the constraints as read and
+# the clock arrival at the reference pins of the port budgets
+$(VIEWS)/timing/slack_%.txt $(VIEWS)/timing/slack_%_without_crpr.txt $(VIEWS)/timing/constraints_%.sdc \
+		$(VIEWS)/timing/reference_pins_%.txt: $(FINAL_TIMING) flow/timing_reports.tcl flow/port_groups.tcl
+	@mkdir -p $(VIEWS)/timing
+	REPORT_MODE=$(call scene_mode,$*) REPORT_CORNER=$(call scene_corner,$*) \
+		$(call layout_step,flow/timing_reports.tcl) > $(VIEWS)/timing/timing_$*.log 2>&1 \
+		|| (tail -n 20 $(VIEWS)/timing/timing_$*.log; exit 1)
+
+$(VIEWS)/timing/summary.txt: $(TIMING_SLACKS) flow/timing_summary.py
+	python3 flow/timing_summary.py --folder $(VIEWS)/timing --modes "$(MODES)" \
+		--source "timed on the final database and its extracted parasitics" --out $@ > /dev/null
+
+# Each mode's constraints at the block's boundary, one file a corner, read with the model of the
+# same name
+$(BOUNDARY_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/timing/constraints_%.sdc $(VIEWS)/timing/reference_pins_%.txt \
+		flow/boundary_sdc.py
+	python3 flow/boundary_sdc.py --sdc $< --arrivals $(word 2,$^) --mode $(call scene_mode,$*) \
+		--corner $(call scene_corner,$*) --out $@
+
+# Checks of the views as the chip reads them
+# The LEF against the GDS; each model in a chip-level wrapper with its boundary constraints,
+# against the flat timing of its mode and corner; each corner's SPEF on the hand-off netlist.
+define newline
+
+
+endef
+
+# $(1) mode and corner, $(2) model, $(3) folder of the results
+define check_model
+{ CHECK_MODE=$(call scene_mode,$(1)) CHECK_CORNER=$(call scene_corner,$(1)) CHECK_MODEL=$(2) CHECK_OUT=$(3) \
+		$(call layout_step,flow/check_liberty.tcl) > $(3)/liberty_$(1).log 2>&1 \
+		|| { tail -n 20 $(3)/liberty_$(1).log; exit 1; }; } && \
+	python3 flow/compare_slacks.py --flat $(VIEWS)/timing/slack_$(1)_without_crpr.txt \
+		--signed $(VIEWS)/timing/slack_$(1).txt --model $(3)/slack_$(1).txt --groups $(PORT_GROUPS) \
+		--differences flow/view_differences.txt --mode $(call scene_mode,$(1)) --corner $(call scene_corner,$(1)) \
+		--out $(3)/liberty_$(1).txt
+endef
+
+# $(1) corner, $(2) SPEF, $(3) folder of the log
+define check_parasitics
+CHECK_CORNER=$(1) CHECK_SPEF=$(2) $(call layout_step,flow/check_spef.tcl) > $(3)/spef_$(1).log 2>&1; \
+	status=$$?; grep "^check_spef" $(3)/spef_$(1).log | tail -n 5; exit $$status
+endef
+
+check_views: views timing_reports
+	@mkdir -p $(VIEWS)/check
+	$(PYTHON_EXE) flow/check_lef.py --lef $(VIEWS)/$(TOP).lef --gds $(VIEWS)/$(TOP).gds
+	python3 flow/view_wrapper.py --netlist $(VIEWS)/$(TOP).v --out $(VIEWS)/check/$(TOP)_chip.v
+	$(foreach scene,$(SCENES),$(call check_model,$(scene),$(VIEWS)/$(TOP)_$(scene).lib,$(VIEWS)/check)$(newline))
+	$(foreach corner,$(VIEW_CORNERS),$(call check_parasitics,$(corner),$(VIEWS)/$(TOP)_$(corner).spef,$(VIEWS)/check)$(newline))
+
+# Each check of the views must fail on a bad input: a LEF with one pin moved by 2 um, the fast
+# model compared with the slow corner, and a SPEF without one loaded net. A check that passes, or
+# fails for another reason, fails this target.
+# $(1) name, $(2) the line that must appear, $(3) the commands
+define expect_view_failure
+	@if ( $(3) ) > $(VIEWS)/selftest/$(1).out 2>&1; then \
+		echo "views_selftest: $(1) passed on a bad input"; exit 1; \
+	elif ! grep -q -E "$(2)" $(VIEWS)/selftest/$(1).out; then \
+		tail -n 20 $(VIEWS)/selftest/$(1).out; echo "views_selftest: $(1) failed for another reason"; exit 1; \
+	else \
+		echo "views_selftest: $(1) fails as it must: $$(grep -m 1 -E "$(2)" $(VIEWS)/selftest/$(1).out)"; \
+	fi
+endef
+
+views_selftest: check_views
+	@mkdir -p $(VIEWS)/selftest
+	python3 flow/break_view.py lef_pin $(VIEWS)/$(TOP).lef $(VIEWS)/selftest/moved_pin.lef
+	$(call expect_view_failure,lef_moved_pin,FAIL pin rc_in\[5\],\
+		$(PYTHON_EXE) flow/check_lef.py --lef $(VIEWS)/selftest/moved_pin.lef --gds $(VIEWS)/$(TOP).gds)
+	$(call expect_view_failure,liberty_wrong_corner,rc_out +setup .* FAIL,\
+		$(call check_model,func_a_ss,$(VIEWS)/$(TOP)_func_a_ff.lib,$(VIEWS)/selftest))
+	python3 flow/break_view.py spef_net $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/selftest/dropped_net.spef
+	$(call expect_view_failure,spef_dropped_net,no parasitics on,\
+		$(call check_parasitics,ss,$(VIEWS)/selftest/dropped_net.spef,$(VIEWS)/selftest))
+
+# The hand-off: GDS, views, timing reports, clock report and switch-test log, each view checked
+handoff: views_selftest clock_report
+	$(MAKE) --no-print-directory switch_test
+	cp $(BUILD)/final/clock_report.txt $(BUILD)/checks/switch_test.log $(VIEWS)/
+	@echo "handoff: views, reports and logs in $(VIEWS)"
