@@ -214,3 +214,71 @@ Liberty limits slews on the SRAM address and mask pins to 0.04 ns, which no cell
 These pins are held to 0.5 ns instead, the limit that the Liberty gives the SRAMs' other inputs.
 The IR analysis takes an assumed 4 mW for each SRAM in place of a figure from a power model, and
 the layout reads a copy of the SRAM LEF that gives every SRAM input an antenna gate area.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the final database, reads each one back the way the chip
+will, and fails if any check fails. ``make signoff`` builds the same views. Everything lands in
+``build/views/``, and nothing there is committed.
+
+=========================  ===================  ==================================================
+View                       Make target          File in ``build/views/``
+=========================  ===================  ==================================================
+Routed GDS                 ``gds``              ``sumbawa_cal.gds``
+LEF abstract               ``views``            ``sumbawa_cal.lef``
+Netlist with scan          ``views``            ``sumbawa_cal.v``
+Netlist with supplies      ``views``            ``sumbawa_cal_power.v``
+SPEF, max, nom, min RC     ``views``            ``sumbawa_cal_ss.spef``, ``_tt.spef``, ``_ff.spef``
+SDC as timed in the block  ``views``            ``sumbawa_cal_MODE.sdc``
+SDC at the boundary        ``views``            ``sumbawa_cal_MODE_CORNER.sdc``
+Liberty model              ``views``            ``sumbawa_cal_MODE_CORNER.lib``
+Timing reports             ``timing_reports``   ``timing/setup_MODE_ss.rpt``, ``timing/hold_MODE_CORNER.rpt``,
+                                                ``timing/summary.txt``
+Clock report               ``clock_report``     ``clock_report.txt``
+Switch-test log            ``switch_test``      ``switch_test.log``
+Checks of the views        ``check_views``      ``check/``
+=========================  ===================  ==================================================
+
+MODE is func_a, func_b or shift and CORNER is ss (ss_100C_1v60 with max RC) or ff (ff_n40C_1v95
+with min RC). The LEF obstructs every layer from li1 to met5 over the whole die, and its supply
+pins are the last 1.6 um of each met5 strap at the west and east edges. The netlist with supplies
+holds the tap and decap cells for the chip's LVS and leaves out the fill cells, which contain no
+devices.
+
+Each Liberty model was written from one mode at one corner, in a session of its own, so a fast
+model never carries slow clock-to-output delays. Read a model with the boundary SDC of the same
+name. That file names only ports. Where a budget of ours counts from the clock at our registers
+(radar-cube bus, AHB, scan), the SDC counts it from the clock port instead and adds that corner's
+clock arrival at the reference register, so the ss and ff files differ in those delays. Keep the
+5% derates that the file sets. The models' delay arcs are nominal, and without the derates the
+output slacks come out up to 0.4 ns too good.
+
+A model cannot give credit for the clock tree that a launching register shares with our reference
+register or with ``dec_clk`` and ``gd_clk``. At the chip level the model is therefore pessimistic
+against our flat timing by that credit. On the r06 layout it is largest at ss on ``gd_ready``
+(0.25 ns of setup) and ``dec_*`` (0.23 ns), and on ``gd_*`` outputs at ff it is 0.07 ns of hold.
+The bound on ``cal_clk_sel`` and ``cal_rst_n`` goes the other way. It ignores clock latency, but the
+model's setup arcs have already taken off the latency of the synchronizers' clock, so the model is
+optimistic there by 0.31 ns at ss and 0.12 ns at ff, against 11.4 ns of slack.
+
+``check_views`` makes three checks, each shown to fail on a bad input by ``views_selftest``:
+
+* The LEF against the GDS: the outline, every pin on a pin shape of its layer with its label, every
+  GDS pin in the LEF, a supply pin on every met5 strap end, and the drawn metal under the
+  obstructions. A LEF with one pin moved by 2 um fails it.
+* Each model in a chip-level wrapper that passes every port through, read with its boundary SDC.
+  The worst setup and hold slack of every port group must match the flat timing of that mode and
+  corner within 30 ps, once the flat timing takes no reconvergence credit. Only the two differences
+  above on ``cal_clk_sel`` and ``cal_rst_n`` are accepted, as listed in ``flow/view_differences.txt``.
+  The ff model compared at ss fails it.
+* Each SPEF read onto the netlist with scan, where every net with a load must carry parasitics. A
+  SPEF with one net removed fails it.
+
+The timing reports come from the final database and its extracted parasitics, one mode and corner
+at a time: setup at ss, hold at ss and ff, and the three worst paths of every clock group and of
+the port groups ``rc_in``, ``rc_out``, ``dec_in``, ``gd_out``, ``gd_ready``, ``ahb_in``,
+``ahb_out``, ``hresetn``, ``scan_in``, ``scan_out`` and ``select_reset``. The sign-off command
+extracts and times the layout again on its own, so its figures differ from these. On the r06
+layout its worst setup slack in func_a is 0.36 ns against 0.28 ns here, and its worst hold slack
+in shift at ff is 0.033 ns in both.
