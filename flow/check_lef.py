@@ -175,8 +175,8 @@ def main():
         print("check_lef: FAIL " + fault)
     signals = len(pins) - len(supplies)
     print(f"check_lef: {signals} signal pins with {signal_rects} shapes, {len(supplies)} supply pins with "
-          f"{sum(len(pins[name]['rects']) for name in supplies)} strap ends, outline {outline.width()} x "
-          f"{outline.height()} um, {len(faults)} faults")
+          f"{sum(len(pins[name]['rects']) for name in supplies)} strap ends, outline {outline.width():.3f} x "
+          f"{outline.height():.3f} um, {len(faults)} faults")
     return 1 if faults else 0
 
 
