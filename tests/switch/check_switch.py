@@ -318,15 +318,16 @@ def report(path, run, settings, problems, notes, tool):
     lines.append("Each change is listed with its phase after the last rise of clk_sa and of clk_sb, the time")
     lines.append("the new level was held, the switches whose pause fell before the next change, the longest")
     lines.append("cal_clk rise-to-rise gap and the shortest pulses at dec_clk and gd_clk until the next change.")
-    lines.append("A dash marks a window too short to hold such a pulse.")
+    lines.append("A dash marks a window too short to hold such a gap or pulse.")
     lines.append("")
     lines.append("%6s %14s %7s %7s %5s %12s  %-12s %8s %7s %7s %7s %7s %7s"
                  % ("change", "time_ns", "sa_ns", "sb_ns", "level", "held_ns", "switches", "gap_ns",
                     "dec_hi", "dec_lo", "gd_hi", "gd_lo", "source"))
     for window, label in zip(run.windows, window_switches(run, run.windows)):
-        lines.append("%6d %14.3f %7.3f %7.3f %5d %12.3f  %-12s %8.3f %7s %7s %7s %7s %7s"
+        lines.append("%6d %14.3f %7.3f %7.3f %5d %12.3f  %-12s %8s %7s %7s %7s %7s %7s"
                      % (window.change, window.time / 1000, window.phase_sa / 1000, window.phase_sb / 1000,
-                        window.level, window.held / 1000, label, window.gap / 1000,
+                        window.level, window.held / 1000, label,
+                        nanoseconds(window.gap) if window.gap else "-",
                         nanoseconds(window.dec_high), nanoseconds(window.dec_low), nanoseconds(window.gd_high),
                         nanoseconds(window.gd_low), window.source))
     lines.append("")
