@@ -15,7 +15,8 @@ ARRIVAL_SIDE = {
     ("set_output_delay", "-min"): ("late", -1),
 }
 
-KEPT = {"current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty",
+# current_design is left out, since the chip reads the file in its own design.
+KEPT = {"create_clock", "create_generated_clock", "set_clock_uncertainty",
         "set_propagated_clock", "set_case_analysis", "set_input_delay", "set_output_delay",
         "set_max_delay", "set_false_path", "set_driving_cell", "set_load", "set_max_transition",
         "set_max_capacitance", "set_max_fanout", "set_timing_derate"}
@@ -94,6 +95,10 @@ def main():
         if command in ("set_max_delay", "set_false_path", "set_input_delay", "set_output_delay"):
             line = re.sub(r"\[get_clocks \{(\S+)\}\]",
                           lambda match: "[get_clocks {%s}]" % stand_in(match.group(1)), line)
+            line = re.sub(r"\[list (\[get_clocks \{\S+\}\]) \1\]", r"\1", line)
+            if line in kept:
+                dropped += 1
+                continue
         if command == "set_timing_derate" and "get_lib_cells" in line:
             dropped += 1
             continue
