@@ -99,6 +99,9 @@ def main():
                     found.append((shape.text.string, shape.text.trans.disp))
         return found
 
+    if not pins:
+        faults.append("the LEF has no pins")
+
     # Every LEF pin shape stands on a pin shape of its layer in the GDS and reaches the outline,
     # and every GDS label names a pin whose LEF shape holds it.
     pin_shapes = {name: shapes(name, PIN, flat=False) for name in GDS_LAYERS}

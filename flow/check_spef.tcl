@@ -21,21 +21,37 @@ with_output_to_variable text {
 }
 set loaded 0
 set unloaded 0
-set partial 0
+set unknown 0
+set partial ""
+set listed ""
 foreach line [split $text \n] {
     set name [string trim $line]
     if {[regexp {^Found (\d+) partially} $name -> count]} {
         set partial $count
+        continue
     }
-    if {[string match "Found*" $name] || $name eq ""} {
+    if {[regexp {^Found (\d+) unannotated} $name -> count]} {
+        set listed $count
+        continue
+    }
+    if {$name eq ""} {
         continue
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
         set pin [get_ports -quiet $name]
     }
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {$pin eq ""} {
+        incr unknown
+        puts "check_spef: no pin or port $name"
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne ""} {
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
     if {[llength $loads]} {
         incr loaded
         puts "check_spef: no parasitics on [get_full_name $net], driven by $name"
@@ -43,8 +59,14 @@ foreach line [split $text \n] {
         incr unloaded
     }
 }
+
+# The report must have been read in full, or the check fails.
+if {$listed eq "" || $partial eq "" || $listed != $loaded + $unloaded + $unknown} {
+    puts "check_spef: the annotation report was not read in full"
+    exit 1
+}
 set nets [llength [get_nets *]]
 puts "check_spef: $corner, $nets nets, $loaded loaded nets without parasitics, $partial in part, $unloaded unloaded drivers left out"
-if {$loaded || $partial} {
+if {$loaded || $partial || $unknown} {
     exit 1
 }

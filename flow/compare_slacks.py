@@ -57,6 +57,11 @@ def main():
             reference = flat.get(group, (None, None))[index]
             measured = model.get(group, (None, None))[index]
             signed_off = signed.get(group, (None, None))[index]
+            if group not in flat:
+                faults += 1
+                lines.append("%-14s %-5s %9s %9s %9s %9s  FAIL, no path in the flat timing" % (group, check, "-", "-",
+                                                                                           "-", "-"))
+                continue
             if reference is None and measured is None:
                 continue
             if reference is None or measured is None:
