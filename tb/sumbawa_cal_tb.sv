@@ -957,6 +957,14 @@ module sumbawa_cal_tb;
     end while (status[STATUS_BUSY] || status[STATUS_CLEARING] || status[STATUS_PENDING]);
   endtask
 
+  // ENABLE cleared, and the configuration free to write again
+  // The slave takes configuration writes again at most ten hclk cycles after the CTRL write that
+  // clears ENABLE (Sumbawa-CAL interface, CTRL).
+  task automatic clear_enable();
+    write_ok(ADDR_CTRL, 32'd0);
+    wait_hclk_edges(10);
+  endtask
+
   // restart the filters and enable; the next processed frame is the pool's first
   task automatic restart_and_enable();
     write_ok(ADDR_CTRL, 32'(1 << CTRL_RESTART));
@@ -1805,7 +1813,7 @@ module sumbawa_cal_tb;
   //--------------------------------------------------------------------------
 
   // Figures of the interface specification (Sumbawa-CAL interface, Resets and Register port)
-  localparam real MUX_RETURN_NS       = 226.7;
+  localparam real MUX_RETURN_NS       = 126.7;
   localparam int  REFUSAL_EDGES       = 3;
   localparam int  STATUS_WAITS_MIN    = 6;
   localparam int  STATE_WAITS_MIN     = 9;
@@ -2045,7 +2053,7 @@ module sumbawa_cal_tb;
     step_chirp = chirp;
   endtask
 
-  // cal_clk runs from clk_sa at the end of a core reset, and has since 226.7 ns into it
+  // cal_clk runs from clk_sa at the end of a core reset, and has since 126.7 ns into it
   task automatic check_clock_after_reset(realtime start, realtime released);
     wait_until(released + period_sa_ns + TIME_TOLERANCE_NS);
     if ($realtime - dec_rise > period_sa_ns + 0.05 || dec_rise <= sa_run_start)
@@ -2240,7 +2248,7 @@ module sumbawa_cal_tb;
     int           taken_count;
     int           steps;
 
-    write_ok(ADDR_CTRL, 32'd0);
+    clear_enable();
     foreach (pairs[index])
       read_record(pairs[index], 0, kept[index]);
     taken_count = 0;
@@ -2289,7 +2297,7 @@ module sumbawa_cal_tb;
                          after_data[1], answered, taken[0]));
         if (taken[0])
           taken_count++;
-        write_ok(ADDR_CTRL, 32'd0);
+        clear_enable();
       end
     end
     if (taken_count == 0 || taken_count == steps)
