@@ -703,8 +703,9 @@ refuses every access that needs the core.
      - The slave keeps answering. From at most three hclk cycles after the reset starts until at
        most three after the core leaves reset, writes and core reads end with ERROR, and the
        configuration and ENABLE hold their reset values.
-     - A core read or a restart that waits for the core ends with ERROR, unless its answer has
-       already reached hclk, in which case it ends with OKAY and its data. A restart that the core
+     - A core read or a restart that is waiting when the reset starts ends within five hclk
+       cycles. It ends with OKAY and its data only if its answer has reached the hclk half by the
+       third hclk edge after the reset starts, and otherwise with ERROR. A restart that the core
        has taken is cancelled.
    * - ``hresetn`` alone
      - Not affected. Frames, updates and the gd port go on.
@@ -713,23 +714,27 @@ refuses every access that needs the core.
      - The transfer is abandoned. A read already passed to the core is answered there, and the
        answer is dropped before the next read is passed on. A restart already passed to the core
        takes effect. A bus reset that begins in the one ``cal_clk`` cycle in which a read or
-       restart is passed on may or may not reach the core, and either outcome is correct.
+       restart is passed on may or may not reach the core, and either outcome is correct. If the
+       abandoned transfer is a CTRL write with RESTART = 1, ENABLE may or may not take its bit 0,
+       and both outcomes are correct.
    * - Both
      - As for ``cal_rst_n``.
      - As for ``hresetn``, and the configuration and ENABLE take their reset values.
      - Abandoned.
 
 ``cal_rst_n`` must stay low for at least 240 ns (18 clk_sa periods), with clk_sa, clk_sb and hclk
-running. That covers its longest job, a clock switch that has just begun: the switch must settle
-before the request is cleared, and the switch back to clk_sa then ends within 8 clk_sa periods and
-6 clk_sb periods (226.7 ns) of the reset's start. At power-up the same length counts from the time
-all three clocks run, because the clock mux's flops start unknown and ``cal_clk`` can carry short
-pulses until they have settled.
+running. That covers its longest job, the return of ``cal_clk`` to clk_sa from any phase of a
+switch. ``en_b`` falls at the next clk_sb edge, the clk_sa side of the mux enters reset within five
+clk_sa periods, and ``en_a`` rises once ``en_b`` has been seen low in clk_sa, so ``cal_clk`` runs
+from clk_sa again within 126.7 ns of the reset's start. At power-up the same length counts from the
+time all three clocks run, because the clock mux's flops start unknown and ``cal_clk`` can carry
+short pulses until they have settled.
 
-``hresetn`` must stay low for at least one hclk period (20 ns), so that the two bus outputs see one
-edge. Everything else that it clears is cleared asynchronously.
+``hresetn`` can fall at any time and rises 0.5 to 10 ns after an hclk edge. It must stay low for at
+least one hclk period (20 ns), so that the two bus outputs see one edge. Everything else that it
+clears is cleared asynchronously.
 
-After ``cal_rst_n`` rises, the clock mux follows ``cal_clk_sel`` again two clk_sa edges later, and
+After ``cal_rst_n`` rises, the clock mux follows ``cal_clk_sel`` again four clk_sa edges later, and
 the core leaves reset two ``cal_clk`` edges after the rise. After a reset of the minimum length,
 ``cal_clk`` runs from clk_sa at the rise, so the core takes samples again within 26.7 ns and the
 slave takes core accesses within 90 ns. If ``cal_clk_sel`` is 1, a switch to clk_sb follows, which
