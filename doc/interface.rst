@@ -698,7 +698,7 @@ pulses until they have settled.
 ``hresetn`` must stay low for at least one hclk period (20 ns), so that the two bus outputs see one
 edge. Everything else that it clears is cleared asynchronously.
 
-After ``cal_rst_n`` rises, the clock mux follows ``cal_clk_sel`` again two clk_sa edges later, and
+After ``cal_rst_n`` rises, the clock mux follows ``cal_clk_sel`` again four clk_sa edges later, and
 the core leaves reset two ``cal_clk`` edges after the rise. After a reset of the minimum length,
 ``cal_clk`` runs from clk_sa at the rise, so the core takes samples again within 26.7 ns and the
 slave takes core accesses within 90 ns. If ``cal_clk_sel`` is 1, a switch to clk_sb follows, which
