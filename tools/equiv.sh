@@ -60,8 +60,11 @@ cp -r "$stages_dir" "$inputs/stages"
 
 # Job
 # Several clocks need control_rule off, so glitches and crossings are left to the clock-domain
-# check. The reference holds x where publish reads past the last of its 12 entries and under the
-# lanes' unique case (see inputs/findings.txt), and synthesis may give those any value.
+# check. The reference holds x where publish's output word reads its entries at out_index, which
+# can pass the last of the 12 entries in a start state that no reset leads to (see
+# inputs/findings.txt), so x is taken as don't care. GOLDEN_X=free runs the job strict, and then
+# those 56 bits of gd_data keep the proof from closing.
+golden_x=${GOLDEN_X:-dont_care}
 cat > "$work_dir/job.yaml" <<EOF
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -70,7 +73,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: dont_care
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clocks]
 control_rule: off
