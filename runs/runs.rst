@@ -33,3 +33,4 @@ Records:
 * r05_root_buffer_trial.rst: clock root buffer and tie-cell padding, taken back
 * r06_pending_items_closed.rst: antenna, npc.2 and trunk slew cleared
 * rtl_freeze.rst: RTL freeze and outline
+* mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left

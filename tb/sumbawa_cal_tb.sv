@@ -1106,6 +1106,7 @@ module sumbawa_cal_tb;
     bring_up(0);
     check_clamping();
     configure();
+    check_restart_handshake(2);
 
     // A restart write ends once the core is busy, so a configuration write right behind it is
     // refused, and ENABLE takes bit 0 of the restart write.
@@ -1414,6 +1415,7 @@ module sumbawa_cal_tb;
     cal_clk_sel = 1'b1;
     wait_source(SOURCE_SB, 4000, "switch to clk_sb");
     wait_dec_edges(64);
+    check_restart_handshake(2);
     restart_and_enable();
     queue_scenes(0, 2, 0, 0);
     core_reset_in_traffic(1, released);
@@ -1426,6 +1428,7 @@ module sumbawa_cal_tb;
     queue_scenes(0, 1, 0, 0);
     wait_words(1, 2 * frame_cycles() + 6000, "reset_cal, func_b");
     check_counters(1, 0, 0, WORDS_PER_FRAME);
+    check_select_after_reset(4);
   endtask
 
   // the bus reset at its minimum length; the slave takes a transfer in its first cycle after it
@@ -1790,6 +1793,86 @@ module sumbawa_cal_tb;
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_FRAME_COUNT, 32'd0);
     read_expect(ADDR_STATUS, 32'd0, 32'h0000_003F);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Restart handshake and clock select after a core reset
+  //--------------------------------------------------------------------------
+
+  longint hclk_count = 0;
+
+  always @(posedge hclk) hclk_count++;
+
+  // Two hclk periods are three clk_sa periods, so the parity of an hclk edge gives its phase
+  // against the core clock. This steps to just after an edge of the given parity.
+  task automatic align_hclk(int parity);
+    ahb_wait_idle();
+    do begin
+      @(posedge hclk);
+      #(1.0);
+    end while (hclk_count % 2 != parity);
+  endtask
+
+  // On an idle core a restart write must end one or two cycles after a STATUS read would, since
+  // the core acknowledges the restart only once it shows busy. The read and the write of a pair
+  // start at the same phase of hclk against the core clock, each on an idle bus, and the pairs
+  // alternate the phase.
+  task automatic check_restart_handshake(int pairs);
+    for (int pair = 0; pair < pairs; pair++) begin
+      int status_waits;
+      int restart_waits;
+      wait_hclk_edges(8);
+      align_hclk(pair % 2);
+      read_expect(ADDR_STATUS, 32'd0, 32'h0000_001F);
+      status_waits = sequence_waits[0];
+      wait_hclk_edges(8);
+      align_hclk(pair % 2);
+      ahb_post(1, ADDR_CTRL, 32'(1 << CTRL_RESTART), CHECK_OKAY);
+      restart_waits = sequence_waits[0];
+      if (restart_waits < status_waits + 1 || restart_waits > status_waits + 2)
+        fail($sformatf("restart write took %0d wait states, a STATUS read %0d at the same phase",
+                       restart_waits, status_waits));
+      wait_restart_done("restart handshake");
+    end
+  endtask
+
+  // latest first clk_sb pulse after a release with the select high (Sumbawa-CAL integration
+  // notes, Bring-up)
+  localparam real SELECTED_AT_RELEASE_MAX_NS = 160.0;
+
+  // A core reset of the minimum length with the select low, then the select raised in one of the
+  // first clk_sb cycles after the release. cal_clk runs from clk_sa at the release and moves to
+  // clk_sb like any switch, and no later than it would had the select been high at the release.
+  task automatic check_select_after_reset(int steps);
+    for (int step = 0; step < steps; step++) begin
+      realtime start;
+      realtime released;
+      realtime change;
+      realtime latest;
+      cal_clk_sel = 1'b0;
+      wait_source(SOURCE_SA, 4000, "select after a core reset");
+      wait_dec_edges(8);
+      #(random.delay_ns(0.0, 20.0));
+      start = $realtime;
+      cal_rst_n = 1'b0;
+      wait_until(start + CAL_RESET_MIN_NS);
+      cal_rst_n = 1'b1;
+      released = $realtime;
+      repeat (step) @(posedge clk_sb);
+      #(random.delay_ns(0.0, period_sb_ns));
+      cal_clk_sel = 1'b1;
+      change = $realtime;
+      if (clock_source != SOURCE_SA || clock_pause_end > start)
+        fail("cal_clk left clk_sa during a core reset with the select low");
+      wait_until(change + 400.0);
+      latest = change + FIRST_PULSE_TO_SB_MAX_NS;
+      if (latest < released + SELECTED_AT_RELEASE_MAX_NS)
+        latest = released + SELECTED_AT_RELEASE_MAX_NS;
+      if (clock_source != SOURCE_SB || clock_pause_end < change + FIRST_PULSE_TO_SB_MIN_NS - 0.05 ||
+          clock_pause_end > latest + 0.05)
+        fail($sformatf("select raised %0.3f ns after a core reset: first clk_sb pulse %0.3f ns later",
+                       change - released, clock_pause_end - change));
+    end
   endtask
 
   // Each run is a process of its own, which keeps every compiled routine small.
