@@ -134,12 +134,47 @@ runtimes:
 include tests/checks.mk
 include flow/backend.mk
 
+# Worst setup paths of the functional modes at ss, on the sign-off's own extraction
+WORST_PATHS_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
+
+.PHONY: worst_paths
+worst_paths: $(BUILD)/final/$(TOP).def
+	@test -f $(WORST_PATHS_SPEF) || { echo "worst_paths: no sign-off extraction at $(WORST_PATHS_SPEF)"; exit 1; }
+	@mkdir -p $(BUILD)/report
+	@for mode in func_a func_b; do \
+		WORST_PATHS_MODE=$$mode WORST_PATHS_SPEF=$(WORST_PATHS_SPEF) $(call layout_step,flow/worst_paths.tcl) \
+			> $(BUILD)/report/worst_paths_$$mode.log 2>&1 || { tail -n 20 $(BUILD)/report/worst_paths_$$mode.log; exit 1; }; \
+		python3 flow/path_table.py $(BUILD)/report/worst_paths_$${mode}_ss.rpt > $(BUILD)/report/worst_paths_$${mode}_ss.txt \
+			|| exit 1; \
+		echo "$$mode at ss:"; cat $(BUILD)/report/worst_paths_$${mode}_ss.txt; \
+	done
+
 # Sign-off
-# Everything from synthesis to GDS and the hand-off views, the whole sign-off on that layout, and
-# the project's own checks: clock report, switch test, scan shift on the final netlist and the
-# four-state reset check. The sign-off's verdict decides; the own checks must pass as well.
+# Everything from synthesis to GDS and the hand-off views, the project's own checks and the whole
+# sign-off on that layout. Every part runs even when an earlier one fails, and the target passes
+# only if all of them pass and the verdict is SIGNOFF PASS. SIGNOFF_ARGS can add --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_PARTS := final gds handoff check xcheck scan_shift checks_selftest
+
 .PHONY: signoff
-signoff: final gds views clock_report
-	$(MAKE) switch_test xcheck
-	$(MAKE) scan_shift SCAN_STAGE=final
-	signoff run signoff/$(TOP).toml
+signoff:
+	@mkdir -p $(BUILD)/signoff_logs
+	@status=0; failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+		echo "signoff: $$part"; \
+		if $(MAKE) --no-print-directory $$part SCAN_STAGE=final > $(BUILD)/signoff_logs/$$part.log 2>&1; then \
+			echo "signoff: $$part passed"; \
+		else \
+			tail -n 15 $(BUILD)/signoff_logs/$$part.log; status=1; failed="$$failed $$part"; \
+		fi; \
+	done; \
+	echo "signoff: signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)"; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_logs/signoff_run.log 2>&1; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN) " $(BUILD)/signoff_logs/signoff_run.log; \
+	tail -n 1 $(BUILD)/signoff_logs/signoff_run.log; \
+	tail -n 1 $(BUILD)/signoff_logs/signoff_run.log | grep -q "^SIGNOFF PASS" || { status=1; failed="$$failed signoff_run"; }; \
+	$(MAKE) --no-print-directory worst_paths > $(BUILD)/signoff_logs/worst_paths.log 2>&1 \
+		|| { tail -n 5 $(BUILD)/signoff_logs/worst_paths.log; status=1; failed="$$failed worst_paths"; }; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every part passed and SIGNOFF PASS"; \
+	else echo "make signoff: failed:$$failed"; fi; \
+	exit $$status
