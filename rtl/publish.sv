@@ -42,6 +42,7 @@ module publish (
   logic       issue_lower;
   logic [3:0] result_index;
   logic [3:0] out_index;
+  logic [3:0] out_slot;
   logic       issue;
   logic       result;
   logic       load;
@@ -152,6 +153,9 @@ module publish (
     return rounded[17:0];
   endfunction
 
+  // out_index stays below ENTRIES after a reset, but the equivalence check starts from any state,
+  // so the reads use a slot that stays in range there too.
+  assign out_slot = (out_index < 4'(ENTRIES)) ? out_index : '0;
   assign load = (out_index != result_index) & (~gd_valid | gd_ready);
 
   always_ff @(posedge clk) begin
@@ -160,8 +164,8 @@ module publish (
       gd_data <= '0;
     end else if (load) begin
       gd_valid <= 1'b1;
-      gd_data <= {out_index, rx, round_gain(g_i[out_index]), round_gain(g_q[out_index]),
-                  delay[out_index], flags[out_index]};
+      gd_data <= {out_index, rx, round_gain(g_i[out_slot]), round_gain(g_q[out_slot]),
+                  delay[out_slot], flags[out_slot]};
     end else if (gd_ready) begin
       gd_valid <= 1'b0;
     end

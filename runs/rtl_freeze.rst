@@ -48,3 +48,11 @@ After (89fe36d)    48,320      12,091      2,389,565.4
 
 The 218 fewer cells come from a mapping that differs over many cell types across the whole
 design, and the area changed by 0.01%, so the outline stays as frozen.
+
+The equivalence check changed the publish unit next. Its output register read the entry arrays at
+``out_index``, which stays below 12 after a reset, but the strict check starts from any state and
+found x in 56 bits of ``gd_data`` for indexes 12 to 15. The reads now use a slot that is held in
+range, as the reads at ``issue_index`` already did, and the strict job proves the placed netlist.
+With both changes and the synthesis target of 1 ns setup margin on ``cal_clk`` (constraints,
+synthesis target), synthesis gives 49,469 cells, 12,091 of them registers, and 2,394,096 um2 with
+the macros.
