@@ -60,11 +60,8 @@ cp -r "$stages_dir" "$inputs/stages"
 
 # Job
 # Several clocks need control_rule off, so glitches and crossings are left to the clock-domain
-# check. The reference holds x where publish's output word reads its entries at out_index, which
-# can pass the last of the 12 entries in a start state that no reset leads to (see
-# inputs/findings.txt), so x is taken as don't care. GOLDEN_X=free runs the job strict, and then
-# those 56 bits of gd_data keep the proof from closing.
-golden_x=${GOLDEN_X:-dont_care}
+# check. The reference's x values are free, so the proof holds whatever they are.
+golden_x=${GOLDEN_X:-free}
 cat > "$work_dir/job.yaml" <<EOF
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
