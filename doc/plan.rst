@@ -173,8 +173,14 @@ The band alone would sit at about 66% density if every unit went there, and a fi
 74% did not route on sky130hd, so units go into the pocket and the gaps nearest their pins and
 macros, and the band is held near 58% at placement (55.9% in r03). The clock mux stands in the
 pocket right under the clk_sa and clk_sb pins, so the sources reach its gates without a tree of
-their own. Both pass-through ranks stand in a strip 160 um wide and 300 um high just east of the
-centre of the band. The radar-cube pins sit on met3 at the west and east ends of the band,
+their own. Both pass-through ranks stand in a strip 100 um wide and 300 um high just east of the
+centre of the band, rising from the state row. The placer keeps other cells out of the strip, so
+it stops short of the store row and leaves the two halves of the band a passage above it.
+
+Each state macro then moves by whole sites, by less than a gcell, so that its data face enters the
+global router's gcell (6.9 um squares from the die origin) by 0.4 to 1.4 um only. A face that ends
+5 to 6 um into a gcell leaves that gcell a track or two beside 76 pins, and global routing
+overflowed there (R0 in r06, R0 and R3 on the first 2:1 floorplan). The radar-cube pins sit on met3 at the west and east ends of the band,
 ``rc_in[b]`` level with ``rc_out[b]``. An earlier plan put them on met5 over the macro rows, but a
 pin there reaches the logic only down the 15 um margin, and the outside driver cannot take a met5
 wire across a macro row within the 0.5 ns slew limit (r06). Signals use met1 to met5.

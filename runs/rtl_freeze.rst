@@ -13,18 +13,26 @@ Outline
 =======
 
 The outline follows from the measured standard-cell area with scan flops, 657,785 um2 at the
-floorplan of r03 (48,250 cells), at 46% of the core area outside the macros (1,807,178 um2), on a
-2:1 core rounded to whole sites (0.46 um) and rows (2.72 um):
+floorplan of r03 (48,250 cells), at 46% of the core area left beside the macros, whose footprint is
+1,807,178 um2. The requirements ask for a 2:1 rectangle, and the frozen outline holds that ratio on
+the die, the boundary that the LEF hands to chip integration, with the core rounded down to whole
+sites (0.46 um) and rows (2.72 um):
 
-=====================  ===========  ===========  ===============
-Outline                Width um     Height um    Area um2
-=====================  ===========  ===========  ===============
-Core                   2,544.26     1,272.96     3,238,741
-Die                    2,574.62     1,305.60     3,361,400
-=====================  ===========  ===========  ===============
+=====================  ===========  ===========  ===============  ================
+Outline                Width um     Height um    Area um2         Made of
+=====================  ===========  ===========  ===============  ================
+Die                    2,589.34     1,294.72     3,352,470        5,629 x 476
+Core                   2,558.98     1,262.08     3,229,637        5,563 x 464
+=====================  ===========  ===========  ===============  ================
 
-The die adds a margin of 15.18 um on the west and east and 16.32 um on the north and south,
-whole sites and rows of at least 15 um. The starting utilization at the floorplan is 45.9%.
+The die adds a margin of 15.18 um on the west and east and 16.32 um on the north and south, whole
+sites and rows of at least 15 um. Its width is 0.10 um short of twice its height, and its area is
+under the specification's 3,362,000 um2, which one more row would pass (3,366,654 um2). The
+starting utilization of the frozen area is 657,785 / (3,229,637 - 1,807,178) = 46.2%.
+
+Runs r04 to r06 were laid out on an earlier outline that made the core 2:1 (2,544.26 x 1,272.96
+um), so that their die of 2,574.62 x 1,305.60 um was 1.97:1. The floorplan check now holds the
+die's ratio within one site and its area, and fails on that earlier outline.
 
 Changes after the freeze
 ========================
