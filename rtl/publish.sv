@@ -3,7 +3,8 @@
 // (g + s) minus the angle of (g - s), both from one CORDIC, which is the angle of (g+s)(g-s)*.
 // Entries leave in transmitter order when the port takes them, and the engine starts the next
 // receiver only when all 12 have left (pub_empty). The unit drives a port, so every flop with a
-// reset takes it synchronously.
+// reset takes it synchronously, and the port's flops take a copy of the reset that is
+// synchronized on assertion as well.
 
 module publish (
   input  logic        clk,
@@ -46,6 +47,7 @@ module publish (
   logic       issue;
   logic       result;
   logic       load;
+  logic       out_rst_n;
 
   assign pub_empty = ~|full;
 
@@ -156,10 +158,21 @@ module publish (
   // out_index stays below ENTRIES after a reset, but the equivalence check starts from any state,
   // so the reads use a slot that stays in range there too.
   assign out_slot = (out_index < 4'(ENTRIES)) ? out_index : '0;
+
+  // The core reset falls at any time. Taken directly, it could clear some bits of a pending word
+  // at one edge and the rest at the next, and the receiver could take the torn word, so the
+  // port's flops clear from this copy, all at the same edge, the third after the reset starts.
+  sync_2ff u_sync_out_reset (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (out_rst_n)
+  );
+
   assign load = (out_index != result_index) & (~gd_valid | gd_ready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!out_rst_n) begin
       gd_valid <= 1'b0;
       gd_data <= '0;
     end else if (load) begin

@@ -451,8 +451,8 @@ module sumbawa_cal_tb;
       gd_edges++;
       gd_edge_time = $realtime;
       if (monitors_on) begin
-        // outputs are cleared at the first core clock edge in reset
-        if (cal_reset_edges > 0 && gd_valid !== 1'b0)
+        // outputs are cleared by the fourth core clock edge in reset
+        if (cal_reset_edges > 3 && gd_valid !== 1'b0)
           fail("gd_valid high while the core is in reset");
         if (gd_valid !== 1'b0 && gd_valid !== 1'b1)
           fail("gd_valid unknown");
@@ -1385,6 +1385,53 @@ module sumbawa_cal_tb;
     note($sformatf("core reset of %0.3f ns", released - start));
   endtask
 
+  // A word held on the gd port when a core reset starts is withdrawn whole. gd_data keeps the
+  // word while gd_valid is 1, and both clear together at the third or fourth cal_clk edge.
+  task automatic core_reset_word_held();
+    logic [63:0] held;
+    int          edges;
+    realtime     start;
+
+    configure();
+    restart_and_enable();
+    ready_mode = READY_LOW;
+    queue_scenes(0, 1, 0, 0);
+    edges = 0;
+    while (gd_valid !== 1'b1) begin
+      @(posedge gd_clk);
+      edges++;
+      if (edges > 2 * frame_cycles() + 6000)
+        fail("core reset with a word held: no word came");
+    end
+    wait_dec_edges(random.range(1, 4));
+    #(random.delay_ns(0.5, 12.0));
+    held = gd_data;
+    start = $realtime;
+    cal_rst_n = 1'b0;
+
+    edges = 0;
+    while (gd_valid === 1'b1) begin
+      @(posedge gd_clk);
+      #0.1;
+      edges++;
+      if (gd_valid === 1'b1 && gd_data !== held)
+        fail("gd_data changed under gd_valid in a core reset");
+      if (edges > 4)
+        fail("gd_valid still high four cal_clk edges into a core reset");
+    end
+    if (edges < 3)
+      fail($sformatf("gd_valid cleared at cal_clk edge %0d of a core reset, not the third or fourth", edges));
+    if (gd_data !== 64'd0)
+      fail("gd_data not cleared together with gd_valid in a core reset");
+    note($sformatf("word held across a core reset withdrawn at cal_clk edge %0d", edges));
+
+    wait_until(start + CAL_RESET_MIN_NS);
+    cal_rst_n = 1'b1;
+    decimator_stop();
+    reset_expectations();
+    ready_mode = READY_HIGH;
+  endtask
+
   task automatic run_reset_cal();
     realtime released;
 
@@ -1440,6 +1487,7 @@ module sumbawa_cal_tb;
     core_reset_read_sweep();
     core_reset_restart_sweep();
     check_select_after_reset(4);
+    core_reset_word_held();
   endtask
 
   // the bus reset at its minimum length; the slave takes a transfer in its first cycle after it
