@@ -148,6 +148,10 @@ following:
 * both clocks stay low during a switch, for 53.3 to 73.3 ns from clk_sa to clk_sb and 30.0 to
   43.3 ns from clk_sb to clk_sa, and then run at the new rate;
 * both carry ``scan_clk`` in scan test;
+* a ``cal_rst_n`` alone moves both to clk_sa within 126.7 ns, whatever ``cal_clk_sel`` is, and
+  after the release they return to clk_sb within about 153 ns when it is selected, so in the long
+  range profile the decimators run at 75 MHz for the length of the reset and about 150 ns more,
+  with a pause at each end (the core takes no sample then);
 * at power-up, before the first ``cal_rst_n`` has settled the mux, both can carry short pulses, so
   the neighbours must stay in reset until ``cal_rst_n`` has been released.
 

@@ -684,8 +684,8 @@ Resets
 Both resets are active low. ``cal_rst_n`` is asynchronous and resets the core, the configuration
 and the clock mux's request. ``hresetn`` is released synchronously to hclk by the fabric and resets
 the AHB slave alone, so a calibration in progress goes on through it. No port takes a transfer
-while the logic behind it is in reset: samples are not taken, ``gd_valid`` is 0, and the slave
-refuses every access that needs the core.
+while the logic behind it is in reset: samples are not taken, ``gd_valid`` is 0 from the fourth
+``cal_clk`` edge of a core reset, and the slave refuses every access that needs the core.
 
 .. list-table::
    :header-rows: 1
@@ -696,10 +696,12 @@ refuses every access that needs the core.
      - AHB slave and configuration
      - Transfer in flight
    * - ``cal_rst_n`` alone
-     - Every core register is cleared at once, and ``gd_valid`` and ``gd_data`` at the next
-       ``cal_clk`` edge. Frames in capture and in the banks are lost, and the counters and STATUS
-       start again from 0. The filter records keep their values, and a clear in progress stops
-       part-way. ``cal_clk`` keeps running and ends on clk_sa. The pass-through is not affected.
+     - Every core register is cleared at once. ``gd_valid`` and ``gd_data`` are cleared together at
+       the third ``cal_clk`` edge after the reset starts, or the fourth, and until then a word on
+       the port holds whole and can be taken. Frames in capture and in the banks are lost, and
+       the counters and STATUS start again from 0. The filter records keep their values, and a
+       clear in progress stops part-way. ``cal_clk`` keeps running and ends on clk_sa. The
+       pass-through is not affected.
      - The slave keeps answering. From at most three hclk cycles after the reset starts until at
        most three after the core leaves reset, writes and core reads end with ERROR, and the
        configuration and ENABLE hold their reset values.

@@ -169,7 +169,7 @@ North pocket, between S1 and S2        W - 2,069.08, 416.54 high     489.9 um   
 State gap, each of four                (W - 5 x 397.5) / 4           142.9 um    139.2 um
 =====================================  ============================  ==========  ==========
 
-The band alone would sit at about 66% density if every unit went there, and a final density near
+The band alone would sit at about 70% density if every unit went there, and a final density near
 74% did not route on sky130hd, so units go into the pocket and the gaps nearest their pins and
 macros, and the band is held near 58% at placement (55.9% in r03). The clock mux stands in the
 pocket right under the clk_sa and clk_sb pins, so the sources reach its gates without a tree of
@@ -217,7 +217,8 @@ west and east die edges, where the chip's grid meets it, and sign-off feeds the 
 alone (62 per net in r06).
 
 Static drop is at most 3% per rail from the chip's supply to any cell of the block. The drops of the
-chip's grid and of the block add, so the chip's grid gets what the block leaves. A met5 strap of 2,575 um and 1.6 um is
+chip's grid and of the block add, so the block keeps to half of it, 1.5% (27 mV) per rail from its
+strap pins, and the chip's grid has the other 1.5% to reach them. A met5 strap of 2,575 um and 1.6 um is
 1,609 squares at 0.0285 ohm, or 46 ohm. At the workload's 134.6 mW (75 mA per rail at 1.8 V) each of
 the 31 straps of a net carries about 2.4 mA, fed from both ends, which drops I R / 8 = 14 mV at its
 middle. The met4 straps and the rails add to that where they carry the state row's current up to

@@ -64,3 +64,11 @@ range, as the reads at ``issue_index`` already did, and the strict job proves th
 With both changes and the synthesis target of 1 ns setup margin on ``cal_clk`` (constraints,
 synthesis target), synthesis gives 49,469 cells, 12,091 of them registers, and 2,394,096 um2 with
 the macros.
+
+The review of the floorplan and clocking changes (design review, S1) changed the publish unit
+again. The core reset falls at any time, and the output register cleared from it directly, so a
+reset inside the setup window of one edge could clear part of a pending word at that edge and
+``gd_valid`` at the next. The output register now clears from a copy of the reset taken through
+two ``cal_clk`` flops, so that all 65 bits clear at the same edge, the third or fourth of the
+reset. Synthesis then gives 50,092 cells, 12,093 of them registers, and 2,397,596 um2 with the
+macros, which starts the cells at about 46.9% of the frozen core.

@@ -125,8 +125,11 @@ Core reset
 ----------
 
 When ``cal_rst_n`` falls, ``core_rst_n`` falls at once and clears the core. Flops that drive a top
-output (``gd_valid``, ``gd_data``) are cleared synchronously, at the next ``cal_clk`` edge, so that
-no output changes between edges. In the mux, ``en_b`` is cleared at the next clk_sb edge, which
+output (``gd_valid``, ``gd_data``) are cleared synchronously, so that no output changes between
+edges, and from a copy of ``core_rst_n`` taken through two ``cal_clk`` flops, so that all 65 clear
+at the same edge, the third after the reset starts or the fourth. Taken directly, the reset could
+meet some of them inside their setup window and the rest after it, and the receiver could take a
+word with part of its bits cleared. In the mux, ``en_b`` is cleared at the next clk_sb edge, which
 ends a whole clk_sb pulse. The clk_sa side enters reset four clk_sa edges after ``cal_rst_n`` falls,
 through a chain of four flops: ``req`` is then held at 0 and ``en_a`` follows ``en_b`` as seen in
 clk_sa alone (``en_a <= ~en_b_seen_in_a``). Four edges are enough for any rise of ``en_b`` just
@@ -143,8 +146,9 @@ a switch to clk_sb follows, and the core treats it as any switch.
 
 The configuration registers and ENABLE belong to the core. They are hclk flops that are cleared
 synchronously while the core reset, seen in hclk through a ``sync_2ff``, is active. The same
-synchronized signal makes the AHB slave refuse accesses that need the core, so no write can be
-accepted and then lost.
+synchronized signal makes the AHB slave refuse accesses that need the core. It reaches hclk two or
+three hclk edges after ``cal_rst_n`` falls, so a write taken in those cycles is taken while the
+configuration is not yet in reset, and the reset then clears it with the rest.
 
 Bus reset
 ---------
@@ -167,7 +171,8 @@ A reset of one domain alone
      - AHB slave and configuration
      - Transfer in flight
    * - cal_rst_n alone
-     - The core is cleared at once and ``gd_valid`` and ``gd_data`` at the next ``cal_clk`` edge.
+     - The core is cleared at once and ``gd_valid`` and ``gd_data`` at the third or fourth
+       ``cal_clk`` edge.
        ``cal_clk`` keeps running and ends on clk_sa. The frame in flight and the frames in the
        store are lost. The pass-through is not affected.
      - The slave keeps answering. From at most three hclk cycles after the reset starts until at
@@ -229,7 +234,8 @@ edge. Every other flop that it clears, on either side, is cleared asynchronously
 has no clock switch or core pipeline to wait for.
 
 No port accepts a transfer while the logic behind it is in reset: the decimator samples are not
-taken while the core is in reset, ``gd_valid`` is 0, and the AHB slave refuses every access that
+taken while the core is in reset, ``gd_valid`` is 0 from the fourth ``cal_clk`` edge of a core
+reset, and the AHB slave refuses every access that
 needs the core.
 
 Register port
@@ -280,9 +286,9 @@ synchronizers. A read takes about four hclk and four ``cal_clk`` cycles plus the
 time, and the slave inserts wait states until it is done. There is no fixed limit, because a state
 window read waits for a free slot of the state store.
 
-The cal half is cleared by either side's reset. After a bus reset a read that the core has not yet
-answered is still outstanding, so the cal half waits for that answer and drops it before it passes
-the next read on. The core answers every ``rd_req`` exactly once, unless it is reset first.
+The cal half is cleared by either side's reset, except for the flag of a read that the core has not
+yet answered, which only the core reset clears. After a bus reset that read is still outstanding,
+so the cal half waits for its answer and drops it before it passes the next read on. The core answers every ``rd_req`` exactly once, unless it is reset first.
 
 For a restart the cal half sends a one-cycle ``cal_restart`` pulse and acknowledges only once the
 core shows busy, so that a configuration write behind the restart is refused. The core must

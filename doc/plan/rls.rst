@@ -375,7 +375,8 @@ A word is transferred at a ``cal_clk`` edge where ``gd_valid`` and ``gd_ready`` 
 While ``gd_valid`` is high and ``gd_ready`` low, ``gd_data`` holds. The output register takes the
 next word when it is empty or being taken, so with ``gd_ready`` high the port carries one word per
 cycle. ``gd_valid`` and ``gd_data`` are cleared synchronously by the core reset (every flop of
-publish is), so they change only at clock edges, and words not yet taken are lost. An entry stays
+publish is), so they change only at clock edges, and words not yet taken are lost. The output
+register takes the reset through two flops, so that all its bits clear at one edge. An entry stays
 occupied until its word enters the output register, and ``pub_empty`` is high when all 12 are free.
 With ``gd_ready`` high the first word of a pair appears 22 cycles after its write is presented.
 
