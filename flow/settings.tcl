@@ -91,8 +91,8 @@ set rc_clk_skew_limit 0.5
 
 # Checks of the placed design
 # Standard cells start at 46% of the core outside the macros. The outline was fixed from the
-# frozen area at 46.2%, and the synthesis margin and the two changes after the freeze start the
-# cells at 46.6%, so the check allows a point. Placement repair adds buffers, about eight
+# frozen area at 46.2%, and the synthesis margin and the changes after the freeze start the
+# cells at 46.8%, so the check allows a point. Placement repair adds buffers, about eight
 # points, and the tree and hold repair add more before routing.
 set start_utilization 0.46
 set check_start_tolerance 0.01

@@ -71,4 +71,4 @@ reset inside the setup window of one edge could clear part of a pending word at 
 ``gd_valid`` at the next. The output register now clears from a copy of the reset taken through
 two ``cal_clk`` flops, so that all 65 bits clear at the same edge, the third or fourth of the
 reset. Synthesis then gives 50,092 cells, 12,093 of them registers, and 2,397,596 um2 with the
-macros, which starts the cells at about 46.9% of the frozen core.
+macros, which starts the cells at 46.8% of the frozen core.
