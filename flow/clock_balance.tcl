@@ -57,6 +57,29 @@ proc nearest_size {times offset target tolerance} {
     return $best
 }
 
+# Worst slew at a driver's input and at every load of its output. The repairs leave the tree
+# alone, so a size that breaks the slew limit here would stay.
+proc driver_slew {inst} {
+    set pins {}
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            lappend pins $term
+        } elseif {[$term isOutputSignal]} {
+            foreach sink [[$term getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend pins $sink
+                }
+            }
+        }
+    }
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
 # The tree's cells are dont_touch for the repairs, not for this.
 proc resize {inst master} {
     set kept [$inst isDoNotTouch]
@@ -68,7 +91,7 @@ proc resize {inst master} {
 # Sizes the drivers at one depth among the given cells, the fastest first. Returns the drivers
 # whose size changed.
 proc balance_clock_tree {leaves depth sizes} {
-    foreach name {cts_balance_tolerance cts_balance_rounds} {
+    foreach name {cts_balance_tolerance cts_balance_rounds cts_balance_slew_limit} {
         upvar #0 $name $name
     }
     set block [ord::get_db_block]
@@ -89,6 +112,9 @@ proc balance_clock_tree {leaves depth sizes} {
         dict set before $node [[$inst getMaster] getName]
         foreach master $sizes {
             resize $inst $master
+            if {$master ne [lindex $sizes 0] && [driver_slew $inst] > $cts_balance_slew_limit} {
+                continue
+            }
             dict set table $node $master [latest_of $paths $lag]
         }
         resize $inst [dict get $before $node]

@@ -56,6 +56,31 @@ if {$worst_setup < 0 || $worst_hold < 0} {
 } else {
     puts "eco: every scene meets setup and hold, nothing to repair"
 }
+
+# Slew and load after the last routing
+# Detailed routing can lead a net round crowded gcells, far longer than its global route, and a
+# buffer sized for the short wire then misses the slew limit (2.18 ns behind a buf_2 in one
+# layout). Such nets are repaired on their extracted wires and routed again, until a round
+# leaves no fewer than the one before.
+set last ""
+for {set round 1} {$round <= 3} {incr round} {
+    with_output_to_variable violations {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set count [regexp -all {VIOLATED} $violations]
+    puts "eco: $count slew or load violations after routing, round $round"
+    if {$count == 0 || ($last ne "" && $count >= $last)} break
+    set last $count
+    remove_fillers
+    global_route -start_incremental
+    repair_design_all_nets
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_corners $out_dir
+}
 timing_summary $out_dir/timing.txt
 
 write_db $out_dir/$top.odb

@@ -135,6 +135,9 @@ set cts_port_sizes {
     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
 }
 set cts_balance_tolerance 0.02
+# A smaller size is taken only if the slews at its input and loads stay under the SDC's 0.5 ns
+# less the repair margin. A clkbuf_2 chosen for balance on a long trunk branch gave 0.8 ns.
+set cts_balance_slew_limit 0.45
 # scan_clk: a buffer for its way north, and a line of delay cells for its way to the hclk and
 # rc_clk roots, each stage about 1.6 ns at the slow corner.
 set cts_scan_buffer sky130_fd_sc_hd__clkbuf_8
