@@ -7,22 +7,27 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
 worst hold slack before hold repair where the stage has none. Area is the standard-cell area
 (with scan flops, without taps and fill). Figures before routing come from placement parasitics.
 
-===  =================  ================  ========  ========  ========  ========  =====  ===========
-Run  Commit             Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2
-===  =================  ================  ========  ========  ========  ========  =====  ===========
-r01  9291f74 + LANES    synthesis         n/a       n/a       n/a       n/a       n/a    see record
-r02  9291f74 (tree)     placement         -0.132    -0.252    -0.53     n/a       n/a    718,000
-r03  dd685eb            placement, tree   +0.085    0.000     -0.334    n/a       n/a    657,785
-r04  e88685a            GDS, sign-off     +0.232    0.000     +0.053    0         10     836,480
-r05  8cc9a3f            GDS, sign-off     +0.316    0.000     +0.072    0         20     826,892
-r06  cff6479            GDS, sign-off     +0.358    0.000     +0.033    0         0      838,060
-===  =================  ================  ========  ========  ========  ========  =====  ===========
+===  =================  ================  ========  ========  ========  ==========  =====  ===========
+Run  Commit             Stage reached     WNS ns    TNS ns    Hold ns   Overflow    DRC    Area um2
+===  =================  ================  ========  ========  ========  ==========  =====  ===========
+r01  9291f74 + LANES    synthesis         n/a       n/a       n/a       n/a         n/a    see record
+r02  9291f74 (tree)     placement         -0.132    -0.252    -0.53     n/a         n/a    718,000
+r03  dd685eb            placement, tree   +0.085    0.000     -0.334    n/a         n/a    657,785
+r04  e88685a            GDS, sign-off     +0.232    0.000     +0.053    not kept    10     836,480
+r05  8cc9a3f            GDS, sign-off     +0.316    0.000     +0.072    not kept    20     826,892
+r06  cff6479            GDS, sign-off     +0.358    0.000     +0.033    119         0      838,060
+r07  59bbe5a            GDS               +0.035    0.000     +0.049    393         0      not kept
+r08  af098c1            GDS, sign-off     +0.663    0.000     +0.040    1,357       0      841,037
+r09  a2e80e5            GDS, sign-off     R09WNS    R09TNS    R09HOLD   R09OVF      R09DRC R09AREA
+===  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
-parasitics; overflow is that left after detailed routing, and DRC counts the KLayout deck's
-markers (the router's own checker found none). r05 was taken back, and the
-flow at the newest commit builds r06's layout to the same DEF content. Area from r04 on is the placed cell area after
-tree, repair and routing, without taps and fill.
+parasitics, except for r07, which was not signed off and gives the layout tool's own timing on its
+extraction. Overflow is the total of the first global route's congestion report, in tracks over
+the capacity that the layer adjustments leave. The records of r04 and r05 kept no global-route
+figure, and from r04 on detailed routing ended with no violation. DRC counts the KLayout deck's
+markers. r05 was taken back. Area from r04 on is the placed cell area after tree, repair and
+routing, without taps and fill. r07 and its layouts judged at global route are in one record.
 
 Records:
 
@@ -32,5 +37,8 @@ Records:
 * r04_first_full_pass.rst: first full pass and sign-off
 * r05_root_buffer_trial.rst: clock root buffer and tie-cell padding, taken back
 * r06_pending_items_closed.rst: antenna, npc.2 and trunk slew cleared
-* rtl_freeze.rst: RTL freeze and outline
+* r07_two_to_one_die.rst: the 2:1 die, the state macros' faces and the band's overflow
+* r08_first_clean_signoff.rst: the first clean make signoff, failed on slew
+* r09_release.rst: the clean make signoff and the release run
+* rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
