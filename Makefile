@@ -99,10 +99,11 @@ $(BUILD)/report/timing_func_a.rpt: $(BUILD)/report/inputs.sha256
 	@head -n 3 $@
 	@cat $(BUILD)/report/utilization.rpt
 
-# Pictures
+# Pictures, 2400 pixels wide unless IMAGE_WIDTH says otherwise (900 for the run records)
+IMAGE_WIDTH ?= 2400
 $(BUILD)/report/$(TOP)_%.png: $(BUILD)/%/$(TOP).def flow/image.tcl flow/settings.tcl
 	@mkdir -p $(BUILD)/report
-	IMAGE_STAGE=$* $(call image_step,flow/image.tcl) > $(BUILD)/report/image_$*.log 2>&1 \
+	IMAGE_STAGE=$* IMAGE_WIDTH=$(IMAGE_WIDTH) $(call image_step,flow/image.tcl) > $(BUILD)/report/image_$*.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/report/image_$*.log; exit 1)
 
 # Global-route overflow over the floorplan

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
 set out_dir $build_dir/report
 file mkdir $out_dir
 
@@ -27,7 +28,7 @@ set view {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 2400 @path@
+    save_image -width @width@ @path@
 }
 set supply [expr {$stage eq "floorplan" ? "true" : "false"}]
-gui::show [string map [list @path@ $out_dir/${top}_$stage.png @supply@ $supply] $view] false
+gui::show [string map [list @path@ $out_dir/${top}_$stage.png @supply@ $supply @width@ $width] $view] false
