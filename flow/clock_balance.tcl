@@ -57,6 +57,22 @@ proc nearest_size {times offset target tolerance} {
     return $best
 }
 
+# Mean late arrival of scan_clk at the given pins in shift at ss
+proc shift_mean {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text {
+            report_arrival -scene shift_ss -digits 4 $pin
+        }
+        if {[regexp {\(scan_clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+            set sum [expr {$sum + $late}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+
 # Worst slew at a driver's input and at every load of its output. The repairs leave the tree
 # alone, so a size that breaks the slew limit here would stay.
 proc driver_slew {inst} {

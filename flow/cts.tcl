@@ -254,21 +254,6 @@ estimate_parasitics -placement
 # within 1.2 ns of the mean. The line takes as many stages as bring the registers of hclk and
 # rc_clk nearest the mean of the cal_clk tree's once routed, which delays the large tree about
 # 0.8 ns more than the small ones. It carries no clock outside shift.
-proc shift_mean {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        with_output_to_variable text {
-            report_arrival -scene shift_ss -digits 4 $pin
-        }
-        if {[regexp {\(scan_clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
-            set sum [expr {$sum + $late}]
-            incr count
-        }
-    }
-    expr {$sum / $count}
-}
-
 set scan_gate [get_pins -of_objects [get_cells -of_objects [loads_of scan_clk]] -filter "lib_pin_name == CLK"]
 set box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]

@@ -62,11 +62,19 @@ if {$worst_setup < 0 || $worst_hold < 0} {
 # buffer sized for the short wire then misses the slew limit (2.18 ns behind a buf_2 in one
 # layout). Such nets are repaired on their extracted wires and routed again, until a round
 # leaves no fewer than the one before.
+# The check holds the slews to 0.47 ns, since the sign-off's extraction read one net 7% slower
+# than this one. At 0.45 ns the rounds touched so many nets that routing ended with violations.
 set last ""
 for {set round 1} {$round <= 3} {incr round} {
+    foreach mode {func_a func_b shift} {
+        set_mode $mode
+        set_max_transition $eco_slew_limit [current_design]
+    }
+    set_mode func_a
     with_output_to_variable violations {
         report_check_types -max_slew -max_capacitance -violators
     }
+    reread_constraints
     set count [regexp -all {VIOLATED} $violations]
     puts "eco: $count slew or load violations after routing, round $round"
     if {$count == 0 || ($last ne "" && $count >= $last)} break
@@ -75,6 +83,55 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     repair_design_all_nets
     detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_corners $out_dir
+}
+
+# scan_clk line against the shift tree
+# The line's delay stages were chosen on placement parasitics, and the repairs then buffer its
+# long wires. In one layout that brought the hclk and rc_clk registers 1.45 ns behind the mean
+# of the scan ports' registers in shift, past the 1.2 ns allowed. A stage is taken out while the
+# registers behind the clock_mux2 cells come later than the cal_clk tree's by more than half a
+# stage.
+set mux_sinks [concat [all_registers -clock hclk -clock_pins] [all_registers -clock rc_clk -clock_pins]]
+set core_sinks {}
+foreach path $leaf_paths {
+    foreach sink [[$block findNet cal_clk_net_leaf_$path] getITerms] {
+        if {[$sink isInputSignal]} {
+            lappend core_sinks [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+            break
+        }
+    }
+}
+while {1} {
+    set_mode shift
+    set lead [expr {[shift_mean $core_sinks] - [shift_mean $mux_sinks]}]
+    set_mode func_a
+    set stages [lsort [lmap inst [$block getInsts] {
+        if {![string match scan_clk_delay* [$inst getName]]} continue
+        $inst getName
+    }]]
+    puts [format "eco: scan_clk line of %d stages, hclk and rc_clk %.2f ns ahead of cal_clk" [llength $stages] $lead]
+    if {$lead > -$cts_scan_step / 2 || [llength $stages] == 0} break
+    set inst [$block findInst [lindex $stages 0]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    remove_fillers
+    global_route -start_incremental
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
     global_route -end_incremental
     detailed_route -output_drc $out_dir/drc.rpt -verbose 1
     filler_placement $fill_cells

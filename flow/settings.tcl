@@ -163,6 +163,7 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 # ECO
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
+set eco_slew_limit 0.47
 
 # Hand-off views
 set view_libs [dict create \
