@@ -7,9 +7,11 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Figures are from run r06, the signed-off layout, unless a line says otherwise. Outline sizes follow
-the floorplan settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
-``flow/settings.tcl``), so they change with those settings.
+Figures are from run r09, the release layout, built with ``make signoff`` from a clean clone of
+commit a2e80e5, unless a line says otherwise. Its sign-off failed on two checks, so the block is
+not signed off (see Open items). Outline sizes follow the floorplan settings of the flow
+(``core_width``, ``core_height`` and ``core_margin`` in ``flow/settings.tcl``), so they change with
+those settings.
 
 Placement
 =========
@@ -21,10 +23,10 @@ rounded down to whole sites (0.46 um) and rows (2.72 um), and the margin ``core_
 up to whole sites and rows on each side.
 
 =====================  ======================  ================================
-Outline (r06)          Size um                 Made of
+Outline (r09)          Size um                 Made of
 =====================  ======================  ================================
-Die                    2,574.62 x 1,305.60     5,597 sites x 480 rows
-Core                   2,544.26 x 1,272.96     5,531 sites x 468 rows
+Die                    2,589.34 x 1,294.72     5,629 sites x 476 rows
+Core                   2,558.98 x 1,262.08     5,563 sites x 464 rows
 Margin                 15.18 west and east,    33 sites, 6 rows
                        16.32 north and south
 =====================  ======================  ================================
@@ -41,27 +43,27 @@ Pins
 Signal pins sit on met2 on the north and south edges and on met3 on the west and east edges. The
 north pins are in the pocket between the second and third correlation SRAMs, and the south pins in
 the four gaps between the state SRAMs (gap 0 lies between state SRAMs 0 and 1, counted from the
-west). The LEF abstract gives the exact position of each pin, and the spans below are r06's, in die
+west). The LEF abstract gives the exact position of each pin, and the spans below are r09's, in die
 coordinates.
 
 =======  =====  ==================================================  =================
-Edge     Layer  Pins                                                Span (r06) um
+Edge     Layer  Pins                                                Span (r09) um
 =======  =====  ==================================================  =================
-North    met2   dec_clk, clk_sb, clk_sa, cal_clk_sel, dec_i,        x 1,406 to 1,459
+North    met2   cal_clk_sel, clk_sa, clk_sb, dec_clk, dec_i,        x 1,406 to 1,458
                 dec_q, dec_sof, dec_valid, in this order from the
                 west
-West     met3   rc_in[0] (bottom) to rc_in[143] (top)               y 500.8 to 868.0
-East     met3   rc_out[0] to rc_out[143], level with rc_in          y 500.8 to 868.0
-South    met2   scan_in, scan_out (gap 0)                           x 417 to 547
-South    met2   hclk, hresetn and the AHB-Lite ports (gap 1)        x 953 to 1,084
-South    met2   rc_clk, scan_clk, scan_en, cal_rst_n, scan_mode     x 1,490 to 1,504
+West     met3   rc_in[0] (bottom) to rc_in[143] (top)               y 500.8 to 857.1
+East     met3   rc_out[0] to rc_out[143], level with rc_in          y 500.8 to 857.1
+South    met2   scan_in, scan_out (gap 0)                           x 419 to 553
+South    met2   hclk, hresetn and the AHB-Lite ports (gap 1)        x 960 to 1,090
+South    met2   rc_clk, scan_clk, scan_en, cal_rst_n, scan_mode     x 1,496 to 1,630
                 (gap 2)
-South    met2   gd_data, gd_ready, gd_valid, gd_clk (gap 3)         x 2,027 to 2,146
+South    met2   gd_data, gd_ready, gd_valid, gd_clk (gap 3)         x 2,037 to 2,101
 West,    met5   VDD and VSS, at both ends of every met5 strap       see Power
 east
 =======  =====  ==================================================  =================
 
-The 144 bits of the radar-cube bus are spread over the height of the logic band, about 2.6 um
+The 144 bits of the radar-cube bus are spread over the height of the logic band, 2.04 to 2.72 um
 apart. Both pass-through ranks sit at the centre of the band, so each bit runs more than a
 millimetre inside the block on its way in and again on its way out.
 
@@ -72,35 +74,40 @@ The block has one supply, VDD and VSS at 1.8 V nominal, and no other supply pin.
 rails under the standard-cell rows, vertical met4 straps (1.6 um wide, 54.4 um pitch) and
 horizontal met5 straps (1.6 um wide, 27.2 um pitch per net, VDD and VSS 13.6 um apart). Over the
 state row, where the SRAMs' own met4 rings run west to east, met5 has only two pairs of straps, one
-over the bottom bars of those rings and one over the top bars. In r06 that gives 31 straps of each
-net, from y = 18.6 um to y = 1,283.5 um.
+over the bottom bars of those rings and one over the top bars. In r09 that gives 30 straps of VDD,
+from y = 22.0 um to y = 1,256.3 um, and 31 of VSS, from y = 18.6 um to y = 1,269.9 um (strap
+centres).
 
-Every met5 strap ends at the west and east die edges in a 1.6 x 1.6 um pin, so each net has 62 pin
-shapes and the north and south edges have none. The chip's grid must meet all of them, for
-example with chip met5 straps that run up to each pin on both sides, or with a met4 column along
+Every met5 strap ends at the west and east die edges in a 1.6 x 1.6 um pin, so VDD has 60 pin
+shapes and VSS 62, and the north and south edges have none. The chip's grid must meet all of them,
+for example with chip met5 straps that run up to each pin on both sides, or with a met4 column along
 each edge of the block that takes a short met5 stub to each pin. The block's IR figures were made
-with all 62 pins of a net fed at one voltage, so a chip grid that feeds one side more weakly than
+with all pins of a net fed at one voltage, so a chip grid that feeds one side more weakly than
 the other moves the block's worst point toward that side and deepens it.
 
 Static IR drop
 --------------
 
-The specification's limit of 3% per rail covers the whole drop from the chip's supply to any cell
-of the block, since the drop of the chip's grid and the drop inside the block add. Sign-off measured
-the block's part at the typical corner (tt_025C_1v80), with the activity of the testbench's
-sustained workload (134.6 mW in all) and 4 mW assumed for each SRAM. The worst point is at state
-SRAM 2, in the middle of the south row, the place farthest from both pin edges.
+The specification allows 3% per rail from the chip's supply to any cell of the block. The drop of
+the chip's grid and the drop inside the block add, so the block gets 1.5% (27 mV) per rail from its
+strap pins and the chip's grid the other 1.5% (Sumbawa-CAL specification, Power grid). Sign-off
+measured the block's part at the typical corner (tt_025C_1v80), with the activity of the
+testbench's sustained workload (136.5 mW in all) and 4 mW assumed for each SRAM. The worst point
+of both rails is at state SRAM 2, in the middle of the south row, the place farthest from both pin
+edges.
 
-=====  ==============  ================  =================================
-Rail   Limit           Block (r06)       Left for the chip's grid
-=====  ==============  ================  =================================
-VDD    3% (54.0 mV)    1.05% (18.8 mV)   1.95% (35.2 mV)
-VSS    3% (54.0 mV)    0.97% (17.4 mV)   2.03% (36.6 mV)
-=====  ==============  ================  =================================
+=====  ================  ================  ==========================
+Rail   Block's share     Block (r09)       Left for the chip's grid
+=====  ================  ================  ==========================
+VDD    1.5% (27.0 mV)    1.01% (18.1 mV)   1.5% (27.0 mV)
+VSS    1.5% (27.0 mV)    1.01% (18.1 mV)   1.5% (27.0 mV)
+=====  ================  ================  ==========================
 
-The chip's grid must therefore hold its drop, from its supply to the block's pins, to 35 mV on
-VDD and 36 mV on VSS, with the block drawing about 75 mA (134.6 mW at 1.8 V) spread over its pins.
-The SRAM figure is assumed and not taken from a power model, so the block's part is an estimate.
+The block stays 8.9 mV under its share on each rail. The chip's grid must hold its own drop, from
+its supply to the block's pins, to 27 mV on each rail, with the block drawing about 76 mA (136.5 mW
+at 1.8 V) spread over its pins. Sign-off holds the block to the whole 3%, which it passes, so the
+comparison with the 1.5% share is made here and not by sign-off. The SRAM figure is assumed and not
+taken from a power model, so the block's part is an estimate.
 
 Clocks
 ======
@@ -177,17 +184,18 @@ clock at the block's port registers. The block's Liberty views count from its cl
 include these latencies.
 
 =================================================  ======  ======  ======
-Mean insertion, clock pin to port registers (r06)  ss ns   tt ns   ff ns
+Mean insertion, clock pin to port registers (r09)  ss ns   tt ns   ff ns
 =================================================  ======  ======  ======
-rc_clk                                             1.86    1.02    0.68
-hclk                                               1.39    0.74    0.50
-cal_clk from clk_sa                                2.80    1.53    1.01
+rc_clk                                             2.07    1.14    0.75
+hclk                                               1.52    0.83    0.54
+cal_clk from clk_sa                                2.83    1.55    1.02
 =================================================  ======  ======  ======
 
-Over all its registers the ``cal_clk`` tree gives 2.51 to 3.01 ns at ss from clk_sa (2.50 to
-3.00 ns from clk_sb), and ``rc_clk`` 1.63 to 1.94 ns, with the 5% derates. The forwarded clocks
-reach their pins at 2.95 ns (``dec_clk``) and 2.91 ns (``gd_clk``) from clk_sa at ss, against a
-mean of 2.91 ns at the core's registers.
+Over all its registers the ``cal_clk`` tree gives 2.50 to 3.09 ns at ss from clk_sa (2.50 to
+3.08 ns from clk_sb), a skew of 0.58 ns in both modes, and ``rc_clk`` 1.84 to 2.17 ns (skew
+0.33 ns), with the 5% derates. The forwarded clocks reach their pins at 2.87 ns (``dec_clk``) and
+2.86 ns (``gd_clk``) from clk_sa at ss, against a mean of 2.94 ns at the core's registers. These
+figures are the flow's clock report of the final database.
 
 Timing modes
 ------------
@@ -259,8 +267,22 @@ of setup at the pin, well inside 6.5 ns, and 1.0 - 0.8 + 0.05 = 0.25 ns of hold,
 0.3 ns. The receiver's clock tree from ``gd_clk`` must therefore not lag its data wire by more
 than 0.3 ns less its flop hold.
 
-In r06 the tightest output met its setup budget with 1.67 ns to spare (``rc_out[73]`` at ss) and
-its hold budget with 0.17 ns (``gd_data[60]`` at ff).
+The hand-off timing reports of r09 give these margins on the tightest ports:
+
+=========================  ======  ==============  ==========
+Port (r09)                 Check   Mode, corner    Slack ns
+=========================  ======  ==============  ==========
+``scan_in[9]``             setup   func_a, ss      +0.043
+``scan_out[8]``            setup   func_a, ss      +0.116
+``rc_in[22]``              setup   func_a, ss      +0.420
+``rc_out[95]``             setup   func_a, ss      +0.966
+``hrdata[16]``             hold    func_a, ff      +0.175
+``gd_data[53]``            hold    func_a, ff      +0.187
+=========================  ======  ==============  ==========
+
+The chain ends are timed in the functional modes too, against ``cal_clk`` at half its period, and
+in func_a they are the tightest ports. In func_b the hold figures are the same, and so are the
+setup figures of the ``rc_clk`` and hclk ports.
 
 Resets
 ======
@@ -326,15 +348,15 @@ placement. Lockup latches join the segments of a chain that run on different clo
 mux's flops and the reset synchronizers are on no chain.
 
 ===============  ===========  ==============
-Chains (r06)     Flops each   Lockup latches
+Chains (r09)     Flops each   Lockup latches
 ===============  ===========  ==============
-0 and 1          1,207        0
-2 to 4, 6 to 9   1,206        0
-5                1,206        3
+0 and 1          1,208        0
+2 to 4, 6 to 9   1,207        0
+5                1,207        3
 ===============  ===========  ==============
 
-The chains hold 12,062 flops in all, and their order is written with the netlist. The scan-shift
-simulation of the r06 final netlist shifted 1,463 cycles through all ten chains with all clocks
+The chains hold 12,072 flops in all, and their order is written with the netlist. The scan-shift
+simulation of the r09 final netlist shifted 1,464 cycles through all ten chains with all clocks
 running and found no wrong ``scan_out`` bit.
 
 The tester sets up shift as follows.
@@ -353,6 +375,10 @@ cal_clk_sel     held still
 clk_sa, clk_sb  may keep running, for the mux flops only
 ==============  ==================================================================
 
+In the hand-off timing reports of r09, hold in shift at ff has 62 ps of slack, on ``dec_q[3]`` into
+its port register, against an input hold of 0 ns after ``scan_clk`` at the block's registers. The
+tester must keep the inputs steady until then.
+
 The chains pass through the output flops, so ``rc_out``, ``gd_valid``, ``gd_data`` and the AHB
 outputs toggle while shifting, and the neighbours must ignore them. Only shift is a signed-off mode.
 Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) are not constrained, and paths between the
@@ -362,19 +388,21 @@ captures. The SRAMs keep their contents through scan test and are not tested by 
 SRAM models
 ===========
 
-The SRAMs come with a typical Liberty view only (tt, 1.8 V, 25 C). We time them at ss and ff with
-a 10% derate on their cell delays, while the kit's standard cells are 3.08 times as slow at ss as at
-ff in this layout. Every figure at ss or ff on a path through an SRAM is therefore an estimate. The
-block's port paths start or end at registers near the pins and do not pass through an SRAM, so the
-port budgets above do not rest on the SRAM models, but the block's internal margins do. In r06 the
-most exposed paths are these:
+The SRAMs come with a typical Liberty view only (tt, 1.8 V, 25 C). We time them at ss and ff with a
+10% derate on their cell delays, while the kit's standard cells are about three times as slow at ss
+as at ff (3.15 times on the read path below). Every figure at ss or ff on a path through an SRAM is
+therefore an estimate. The block's port paths start or end at registers near the pins and do not
+pass through an SRAM, so the port budgets above do not rest on the SRAM models, but the block's
+internal margins do. The most exposed paths of r09 are these. They are not in the hand-off timing
+reports and were timed on their own in func_a, on the final database and its extracted parasitics
+with the same libraries and constraints:
 
-=================================================  ======  =========  ===========
-Path (r06)                                         Check   Corner     Slack ns
-=================================================  ======  =========  ===========
-Correlation SRAM 2 read data to its read register  setup   ss         +1.68
-State SRAM 2 address register to its address pin   hold    ff         +0.12
-=================================================  ======  =========  ===========
+====================================================  ======  =========  ===========
+Path (r09)                                            Check   Corner     Slack ns
+====================================================  ======  =========  ===========
+Correlation SRAM 2 read data to its read register     setup   ss         +0.99
+State SRAM 3 write-data register to its data pin      hold    ff         +0.16
+====================================================  ======  =========  ===========
 
 The same Liberty limits slews on the SRAM address and mask pins to 0.04 ns, which no cell of the
 kit meets, and these pins are held to 0.5 ns instead, the limit that the Liberty gives the SRAMs'
@@ -385,19 +413,23 @@ views of the SRAMs should time the block again with them.
 Open items
 ==========
 
-* The die of r06 is 1.97:1, because the 2:1 rule was applied to the core. The 2:1 die for the same
-  cell area is 2,589.34 x 1,294.72 um (Sumbawa-CAL specification, Floorplan), and no layout has
-  been built on it yet. Pin spans, strap counts and IR figures in this note are r06's.
-* A configuration write that the slave takes in the 60 ns or so after ENABLE falls can land in a
-  frame that started in the same few cycles (finding F3 of the design review). The bring-up
-  sequence above waits for STATUS.busy to read 0 after ENABLE falls, and that STATUS read reaches
-  the core no earlier than ENABLE does, so software that follows it is not expected to meet the
-  window. No test covers this yet.
-* Hold in shift at ff has 33 ps of slack, on ``dec_q[4]`` into its port register, against an input
-  hold of 0 ns after ``scan_clk`` at the block's registers. The tester must keep the inputs steady
-  until then.
-* Global routing of r06 ends with about 119 tracks of overflow beside the data pins of state
-  SRAM 0. Detailed routing ends with no violation.
+* The sign-off of r09 ended with SIGNOFF FAIL, with 27 checks passed and the clocks and electrical
+  checks failed. Two pins (``rebuffer1994/A`` and ``rebuffer1998/Y``) have a slew of
+  0.534 ns at ss against 0.5 ns, in all three modes. In shift at ss the ``scan_clk`` skew at the
+  port registers is 1.45 ns against 1.2 ns, with 288 of the 574 port registers over and
+  ``u_pass.rc_out[119]`` the latest at 5.38 ns against a mean of 3.93 ns.
+* Global routing of r09 ends with 1,441 tracks of overflow over the adjusted capacity (met3 613,
+  met1 294, met2 281, met4 159, met5 94), in the logic band around the pass-through strip and
+  along the top edge of the state row. Detailed routing ends with no violation.
+* The ``cal_clk`` skew is 0.58 ns in both functional modes, 20 ps inside the specification's
+  0.6 ns.
+* Mutant survivor 9 (``u_clock_mux.u_reset_b.meta`` without its reset) is covered by a directed
+  test in ``test=reset_cal``, but no proof shows that no legal input can reveal it.
+* The CORDIC mutant (``rtl/publish_cordic.sv`` line 96, survivor 2 of the earlier draw and 1 in
+  r09's) is proved equivalent by the equivalence check on its module, but sign-off does not read
+  that proof and still lists it as a survivor.
+* Every figure that touches the SRAMs rests on their typical-only models and is an estimate
+  (SRAM models).
 * Scan capture is not constrained, and no pattern generation has been run on the block.
 
 Hand-off views
@@ -441,11 +473,12 @@ output slacks come out up to 0.4 ns too good.
 
 A model cannot give credit for the clock tree that a launching register shares with our reference
 register or with ``dec_clk`` and ``gd_clk``. At the chip level the model is therefore pessimistic
-against our flat timing by that credit. On the r06 layout it is largest at ss on ``gd_ready``
-(0.25 ns of setup) and ``dec_*`` (0.23 ns), and on ``gd_*`` outputs at ff it is 0.07 ns of hold.
-The bound on ``cal_clk_sel`` and ``cal_rst_n`` goes the other way. It ignores clock latency, but the
-model's setup arcs have already taken off the latency of the synchronizers' clock, so the model is
-optimistic there by 0.31 ns at ss and 0.12 ns at ff, against 11.4 ns of slack.
+against our flat timing by that credit. On the r09 layout it is largest at ss on the ``gd_*``
+outputs (0.20 ns of hold) and on ``dec_*`` and the AHB outputs (0.15 ns of setup), and at ff on the
+``gd_*`` outputs (0.07 ns of hold). The bound on ``cal_clk_sel`` and ``cal_rst_n`` goes the other
+way. It ignores clock latency, but the model's setup arcs have already taken off the latency of the
+synchronizers' clock, so the model is optimistic there by 0.31 ns at ss and 0.12 ns at ff, against
+10.9 ns of slack at ss.
 
 ``check_views`` makes three checks, each shown to fail on a bad input by ``views_selftest``:
 
@@ -460,10 +493,15 @@ optimistic there by 0.31 ns at ss and 0.12 ns at ff, against 11.4 ns of slack.
 * Each SPEF read onto the netlist with scan, where every net with a load must carry parasitics. A
   SPEF with one net removed fails it.
 
+On r09 the LEF check found 509 signal pins and 122 supply strap ends on their GDS shapes with no
+fault. Each of the six models agreed with the flat timing within 30 ps on every port group but the
+listed ``select_reset`` setup, and the three SPEF files left no net with a load without
+parasitics (79,341 nets). Each self-test failed on its bad input, as it must.
+
 The timing reports come from the final database and its extracted parasitics, one mode and corner
 at a time: setup at ss, hold at ss and ff, and the three worst paths of every clock group and of
 the port groups ``rc_in``, ``rc_out``, ``dec_in``, ``gd_out``, ``gd_ready``, ``ahb_in``,
 ``ahb_out``, ``hresetn``, ``scan_in``, ``scan_out`` and ``select_reset``. The sign-off command
-extracts and times the layout again on its own, so its figures differ from these. On the r06
-layout its worst setup slack in func_a is 0.36 ns against 0.28 ns here, and its worst hold slack
-in shift at ff is 0.033 ns in both.
+extracts and times the layout again on its own, so its figures differ from these. On the r09
+layout its worst setup slack in func_a is 0.104 ns against 0.043 ns here, and its worst hold
+slack in shift at ff is 0.055 ns against 0.062 ns here.
