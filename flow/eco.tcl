@@ -90,6 +90,55 @@ for {set round 1} {$round <= 3} {incr round} {
     extract_corners $out_dir
 }
 
+# Drivers near the slew limit
+# The sign-off's extraction read the wire of an rc_in repeater 18% slower than this one (0.5345
+# against 0.453 ns), past what the rounds above allow for. Each driver whose loads see more than
+# the repairs' own target of 0.45 ns takes the next larger size of its cell, which adds no cell
+# and leaves the others where they stand. At 0.42 ns that sized up 329 drivers, and the routing
+# that followed left a new net over the limit.
+foreach mode {func_a func_b shift} {
+    set_mode $mode
+    set_max_transition $eco_size_slew_limit [current_design]
+}
+set_mode func_a
+with_output_to_variable violations {
+    report_check_types -max_slew -violators
+}
+reread_constraints
+set drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $violations] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+}
+set resized {}
+foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    if {[$inst isDoNotTouch] || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+    foreach step [lrange $eco_size_steps [expr {[lsearch $eco_size_steps $size] + 1}] end] {
+        set master [[ord::get_db] findMaster $family$step]
+        if {$master ne "NULL"} {
+            lappend resized [list $inst $master]
+            break
+        }
+    }
+}
+puts "eco: [llength $resized] drivers sized up for slew"
+if {[llength $resized] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    foreach change $resized {
+        [lindex $change 0] swapMaster [lindex $change 1]
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_corners $out_dir
+}
+
 # scan_clk line against the shift tree
 # The line's delay stages were chosen on placement parasitics, and the repairs then buffer its
 # long wires. In one layout that brought the hclk and rc_clk registers 1.45 ns behind the mean

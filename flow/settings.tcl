@@ -164,6 +164,8 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
 set eco_slew_limit 0.47
+set eco_size_slew_limit 0.45
+set eco_size_steps {1 2 4 6 8 12 16}
 
 # Hand-off views
 set view_libs [dict create \
