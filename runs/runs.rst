@@ -18,7 +18,9 @@ r05  8cc9a3f            GDS, sign-off     +0.316    0.000     +0.072    not kept
 r06  cff6479            GDS, sign-off     +0.358    0.000     +0.033    119         0      838,060
 r07  59bbe5a            GDS               +0.035    0.000     +0.049    393         0      not kept
 r08  af098c1            GDS, sign-off     +0.663    0.000     +0.040    1,357       0      841,037
-r09  a2e80e5            GDS, sign-off     R09WNS    R09TNS    R09HOLD   R09OVF      R09DRC R09AREA
+r09  a2e80e5            GDS, sign-off     +0.104    0.000     +0.055    1,441       0      850,464
+r10  f49f689            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,453
+r11  380c58a            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,456
 ===  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -39,6 +41,8 @@ Records:
 * r06_pending_items_closed.rst: antenna, npc.2 and trunk slew cleared
 * r07_two_to_one_die.rst: the 2:1 die, the state macros' faces and the band's overflow
 * r08_first_clean_signoff.rst: the first clean make signoff, failed on slew
-* r09_release.rst: the clean make signoff and the release run
+* r09_second_clean_signoff.rst: the second clean make signoff, failed on slew and scan port skew
+* r10_third_clean_signoff.rst: the third clean make signoff, failed on one slew
+* r11_release.rst: the clean make signoff and the release run
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
