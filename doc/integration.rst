@@ -7,9 +7,10 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Figures are from run r09, the release layout, built with ``make signoff`` from a clean clone of
-commit a2e80e5, unless a line says otherwise. Its sign-off failed on two checks, so the block is
-not signed off (see Open items). Outline sizes follow the floorplan settings of the flow
+Figures are from run r11, the release layout, built with ``make signoff`` from a clean clone of
+commit 380c58a, unless a line says otherwise. Its sign-off gave SIGNOFF PASS. Runs r09 to r11
+share every stage up to routing, so figures of the floorplan, pins and trees are the same in all
+three. Outline sizes follow the floorplan settings of the flow
 (``core_width``, ``core_height`` and ``core_margin`` in ``flow/settings.tcl``), so they change with
 those settings.
 
@@ -23,7 +24,7 @@ rounded down to whole sites (0.46 um) and rows (2.72 um), and the margin ``core_
 up to whole sites and rows on each side.
 
 =====================  ======================  ================================
-Outline (r09)          Size um                 Made of
+Outline (r11)          Size um                 Made of
 =====================  ======================  ================================
 Die                    2,589.34 x 1,294.72     5,629 sites x 476 rows
 Core                   2,558.98 x 1,262.08     5,563 sites x 464 rows
@@ -43,11 +44,11 @@ Pins
 Signal pins sit on met2 on the north and south edges and on met3 on the west and east edges. The
 north pins are in the pocket between the second and third correlation SRAMs, and the south pins in
 the four gaps between the state SRAMs (gap 0 lies between state SRAMs 0 and 1, counted from the
-west). The LEF abstract gives the exact position of each pin, and the spans below are r09's, in die
+west). The LEF abstract gives the exact position of each pin, and the spans below are r11's, in die
 coordinates.
 
 =======  =====  ==================================================  =================
-Edge     Layer  Pins                                                Span (r09) um
+Edge     Layer  Pins                                                Span (r11) um
 =======  =====  ==================================================  =================
 North    met2   cal_clk_sel, clk_sa, clk_sb, dec_clk, dec_i,        x 1,406 to 1,458
                 dec_q, dec_sof, dec_valid, in this order from the
@@ -74,7 +75,7 @@ The block has one supply, VDD and VSS at 1.8 V nominal, and no other supply pin.
 rails under the standard-cell rows, vertical met4 straps (1.6 um wide, 54.4 um pitch) and
 horizontal met5 straps (1.6 um wide, 27.2 um pitch per net, VDD and VSS 13.6 um apart). Over the
 state row, where the SRAMs' own met4 rings run west to east, met5 has only two pairs of straps, one
-over the bottom bars of those rings and one over the top bars. In r09 that gives 30 straps of VDD,
+over the bottom bars of those rings and one over the top bars. In r11 that gives 30 straps of VDD,
 from y = 22.0 um to y = 1,256.3 um, and 31 of VSS, from y = 18.6 um to y = 1,269.9 um (strap
 centres).
 
@@ -97,7 +98,7 @@ of both rails is at state SRAM 2, in the middle of the south row, the place fart
 edges.
 
 =====  ================  ================  ==========================
-Rail   Block's share     Block (r09)       Left for the chip's grid
+Rail   Block's share     Block (r11)       Left for the chip's grid
 =====  ================  ================  ==========================
 VDD    1.5% (27.0 mV)    1.01% (18.1 mV)   1.5% (27.0 mV)
 VSS    1.5% (27.0 mV)    1.01% (18.1 mV)   1.5% (27.0 mV)
@@ -184,7 +185,7 @@ clock at the block's port registers. The block's Liberty views count from its cl
 include these latencies.
 
 =================================================  ======  ======  ======
-Mean insertion, clock pin to port registers (r09)  ss ns   tt ns   ff ns
+Mean insertion, clock pin to port registers (r11)  ss ns   tt ns   ff ns
 =================================================  ======  ======  ======
 rc_clk                                             2.07    1.14    0.75
 hclk                                               1.52    0.83    0.54
@@ -267,10 +268,10 @@ of setup at the pin, well inside 6.5 ns, and 1.0 - 0.8 + 0.05 = 0.25 ns of hold,
 0.3 ns. The receiver's clock tree from ``gd_clk`` must therefore not lag its data wire by more
 than 0.3 ns less its flop hold.
 
-The hand-off timing reports of r09 give these margins on the tightest ports:
+The hand-off timing reports of r11 give these margins on the tightest ports:
 
 =========================  ======  ==============  ==========
-Port (r09)                 Check   Mode, corner    Slack ns
+Port (r11)                 Check   Mode, corner    Slack ns
 =========================  ======  ==============  ==========
 ``scan_in[9]``             setup   func_a, ss      +0.043
 ``scan_out[8]``            setup   func_a, ss      +0.116
@@ -348,7 +349,7 @@ placement. Lockup latches join the segments of a chain that run on different clo
 mux's flops and the reset synchronizers are on no chain.
 
 ===============  ===========  ==============
-Chains (r09)     Flops each   Lockup latches
+Chains (r11)     Flops each   Lockup latches
 ===============  ===========  ==============
 0 and 1          1,208        0
 2 to 4, 6 to 9   1,207        0
@@ -356,7 +357,7 @@ Chains (r09)     Flops each   Lockup latches
 ===============  ===========  ==============
 
 The chains hold 12,072 flops in all, and their order is written with the netlist. The scan-shift
-simulation of the r09 final netlist shifted 1,464 cycles through all ten chains with all clocks
+simulation of the r11 final netlist shifted 1,464 cycles through all ten chains with all clocks
 running and found no wrong ``scan_out`` bit.
 
 The tester sets up shift as follows.
@@ -375,7 +376,7 @@ cal_clk_sel     held still
 clk_sa, clk_sb  may keep running, for the mux flops only
 ==============  ==================================================================
 
-In the hand-off timing reports of r09, hold in shift at ff has 62 ps of slack, on ``dec_q[3]`` into
+In the hand-off timing reports of r11, hold in shift at ff has 51 ps of slack, on a ``dec_*`` input into
 its port register, against an input hold of 0 ns after ``scan_clk`` at the block's registers. The
 tester must keep the inputs steady until then.
 
@@ -393,8 +394,9 @@ The SRAMs come with a typical Liberty view only (tt, 1.8 V, 25 C). We time them 
 as at ff (3.15 times on the read path below). Every figure at ss or ff on a path through an SRAM is
 therefore an estimate. The block's port paths start or end at registers near the pins and do not
 pass through an SRAM, so the port budgets above do not rest on the SRAM models, but the block's
-internal margins do. The most exposed paths of r09 are these. They are not in the hand-off timing
-reports and were timed on their own in func_a, on the final database and its extracted parasitics
+internal margins do. The most exposed paths of r09 are these, and r11's hand-off reports give the
+same functional timing as r09's. They are not in the hand-off timing reports and were timed on
+their own in func_a, on the final database and its extracted parasitics
 with the same libraries and constraints:
 
 ====================================================  ======  =========  ===========
@@ -413,12 +415,8 @@ views of the SRAMs should time the block again with them.
 Open items
 ==========
 
-* The sign-off of r09 ended with SIGNOFF FAIL, with 27 checks passed and the clocks and electrical
-  checks failed. Two pins (``rebuffer1994/A`` and ``rebuffer1998/Y``) have a slew of
-  0.534 ns at ss against 0.5 ns, in all three modes. In shift at ss the ``scan_clk`` skew at the
-  port registers is 1.45 ns against 1.2 ns, with 288 of the 574 port registers over and
-  ``u_pass.rc_out[119]`` the latest at 5.38 ns against a mean of 3.93 ns.
-* Global routing of r09 ends with 1,441 tracks of overflow over the adjusted capacity (met3 613,
+* Sign-off passed on r11, and the release run is recorded in the run records.
+* Global routing of r11 ends with 1,441 tracks of overflow over the adjusted capacity (met3 613,
   met1 294, met2 281, met4 159, met5 94), in the logic band around the pass-through strip and
   along the top edge of the state row. Detailed routing ends with no violation.
 * The ``cal_clk`` skew is 0.58 ns in both functional modes, 20 ps inside the specification's
@@ -426,7 +424,7 @@ Open items
 * Mutant survivor 9 (``u_clock_mux.u_reset_b.meta`` without its reset) is covered by a directed
   test in ``test=reset_cal``, but no proof shows that no legal input can reveal it.
 * The CORDIC mutant (``rtl/publish_cordic.sv`` line 96, survivor 2 of the earlier draw and 1 in
-  r09's) is proved equivalent by the equivalence check on its module, but sign-off does not read
+  r11's) is proved equivalent by the equivalence check on its module, but sign-off does not read
   that proof and still lists it as a survivor.
 * Every figure that touches the SRAMs rests on their typical-only models and is an estimate
   (SRAM models).
@@ -473,7 +471,7 @@ output slacks come out up to 0.4 ns too good.
 
 A model cannot give credit for the clock tree that a launching register shares with our reference
 register or with ``dec_clk`` and ``gd_clk``. At the chip level the model is therefore pessimistic
-against our flat timing by that credit. On the r09 layout it is largest at ss on the ``gd_*``
+against our flat timing by that credit. On the r11 layout it is largest at ss on the ``gd_*``
 outputs (0.20 ns of hold) and on ``dec_*`` and the AHB outputs (0.15 ns of setup), and at ff on the
 ``gd_*`` outputs (0.07 ns of hold). The bound on ``cal_clk_sel`` and ``cal_rst_n`` goes the other
 way. It ignores clock latency, but the model's setup arcs have already taken off the latency of the
@@ -493,7 +491,7 @@ synchronizers' clock, so the model is optimistic there by 0.31 ns at ss and 0.12
 * Each SPEF read onto the netlist with scan, where every net with a load must carry parasitics. A
   SPEF with one net removed fails it.
 
-On r09 the LEF check found 509 signal pins and 122 supply strap ends on their GDS shapes with no
+On r11 the LEF check found 509 signal pins and 122 supply strap ends on their GDS shapes with no
 fault. Each of the six models agreed with the flat timing within 30 ps on every port group but the
 listed ``select_reset`` setup, and the three SPEF files left no net with a load without
 parasitics (79,341 nets). Each self-test failed on its bad input, as it must.
@@ -502,6 +500,6 @@ The timing reports come from the final database and its extracted parasitics, on
 at a time: setup at ss, hold at ss and ff, and the three worst paths of every clock group and of
 the port groups ``rc_in``, ``rc_out``, ``dec_in``, ``gd_out``, ``gd_ready``, ``ahb_in``,
 ``ahb_out``, ``hresetn``, ``scan_in``, ``scan_out`` and ``select_reset``. The sign-off command
-extracts and times the layout again on its own, so its figures differ from these. On the r09
+extracts and times the layout again on its own, so its figures differ from these. On the r11
 layout its worst setup slack in func_a is 0.104 ns against 0.043 ns here, and its worst hold
-slack in shift at ff is 0.055 ns against 0.062 ns here.
+slack in shift at ff is 0.044 ns against 0.051 ns here.

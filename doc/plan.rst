@@ -193,7 +193,7 @@ halves by location nine times over, into 512 leaves of about 23 sinks each. Trun
 the first, third, fifth and seventh halving and run on met4 and met5, with the first levels on met3
 and met4, and each half of the die branches part of the way toward the mux. ``dec_clk`` and
 ``gd_clk`` each get a driver fed from the trunk nearest their pin, sized so that the pin's arrival
-comes nearest the mean of the core's registers (2.95 and 2.91 ns against 2.91 ns at ss in r06).
+comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns at ss in r11).
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
 
 ==========  ==================================  ===============  ========================
@@ -214,7 +214,7 @@ upright, so the met5 straps cross their met4 rings. The turned state macros have
 bars running west to east, parallel to met5, so a pair of met5 straps is laid over each pair of
 bars and the regular met5 pattern starts above the state row. Every met5 strap ends in a pin at the
 west and east die edges, where the chip's grid meets it, and sign-off feeds the grid at those pins
-alone (62 per net in r06).
+alone (60 for VDD and 62 for VSS in r11).
 
 Static drop is at most 3% per rail from the chip's supply to any cell of the block. The drops of the
 chip's grid and of the block add, so the block keeps to half of it, 1.5% (27 mV) per rail from its
@@ -222,9 +222,9 @@ strap pins, and the chip's grid has the other 1.5% to reach them. A met5 strap o
 1,609 squares at 0.0285 ohm, or 46 ohm. At the workload's 134.6 mW (75 mA per rail at 1.8 V) each of
 the 31 straps of a net carries about 2.4 mA, fed from both ends, which drops I R / 8 = 14 mV at its
 middle. The met4 straps and the rails add to that where they carry the state row's current up to
-the nearest met5 strap. Sign-off measured 18.8 mV on VDD (1.05%) and 17.4 mV on VSS (0.97%) in r06,
-worst at state SRAM 2, so the chip's grid keeps 1.95% of VDD and 2.03% of VSS. The 4 mW assumed for
-each SRAM makes these figures estimates.
+the nearest met5 strap. Sign-off measured 18.1 mV (1.01%) on each rail in r11, worst at state
+SRAM 2, 8.9 mV inside the block's share. The 4 mW assumed for each SRAM makes these figures
+estimates.
 
 Sizing
 ======
