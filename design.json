@@ -9,6 +9,7 @@
     "rtl/sram_256x32.sv",
     "rtl/cal_clock_mux.sv",
     "rtl/pass_through.sv",
+    "rtl/metal_revision.sv",
     "rtl/ahb_regs.sv",
     "rtl/sample_intake.sv",
     "rtl/tone_nco.sv",

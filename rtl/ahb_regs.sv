@@ -40,7 +40,7 @@ module ahb_regs #(
   input  logic [31:0] rd_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5CA1_0100;
+  localparam logic [23:0] ID_PRODUCT = 24'h5CA1_01;
   localparam logic [31:0] CAPABILITY_VALUE = {4'd0, 4'd12, 8'd16, 8'd192, 4'd0, 4'(LANES)};
 
   // register words, haddr[15:2]
@@ -107,6 +107,8 @@ module ahb_regs #(
   logic        stop_done_h;
   logic        stopping;
 
+  logic [7:0]  metal_rev;
+
   // bus bits without a function here
   logic        unused_bits;
 
@@ -120,6 +122,12 @@ module ahb_regs #(
   logic        stop_toggle_c;
   logic        enable_last;
   logic        stop_done_c;
+
+  metal_revision #(
+    .VALUE (8'h00)
+  ) u_revision (
+    .revision (metal_rev)
+  );
 
   // core state seen from hclk
   sync_2ff u_sync_core_ready (
@@ -164,7 +172,7 @@ module ahb_regs #(
     case (decode_addr[15:2])
       WORD_ID: begin
         kind = KIND_FIXED;
-        fixed_data = ID_VALUE;
+        fixed_data = {ID_PRODUCT, metal_rev};
       end
       WORD_CAPABILITY: begin
         kind = KIND_FIXED;
