@@ -39,6 +39,11 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $top {*}$rtl_files
+
+# The metal revision's tie cells stay as placed, one for each bit, and their outputs are not
+# taken as constants.
+set_dont_touch [get_cells -hierarchical *u_revision*u_tie]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
