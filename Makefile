@@ -77,7 +77,7 @@ $(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).def &: $(BUILD)/floorpla
 
 # Placement and scan chains
 $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/floorplan/$(TOP).odb
-	$(call stamp,$(BUILD)/floorplan/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/scan.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/floorplan/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON))
 
 $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def &: $(BUILD)/place/inputs.sha256
 	$(call run,place,$(call layout_step,flow/place.tcl))

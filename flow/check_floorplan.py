@@ -47,6 +47,16 @@ def read_settings(path):
     return settings
 
 
+def read_braced(path, name):
+    """A setting whose braces span several lines, as a list of words."""
+    with open(path) as source:
+        text = source.read()
+    match = re.search(r"^set " + name + r" \{(.*?)^\}", text, re.S | re.M)
+    if not match:
+        match = re.search(r"^set " + name + r" \{(.*?)\}$", text, re.M)
+    return match.group(1).replace("{", " ").replace("}", " ").split() if match else []
+
+
 def read_lef(paths):
     sizes, pins, layers = {}, {}, {}
     for path in paths:
@@ -71,7 +81,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "regions": {}}
     section = None
     current = None
     with open(path) as source:
@@ -83,7 +93,7 @@ def read_def(path):
                 design["dbu"] = float(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [float(v) for v in re.findall(r"-?\d+", line)]
-            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS", "REGIONS"):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
@@ -105,6 +115,8 @@ def read_def(path):
                 match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
                 if match:
                     design["pins"][current]["at"] = (float(match.group(2)), float(match.group(3)), match.group(4))
+            elif section == "REGIONS" and words[0] == "-":
+                design["regions"][words[1]] = [float(v) for v in re.findall(r"-?\d+", line)[:4]]
             elif section == "BLOCKAGES":
                 match = re.search(r"PLACEMENT.*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
                 if match:
@@ -365,6 +377,59 @@ def main():
     check.report("scan chains", not broken and len(lengths) == chain_count and even,
                  f"{chain_count - len(broken)} of {chain_count} reach their output, lengths "
                  f"{min(lengths)} to {max(lengths)}" + (f", chain {broken[0]} broken" if broken else ""))
+
+    # Spare cells: every cluster complete, at its planned centre, clear of the pass-through strip
+    # and the overflow boxes, and every register within reach of a cluster
+    planned = read_braced(args.settings, "spare_clusters")
+    centres = [(float(planned[i]), float(planned[i + 1])) for i in range(0, len(planned), 2)]
+    kinds = read_braced(args.settings, "spare_cells")
+    wanted = {f"sky130_fd_sc_hd__{kinds[i]}": int(kinds[i + 1]) for i in range(0, len(kinds), 2)}
+    reach = float(settings["spare_reach"])
+    clear = float(settings["spare_clear"])
+    boxes = read_braced(args.settings, "overflow_boxes")
+    keep_out = [tuple(float(v) for v in boxes[i:i + 4]) for i in range(0, len(boxes), 4)]
+    strip = [v / dbu for v in design["regions"].get("pass_through", [])]
+    if strip:
+        keep_out.append(tuple(strip))
+    clusters = defaultdict(list)
+    for name, c in components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match and "x" in c:
+            w, h = sizes.get(c["master"], (0.0, 0.0))
+            clusters[int(match.group(1))].append((c["master"], c["x"] / dbu + w / 2, c["y"] / dbu + h / 2))
+    problems = []
+    found = []
+    for index, (plan_x, plan_y) in enumerate(centres):
+        cells = clusters.get(index, [])
+        counts = defaultdict(int)
+        for master, _, _ in cells:
+            counts[master] += 1
+        if any(counts[m] != n for m, n in wanted.items()) or counts["sky130_fd_sc_hd__conb_1"] != 1:
+            problems.append(f"cluster {index} incomplete")
+            continue
+        x = sum(c[1] for c in cells) / len(cells)
+        y = sum(c[2] for c in cells) / len(cells)
+        if abs(x - plan_x) > 25 or abs(y - plan_y) > 25:
+            problems.append(f"cluster {index} at ({x:.0f}, {y:.0f}) um, planned ({plan_x:.0f}, {plan_y:.0f})")
+        for _, cx, cy in cells:
+            if any(x0 - clear < cx < x1 + clear and y0 - clear < cy < y1 + clear for x0, y0, x1, y1 in keep_out):
+                problems.append(f"cluster {index} has a cell at ({cx:.0f}, {cy:.0f}) um in a keep-out")
+                break
+        found.append((x, y))
+    farthest = (0.0, None)
+    for name, c in components.items():
+        if name.startswith("spare_") or "x" not in c or not re.search(r"__(s?df|s?edf)", c["master"]):
+            continue
+        x, y = c["x"] / dbu, c["y"] / dbu
+        distance = min((((x - fx) ** 2 + (y - fy) ** 2) ** 0.5 for fx, fy in found), default=float("inf"))
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    if farthest[0] > reach:
+        problems.append(f"register {farthest[1]} is {farthest[0]:.0f} um from the nearest cluster")
+    spare_count = sum(len(cells) for cells in clusters.values())
+    check.report("spares", centres and not problems,
+                 f"{len(found)} of {len(centres)} clusters complete, {spare_count} cells, farthest register "
+                 f"{farthest[0]:.0f} um from a cluster, limit {reach:.0f} um" + (f"; {problems[0]}" if problems else ""))
 
     print(f"{check.failures} failed")
     return 1 if check.failures else 0

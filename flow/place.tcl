@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set_thread_count $thread_count
 set out_dir $build_dir/place
 file mkdir $out_dir
@@ -19,6 +20,9 @@ write_db $out_dir/${top}_global.odb
 # Scan chains by location
 scan_stitch_chains $scan_chain_count $lockup_master $scan_out_buffer $scan_column_width \
     $out_dir/scan_chains.txt
+
+# Spare cells, placed by the legalizer at their cluster centres
+spare_insert $spare_clusters $spare_cells $spare_tie $spare_row_width
 
 # Repair and legalization
 estimate_parasitics -placement

@@ -76,6 +76,32 @@ set scan_column_width 120.0
 set place_density 0.58
 set place_pad_sites 1
 
+# Spare cells
+# Clusters for functional changes in metal only, about 1% of the cells. Each cluster holds gates
+# for small next-state and read-mux logic, flops with the core's reset, a strong buffer and the
+# tie cell that holds all their inputs. Centres are in um from the die origin, in every region
+# that holds logic: the band (x from 15 to 2,574 um, y from 496 to 862 um), the north pocket and
+# the four state gaps. None stands in the pass-through strip or in the boxes where global routing
+# overflowed in r11, and any point of those regions lies within spare_reach of a centre.
+set spare_clusters {
+    {120 620} {330 780} {650 620} {900 780} {1060 620} {1365 830}
+    {1720 780} {1900 620} {2100 780} {2300 620} {2480 780}
+    {1560 1000} {1760 1160}
+    {486 200} {1024 200} {1563 290} {2102 200}
+}
+set spare_cells {
+    nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 a22oi_2 2 mux2_2 2
+    xor2_2 1 nand3_2 1 nor3_2 1 dfrtp_2 2 buf_8 1
+}
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_reach 330.0
+set spare_row_width 24.0
+# Global-route overflow of r11 as boxes in um (x0 y0 x1 y1), kept clear of spares by spare_clear
+set overflow_boxes {
+    {400 407 550 539} {750 462 800 849} {1100 490 1300 856} {1450 331 1650 849}
+}
+set spare_clear 10.0
+
 # Trial clock tree
 set cts_trunk_layers {met5 met4}
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -166,6 +192,10 @@ set eco_hold_margin 0.03
 set eco_slew_limit 0.47
 set eco_size_slew_limit 0.45
 set eco_size_steps {1 2 4 6 8 12 16}
+
+# Metal-only change
+# Changed nets route on met1 to met3, so met4, via4 and met5 keep the base layout's masks.
+set metal_top_layer met3
 
 # Hand-off views
 set view_libs [dict create \

@@ -38,11 +38,17 @@ def earlier_outline(text):
     return re.sub(r"DIEAREA \( 0 0 \) \( \d+ \d+ \)", "DIEAREA ( 0 0 ) ( 2574620 1305600 )", text, count=1)
 
 
+def missing_cluster(text):
+    # The cluster of spare cells east of the pass-through strip is left out.
+    return re.sub(r"^ *- spare_05_\S+ [^;]*;\n", "", text, flags=re.M)
+
+
 CASES = [
     ("die of the first full pass", earlier_outline, "FAIL die"),
     ("unturned state macro", unturned_state_macro, "FAIL state row"),
     ("bus pin on the wrong edge", north_bus_pin, "FAIL pins radar-cube input"),
     ("broken scan chain", broken_chain, "FAIL scan chains"),
+    ("cluster of spare cells left out", missing_cluster, "FAIL spares"),
 ]
 
 
