@@ -15,11 +15,13 @@ VIEWS := $(BUILD)/views
 MODELS := $(foreach scene,$(SCENES),$(VIEWS)/$(TOP)_$(scene).lib)
 BOUNDARY_SDC := $(foreach scene,$(SCENES),$(VIEWS)/$(TOP)_$(scene).sdc)
 TIMING_SLACKS := $(foreach scene,$(SCENES),$(VIEWS)/timing/slack_$(scene).txt)
+SRAM_PATHS := $(foreach scene,$(SCENES),$(VIEWS)/timing/sram_paths_$(scene).txt)
 PORT_GROUPS := rc_in,rc_out,dec_in,gd_out,gd_ready,ahb_in,ahb_out,hresetn,scan_in,scan_out,select_reset
 FINAL_TIMING := $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)_ss.spef $(BUILD)/final/$(TOP)_ff.spef \
 	$(CONSTRAINTS) flow/settings.tcl
 
-.PHONY: cts route eco final gds views clock_report timing_reports check_views views_selftest handoff
+.PHONY: cts route eco final gds views clock_report timing_reports sram_paths sram_paths_selftest check_views \
+	views_selftest handoff
 
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
@@ -28,6 +30,7 @@ final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_power.v $(MODELS) $(BOUNDARY_SDC) $(foreach file,$(HANDOFF),$(VIEWS)/$(file))
 timing_reports: $(VIEWS)/timing/summary.txt
+sram_paths: $(VIEWS)/timing/sram_paths.txt
 clock_report: $(BUILD)/final/clock_report.txt
 
 # Clock trees and timing repair at both corners
@@ -108,6 +111,17 @@ $(VIEWS)/timing/summary.txt: $(TIMING_SLACKS) flow/timing_summary.py
 	python3 flow/timing_summary.py --folder $(VIEWS)/timing --modes "$(MODES)" \
 		--source "timed on the final database and its extracted parasitics" --out $@ > /dev/null
 
+# Worst paths into the pins and out of the read data of every SRAM, in each mode at each corner,
+# and a summary that fails unless every SRAM of the netlist has every group and check
+$(SRAM_PATHS): $(VIEWS)/timing/sram_paths_%.txt: $(FINAL_TIMING) flow/sram_paths.tcl
+	@mkdir -p $(VIEWS)/timing
+	SRAM_MODE=$(call scene_mode,$*) SRAM_CORNER=$(call scene_corner,$*) $(call layout_step,flow/sram_paths.tcl) \
+		> $(VIEWS)/timing/sram_paths_$*.log 2>&1 || (tail -n 20 $(VIEWS)/timing/sram_paths_$*.log; rm -f $@; exit 1)
+
+$(VIEWS)/timing/sram_paths.txt: $(SRAM_PATHS) $(BUILD)/final/$(TOP).v flow/sram_paths.tcl
+	tclsh flow/sram_paths.tcl $(VIEWS)/timing $(BUILD)/final/$(TOP).v "$(MODES)" $@ || { rm -f $@; exit 1; }
+	@cat $@
+
 # Each mode's constraints at the block's boundary, one file a corner, read with the model of the
 # same name
 $(BOUNDARY_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/timing/constraints_%.sdc $(VIEWS)/timing/reference_pins_%.txt \
@@ -172,8 +186,25 @@ views_selftest: check_views
 	$(call expect_view_failure,spef_dropped_net,no parasitics on,\
 		$(call check_parasitics,ss,$(VIEWS)/selftest/dropped_net.spef,$(VIEWS)/selftest))
 
-# The hand-off: GDS, views, timing reports, clock report and switch-test log, each view checked
-handoff: views_selftest clock_report
+# The SRAM path check must fail on a report without one macro and on a report with a cut line.
+SRAM_SELFTEST := $(VIEWS)/selftest/sram_paths
+sram_check = tclsh flow/sram_paths.tcl $(1) $(BUILD)/final/$(TOP).v "$(MODES)" $(1)/sram_paths.txt
+
+sram_paths_selftest: $(VIEWS)/timing/sram_paths.txt
+	@rm -rf $(SRAM_SELFTEST) && mkdir -p $(SRAM_SELFTEST)/missing_macro $(SRAM_SELFTEST)/cut_line
+	cp $(SRAM_PATHS) $(SRAM_SELFTEST)/missing_macro
+	cp $(SRAM_PATHS) $(SRAM_SELFTEST)/cut_line
+	grep -v -F 'u_store.word_slice[1].' $(VIEWS)/timing/sram_paths_func_b_ff.txt \
+		> $(SRAM_SELFTEST)/missing_macro/sram_paths_func_b_ff.txt
+	sed '5s/ [^ ]*$$//' $(VIEWS)/timing/sram_paths_shift_ss.txt > $(SRAM_SELFTEST)/cut_line/sram_paths_shift_ss.txt
+	$(call expect_view_failure,sram_paths_missing_macro,FAIL .*missing u_store.word_slice.1.,\
+		$(call sram_check,$(SRAM_SELFTEST)/missing_macro))
+	$(call expect_view_failure,sram_paths_cut_line,FAIL .*line 5 unparsed,\
+		$(call sram_check,$(SRAM_SELFTEST)/cut_line))
+
+# The hand-off: GDS, views, timing reports, SRAM paths, clock report and switch-test log, each view
+# and report checked
+handoff: views_selftest sram_paths_selftest clock_report
 	$(MAKE) --no-print-directory switch_test
 	cp $(BUILD)/final/clock_report.txt $(BUILD)/checks/switch_test.log $(VIEWS)/
 	@echo "handoff: views, reports and logs in $(VIEWS)"
