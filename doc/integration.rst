@@ -394,17 +394,51 @@ The SRAMs come with a typical Liberty view only (tt, 1.8 V, 25 C). We time them 
 as at ff (3.15 times on the read path below). Every figure at ss or ff on a path through an SRAM is
 therefore an estimate. The block's port paths start or end at registers near the pins and do not
 pass through an SRAM, so the port budgets above do not rest on the SRAM models, but the block's
-internal margins do. The most exposed paths of r09 are these, and r11's hand-off reports give the
-same functional timing as r09's. They are not in the hand-off timing reports and were timed on
-their own in func_a, on the final database and its extracted parasitics
-with the same libraries and constraints:
+internal margins do.
 
-====================================================  ======  =========  ===========
-Path (r09)                                            Check   Corner     Slack ns
-====================================================  ======  =========  ===========
-Correlation SRAM 2 read data to its read register     setup   ss         +0.99
-State SRAM 3 write-data register to its data pin      hold    ff         +0.16
-====================================================  ======  =========  ===========
+``make sram_paths`` reports those margins, and ``make handoff`` runs it. It times the final
+database with its extracted parasitics, one mode and corner a session like the timing reports, in
+func_a, func_b and shift at ss and ff. For each of the eight SRAMs it gives the worst setup and
+hold slack of the paths into port 0 (address, data, mask and control pins) and out of the read
+data, each with the register at the other end. The mask pins are tied high and have no path, and
+neither has ``csb0`` in shift, where ``scan_mode`` holds it. The target fails if a report is
+missing, if it lacks a group or check of an SRAM that the final netlist contains, or if it holds a
+line that cannot be read, and ``sram_paths_selftest`` shows it failing on a report without one
+SRAM. The SRAMs are numbered from the west in both rows, as in their instance names
+(``u_store.word_slice[i]`` and ``u_state.gen_macro[i]``). On r11 (commit 380c58a) the worst slacks
+over the three modes are these, in ns:
+
+======================  ========  ========  =======  =======
+Into the pins (r11)     Setup ss  Setup ff  Hold ss  Hold ff
+======================  ========  ========  =======  =======
+Correlation SRAM 0      8.478     11.409    0.747    0.248
+Correlation SRAM 1      8.237     11.303    0.494    0.160
+Correlation SRAM 2      8.567     11.468    0.614    0.200
+State SRAM 0            7.732     11.223    0.527    0.172
+State SRAM 1            8.137     11.326    0.631    0.203
+State SRAM 2            10.743    12.159    0.586    0.196
+State SRAM 3            11.005    12.277    0.536    0.158
+State SRAM 4            10.693    12.132    0.573    0.184
+======================  ========  ========  =======  =======
+
+======================  ========  ========  =======  =======
+Out of read data (r11)  Setup ss  Setup ff  Hold ss  Hold ff
+======================  ========  ========  =======  =======
+Correlation SRAM 0      3.840     5.256     7.530    7.105
+Correlation SRAM 1      3.330     5.072     7.788    7.222
+Correlation SRAM 2      0.991     4.297     8.426    7.445
+State SRAM 0            1.394     4.446     8.008    7.324
+State SRAM 1            2.089     4.683     8.128    7.294
+State SRAM 2            4.233     5.366     7.567    7.111
+State SRAM 3            4.394     5.451     7.515    7.102
+State SRAM 4            1.720     4.562     7.787    7.192
+======================  ========  ========  =======  =======
+
+Every least setup slack is in func_a, the mode with the shortest ``cal_clk`` period. The most
+exposed paths are the read data of correlation SRAM 2 (``dout0[31]``) into its read register, with
+0.991 ns of setup slack at ss, and the write-data register of state SRAM 3 into ``din0[1]``, with
+0.158 ns of hold slack at ff. The read data leaves the macro after the falling edge and has half a
+period less than the paths into the pins, which is why its setup slack is the smaller.
 
 The same Liberty limits slews on the SRAM address and mask pins to 0.04 ns, which no cell of the
 kit meets, and these pins are held to 0.5 ns instead, the limit that the Liberty gives the SRAMs'
@@ -450,6 +484,8 @@ SDC at the boundary        ``views``            ``sumbawa_cal_MODE_CORNER.sdc``
 Liberty model              ``views``            ``sumbawa_cal_MODE_CORNER.lib``
 Timing reports             ``timing_reports``   ``timing/setup_MODE_ss.rpt``, ``timing/hold_MODE_CORNER.rpt``,
                                                 ``timing/summary.txt``
+SRAM path reports          ``sram_paths``       ``timing/sram_paths.txt``,
+                                                ``timing/sram_paths_MODE_CORNER.txt``
 Clock report               ``clock_report``     ``clock_report.txt``
 Switch-test log            ``switch_test``      ``switch_test.log``
 Checks of the views        ``check_views``      ``check/``
