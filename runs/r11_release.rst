@@ -33,7 +33,9 @@ figures that r11 recorded in runs/signoff.csv, gave::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS sumbawa_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release is named 1.0, and the commit that records these runs is tagged ``v1.0``.
+Release 1.0 is named by its commits: 380c58a holds the layout inputs that these runs built, and
+11f8f5f, which adds only this record and the README, is the release commit. The repository holds
+no tag for it.
 
 Figures
 =======
