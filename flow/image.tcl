@@ -22,7 +22,7 @@ set view {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/*" visible @nets@
     gui::set_display_controls "Nets/Power" visible @supply@
     gui::set_display_controls "Nets/Ground" visible @supply@
     gui::set_display_controls "Shape Types/*" visible true
@@ -31,4 +31,26 @@ set view {
     save_image -width @width@ @path@
 }
 set supply [expr {$stage eq "floorplan" ? "true" : "false"}]
-gui::show [string map [list @path@ $out_dir/${top}_$stage.png @supply@ $supply @width@ $width] $view] false
+set name [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : "${top}_$stage"}]
+
+# Marks: cells whose names match IMAGE_MARK_CELLS in one colour, nets listed in the file
+# IMAGE_MARK_NETS in another
+set marks {}
+if {[info exists ::env(IMAGE_MARK_CELLS)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $::env(IMAGE_MARK_CELLS) [$inst getName]]} {
+            lappend marks [list gui::highlight_inst [$inst getName] 0]
+        }
+    }
+}
+if {[info exists ::env(IMAGE_MARK_NETS)]} {
+    set file [open $::env(IMAGE_MARK_NETS)]
+    foreach net [read $file] {
+        lappend marks [list gui::highlight_net $net 1]
+    }
+    close $file
+}
+set view [string map [list "save_image" "[join $marks \n]\n    save_image"] $view]
+# With marks the wires are left out, so that the marks stand out.
+set nets [expr {[llength $marks] ? "false" : "true"}]
+gui::show [string map [list @path@ $out_dir/$name.png @supply@ $supply @width@ $width @nets@ $nets] $view] false
