@@ -7,7 +7,7 @@ import sys
 
 PREFIX = "sky130_fd_sc_hd__"
 BUFFERS = re.compile(r"^(buf|clkbuf|dlygate\w*|dlymetal\w*|bufbuf)_\d+$")
-INVERTERS = re.compile(r"^(inv|clkinv|clkinvlp)_\d+$")
+INVERTERS = re.compile(r"^(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOPS = re.compile(r"^s\w*df\w*_\d+$")
 LATCHES = re.compile(r"^dl\w*_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "X_N"}
