@@ -139,6 +139,50 @@ if {[llength $resized] > 0} {
     extract_corners $out_dir
 }
 
+# Wires too long for their driver
+# Repair does not cut a routed net for length, so a net whose slew stays over the limit with
+# its driver at the largest size keeps it: in the first base layout with spare cells, three
+# write-data nets of a state SRAM ran 470 um on met3 behind a buf_16 and reached 0.67 ns. Such
+# a net gets a buffer halfway between its driver and the load.
+foreach mode {func_a func_b shift} {
+    set_mode $mode
+    set_max_transition $eco_slew_limit [current_design]
+}
+set_mode func_a
+with_output_to_variable violations {
+    report_check_types -max_slew -violators
+}
+reread_constraints
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set long_wires {}
+foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $violations] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set places {}
+    foreach end [list $driver [get_pins $pin]] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+        lassign [[$inst findITerm [get_property $end lib_pin_name]] getAvgXY] found x y
+        lappend places $x $y
+    }
+    lassign $places driver_x driver_y load_x load_y
+    lappend long_wires $pin [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+}
+puts "eco: [expr {[llength $long_wires] / 2}] slew violations left, each load buffered halfway"
+if {[llength $long_wires] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    foreach {pin place} $long_wires {
+        insert_buffer -buffer_cell $eco_long_wire_buffer -load_pins [get_pins $pin] -location $place \
+            -buffer_name eco_long_wire -net_name eco_long_wire
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_corners $out_dir
+}
+
 # scan_clk line against the shift tree
 # The line's delay stages were chosen on placement parasitics, and the repairs then buffer its
 # long wires. In one layout that brought the hclk and rc_clk registers 1.45 ns behind the mean

@@ -192,6 +192,7 @@ set eco_hold_margin 0.03
 set eco_slew_limit 0.47
 set eco_size_slew_limit 0.45
 set eco_size_steps {1 2 4 6 8 12 16}
+set eco_long_wire_buffer sky130_fd_sc_hd__buf_8
 
 # Metal-only change
 # Changed nets route on met1 to met3, so met4, via4 and met5 keep the base layout's masks.
