@@ -165,7 +165,19 @@ foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+
         lappend places $x $y
     }
     lassign $places driver_x driver_y load_x load_y
-    lappend long_wires $pin [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+    set x [expr {($driver_x + $load_x) / 2}]
+    set y [expr {($driver_y + $load_y) / 2}]
+    # Between two gaps of a macro row the wire runs over the row through the band, so a halfway
+    # point on a macro moves off its edge toward the band.
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+            set y [expr {$y < $middle ? [$box yMax] + 5 * $dbu : [$box yMin] - 5 * $dbu}]
+        }
+    }
+    lappend long_wires $pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts "eco: [expr {[llength $long_wires] / 2}] slew violations left, each load buffered halfway"
 if {[llength $long_wires] > 0} {
