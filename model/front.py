@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Bit-exact reference of the Sumbawa-CAL front end: tone NCO, correlator, despreader, noise weight."""
+"""Bit-exact reference of the Sumbawa-CAL front end: tone NCO, correlator, despreader, noise weight,
+abort cause."""
 
 import argparse
 import math
@@ -137,6 +138,33 @@ def pair_values(rows):
             for tx in range(TRANSMITTERS)]
 
 
+# STATUS[7:6] codes
+ABORT_NONE = 0
+ABORT_EARLY_SOF = 1
+ABORT_DISABLED = 2
+ABORT_SWITCH = 3
+
+
+def abort_cause(switched, disabled, early_sof):
+    """Code that an abort leaves in STATUS[7:6], from the causes met in its cycle. A clock switch or
+    a disable ends the frame before the cycle's sample is taken, so they come before a dec_sof."""
+    if switched:
+        return ABORT_SWITCH
+    if disabled:
+        return ABORT_DISABLED
+    if early_sof:
+        return ABORT_EARLY_SOF
+    return ABORT_NONE
+
+
+def abort_cause_table():
+    """Codes of all eight cases as one word, 2 bits per case at index {switched, disabled, early_sof}."""
+    table = 0
+    for index in range(8):
+        table |= abort_cause(index & 4, index & 2, index & 1) << (2 * index)
+    return table
+
+
 def loopback_frame(gains, step1, step2, chirp_len, noise_rms=0.0, seed=1):
     """Samples [chirp, instant, receiver] of a loopback frame: TX k sends tone phasors with the sign of
     Hadamard row k on each chirp, gains[tx][rx] is the complex amplitude (in LSB) at tone 1 and 2."""
@@ -250,6 +278,14 @@ def self_test():
     # Store word packing
     word = store_word([-1, 2, -(1 << 23), (1 << 23) - 1])
     check("word", word_fields(word) == [-1, 2, -(1 << 23), (1 << 23) - 1], hex(word))
+
+    # Abort cause: switch over ENABLE low over an early dec_sof
+    check("cause none", abort_cause(0, 0, 0) == ABORT_NONE)
+    check("cause sof", abort_cause(0, 0, 1) == ABORT_EARLY_SOF)
+    check("cause enable", abort_cause(0, 1, 0) == ABORT_DISABLED and abort_cause(0, 1, 1) == ABORT_DISABLED)
+    check("cause switch", all(abort_cause(1, disabled, sof) == ABORT_SWITCH
+                              for disabled in (0, 1) for sof in (0, 1)))
+    check("cause table", abort_cause_table() == 0xFFA4, hex(abort_cause_table()))
 
     for failure in failures:
         print("FAIL", failure)

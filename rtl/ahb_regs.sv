@@ -124,7 +124,7 @@ module ahb_regs #(
   logic        stop_done_c;
 
   metal_revision #(
-    .VALUE (8'h00)
+    .VALUE (8'h01)
   ) u_revision (
     .revision (metal_rev)
   );

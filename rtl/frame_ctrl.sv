@@ -7,6 +7,7 @@ module frame_ctrl (
     input  logic        rst_n,
     input  logic        frame_drop,
     input  logic        frame_abort,
+    input  logic [1:0]  frame_cause,
     input  logic        frame_last,
     input  logic        frame_active,
     input  logic        clk_sb_selected,
@@ -118,6 +119,7 @@ module frame_ctrl (
   // Event counters
   logic [31:0] frame_count;
   logic [31:0] abort_count;
+  logic [1:0]  abort_cause;
   logic [31:0] overrun_count;
   logic [31:0] publish_count;
   logic        delivered;
@@ -126,6 +128,7 @@ module frame_ctrl (
     if (!rst_n) begin
       frame_count <= 32'd0;
       abort_count <= 32'd0;
+      abort_cause <= 2'd0;
       overrun_count <= 32'd0;
       publish_count <= 32'd0;
       delivered <= 1'b0;
@@ -136,6 +139,7 @@ module frame_ctrl (
       end
       if (frame_abort) begin
         abort_count <= abort_count + 32'd1;
+        abort_cause <= frame_cause;
       end
       if (frame_drop) begin
         overrun_count <= overrun_count + 32'd1;
@@ -181,7 +185,7 @@ module frame_ctrl (
   // Status read port, word address of 0x000C and 0x0028 to 0x003C
   logic [31:0] status;
 
-  assign status = {26'd0, clk_sb_selected, bank_full, restart_pending, clear_busy, core_busy};
+  assign status = {24'd0, abort_cause, clk_sb_selected, bank_full, restart_pending, clear_busy, core_busy};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,6 +16,7 @@ module sample_intake (
     input  logic        bank_free,
     output logic        frame_drop,
     output logic        frame_abort,
+    output logic [1:0]  frame_cause,
     output logic        frame_last,
     output logic        frame_active,
     output logic        clk_sb_selected,
@@ -122,6 +123,7 @@ module sample_intake (
 
   assign frame_start = sof & cal_enable;
   assign frame_abort = frame_active & (switched | ~cal_enable | sof);
+  assign frame_cause = switched ? 2'd3 : (cal_enable ? 2'd1 : 2'd2);
   assign frame_accept = frame_start & bank_free;
   assign frame_drop = frame_start & ~bank_free;
   assign continuing = frame_active & ~frame_abort;

@@ -77,6 +77,7 @@ module sumbawa_cal #(
   // intake
   logic         frame_drop;
   logic         frame_abort;
+  logic [1:0]   frame_cause;
   logic         frame_last;
   logic         frame_active;
   logic         clk_sb_selected;
@@ -210,6 +211,7 @@ module sumbawa_cal #(
     .bank_free       (bank_free),
     .frame_drop      (frame_drop),
     .frame_abort     (frame_abort),
+    .frame_cause     (frame_cause),
     .frame_last      (frame_last),
     .frame_active    (frame_active),
     .clk_sb_selected (clk_sb_selected),
@@ -360,6 +362,7 @@ module sumbawa_cal #(
     .rst_n           (core_rst_n),
     .frame_drop      (frame_drop),
     .frame_abort     (frame_abort),
+    .frame_cause     (frame_cause),
     .frame_last      (frame_last),
     .frame_active    (frame_active),
     .clk_sb_selected (clk_sb_selected),

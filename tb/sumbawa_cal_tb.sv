@@ -1055,7 +1055,8 @@ module sumbawa_cal_tb;
     if (int'(worst) != largest)
       fail($sformatf("UPDATE_CYCLES_MAX %0d, largest UPDATE_CYCLES %0d", worst, largest));
     check_counters(frames, 0, 0, frames * WORDS_PER_FRAME);
-    read_expect(ADDR_STATUS, 32'(use_sb) << STATUS_CLK_SB, 32'(1) << STATUS_CLK_SB);
+    read_expect(ADDR_STATUS, 32'(use_sb) << STATUS_CLK_SB,
+                32'(1) << STATUS_CLK_SB | 32'(3) << STATUS_CAUSE);
     $display("FIGURE update_cycles %0d", worst);
     $display("FIGURE rls_lanes %0d", lanes);
   endtask
@@ -1458,7 +1459,7 @@ module sumbawa_cal_tb;
       end
     join
     read_expect(ADDR_CHIRP_LEN, config_words[0]);
-    read_expect(ADDR_STATUS, 32'd0, 32'h0000_001F);
+    read_expect(ADDR_STATUS, 32'd0, 32'h0000_00DF);
     check_counters(0, 0, 0, 0);
     configure();
     restart_and_enable();
@@ -1654,7 +1655,7 @@ module sumbawa_cal_tb;
       reset_expectations();
       wait_until(released + CORE_ACCESS_NS - period_h_ns);
       read_expect(ADDR_FRAME_COUNT, 32'd0);
-      read_expect(ADDR_STATUS, 32'd0, 32'h0000_001F);
+      read_expect(ADDR_STATUS, 32'd0, 32'h0000_00DF);
 
       // fresh random state for the next step
       random_traffic(step % 3 != 2 ? TRAFFIC_PARTIAL : step % 9 == 8 ? TRAFFIC_WILD : TRAFFIC_SPREAD);
@@ -1700,17 +1701,337 @@ module sumbawa_cal_tb;
     queue_frame(-1, frame_samples, 0, 0);
     wait (frames_sent == 5);
     wait_words(3, 2 * frame_cycles() + 6000, "short frame");
+    expect_cause(model_cause(0, 0, 1), "short frame");
     wait_dec_edges(100);
     if (!frame_armed)
       fail("frame for the disable test already sent");
     write_ok(ADDR_CTRL, 32'd0);
     wait_dec_edges(random.range(100, 1000));
+    expect_cause(model_cause(0, 1, 0), "ENABLE falling in mid-frame");
     write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
     wait (frames_sent == 6);
     queue_frame(3, frame_samples, 0, 1);
 
     wait_words(4, 3 * frame_cycles() + 6000, "frames");
     check_counters(4, 2, 1, 4 * WORDS_PER_FRAME);
+
+    // the cause of each abort, on both clocks, and causes that meet in one cycle
+    causes_in_turn(0);
+    causes_in_turn(1);
+    fall_with_sof_sweep(0);
+    switch_with_sof_sweep();
+    switch_with_fall_sweep();
+    fall_with_sof_sweep(1);
+    cause_after_resets();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Abort cause in STATUS[7:6]
+  //--------------------------------------------------------------------------
+
+  // code that the model gives for the causes met in one cycle
+  function automatic logic [1:0] model_cause(bit switched, bit disabled, bit early_sof);
+    int index;
+    index = int'({switched, disabled, early_sof});
+    return config_words[12][2 * index +: 2];
+  endfunction
+
+  task automatic expect_cause(logic [1:0] expected, string what);
+    logic [31:0] status;
+    read_ok(ADDR_STATUS, status);
+    if (status[STATUS_CAUSE +: 2] !== expected)
+      fail($sformatf("%s: STATUS[7:6] reads %0d, the model gives %0d", what,
+                     status[STATUS_CAUSE +: 2], expected));
+  endtask
+
+  task automatic read_aborts(output int count);
+    logic [31:0] value;
+    read_ok(ADDR_ABORT_COUNT, value);
+    count = int'(value);
+  endtask
+
+  // a frame of random samples in flight
+  task automatic filler_in_flight();
+    decimator_stop();
+    queue_frame(-1, frame_samples, 0, 0);
+    wait_dec_edges(40);
+  endtask
+
+  // The frame in flight ends and a dec_sof follows at the next edge, so that the port register
+  // takes it one edge later.
+  task automatic sof_next_edge();
+    @(posedge dec_clk);
+    decimator_stop();
+    queue_frame(-1, RECEIVERS, 0, 0);
+  endtask
+
+  // An early dec_sof, ENABLE low in the frame that it starts, and a switch to the other clock in a
+  // third frame, each checked alone
+  task automatic causes_in_turn(bit on_sb);
+    int    count_before;
+    int    count_after;
+    string clock;
+    clock = on_sb ? "clk_sb" : "clk_sa";
+    read_aborts(count_before);
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+
+    filler_in_flight();
+    wait_dec_edges(random.range(0, 200));
+    sof_next_edge();
+    wait_dec_edges(8);
+    expect_cause(model_cause(0, 0, 1), {"early dec_sof on ", clock});
+
+    write_ok(ADDR_CTRL, 32'd0);
+    wait_dec_edges(8);
+    expect_cause(model_cause(0, 1, 0), {"ENABLE low on ", clock});
+
+    write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+    filler_in_flight();
+    cal_clk_sel = !on_sb;
+    wait_source(on_sb ? SOURCE_SA : SOURCE_SB, 4000, "switch in a frame");
+    wait_dec_edges(8);
+    expect_cause(model_cause(1, 0, 0), {"switch from ", clock});
+
+    decimator_stop();
+    write_ok(ADDR_CTRL, 32'd0);
+    read_aborts(count_after);
+    if (count_after != count_before + 3)
+      fail($sformatf("ABORT_COUNT went up by %0d for three aborts from %s", count_after - count_before,
+                     clock));
+  endtask
+
+  // ENABLE falls in a frame, with a dec_sof taken at one of seven edges around the fall. A dec_sof
+  // before the first cycle with ENABLE low aborts the frame and starts one that ENABLE then
+  // aborts. From that cycle on it adds no abort of its own, so the sweep finds the cycle where the
+  // count of aborts drops from two to one.
+  task automatic fall_with_sof_sweep(bit on_sb);
+    real   period;
+    int    added_last;
+    bit    met;
+    string clock;
+    string counts;
+    period = on_sb ? period_sb_ns : period_sa_ns;
+    clock = on_sb ? "clk_sb" : "clk_sa";
+    added_last = 0;
+    met = 0;
+    counts = "";
+    for (int position = -1; position <= 5; position++) begin
+      int      count_before;
+      int      count_after;
+      int      added;
+      bit      same_cycle;
+      realtime fall;
+      write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+      filler_in_flight();
+      read_aborts(count_before);
+
+      // ENABLE falls at the end of the write's wait state, five hclk edges from here
+      ahb_wait_idle();
+      @(posedge hclk);
+      fall = $realtime + 5.0 * period_h_ns;
+      fork
+        begin
+          wait_hclk_edges(3);
+          #(ahb_drive_ns);
+          ahb_post(1, ADDR_CTRL, 32'd0, CHECK_OKAY, '0, '1, HSIZE_WORD, 1);
+        end
+        begin
+          wait_until(fall + real'(position - 2) * period);
+          sof_next_edge();
+        end
+      join
+      wait_dec_edges(8);
+      read_aborts(count_after);
+      added = count_after - count_before;
+      if (added < 1 || added > 2 || (added == 2 && added_last == 1))
+        fail($sformatf("ENABLE low with a dec_sof at edge %0d on %s: %0d aborts", position, clock,
+                       added));
+      same_cycle = (added == 1 && added_last == 2);
+      met |= same_cycle;
+      expect_cause(model_cause(0, 1, same_cycle),
+                   $sformatf("ENABLE low with a dec_sof at edge %0d on %s", position, clock));
+      added_last = added;
+      counts = {counts, $sformatf(" %0d", added)};
+    end
+    if (!met)
+      fail({"no dec_sof met the first cycle of ENABLE low on ", clock});
+    note({"ENABLE low on ", clock, " with a dec_sof at edges -1 to 5, aborts:", counts});
+  endtask
+
+  realtime sa_rise = 0;
+  realtime sb_rise = 0;
+
+  always @(posedge clk_sa) sa_rise = $realtime;
+  always @(posedge clk_sb) sb_rise = $realtime;
+
+  // Three clk_sa periods are two of clk_sb. Each select change is placed just after an edge of
+  // the running source at the same phase of the other one, so that it meets the clock mux's
+  // synchronizers and the core's in the same cycles every time.
+  task automatic align_sources(bit on_sb);
+    do
+      @(posedge dec_clk);
+    while ($realtime - (on_sb ? sa_rise : sb_rise) >= period_sa_ns / 2.0);
+    #(1.0);
+  endtask
+
+  // dec_clk edge after an aligned select change at which the core first sees the new request,
+  // for a switch to clk_sa (0) and to clk_sb (1)
+  int switch_seen_edge [2];
+
+  // A switch each way in a frame, with a dec_sof at each edge after the select change. As in the
+  // sweep above, the dec_sof in the cycle where the core sees the new request is the first that
+  // adds only one abort.
+  task automatic switch_with_sof_sweep();
+    int    added_last [2];
+    bit    met [2];
+    string counts [2];
+    for (int position = 0; position <= 8; position++) begin
+      for (int to_sb = 1; to_sb >= 0; to_sb--) begin
+        int      count_before;
+        int      count_after;
+        int      added;
+        bit      same_cycle;
+        realtime change;
+        write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+        filler_in_flight();
+        read_aborts(count_before);
+        align_sources(!to_sb);
+        cal_clk_sel = to_sb[0];
+        change = $realtime;
+        wait_dec_edges(position);
+        sof_next_edge();
+        wait_source(to_sb ? SOURCE_SB : SOURCE_SA, 4000, "switch with a dec_sof");
+        wait_dec_edges(8);
+        read_aborts(count_after);
+        added = count_after - count_before;
+        if (added < 1 || added > 2 || (added == 2 && added_last[to_sb] == 1))
+          fail($sformatf("switch to %s with a dec_sof at edge %0d: %0d aborts",
+                         to_sb ? "clk_sb" : "clk_sa", position, added));
+        same_cycle = (added == 1 && added_last[to_sb] == 2);
+        met[to_sb] |= same_cycle;
+        if (same_cycle)
+          switch_seen_edge[to_sb] = position + 2;
+        expect_cause(model_cause(1, 0, same_cycle),
+                     $sformatf("switch to %s with a dec_sof at edge %0d", to_sb ? "clk_sb" : "clk_sa",
+                               position));
+        added_last[to_sb] = added;
+        counts[to_sb] = {counts[to_sb], $sformatf(" %0d", added)};
+
+        // the frame that the dec_sof started ends with ENABLE
+        write_ok(ADDR_CTRL, 32'd0);
+        wait_until(change + 400.0);
+      end
+    end
+    if (!met[0] || !met[1])
+      fail("no dec_sof met the cycle in which the core sees a switch");
+    note({"switch to clk_sb with a dec_sof at edges 0 to 8, aborts:", counts[1]});
+    note({"switch to clk_sa with a dec_sof at edges 0 to 8, aborts:", counts[0]});
+  endtask
+
+  realtime dec_edge_log [$];
+  bit      dec_edge_logging = 0;
+
+  always @(posedge dec_clk)
+    if (dec_edge_logging)
+      dec_edge_log.push_back($realtime);
+
+  // A switch each way in a frame, with ENABLE falling at each hclk edge from 40 ns before the
+  // select change to 180 ns after it. The core sees ENABLE low from the second dec_clk edge after
+  // the fall (the sweeps above), and the switch from the edge found for it, so each step is known
+  // to take ENABLE first, the switch first, or both in one cycle.
+  task automatic switch_with_fall_sweep();
+    bit    met [2];
+    string order [2];
+    for (int step = 0; step <= 10; step++) begin
+      for (int to_sb = 1; to_sb >= 0; to_sb--) begin
+        int          count_before;
+        int          count_after;
+        int          seen;
+        realtime     change;
+        realtime     fall;
+        realtime     enable_low;
+        logic [1:0]  expected;
+        string       name;
+        write_ok(ADDR_CTRL, 32'(1 << CTRL_ENABLE));
+        filler_in_flight();
+        read_aborts(count_before);
+
+        // the select changes 80 ns after an aligned edge, at the same phase of both sources
+        ahb_wait_idle();
+        align_sources(!to_sb);
+        fork
+          begin
+            wait_hclk_edges(step + 1);
+            fall = $realtime + 2.0 * period_h_ns;
+            #(ahb_drive_ns);
+            ahb_post(1, ADDR_CTRL, 32'd0, CHECK_OKAY, '0, '1, HSIZE_WORD, 1);
+          end
+          begin
+            #(80.0);
+            cal_clk_sel = to_sb[0];
+            change = $realtime;
+            dec_edge_log.delete();
+            dec_edge_logging = 1;
+          end
+        join
+        wait_source(to_sb ? SOURCE_SB : SOURCE_SA, 4000, "switch with ENABLE falling");
+        wait_dec_edges(8);
+        dec_edge_logging = 0;
+        read_aborts(count_after);
+
+        // second logged edge after the fall
+        seen = switch_seen_edge[to_sb];
+        if (seen < 1 || seen > dec_edge_log.size()) begin
+          fail("switch with ENABLE falling: no edge known for the switch");
+          break;
+        end
+        enable_low = dec_edge_log[dec_edge_log.size() - 1] + 1.0;
+        for (int index = dec_edge_log.size() - 2; index >= 0; index--)
+          if (dec_edge_log[index] > fall)
+            enable_low = dec_edge_log[index + 1];
+        name = $sformatf("switch to %s with ENABLE falling %0.1f ns after the select change",
+                         to_sb ? "clk_sb" : "clk_sa", fall - change);
+        if (fall < change || enable_low < dec_edge_log[seen - 1]) begin
+          expected = model_cause(0, 1, 0);
+          order[to_sb] = {order[to_sb], " enable"};
+        end else if (enable_low == dec_edge_log[seen - 1]) begin
+          expected = model_cause(1, 1, 0);
+          order[to_sb] = {order[to_sb], " both"};
+        end else begin
+          expected = model_cause(1, 0, 0);
+          order[to_sb] = {order[to_sb], " switch"};
+        end
+        met[to_sb] |= (fall > change && enable_low == dec_edge_log[seen - 1]);
+        if (count_after != count_before + 1)
+          fail($sformatf("%s: %0d aborts", name, count_after - count_before));
+        expect_cause(expected, name);
+        wait_until(change + 400.0);
+      end
+    end
+    if (!met[0] || !met[1])
+      fail("no fall of ENABLE met the cycle in which the core sees a switch");
+    note({"switch to clk_sb with ENABLE falling, first seen:", order[1]});
+    note({"switch to clk_sa with ENABLE falling, first seen:", order[0]});
+  endtask
+
+  // A bus reset leaves the cause, and a core reset clears it.
+  task automatic cause_after_resets();
+    logic [31:0] status;
+    realtime     start;
+    realtime     released;
+    read_ok(ADDR_STATUS, status);
+    if (status[STATUS_CAUSE +: 2] == model_cause(0, 0, 0))
+      fail("STATUS[7:6] shows no abort before the resets");
+    bus_reset();
+    expect_cause(status[STATUS_CAUSE +: 2], "after a bus reset");
+    decimator_stop();
+    start = $realtime;
+    cal_rst_n = 1'b0;
+    wait_until(start + CAL_RESET_MIN_NS);
+    cal_rst_n = 1'b1;
+    released = $realtime;
+    wait_until(released + CORE_ACCESS_NS);
+    expect_cause(model_cause(0, 0, 0), "after a core reset");
   endtask
 
   // select change to the first pulse of the new source (Sumbawa-CAL interface)
@@ -1856,7 +2177,7 @@ module sumbawa_cal_tb;
     #(CORE_ACCESS_NS);
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_FRAME_COUNT, 32'd0);
-    read_expect(ADDR_STATUS, 32'd0, 32'h0000_003F);
+    read_expect(ADDR_STATUS, 32'd0, 32'h0000_00FF);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2380,7 +2701,7 @@ module sumbawa_cal_tb;
     released = $realtime;
     monitors_on = 1;
     core_release_checks(running, released, 32'd40);
-    read_expect(ADDR_STATUS, 32'd0, 32'h0000_003F);
+    read_expect(ADDR_STATUS, 32'd0, 32'h0000_00FF);
     check_counters(0, 0, 0, 0);
   endtask
 
@@ -2851,7 +3172,7 @@ module sumbawa_cal_tb;
     $readmemh(SAMPLE_FILE, scene_samples);
     $readmemh(GD_FILE, expected_gd);
     $readmemh(RECORD_FILE, expected_records);
-    if ($isunknown(config_words[11]) || $isunknown(expected_gd[0]) || $isunknown(expected_records[0]))
+    if ($isunknown(config_words[12]) || $isunknown(expected_gd[0]) || $isunknown(expected_records[0]))
       return 0;
     chirp_len = int'(config_words[0]);
     pool_frames = int'(config_words[6]);

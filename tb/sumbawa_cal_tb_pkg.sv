@@ -22,7 +22,8 @@ package sumbawa_cal_tb_pkg;
   localparam logic [15:0] ADDR_PUBLISH_COUNT     = 16'h003C;
   localparam logic [15:0] ADDR_STATE             = 16'h2000;
 
-  localparam logic [31:0] ID_VALUE = 32'h5CA1_0100;
+  // [7:0] is the metal revision, 0x01 from release 1.1
+  localparam logic [31:0] ID_VALUE = 32'h5CA1_0101;
 
   localparam int CTRL_ENABLE  = 0;
   localparam int CTRL_RESTART = 1;
@@ -33,6 +34,7 @@ package sumbawa_cal_tb_pkg;
   localparam int STATUS_BANK0_FULL = 3;
   localparam int STATUS_BANK1_FULL = 4;
   localparam int STATUS_CLK_SB     = 5;
+  localparam int STATUS_CAUSE      = 6;
 
   // Register reset values
   localparam logic [31:0] RESET_CHIRP_LEN  = 32'd64;

@@ -143,11 +143,12 @@ def write_config(path, config):
         STEP_TRANSMITTER,
         STEP_FRAME,
         RECORD_FRAMES,
+        front.abort_cause_table(),
     ]
     with open(path, "w") as handle:
         handle.write(HEADER)
         handle.write("// chirp_len tone1 tone2 rls_cfg p0 r_min frames silent_rx silent_frame"
-                     " step_tx step_frame record_frames\n")
+                     " step_tx step_frame record_frames abort_causes\n")
         for word in words:
             handle.write("%08x\n" % word)
 
