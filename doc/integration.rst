@@ -326,8 +326,9 @@ Bring-up
    1, ``cal_clk`` moves to clk_sb about 140 to 160 ns after the release (four clk_sa edges for the
    mux to leave reset, two more to close the clk_sa gate, then three to four clk_sb periods).
    Release the neighbours.
-3. Read ID (0x5CA1_0100) and CAPABILITY, which gives the number of filter lanes. Until the core has
-   left reset, a read of STATUS ends with ERROR, so software polls it until it answers OKAY.
+3. Read ID (0x5CA1_0100 in the base layout, 0x5CA1_0101 from release 1.1) and CAPABILITY, which
+   gives the number of filter lanes. Until the core has left reset, a read of STATUS ends with
+   ERROR, so software polls it until it answers OKAY.
 4. Write the configuration (CHIRP_LEN, TONE1_STEP, TONE2_STEP, RLS_CFG, RLS_P0, R_MIN).
 5. Write CTRL with RESTART = 1. This writes every filter record to its start values. It must come
    before the first ENABLE, because the state SRAMs hold unknown values after power-up. Wait until

@@ -246,21 +246,22 @@ correlation bank that it would write is free, and *dropped* otherwise. An accept
 is *aborted* before that. Samples that belong to no accepted frame are ignored: samples before the
 first ``dec_sof``, samples after chirp 15, and the rest of an aborted or dropped frame.
 
-=============================================  ===========================================  ===============
-Event                                          Outcome                                      Counted in
-=============================================  ===========================================  ===============
-Last sample of chirp 15                        Frame complete and queued for processing     FRAME_COUNT
-``dec_sof`` before that                        Frame in flight aborted, a new frame starts  ABORT_COUNT
-ENABLE seen at 0 during a frame                Frame in flight aborted                      ABORT_COUNT
-Clock switch during a frame                    Frame in flight aborted                      ABORT_COUNT
-``dec_sof`` with its bank full                 New frame dropped, its samples ignored       OVERRUN_COUNT
-``dec_sof`` with ENABLE at 0                   Ignored                                      none
-=============================================  ===========================================  ===============
+===============================  ===========================================  =============  ===========
+Event                            Outcome                                      Counted in     STATUS[7:6]
+===============================  ===========================================  =============  ===========
+Last sample of chirp 15          Frame complete and queued for processing     FRAME_COUNT
+``dec_sof`` before that          Frame in flight aborted, a new frame starts  ABORT_COUNT    1
+ENABLE seen at 0 during a frame  Frame in flight aborted                      ABORT_COUNT    2
+Clock switch during a frame      Frame in flight aborted                      ABORT_COUNT    3
+``dec_sof`` with its bank full   New frame dropped, its samples ignored       OVERRUN_COUNT
+``dec_sof`` with ENABLE at 0     Ignored                                      none
+===============================  ===========================================  =============  ===========
 
-Completed frames alternate between the two banks, and a bank stays full until the last state write
-of its frame. Aborted and dropped frames leave the bank choice where it was. The processing of a
-complete frame is not affected by ENABLE, by aborts of later frames or by a clock switch, which
-only pauses it.
+Every abort writes its cause into STATUS[7:6], so software can tell what ended the last aborted
+frame (see STATUS). Completed frames alternate between the two banks, and a bank stays full until
+the last state write of its frame. Aborted and dropped frames leave the bank choice where it was.
+The processing of a complete frame is not affected by ENABLE, by aborts of later frames or by a
+clock switch, which only pauses it.
 
 Gain and delay port
 ===================
@@ -378,9 +379,9 @@ the old one.
    * - 0x0000
      - ID
      - RO
-     - [31:0] 0x5CA1_0100
-     - 0x5CA1_0100
-     -
+     - [31:8] 0x5CA1_01, [7:0] metal revision
+     - 0x5CA1_0101
+     - See ID
    * - 0x0004
      - CAPABILITY
      - RO
@@ -397,7 +398,7 @@ the old one.
      - STATUS
      - RO, core
      - [0] busy, [1] clearing, [2] restart pending, [3] bank 0 full, [4] bank 1 full,
-       [5] clk_sb selected
+       [5] clk_sb selected, [7:6] abort cause
      - 0
      - See STATUS
    * - 0x0010
@@ -485,6 +486,14 @@ ENABLE is 0 and the core is idle. A configuration write takes effect for any rea
 written CHIRP_LEN field (bits [10:0]) below 16 is stored as 16 and one above 1,024 as 1,024, and
 bits above the field are ignored, so writing 2,048 (0x800) stores 16.
 
+ID
+--
+
+ID[31:8] names the design and reads 0x5CA1_01 in every release. ID[7:0] is the metal revision. Each
+of its bits is taken from a tie cell of its own, so a release made in metal alone can change it with
+met1 and its vias. The revision is 0x00 in the base layout and 0x01 in release 1.1, where ID reads
+0x5CA1_0101.
+
 CTRL
 ----
 
@@ -540,10 +549,29 @@ Bit    Name                Set while
 3, 4   bank 0, 1 full      the bank holds a complete frame that has not had its last state
                            write
 5      clk_sb selected     the core has seen clk_sb requested (synchronized ``cal_clk_sel``)
+7:6    abort cause         code of the last abort since the core reset (below)
 =====  ==================  ===============================================================
 
 Busy is the bit that guards the configuration. It reaches hclk through a two-flop synchronizer, so
 the slave sees it two or three hclk edges late.
+
+The abort cause is written by every abort that ABORT_COUNT counts, in the same cycle, and keeps
+its value until the next abort. Only the core reset clears it, and a bus reset leaves it as it is.
+
+=====  ==============================================================
+Code   Cause of the last aborted frame
+=====  ==============================================================
+0      none since the core reset
+1      an early ``dec_sof``
+2      ENABLE seen at 0
+3      a clock switch
+=====  ==============================================================
+
+Where two or three causes meet in one cycle, the frame is counted once and the code is that of the
+cause that ends it first: a clock switch wins over ENABLE at 0, which wins over an early
+``dec_sof``. A switch or a disable ends the frame before the sample of that cycle is taken, so a
+``dec_sof`` that arrives with a switch starts the next frame and leaves code 3, and one that
+arrives in the first cycle of ENABLE at 0 starts nothing and leaves code 2.
 
 Counters and update time
 ------------------------
@@ -669,6 +697,8 @@ meet a reset are under Resets.
    * - An abort and a sample in the same cycle
      - The abort comes first. The sample is not taken for the old frame, and if it carries
        ``dec_sof`` with ENABLE at 1 it starts the next frame. The frame counts as one abort.
+   * - Two or three abort causes in one cycle
+     - One abort is counted, and STATUS[7:6] gives the cause that wins, as STATUS states.
    * - Configuration write while ENABLE is 1 or the core is busy
      - ERROR, and the register keeps its value. CTRL can be written at any time outside a core
        reset.

@@ -72,3 +72,46 @@ reset inside the setup window of one edge could clear part of a pending word at 
 two ``cal_clk`` flops, so that all 65 bits clear at the same edge, the third or fourth of the
 reset. Synthesis then gives 50,092 cells, 12,093 of them registers, and 2,397,596 um2 with the
 macros, which starts the cells at 46.8% of the frozen core.
+
+Release 1.1: abort cause and metal revision
+-------------------------------------------
+
+ABORT_COUNT counts the frames aborted by an early ``dec_sof``, by ENABLE at 0 and by a clock
+switch, but software could not tell which of the three ended a frame. Release 1.1 adds the cause of
+the last abort as STATUS[7:6] (1, 2 and 3 in that order, 0 until the first abort after a core
+reset) and sets the metal revision in ID[7:0] to 0x01. The release is made in metal alone on spare
+cells, so the RTL change is the smallest that carries the function, and no other register changes:
+
+==============  ==========================================================================
+Module          Change
+==============  ==========================================================================
+sample_intake   New output ``frame_cause``, formed beside ``frame_abort`` from ``switched`` and
+                ``cal_enable``, so that a switch wins over ENABLE and ENABLE over a ``dec_sof``
+frame_ctrl      Two flops ``abort_cause``, cleared by the core reset like ABORT_COUNT and loaded
+                at every ``frame_abort``, read as STATUS[7:6]
+ahb_regs        VALUE of ``u_revision`` set from 8'h00 to 8'h01, which takes bit 0 from the HI
+                output of its tie cell instead of LO, a change in met1 and its vias
+==============  ==========================================================================
+
+Synthesis places ``u_frame.abort_cause[1:0]`` on two sky130_fd_sc_hd__dfrtp_1, forms their next
+state in three gates (o32a_1, a21oi_1 and nor2_1), and adds one term each to the read multiplexer
+of ``stat_data`` bits 6 and 7 (two a22o_1). That is the logic the spare cells must carry. The
+totals of the synthesis log's summary line move by more, from a mapping that differs over many
+cell types across the design:
+
+==================  ==========  ==========  ============
+Synthesis           Cells       Registers   Area um2
+==================  ==========  ==========  ============
+Before (151723e)    50,030      12,093      2,396,375.7
+Release 1.1         50,256      12,095      2,398,241.3
+==================  ==========  ==========  ============
+
+The testbench run ``test=frames`` now raises each cause alone on clk_sa and on clk_sb, sweeps a
+``dec_sof`` across the first cycle of ENABLE at 0 and across the cycle in which the core sees a
+switch, sweeps a fall of ENABLE across that switch cycle, and checks that a bus reset keeps the
+code and a core reset clears it. Every expected code comes from the reference model's table in
+``tests/cases``. On the RTL with STATUS[7:6] held at 0 the run fails at its first check::
+
+   BENCH FAIL frames: short frame: STATUS[7:6] reads 0, the model gives 1
+
+The metal change itself, its netlist and its layout have not been made or checked here.

@@ -273,6 +273,11 @@ A transfer is refused with ERROR if any of these holds:
 A configuration write takes effect for a read that follows it. Written values clamp into range as
 the register map states, and a zero written to RLS_P0 or R_MIN is stored as 1.
 
+ID reads 0x5CA1_01 in bits 31:8 and the metal revision in bits 7:0. Each revision bit is the HI or
+LO output of a tie cell of its own (``metal_revision``), which synthesis and layout keep, so that a
+release made in metal alone moves a bit with a change in met1 and its vias. The revision is 0x00
+in the base layout and 0x01 in release 1.1.
+
 The handshake
 -------------
 

@@ -44,10 +44,13 @@ Clock request changes             Frame in flight aborted                       
 
 In a cycle where an abort by ENABLE or by the clock request meets a sample, the abort comes first:
 the sample is not taken for the old frame, and if it carries ``dec_sof`` it starts the next frame
-(counted once, as one abort). A ``dec_sof`` that aborts a short frame is counted once too. An
-aborted frame leaves the bank it was writing as it was, and the next accepted frame writes the same
-bank again, so its partial words are overwritten before they are read. Frames that were already
-complete when ENABLE falls are despread and updated as usual. Only new frames wait for ENABLE.
+(counted once, as one abort). A ``dec_sof`` that aborts a short frame is counted once too. The
+intake gives each abort a cause code with ``frame_abort``, and frame control keeps the last one for
+STATUS[7:6] (see Status). The code follows the same order: where causes meet in one cycle, a clock
+request change wins over ENABLE at 0, and ENABLE at 0 wins over an early ``dec_sof``. An aborted
+frame leaves the bank it was writing as it was, and the next accepted frame writes the same bank
+again, so its partial words are overwritten before they are read. Frames that were already complete
+when ENABLE falls are despread and updated as usual. Only new frames wait for ENABLE.
 
 Chirp length
 ~~~~~~~~~~~~
@@ -274,7 +277,8 @@ answers one cycle after ``stat_req``. Reset clears them all. Counts are 32 bits 
 Address      Register              Content
 ===========  ====================  ===========================================================
 0x000C       STATUS                [0] busy, [1] clearing, [2] restart pending, [3] bank 0 full,
-                                   [4] bank 1 full, [5] clk_sb selected (synchronized request)
+                                   [4] bank 1 full, [5] clk_sb selected (synchronized request),
+                                   [7:6] abort cause
 0x0028       FRAME_COUNT           Frames completed
 0x002C       ABORT_COUNT           Frames aborted: short frame, ENABLE at 0, clock switch
 0x0030       OVERRUN_COUNT         Frames dropped because their bank was full
@@ -286,6 +290,24 @@ Address      Register              Content
 *busy* is high while a frame is being captured, a bank is full, a restart is pending or a clear
 is running, and it is registered once more before it goes to the AHB slave. *clearing* is high
 from ``clear_start`` until the state store's ``clearing`` has fallen.
+
+The *abort cause* lets software tell why the last frame was aborted, which ABORT_COUNT alone does
+not. It is two flops, ``abort_cause``, which take the intake's ``frame_cause`` in every cycle with
+``frame_abort`` and are cleared by the core reset alone, like ABORT_COUNT:
+
+=====  ==================================================
+Code   Last abort since the core reset
+=====  ==================================================
+0      none
+1      early ``dec_sof`` (short frame)
+2      ENABLE seen at 0
+3      clock request changed (clock switch)
+=====  ==================================================
+
+For example, a ``dec_sof`` in the cycle in which the core first sees a new clock request aborts
+the frame in flight once, starts the next frame and leaves code 3. With the metal revision in ID,
+the two flops and their read are the change of release 1.1, which is made on spare cells in metal
+alone.
 
 UPDATE_CYCLES is d - t, where the port register takes the frame's last sample at the edge that
 starts cycle t and the engine's ``frame_done`` pulse is in cycle d. Counting starts at the last
@@ -301,6 +323,8 @@ Signal              Bits   From, to                Meaning
 ==================  =====  ======================  ==============================================
 frame_drop          1      intake, frame control   ``dec_sof`` taken with the write bank full
 frame_abort         1      intake, frame control   The frame in flight ends early
+frame_cause         2      intake, frame control   Cause of ``frame_abort``: 1 ``dec_sof``, 2 ENABLE
+                                                   at 0, 3 clock request changed
 frame_last          1      intake, frame control   The port register holds a frame's last sample
 frame_active        1      intake, frame control   A frame is being captured
 clk_sb_selected     1      intake, frame control   Synchronized ``clk_req_b``, for STATUS[5]
@@ -319,6 +343,6 @@ rd_valid, rd_data   1, 96  store, despreader       Read data, three cycles after
 desp_start          1      frame control, desp.    One-cycle pulse: despread bank ``desp_bank``
 ==================  =====  ======================  ==============================================
 
-The event outputs of the intake (``frame_drop``, ``frame_abort``, ``frame_last``) are decoded from
-the port register in the same cycle, so that the write bank has moved before a ``dec_sof`` in the
-next cycle is handled. Frame control registers everything it takes from them.
+The event outputs of the intake (``frame_drop``, ``frame_abort``, ``frame_cause``, ``frame_last``)
+are decoded from the port register in the same cycle, so that the write bank has moved before a
+``dec_sof`` in the next cycle is handled. Frame control registers everything it takes from them.
