@@ -214,7 +214,7 @@ module ahb_regs_tb;
     repeat (6) @(posedge hclk);
 
     // fixed registers and reset values
-    expect_read(16'h0000, 32'h5CA1_0100, "ID");
+    expect_read(16'h0000, 32'h5CA1_0101, "ID");
     expect_read(16'h0004, 32'h0C10_C004, "CAPABILITY");
     expect_read(16'h0008, 32'h0, "CTRL");
     expect_read(16'h0010, 32'd64, "CHIRP_LEN");
@@ -328,7 +328,7 @@ module ahb_regs_tb;
     expect_error(1'b0, 16'h2000, 3'b010, "STATE in core reset");
     expect_error(1'b1, 16'h0010, 3'b010, "CHIRP_LEN write in core reset");
     expect_error(1'b1, 16'h0008, 3'b010, "CTRL write in core reset");
-    expect_read(16'h0000, 32'h5CA1_0100, "ID in core reset");
+    expect_read(16'h0000, 32'h5CA1_0101, "ID in core reset");
     expect_read(16'h0014, 32'h0800, "TONE1_STEP back to its reset value");
     cal_rst_n = 1'b1;
     repeat (6) @(posedge hclk);
@@ -412,7 +412,7 @@ module ahb_regs_tb;
       @(posedge hclk);
       hresetn <= 1'b1;
       cal_rst_n = 1'b1;
-      expect_read(16'h0000, 32'h5CA1_0100, "ID in the first cycle after both resets");
+      expect_read(16'h0000, 32'h5CA1_0101, "ID in the first cycle after both resets");
       expect_read(16'h0010, 32'd64, "CHIRP_LEN reset by the core reset");
       wait (core_rst_n === 1'b1);
       repeat (3) @(posedge hclk);

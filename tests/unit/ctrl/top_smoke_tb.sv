@@ -153,7 +153,7 @@ module top_smoke_tb;
     cal_rst_n = 1'b1;
 
     transfer(1'b0, 16'h0000, 32'h0, value, failed);
-    check(!failed && value == 32'h5CA1_0100, $sformatf("ID %h", value));
+    check(!failed && value == 32'h5CA1_0101, $sformatf("ID %h", value));
     transfer(1'b0, 16'h0004, 32'h0, value, failed);
     check(!failed && value == 32'h0C10_C004, $sformatf("CAPABILITY %h", value));
     transfer(1'b0, 16'h0028, 32'h0, value, failed);
