@@ -22,6 +22,9 @@ export CTS_ARGS := -max_skew 0.3
 # Equivalence with the RTL: work folder, netlist, synthesis stages, SRAM views, RTL
 equiv_step = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 
+# ECO cone mapped onto spare cell types: append output netlist, cone, Liberty, cell names
+eco_map_step = $(SYNTHESIS) tools/eco_map.tcl
+
 # Pictures: the layout tool draws none, so OpenROAD renders a DEF
 image_step = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit $(1)
 
