@@ -5,7 +5,8 @@ include tools/tools.mk
 TOP := sumbawa_cal
 BUILD := build
 KIT := $(BUILD)/kit
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL_DIR := rtl
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SDC_FUNC_A := constraints/func_a.sdc
 SDC_SYNTH := constraints/synthesis.sdc
@@ -19,6 +20,14 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk
 
 export BUILD_DIR := $(BUILD)
 export KIT_DIR := $(KIT)
+
+# The final layout comes from the metal-only change on the base layout (metal), or from the
+# timing ECO of a build from this RTL (eco), as for the base itself.
+FINAL_FROM := metal
+BASE_BUILD := $(BUILD)/base
+
+# Scan chains are stitched at placement, which is the base's in a metal-only change.
+SCAN_CHAINS := $(if $(filter metal,$(FINAL_FROM)),$(BASE_BUILD),$(BUILD))/place/scan_chains.txt
 
 .PHONY: synth floorplan place cts_trial report images congestion_map check ci runtimes FORCE
 
@@ -134,6 +143,7 @@ runtimes:
 
 include tests/checks.mk
 include flow/backend.mk
+include flow/metal.mk
 
 # Worst setup paths of the functional modes at ss, on the sign-off's own extraction
 WORST_PATHS_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
@@ -155,7 +165,10 @@ worst_paths: $(BUILD)/final/$(TOP).def
 # sign-off on that layout. Every part runs even when an earlier one fails, and the target passes
 # only if all of them pass and the verdict is SIGNOFF PASS. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_PARTS := final gds handoff check xcheck scan_shift checks_selftest
+# A metal-only change builds and checks the base first, and proves the changed netlist equal
+# to the RTL.
+SIGNOFF_PARTS := $(if $(filter metal,$(FINAL_FROM)),base base_check,check) final gds \
+	$(if $(filter metal,$(FINAL_FROM)),metal_equiv) handoff xcheck scan_shift checks_selftest
 
 .PHONY: signoff
 signoff:

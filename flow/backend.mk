@@ -62,11 +62,11 @@ FINAL_FILES := $(foreach ext,odb def v,$(BUILD)/final/$(TOP).$(ext)) \
 	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(BUILD)/final/$(TOP)_$(mode).sdc)
 
-$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/eco/$(TOP).odb
-	$(call stamp,$(BUILD)/eco/$(TOP).odb $(CONSTRAINTS) flow/finish.tcl $(BACKEND_COMMON))
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/$(FINAL_FROM)/$(TOP).odb
+	$(call stamp,$(BUILD)/$(FINAL_FROM)/$(TOP).odb $(CONSTRAINTS) flow/finish.tcl $(BACKEND_COMMON))
 
 $(FINAL_FILES) &: $(BUILD)/final/inputs.sha256
-	$(call run,final,$(call layout_step,flow/finish.tcl))
+	$(call run,final,FINAL_FROM=$(FINAL_FROM) $(call layout_step,flow/finish.tcl))
 	@cat $(BUILD)/final/timing.txt
 	@grep -h "^finish:" $(BUILD)/final/final.log
 

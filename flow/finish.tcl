@@ -6,7 +6,9 @@ set_thread_count $thread_count
 set out_dir $build_dir/final
 file mkdir $out_dir
 
-load_scenes eco
+# The last stage is the timing ECO of a full build, or the metal-only change on a base layout.
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
+load_scenes $final_from
 reread_constraints
 
 # Checks of the layout

@@ -33,13 +33,16 @@ set view {
 set supply [expr {$stage eq "floorplan" ? "true" : "false"}]
 set name [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : "${top}_$stage"}]
 
-# Marks: cells whose names match IMAGE_MARK_CELLS in one colour, nets listed in the file
+# Marks: cells whose names match a pattern of IMAGE_MARK_CELLS in one colour, nets listed in the file
 # IMAGE_MARK_NETS in another
 set marks {}
 if {[info exists ::env(IMAGE_MARK_CELLS)]} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $::env(IMAGE_MARK_CELLS) [$inst getName]]} {
-            lappend marks [list gui::highlight_inst [$inst getName] 0]
+        foreach pattern $::env(IMAGE_MARK_CELLS) {
+            if {[string match $pattern [$inst getName]]} {
+                lappend marks [list gui::highlight_inst [$inst getName] 0]
+                break
+            }
         }
     }
 }

@@ -198,8 +198,9 @@ set eco_long_wire_buffer sky130_fd_sc_hd__buf_8
 # Changed nets route on met1 to met3, so met4, via4 and met5 keep the base layout's masks.
 set metal_top_layer met3
 # Spare pins of one cluster stand close under the held wires, so a cluster gives a change at
-# most this many gates: 22 gates in one cluster left eight shorts between the new nets.
-set metal_cluster_gates 8
+# most this many gates: 22 gates in one cluster left eight shorts between the new nets, and eight
+# spread a chain of the patch over four clusters 400 um apart (3.5 ns late).
+set metal_cluster_gates 14
 
 # Hand-off views
 set view_libs [dict create \

@@ -12,6 +12,15 @@ synth = "build/synth/sumbawa_cal.v"
 def = "$layout/sumbawa_cal.def"
 gds = "$layout/sumbawa_cal.gds"
 
+# Release by a change in metal only
+# The final layout is the base layout with the change made on its spare cells and in its wiring
+# from met1 to met3, so the masks from met4 up stay those of the base.
+
+[frozen]
+start = "build/base/final/sumbawa_cal.def"
+keep = ["base_layers", "pins", "outline", "ports"]
+layers = ["met4", "via4", "met5"]
+
 # Modes, all from one routed database
 
 [[mode]]

@@ -53,7 +53,7 @@ define scan_netlist
 	NETLIST_DB=$(BUILD)/$(SCAN_STAGE)/$(TOP).odb NETLIST_OUT=$(1)/$(TOP)_$(SCAN_STAGE).v \
 		$(call netlist_step,tests/scan/write_netlist.tcl) > $(1)/netlist.log 2>&1 \
 		|| { tail -n 20 $(1)/netlist.log; exit 1; }
-	python3 tests/scan/trace_chains.py $(1)/$(TOP)_$(SCAN_STAGE).v --list $(BUILD)/place/scan_chains.txt \
+	python3 tests/scan/trace_chains.py $(1)/$(TOP)_$(SCAN_STAGE).v --list $(SCAN_CHAINS) \
 		--out $(1)/chains.hex > $(1)/chains.txt || { cat $(1)/chains.txt; exit 1; }
 endef
 
