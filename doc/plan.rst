@@ -185,6 +185,48 @@ overflowed there (R0 in r06, R0 and R3 on the first 2:1 floorplan). The radar-cu
 pin there reaches the logic only down the 15 um margin, and the outside driver cannot take a met5
 wire across a macro row within the 0.5 ns slew limit (r06). Signals use met1 to met5.
 
+Spare cells
+-----------
+
+A change of function after the base masks are made goes onto spare cells, wired in met1 to met3.
+The placement stage adds 17 clusters of spares after global placement, so that the placer's
+density map is not disturbed, and the legalizer fits them in next to the logic. Each cluster
+holds 27 cells:
+
+==========================  =====  ============================================================
+Cell (sky130_fd_sc_hd)      Count  Use
+==========================  =====  ============================================================
+nand2_2, nor2_2, inv_2      4 each next-state and decode logic
+a21oi_2, o21ai_2            2 each and-or terms, enables
+a22oi_2, mux2_2             2 each read multiplexers
+xor2_2, nand3_2, nor3_2     1 each compares and wider decodes
+dfrtp_2                     2      flops with the core's asynchronous reset
+buf_8                       1      a long ECO net, or a repeater
+conb_1                      1      holds every input of the cluster low
+==========================  =====  ============================================================
+
+That is 459 cells, 0.9% of the 49,500 logic cells. The largest change we plan for, a status field
+of a few bits with its read-back, takes about 25 gates and two flops (the abort cause of release
+1.1 took 22 gates), so the nearest two or three clusters hold it, and the 17 clusters hold some 16
+such changes. A spare flop's clock pin is on the cal_clk tree from the start and its reset pin on
+the net of the core reset nearest the cluster, so the tree builder balances it like any other sink
+and a change needs no new clock or reset wire. Its D input is tied low, so it holds 0. The gates
+and the tie cell are dont_touch for the repairs, the flops are left free for the tree builder.
+
+The clusters stand at these centres (um from the die origin): six in the west half of the band
+(120, 620), (330, 780), (650, 620), (900, 780), (1,060, 620) and (1,365, 830) above the
+pass-through strip, five in the east half (1,720, 780) to (2,480, 780), two in the north pocket
+(1,560, 1,000) and (1,760, 1,160), and one low in each state gap at y = 200 um (290 um in gap 2).
+Every point of the band, the pocket and the gaps is within 320 um of a centre, and the floorplan
+check holds every register within 330 um of a complete cluster (307 um at most in the base
+layout). No cluster stands in the pass-through strip or within 10 um of the boxes where global
+routing overflowed in r11: x from 400 to 550 um low in the band, 750 to 800, 1,100 to 1,300 and
+1,450 to 1,650 um across the band.
+
+A change uses at most eight gates of one cluster, since spare pins that stand close under the
+held wires left shorts between the new nets when 22 gates went into one cluster. A spare whose pin
+the other wires shut in is passed over.
+
 Clock trees
 -----------
 
