@@ -187,8 +187,10 @@ signoff:
 	grep -E "^(PASS|FAIL|ERROR|OPEN) " $(BUILD)/signoff_logs/signoff_run.log; \
 	tail -n 1 $(BUILD)/signoff_logs/signoff_run.log; \
 	tail -n 1 $(BUILD)/signoff_logs/signoff_run.log | grep -q "^SIGNOFF PASS" || { status=1; failed="$$failed signoff_run"; }; \
-	$(MAKE) --no-print-directory worst_paths > $(BUILD)/signoff_logs/worst_paths.log 2>&1 \
-		|| { tail -n 5 $(BUILD)/signoff_logs/worst_paths.log; status=1; failed="$$failed worst_paths"; }; \
+	for report in worst_paths $(if $(filter metal,$(FINAL_FROM)),metal_paths); do \
+		$(MAKE) --no-print-directory $$report > $(BUILD)/signoff_logs/$$report.log 2>&1 \
+			|| { tail -n 5 $(BUILD)/signoff_logs/$$report.log; status=1; failed="$$failed $$report"; }; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every part passed and SIGNOFF PASS"; \
 	else echo "make signoff: failed:$$failed"; fi; \
 	exit $$status

@@ -84,3 +84,20 @@ metal_equiv: $(BUILD)/final/$(TOP).v $(BUILD)/synth/$(TOP).v
 	elif grep -q "NOT-EQUIVALENT" $(METAL)/equiv_bad.log; then \
 		echo "metal_equiv: the patch with swapped pins fails as it must"; \
 	else tail -n 5 $(METAL)/equiv_bad.log; echo "metal_equiv: the bad patch failed for another reason"; exit 1; fi
+
+# Worst setup (ss) and hold (ff) paths through the used spares, on the sign-off's extraction
+
+.PHONY: metal_paths
+metal_paths: $(BUILD)/final/$(TOP).def
+	@for corner in ss ff; do \
+		spef=$(BUILD)/signoff/$(TOP)/parasitics/$$( [ $$corner = ss ] && echo ss_100C_1v60 || echo ff_n40C_1v95 ).spef; \
+		test -f $$spef || { echo "metal_paths: no sign-off extraction at $$spef"; exit 1; }; \
+		for mode in func_a func_b; do \
+			METAL_PATHS_MODE=$$mode METAL_PATHS_CORNER=$$corner METAL_PATHS_SPEF=$$spef \
+				$(call layout_step,flow/metal_paths.tcl) > $(BUILD)/report/metal_paths_$${mode}_$$corner.log 2>&1 \
+				|| { tail -n 20 $(BUILD)/report/metal_paths_$${mode}_$$corner.log; exit 1; }; \
+			python3 flow/path_table.py $(BUILD)/report/metal_paths_$${mode}_$$corner.rpt \
+				> $(BUILD)/report/metal_paths_$${mode}_$$corner.txt || exit 1; \
+			echo "$$mode at $$corner:"; cat $(BUILD)/report/metal_paths_$${mode}_$$corner.txt; \
+		done; \
+	done
