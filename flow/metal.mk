@@ -31,7 +31,7 @@ base_check: base
 METAL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/$(sram)_TT_1p8V_25C.lib)
 METAL_SCRIPTS := flow/eco_patch.py flow/metal_patch.py flow/metal_eco.tcl flow/metal_def.py \
-	flow/metal_route.tcl flow/metal_load.tcl
+	flow/metal_route.tcl flow/metal_load.tcl flow/metal_masks.py
 
 $(METAL)/inputs.sha256: FORCE | base $(BUILD)/synth/$(TOP).v
 	$(call stamp,$(BASE_BUILD)/final/$(TOP).def $(BASE_BUILD)/final/$(TOP).v $(BUILD)/synth/$(TOP).v \
@@ -70,6 +70,8 @@ $(METAL)/$(TOP).odb: $(METAL)/inputs.sha256
 	done
 	python3 flow/metal_def.py splice --def $(METAL)/patched.def --routed $(METAL)/routed.def \
 		--nets $(METAL)/changed_nets.txt --out $(METAL)/$(TOP).def
+	python3 flow/metal_masks.py --base $(BASE_BUILD)/final/$(TOP).def --changed $(METAL)/$(TOP).def \
+		--nets $(METAL)/changed_nets.txt | tee $(METAL)/masks.txt
 	@METAL_WORK=$(METAL) $(call layout_step,flow/metal_load.tcl) > $(METAL)/load.log 2>&1 \
 		|| { tail -n 20 $(METAL)/load.log; exit 1; }
 	@grep -h "^metal" $(METAL)/load.log
