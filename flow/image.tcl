@@ -48,7 +48,7 @@ if {[info exists ::env(IMAGE_MARK_CELLS)]} {
 }
 if {[info exists ::env(IMAGE_MARK_NETS)]} {
     set file [open $::env(IMAGE_MARK_NETS)]
-    foreach net [read $file] {
+    foreach net [split [read -nonewline $file] "\n"] {
         lappend marks [list gui::highlight_net $net 1]
     }
     close $file
