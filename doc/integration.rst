@@ -7,12 +7,33 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Figures are from run r11, the release layout, built with ``make signoff`` from a clean clone of
-commit 380c58a, unless a line says otherwise. Its sign-off gave SIGNOFF PASS. Runs r09 to r11
-share every stage up to routing, so figures of the floorplan, pins and trees are the same in all
-three. Outline sizes follow the floorplan settings of the flow
-(``core_width``, ``core_height`` and ``core_margin`` in ``flow/settings.tcl``), so they change with
-those settings.
+Release 1.1 is the current hand-off. It was made in metal only on the base layout r12, which has
+release 1.0's function, 459 spare cells and the metal revision, and its figures below are from run
+r13, ``make signoff`` from a clean clone of commit c64b4d9, unless a line names another run. Its
+sign-off failed on the slews of the change's wires (Open items), so release 1.1 is not signed
+off, while the base gave SIGNOFF PASS (r12). Figures of the floorplan, pins and trees marked r11 are those of
+release 1.0 (commit 380c58a); r12 and r13 share that outline, the pins and their spans. Outline
+sizes follow the floorplan settings of the flow (``core_width``, ``core_height`` and
+``core_margin`` in ``flow/settings.tcl``), so they change with those settings.
+
+Release 1.1
+===========
+
+Only two things change for the chip's software and none for its wiring:
+
+* ID reads 0x5CA1_0101, where the base layout reads 0x5CA1_0100. Bits 7:0 are the metal revision,
+  each bit the HI or LO output of a tie cell of its own.
+* STATUS[7:6] gives the cause of the last aborted frame: 0 none since the core reset, 1 an early
+  ``dec_sof``, 2 ENABLE low, 3 a clock switch. A clock switch wins over ENABLE low, which wins over
+  an early ``dec_sof``, and only the core reset clears the field. The Sumbawa-CAL interface gives
+  the full rule.
+
+The ports, pin shapes, outline and LEF abstract are those of the base layout, and the hand-off
+views in ``build/views/`` are 1.1's. Against the base layout r12, release 1.1 changed the masks
+mcon, met1, via, met2, via2 and met3 and no other: the frozen check of sign-off found no cell
+added, removed, moved or resized, 42 nets rerouted, and met4, via4 and met5 unchanged. A chip that has the base layout's masks takes release 1.1 by those masks alone.
+Release 1.0 (r11) has no spare cells and differs from the base in every layer, so 1.1 cannot be
+made on 1.0's masks.
 
 Placement
 =========
@@ -450,12 +471,14 @@ views of the SRAMs should time the block again with them.
 Open items
 ==========
 
-* Sign-off passed on r11, and the release run is recorded in the run records.
-* Global routing of r11 ends with 1,441 tracks of overflow over the adjusted capacity (met3 613,
-  met1 294, met2 281, met4 159, met5 94), in the logic band around the pass-through strip and
-  along the top edge of the state row. Detailed routing ends with no violation.
-* The ``cal_clk`` skew is 0.58 ns in both functional modes, 20 ps inside the specification's
-  0.6 ns.
+* Release 1.1 is not signed off: in r13 the change's wires between two spare clusters leave 75
+  pins over the 0.5 ns slew limit at ss (worst 2.18 ns) and 4 over their capacitance limit. Its
+  timing meets (3.39 ns of setup and 0.38 ns of hold on the paths through the change), but a chip
+  should not take 1.1's masks until a layout of the change passes. Release 1.0 (r11) and the base
+  (r12) passed sign-off.
+* Global routing of the base ends with 314 tracks of overflow over the adjusted capacity (1,441 in
+  r11), in the logic band. Detailed routing ends with no violation.
+* The ``cal_clk`` skew is 0.51 ns in r13 (0.58 ns in r11), inside the specification's 0.6 ns.
 * Mutant survivor 9 (``u_clock_mux.u_reset_b.meta`` without its reset) is covered by a directed
   test in ``test=reset_cal``, but no proof shows that no legal input can reveal it.
 * The CORDIC mutant (``rtl/publish_cordic.sv`` line 96, survivor 2 of the earlier draw and 1 in

@@ -22,6 +22,7 @@ r09  a2e80e5            GDS, sign-off     +0.104    0.000     +0.055    1,441   
 r10  f49f689            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,453
 r11  380c58a            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,456
 r12  c74a514            GDS, sign-off     +0.496    0.000     +0.075    314         0      823,526
+r13  c64b4d9            metal ECO, s-o    +0.496    0.000     +0.076    314 (base)  0      823,526
 ===  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -46,5 +47,6 @@ Records:
 * r10_third_clean_signoff.rst: the third clean make signoff, failed on one slew
 * r11_release.rst: the clean make signoff and the release run
 * r12_base_with_spares.rst: the base layout with spare cells and the metal revision, and two failed attempts
+* r13_release_1_1.rst: release 1.1 in metal only on the base, frozen check passed, electrical failed
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
