@@ -427,40 +427,41 @@ neither has ``csb0`` in shift, where ``scan_mode`` holds it. The target fails if
 missing, if it lacks a group or check of an SRAM that the final netlist contains, or if it holds a
 line that cannot be read, and ``sram_paths_selftest`` shows it failing on a report without one
 SRAM. The SRAMs are numbered from the west in both rows, as in their instance names
-(``u_store.word_slice[i]`` and ``u_state.gen_macro[i]``). On r11 (commit 380c58a) the worst slacks
-over the three modes are these, in ns:
+(``u_store.word_slice[i]`` and ``u_state.gen_macro[i]``). On r13 (commit c64b4d9, release 1.1)
+the worst slacks over the three modes are these, in ns:
 
 ======================  ========  ========  =======  =======
-Into the pins (r11)     Setup ss  Setup ff  Hold ss  Hold ff
+Into the pins (r13)     Setup ss  Setup ff  Hold ss  Hold ff
 ======================  ========  ========  =======  =======
-Correlation SRAM 0      8.478     11.409    0.747    0.248
-Correlation SRAM 1      8.237     11.303    0.494    0.160
-Correlation SRAM 2      8.567     11.468    0.614    0.200
-State SRAM 0            7.732     11.223    0.527    0.172
-State SRAM 1            8.137     11.326    0.631    0.203
-State SRAM 2            10.743    12.159    0.586    0.196
-State SRAM 3            11.005    12.277    0.536    0.158
-State SRAM 4            10.693    12.132    0.573    0.184
+Correlation SRAM 0      10.728    12.169    0.472    0.158
+Correlation SRAM 1      10.190    11.964    0.453    0.148
+Correlation SRAM 2      9.555     11.765    0.691    0.236
+State SRAM 0            8.525     11.396    0.863    0.282
+State SRAM 1            9.103     11.629    0.355    0.102
+State SRAM 2            10.761    12.151    0.550    0.184
+State SRAM 3            11.102    12.319    0.538    0.164
+State SRAM 4            10.872    12.193    0.478    0.159
 ======================  ========  ========  =======  =======
 
 ======================  ========  ========  =======  =======
-Out of read data (r11)  Setup ss  Setup ff  Hold ss  Hold ff
+Out of read data (r13)  Setup ss  Setup ff  Hold ss  Hold ff
 ======================  ========  ========  =======  =======
-Correlation SRAM 0      3.840     5.256     7.530    7.105
-Correlation SRAM 1      3.330     5.072     7.788    7.222
-Correlation SRAM 2      0.991     4.297     8.426    7.445
-State SRAM 0            1.394     4.446     8.008    7.324
-State SRAM 1            2.089     4.683     8.128    7.294
-State SRAM 2            4.233     5.366     7.567    7.111
-State SRAM 3            4.394     5.451     7.515    7.102
-State SRAM 4            1.720     4.562     7.787    7.192
+Correlation SRAM 0      3.727     5.177     7.561    7.107
+Correlation SRAM 1      3.190     4.988     8.031    7.277
+Correlation SRAM 2      1.903     4.572     8.542    7.498
+State SRAM 0            2.739     4.884     8.098    7.308
+State SRAM 1            3.266     5.033     8.100    7.307
+State SRAM 2            3.820     5.234     7.722    7.145
+State SRAM 3            4.080     5.331     7.688    7.129
+State SRAM 4            2.928     4.936     8.049    7.256
 ======================  ========  ========  =======  =======
 
 Every least setup slack is in func_a, the mode with the shortest ``cal_clk`` period. The most
-exposed paths are the read data of correlation SRAM 2 (``dout0[31]``) into its read register, with
-0.991 ns of setup slack at ss, and the write-data register of state SRAM 3 into ``din0[1]``, with
-0.158 ns of hold slack at ff. The read data leaves the macro after the falling edge and has half a
-period less than the paths into the pins, which is why its setup slack is the smaller.
+exposed paths are the read data of correlation SRAM 2 (``dout0[13]``) into its read register, with
+1.903 ns of setup slack at ss, and the address register of state SRAM 1 into ``addr0[7]``, with
+0.102 ns of hold slack at ff. The read data leaves the macro after the falling edge and has half a
+period less than the paths into the pins, which is why its setup slack is the smaller. On release
+1.0's layout (r11) the same two columns gave 0.991 ns and 0.158 ns.
 
 The same Liberty limits slews on the SRAM address and mask pins to 0.04 ns, which no cell of the
 kit meets, and these pins are held to 0.5 ns instead, the limit that the Liberty gives the SRAMs'
