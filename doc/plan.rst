@@ -223,9 +223,14 @@ layout). No cluster stands in the pass-through strip or within 10 um of the boxe
 routing overflowed in r11: x from 400 to 550 um low in the band, 750 to 800, 1,100 to 1,300 and
 1,450 to 1,650 um across the band.
 
-A change uses at most eight gates of one cluster, since spare pins that stand close under the
-held wires left shorts between the new nets when 22 gates went into one cluster. A spare whose pin
-the other wires shut in is passed over.
+A change uses at most 14 gates of one cluster, since spare pins that stand close under the held
+wires left shorts between the new nets when 22 gates went into one cluster, and eight a cluster
+spread the patch so far that it missed setup. A spare whose pin the other wires shut in, that
+stands by a violation, or that drives a net over the antenna ratio is passed over in the next try.
+A change whose registers lie in two regions, as release 1.1's do (the AHB slave in gap 1 and frame
+control in the band), needs wires of 300 to 500 um between clusters, and drive-2 spares and the
+base's drive-1 registers leave those wires far over the slew limit (r13). Such wires must go
+behind the clusters' buf_8 spares, which the metal stage does not yet do.
 
 Clock trees
 -----------
