@@ -4,7 +4,7 @@ CI_DIR := $(BUILD)/ci
 CI_CONFIG := signoff/$(TOP).toml
 CI_CORES := 4
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_ITEMS := function flow floorplan_test equivalence early
+CI_ITEMS := function unit_ahb flow floorplan_test equivalence early
 
 .PHONY: ci_run ci_tools $(addprefix ci_,$(CI_ITEMS))
 
@@ -27,7 +27,7 @@ ci_run: ci_tools
 	[ $$failed -eq 0 ]
 
 ci_tools:
-	@for tool in signoff $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) python3; do \
+	@for tool in signoff $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE) python3; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
@@ -55,6 +55,10 @@ signoff_step = { rm -rf $(1) $(1).out; \
 ci_function:
 	$(call ci_item,function,python3 tests/cases/gen_cases.py \
 		&& $(call signoff_step,$(CI_DIR)/function,--only $(CI_FUNCTION_CHECKS)))
+
+# Unit bench of the AHB slave
+ci_unit_ahb:
+	$(call ci_item,unit_ahb,$(MAKE) --no-print-directory unit_ahb)
 
 # Synthesis through global placement and the checks of the placed design
 ci_flow:

@@ -1,4 +1,5 @@
-# The project's own checks: clock switch test, scan shift through every chain, four-state reset check
+# The project's own checks: clock switch test, scan shift through every chain, four-state reset check,
+# unit bench of the AHB slave
 
 include tools/checks.mk
 
@@ -9,11 +10,12 @@ SWITCH_DIR := $(CHECKS)/switch
 SCAN_DIR := $(CHECKS)/scan
 XCHECK_DIR := $(CHECKS)/xcheck
 SELFTEST_DIR := $(CHECKS)/selftest
+UNIT_AHB_DIR := $(CHECKS)/unit_ahb
 SWITCH_SEED ?= 1
 SWITCH_CHANGES ?= 200
 SCAN_STAGE ?= place
 
-.PHONY: checks switch_test scan_shift xcheck checks_selftest
+.PHONY: checks switch_test scan_shift xcheck checks_selftest unit_ahb
 
 # Every check runs, and the target fails if any of them failed. The netlists are brought up to
 # date once, before the runs.
@@ -30,6 +32,21 @@ checks: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
 $(CHECKS)/kit/%.v: $(SRAM_VERILOG)/%.v
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+# Unit bench of the AHB slave
+# The simulator's exit status alone would pass a bench that stopped before its checks, so the
+# run must also end with the bench's PASS line and a count of checks above zero.
+UNIT_AHB_RTL := rtl/ahb_regs.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/metal_revision.sv
+UNIT_AHB_BENCH := tests/unit/ctrl/ahb_regs_tb.sv
+
+unit_ahb:
+	@mkdir -p $(UNIT_AHB_DIR)
+	$(call rtl_sim_step,ahb_regs_tb,$(UNIT_AHB_RTL) $(UNIT_AHB_BENCH)) \
+		> $(UNIT_AHB_DIR)/sim.log 2>&1 || { grep "^ERROR" $(UNIT_AHB_DIR)/sim.log || tail -n 20 $(UNIT_AHB_DIR)/sim.log; \
+		echo "unit_ahb: FAIL"; exit 1; }
+	@grep -E "^(core reset in flight|cal_clk period|PASS)" $(UNIT_AHB_DIR)/sim.log
+	@if grep "^ERROR" $(UNIT_AHB_DIR)/sim.log || ! grep -q -E "^PASS [1-9][0-9]* checks$$" $(UNIT_AHB_DIR)/sim.log; then \
+		echo "unit_ahb: FAIL"; exit 1; fi
 
 # Clock switch test: stimulus, RTL run, verdict against the reference model
 # $(1) folder, $(2) RTL files, $(3) plusargs, $(4) select changes, $(5) seed, $(6) test log

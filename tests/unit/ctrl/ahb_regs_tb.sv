@@ -6,6 +6,11 @@ module ahb_regs_tb;
 
   localparam realtime PERIOD_H = 20.0;
 
+  // A configuration write behind a fall of ENABLE is refused until the core has returned the
+  // fall, which takes up to ten hclk cycles in func_b. A second fall sent behind the first can
+  // double that.
+  localparam int FALL_RETURN_CYCLES = 10;
+
   logic        hclk = 1'b0;
   logic        cal_clk = 1'b0;
   logic        hresetn = 1'b0;
@@ -144,8 +149,10 @@ module ahb_regs_tb;
 
   // bus master: one transfer at a time, address phase in the cycle after the call
   int errors = 0;
+  int checks = 0;
 
   task automatic check(input bit ok, input string what);
+    checks++;
     if (!ok) begin
       errors++;
       $display("ERROR %0t: %s", $realtime, what);
@@ -285,7 +292,7 @@ module ahb_regs_tb;
     expect_write(16'h0008, 32'h1, 1'b0, "ENABLE while busy");
     expect_write(16'h0008, 32'h0, 1'b0, "ENABLE off while busy");
     busy_forced = 1'b0;
-    repeat (3) @(posedge hclk);
+    repeat (2 * FALL_RETURN_CYCLES) @(posedge hclk);
     expect_write(16'h0024, 32'd7, 1'b0, "R_MIN when idle");
     expect_read(16'h0024, 32'd7, "R_MIN");
 
@@ -303,6 +310,8 @@ module ahb_regs_tb;
     repeat (4) @(posedge hclk);
     expect_read(16'h0008, 32'h1, "ENABLE with RESTART");
     expect_write(16'h0008, 32'h0, 1'b0, "ENABLE off");
+    expect_write(16'h0014, 32'h0000_0777, 1'b1, "TONE1_STEP right after a fall of ENABLE");
+    repeat (FALL_RETURN_CYCLES) @(posedge hclk);
 
     // back-to-back transfers: write then read in the next address phase
     hsel <= 1'b1;
@@ -420,10 +429,10 @@ module ahb_regs_tb;
     end
 
     $display("cal_clk period %0.3f ns, %0d core reads, %0d restarts", period_cal, reads_seen, restarts);
-    if (errors == 0) begin
-      $display("PASS");
+    if (errors == 0 && checks > 0) begin
+      $display("PASS %0d checks", checks);
     end else begin
-      $error("FAIL: %0d errors", errors);
+      $error("FAIL %0d of %0d checks", errors, checks);
     end
     $finish;
   end
