@@ -25,6 +25,12 @@ equiv_step = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 # ECO cone mapped onto spare cell types: append output netlist, cone, Liberty, cell names
 eco_map_step = $(SYNTHESIS) tools/eco_map.tcl
 
+# ECO points of the new netlist against the base: work folder, new netlist, base netlist, list
+eco_changed_step = tools/eco_points.sh changed
+
+# ECO cut points proved: work folder, golden module, candidate module, top, list of differing outputs
+eco_prove_step = tools/eco_points.sh prove
+
 # Pictures: the layout tool draws none, so OpenROAD renders a DEF
 image_step = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit $(1)
 
