@@ -431,6 +431,26 @@ def main():
                  f"{len(found)} of {len(centres)} clusters complete, {spare_count} cells, farthest register "
                  f"{farthest[0]:.0f} um from a cluster, limit {reach:.0f} um" + (f"; {problems[0]}" if problems else ""))
 
+    # Spare buffers: every register within reach of one, the reach measured as the cover was made
+    point_reach = float(settings["spare_point_reach"])
+    point_master = settings["spare_point_buffer"]
+    points = []
+    for name, c in components.items():
+        if re.match(r"spare_p\d+_", name) and "x" in c and c["master"] == point_master:
+            points.append((c["x"] / dbu, c["y"] / dbu))
+    farthest = (0.0, None)
+    for name, c in components.items():
+        if name.startswith("spare_") or "x" not in c or not re.search(r"__(s?df|s?edf)", c["master"]):
+            continue
+        x, y = c["x"] / dbu, c["y"] / dbu
+        distance = min((abs(x - px) + abs(y - py) for px, py in points), default=float("inf"))
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    # The legalizer moves registers and buffers after the cover is made, by a few rows at most.
+    check.report("spare buffers", points and farthest[0] <= point_reach + 20.0,
+                 f"{len(points)} buffers at {len(points) // int(settings['spare_point_buffers'])} points, farthest register {farthest[1]} {farthest[0]:.0f} um from one, "
+                 f"limit {point_reach:.0f} um and 20 um of legalization")
+
     print(f"{check.failures} failed")
     return 1 if check.failures else 0
 

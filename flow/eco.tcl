@@ -156,6 +156,8 @@ reread_constraints
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set long_wires {}
 foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $violations] {
+    # A driver's own pin can be listed too, and buffering is done at its loads.
+    if {[get_property [get_pins $pin] direction] eq "output"} continue
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
     if {[llength $driver] != 1} continue
     set places {}

@@ -23,6 +23,7 @@ scan_stitch_chains $scan_chain_count $lockup_master $scan_out_buffer $scan_colum
 
 # Spare cells, placed by the legalizer at their cluster centres
 spare_insert $spare_clusters $spare_cells $spare_tie $spare_row_width
+spare_points $spare_point_reach $spare_point_buffer $spare_point_buffers $spare_tie
 
 # Repair and legalization
 estimate_parasitics -placement

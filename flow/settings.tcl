@@ -101,6 +101,15 @@ set overflow_boxes {
     {400 407 550 539} {750 462 800 849} {1100 490 1300 856} {1450 331 1650 849}
 }
 set spare_clear 10.0
+# Spare buffers at points so that every register lies within spare_point_reach of one
+# (Manhattan). A drive-1 scan flop with no other load drives about 100 um within 0.45 ns at ss,
+# and a buf_4's 460 um then reach a cluster. A register that already drives a long net reaches
+# less, and the patch's wiring estimate then refuses the tap. Release 1.1 needed two weak nets
+# buffered beside one point, so each point holds two. Being three cells, they may stand in the
+# overflow boxes.
+set spare_point_reach 110.0
+set spare_point_buffer sky130_fd_sc_hd__buf_4
+set spare_point_buffers 2
 
 # Trial clock tree
 set cts_trunk_layers {met5 met4}
@@ -201,6 +210,11 @@ set metal_top_layer met3
 # most this many gates: 22 gates in one cluster left eight shorts between the new nets, and eight
 # spread a chain of the patch over four clusters 400 um apart (3.5 ns late).
 set metal_cluster_gates 14
+# The changed nets are judged on our own extraction at this share of each slew and load limit.
+# The sign-off's extraction read nets of the base up to 7% slower than ours, and one long rc_in
+# wire 18%. On the changed nets of r13 it read at most 3% slower.
+set metal_slew_margin 0.9
+set metal_cap_margin 0.9
 
 # Hand-off views
 set view_libs [dict create \

@@ -118,3 +118,73 @@ proc spare_nearest {nets x y} {
     }
     return $best
 }
+
+# Spare buffers beside the registers
+# A change that reads an x1 register or a weak base net far from a cluster needs a buffer at the
+# driver's end, so a few buffers stand at points chosen so that every register lies within reach
+# of one. The points come from a greedy cover of the register places (the farthest register
+# becomes the next point), which is repeatable and needs no list in the settings.
+proc spare_points {reach buffer_master buffer_count tie_master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        if {![regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend places [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    }
+    set count [expr {[llength $places] / 2}]
+    set nearest [lrepeat $count 1e9]
+    set points {}
+    set next 0
+    while {1} {
+        set point_x [lindex $places [expr {2 * $next}]]
+        set point_y [lindex $places [expr {2 * $next + 1}]]
+        lappend points $point_x $point_y
+        set farthest 0.0
+        for {set index 0} {$index < $count} {incr index} {
+            set distance [expr {abs([lindex $places [expr {2 * $index}]] - $point_x) \
+                + abs([lindex $places [expr {2 * $index + 1}]] - $point_y)}]
+            if {$distance < [lindex $nearest $index]} {
+                lset nearest $index $distance
+            }
+            if {[lindex $nearest $index] > $farthest} {
+                set farthest [lindex $nearest $index]
+                set next $index
+            }
+        }
+        if {$farthest <= $reach} break
+    }
+
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set index 0
+    foreach {point_x point_y} $points {
+        set name [format spare_p%03d $index]
+        set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${name}_tie]
+        set low [odb::dbNet_create $block ${name}_low]
+        [$tie findITerm LO] connect $low
+        set x [expr {int($point_x * $dbu)}]
+        set y [expr {int($point_y * $dbu) / $row_height * $row_height}]
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+        $tie setLocation $x $y
+        set placed [list $tie]
+        incr x [expr {[[$tie getMaster] getWidth] + 2 * $site_width}]
+        for {set copy 0} {$copy < $buffer_count} {incr copy} {
+            set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] \
+                ${name}_[string map {sky130_fd_sc_hd__ {}} $buffer_master]_$copy]
+            [$buffer findITerm A] connect $low
+            $buffer setLocation $x $y
+            incr x [expr {[[$buffer getMaster] getWidth] + 2 * $site_width}]
+            lappend placed $buffer
+        }
+        foreach inst $placed {
+            $inst setPlacementStatus PLACED
+            $inst setDoNotTouch 1
+        }
+        $low setDoNotTouch 1
+        incr index
+    }
+    puts [format "spares: %d points of %d buffers, every register within %.0f um of one" $index $buffer_count $reach]
+}

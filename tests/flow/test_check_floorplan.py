@@ -43,12 +43,18 @@ def missing_cluster(text):
     return re.sub(r"^ *- spare_05_\S+ [^;]*;\n", "", text, flags=re.M)
 
 
+def missing_buffers(text):
+    # The spare buffers of the first ten points are left out.
+    return re.sub(r"^ *- spare_p00\d_\S+ [^;]*;\n", "", text, flags=re.M)
+
+
 CASES = [
     ("die of the first full pass", earlier_outline, "FAIL die"),
     ("unturned state macro", unturned_state_macro, "FAIL state row"),
     ("bus pin on the wrong edge", north_bus_pin, "FAIL pins radar-cube input"),
     ("broken scan chain", broken_chain, "FAIL scan chains"),
     ("cluster of spare cells left out", missing_cluster, "FAIL spares"),
+    ("spare buffers left out", missing_buffers, "FAIL spare buffers"),
 ]
 
 
