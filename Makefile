@@ -31,6 +31,10 @@ SCAN_CHAINS := $(if $(filter metal,$(FINAL_FROM)),$(BASE_BUILD),$(BUILD))/place/
 
 .PHONY: synth floorplan place cts_trial report images congestion_map check ci runtimes FORCE
 
+# A target whose recipe fails is removed, so that a later make never takes a layout that failed
+# its checks for a finished one.
+.DELETE_ON_ERROR:
+
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
@@ -167,7 +171,7 @@ worst_paths: $(BUILD)/final/$(TOP).def
 SIGNOFF_ARGS ?=
 # A metal-only change builds and checks the base first, and proves the changed netlist equal
 # to the RTL.
-SIGNOFF_PARTS := $(if $(filter metal,$(FINAL_FROM)),base base_check,check) final gds \
+SIGNOFF_PARTS := $(if $(filter metal,$(FINAL_FROM)),base base_check base_signoff,check) final gds \
 	$(if $(filter metal,$(FINAL_FROM)),metal_equiv) handoff xcheck scan_shift checks_selftest
 
 .PHONY: signoff

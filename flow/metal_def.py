@@ -247,7 +247,9 @@ def splice(args):
     if missing:
         print(f"metal_def: no route for {' '.join(sorted(missing))}")
         return 1
-    unrouted = [name for name, text in routes.items() if "ROUTED" not in text]
+    # A spare tie whose loads all went to the patch keeps a net of its own pin alone, with no wire.
+    unrouted = [name for name, text in routes.items()
+                if "ROUTED" not in text and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", text)) > 1]
     if unrouted:
         print(f"metal_def: the router left {' '.join(sorted(unrouted))} without wire")
         return 1

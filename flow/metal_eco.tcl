@@ -54,134 +54,58 @@ proc source_net {source} {
     error "metal: source $source"
 }
 
-proc place_of {source} {
-    lassign [split $source :] kind name
-    if {$kind eq "pin"} {
-        lassign [[find_iterm $name] getAvgXY] found x y
-        return [list $x $y]
-    }
-    return {}
-}
-
-# Spares by type, with their places
-# A spare whose pin the router found shut in by other nets' wires, in an earlier try, is passed
-# over.
-set blocked {}
-if {[file exists $work_dir/spares_blocked.txt]} {
-    set file [open $work_dir/spares_blocked.txt]
-    set blocked [read $file]
-    close $file
-}
-set spares {}
-foreach inst [$block getInsts] {
-    if {![regexp {^spare_(\d+)_(.+)_\d+$} [$inst getName] -> cluster type]} continue
-    if {[$inst getName] in $blocked} continue
-    lassign [$inst getLocation] x y
-    dict lappend spares $type [list $inst $x $y]
-}
-
-# Each gate goes to the nearest free spare of its type, seen from the base pins and the gates
-# placed before it that it reads or drives. A gate that touches nothing placed yet aims at the
-# patch's centre.
-set all_places {}
-foreach gate $patch_gates {
-    lassign $gate id type pins
-    foreach {pin source} $pins {
-        lappend all_places {*}[place_of $source]
-    }
-}
-foreach sink $patch_sinks {
-    lassign $sink name source
-    lassign [[find_iterm $name] getAvgXY] found x y
-    lappend all_places $x $y
-}
-proc centre {places} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach {x y} $places {
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-    }
-    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-}
-set patch_centre [centre $all_places]
-
-set used {}
-set cluster_use {}
-set gate_place {}
-
-# Readers of each new net, to aim a gate at the gates that it drives
-set readers {}
-foreach gate $patch_gates {
-    lassign $gate id type pins
-    foreach {pin source} $pins {
-        if {[string match new:* $source] && $source ne "new:$id"} {
-            dict lappend readers $source $id
-        }
-    }
-}
-
-# Types with the fewest spares go first, then the gates tied most to the base.
-set order [lsort -command {apply {{a b} {
-    set count_a [llength [expr {[dict exists $::spares [lindex $a 1]] ? [dict get $::spares [lindex $a 1]] : {}}]]
-    set count_b [llength [expr {[dict exists $::spares [lindex $b 1]] ? [dict get $::spares [lindex $b 1]] : {}}]]
-    expr {$count_a - $count_b}
-}}} $patch_gates]
-
+# Spares that the placement chose for the patch's gates
 set report [open $work_dir/spares_used.txt w]
-foreach gate $order {
-    lassign $gate id type pins
-    set places {}
-    foreach {pin source} $pins {
-        lappend places {*}[place_of $source]
-        if {[string match new:* $source]} {
-            set other [string range $source 4 end]
-            if {[dict exists $gate_place $other]} {
-                lappend places {*}[dict get $gate_place $other]
-            }
-            foreach sink $patch_sinks {
-                lassign $sink name sink_source
-                if {$sink_source eq $source} {
-                    lassign [[find_iterm $name] getAvgXY] found x y
-                    lappend places $x $y
-                }
-            }
-        }
+foreach gate $patch_gates {
+    lassign $gate id type pins name spare
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__$type"} {
+        error "metal: $spare is no spare $type for gate $id"
     }
-    if {[dict exists $readers new:$id]} {
-        foreach reader [dict get $readers new:$id] {
-            if {[dict exists $gate_place $reader]} {
-                lappend places {*}[dict get $gate_place $reader]
-            }
-        }
-    }
-    lassign [expr {[llength $places] ? [centre $places] : $patch_centre}] target_x target_y
-    set best ""
-    foreach candidate [expr {[dict exists $spares $type] ? [dict get $spares $type] : {}}] {
-        lassign $candidate inst x y
-        if {[dict exists $used [$inst getName]]} continue
-        regexp {^(spare_\d+)_} [$inst getName] -> cluster
-        if {[dict exists $cluster_use $cluster] && [dict get $cluster_use $cluster] >= $metal_cluster_gates} continue
-        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "metal: no free spare of type $type for gate $id"
-    }
-    dict set used [$best getName] $id
-    regexp {^(spare_\d+)_} [$best getName] -> cluster
-    dict incr cluster_use $cluster
-    dict set gate_cell $id $best
-    dict set gate_place $id [lrange [$best getLocation] 0 1]
-    puts $report [format "%-12s %-10s %-28s %8.1f um from its target" $id $type [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    dict set gate_cell $id $inst
+    puts $report [format "%-12s %-10s %s" $id $type $spare]
 }
 close $report
+
+# A new register takes a spare flop, whose clock and reset come from the base: they must be those
+# of the register that the new netlist gives it, traced back through buffers and inverters.
+proc signal_root {net} {
+    set inverted 0
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return "[lmap bterm [$net getBTerms] {$bterm getName}] $inverted"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__[a-z]*(buf|inv|dly)[a-z0-9]*_\d+$} $master] || [$inst findITerm A] eq "NULL"} {
+            return "[$inst getName]/[[$driver getMTerm] getName] $inverted"
+        }
+        if {[string match *inv* $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+foreach register $patch_clocks {
+    lassign $register id clock reset
+    set inst [dict get $gate_cell $id]
+    foreach {pin reference} [list CLK $clock RESET_B $reset] {
+        if {$reference eq "-"} {
+            error "metal: register $id has no reset, and spare flop [$inst getName] has one"
+        }
+        set spare_root [signal_root [[$inst findITerm $pin] getNet]]
+        set wanted_root [signal_root [[find_iterm $reference] getNet]]
+        if {$spare_root ne $wanted_root} {
+            error "metal: spare flop [$inst getName] has $pin from $spare_root, register $id needs $wanted_root"
+        }
+    }
+}
 
 # Connections
 # A spare's input leaves its tie for the patch's net; inputs that the patch holds at 0 stay on
@@ -190,7 +114,7 @@ foreach gate $patch_gates {
     lassign $gate id type pins
     set inst [dict get $gate_cell $id]
     $inst setDoNotTouch 0
-    regexp {^(spare_\d+)_} [$inst getName] -> cluster
+    regexp {^(spare_p?\d+)_} [$inst getName] -> cluster
     foreach {pin source} $pins {
         set iterm [$inst findITerm $pin]
         if {$source eq "const:0"} {

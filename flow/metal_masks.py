@@ -47,16 +47,25 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--nets", required=True)
+    parser.add_argument("--frozen", nargs="*", default=[], help="layers whose shapes must not change")
     args = parser.parse_args()
     names = set(open(args.nets).read().split())
     before = wiring(args.base, names)
     after = wiring(args.changed, names)
+    missing = sorted(names - set(after))
+    if missing:
+        print("changed nets not in the changed layout: " + " ".join(missing))
+        return 1
     removed = set().union(*(layers(body) for body in before.values())) if before else set()
     added = set().union(*(layers(body) for body in after.values())) if after else set()
     order = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
     print(f"changed nets: {len(names)}, {len(before)} with wiring in the base")
     print("removed on: " + ", ".join(layer for layer in order if layer in removed))
     print("added on: " + ", ".join(layer for layer in order if layer in added))
+    touched = [layer for layer in order if layer in args.frozen and layer in removed | added]
+    if touched:
+        print("frozen layers changed: " + ", ".join(touched))
+        return 1
     return 0
 
 
