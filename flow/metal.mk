@@ -160,7 +160,8 @@ metal_paths: $(BUILD)/final/$(TOP).def
 BASE_SIGNOFF_CHECKS := placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
 .PHONY: base_signoff
-base_signoff: base
+# The configuration names the SRAM views and the present synthesis, which must exist.
+base_signoff: base $(KIT_VIEWS) $(BUILD)/synth/$(TOP).v
 	@signoff run signoff/$(TOP).toml -D layout=$(BASE_BUILD)/final --only $(BASE_SIGNOFF_CHECKS) -j 4 \
 		--out $(BASE_BUILD)/signoff > $(BASE_BUILD)/signoff.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|ERROR|OPEN) " $(BASE_BUILD)/signoff.log; tail -n 1 $(BASE_BUILD)/signoff.log; \
