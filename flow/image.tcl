@@ -28,7 +28,7 @@ set view {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width @width@ @path@
+    save_image -width @width@ @area@ @path@
 }
 set supply [expr {$stage eq "floorplan" ? "true" : "false"}]
 set name [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : "${top}_$stage"}]
@@ -56,4 +56,7 @@ if {[info exists ::env(IMAGE_MARK_NETS)]} {
 set view [string map [list "save_image" "[join $marks \n]\n    save_image"] $view]
 # With marks the wires are left out, so that the marks stand out.
 set nets [expr {[llength $marks] ? "false" : "true"}]
-gui::show [string map [list @path@ $out_dir/$name.png @supply@ $supply @width@ $width @nets@ $nets] $view] false
+# IMAGE_AREA (x0 y0 x1 y1 in um) draws that part of the layout alone.
+set area [expr {[info exists ::env(IMAGE_AREA)] ? "-area {$::env(IMAGE_AREA)}" : ""}]
+gui::show [string map [list @path@ $out_dir/$name.png @supply@ $supply @width@ $width @nets@ $nets @area@ $area] \
+    $view] false
