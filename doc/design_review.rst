@@ -225,3 +225,122 @@ the faults below. S1 changed the RTL after the freeze (RTL freeze, Changes after
      - minor
      - Corrected. The conclusion stands, and the pocket and the gaps take the rest.
      - Specification, floorplan
+
+Metal-only change
+=================
+
+Release 1.1 first went onto the spares of r12 and failed the slew limit on its long wires (r13).
+The spare plan and the metal-change method were then reviewed by a reviewer who had no part in
+them, against four cases: a change that reads registers in two regions, one that needs more gates
+of one type than a cluster holds, one that adds a flop that must be in a scan chain, and a long
+new net through the band's overflow. The reviewer read the scripts and ran small experiments on
+the base build but no layout or sign-off. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The spare buffer points are placed by the layout scripts, so the base that a release keeps
+       is no longer r12, and the frozen check compares against whatever base was rebuilt.
+     - serious
+     - The base with the points is a new base, signed off on its own (``base_signoff``) and held
+       to the hash of its DEF (``flow/base_layout.sha256``). A rebuilt base that differs stops the
+       build.
+     - ``make base`` (hash), ``make base_signoff``, run r14
+   * - M2
+     - The points are 110 um apart by the register places, but a drive-1 scan flop that already
+       drives a long net reaches less than that, so a point buffer near it can still break the
+       slew limit of the register's net.
+     - serious
+     - Not fixed in this base. The patch takes no base net that a further 60 um of wire would take
+       over the slew target, and the extraction judges every changed net. The next base should
+       size the cover per register from its net's load.
+     - The metal stage's wiring estimate and electrical judge; open in the README
+   * - M3
+     - The buffer check of a tapped base net counted one pin in place of the net's own, so a
+       buffer that the extraction then refused was taken.
+     - moderate
+     - The check counts the net's pins.
+     - The metal stage's placement report (r14)
+   * - M4
+     - The frozen layers reached the placer empty (a make variable used before it was set), and
+       the DEF reader took only the first line of a net's pins, so taps on nets with met4 wires
+       were offered and the change would have failed the mask check after every try.
+     - moderate
+     - Both fixed. The patch generator and the placer take no base net with wires on via3, met4,
+       via4 or met5, and the mask check also fails on a changed net missing from the layout.
+     - ``patch.log`` of r14 (28,634 base pins refused), ``masks.txt``
+   * - M5
+     - A metal stage that failed its electrical or mask check left its database behind, and a
+       second make took it on to sign-off.
+     - moderate
+     - The Makefile removes the target of a failed recipe (``.DELETE_ON_ERROR``).
+     - Seen once in development, where make deleted the database of a metal stage that failed
+       in its second try
+   * - M6
+     - The placer costs wire length only and knows nothing of congestion, and the overflow boxes
+       date from r11.
+     - moderate
+     - Not fixed. A change routed with every other net held fails loudly when it cannot route,
+       and the route of r14's change was clean.
+     - The metal stage's DRC and antenna reports
+   * - M7
+     - A new register goes onto a spare flop, which is in no scan chain, and no check reports it.
+     - moderate
+     - Not fixed. The two abort-cause flops of release 1.1 are outside the chains, and the README
+       and the integration notes say so. Scan spares stitched into the chains with D tied are
+       the fix for a next base.
+     - Listed open in the README
+   * - M8
+     - Buffered copies of a register are kept by their distance to the register, not to the
+       far loads.
+     - moderate
+     - Not fixed. Release 1.1 needed one copy and took it.
+     - ``patch.log``
+   * - M9
+     - The assignment ignores whether buffers are free, so two long nets from one cluster stop
+       the stage.
+     - moderate
+     - A driver may use any buffer within its own reach, two buffers may run in a row, a gate
+       may stand on a spare of a wider type with the extra input tied, and the search starts
+       from every cluster near the patch's pins.
+     - The placement report of r14
+   * - M10
+     - The stage judges the changed nets but not the nets behind them or the paths through the
+       change.
+     - minor
+     - Not fixed. The sign-off's timing and electrical checks cover them.
+     - Sign-off of r14
+   * - M11
+     - The layout scripts time a scene whose corner was not extracted without parasitics.
+     - minor
+     - Not fixed, because the base is built with those scripts. The metal judge extracts every
+       corner of its scenes.
+     - None
+   * - M12
+     - The mask check does not see a changed net that the layout lacks.
+     - minor
+     - Fixed: such a net fails the check.
+     - ``masks.txt``
+   * - M13
+     - The cluster limit and slew target are set in both the settings and the metal make rules.
+     - minor
+     - Not fixed.
+     - None
+   * - M14
+     - The plan's spare section was out of date.
+     - minor
+     - Rewritten with the points, the reach table and the cluster limit.
+     - The plan, Spare cells
+   * - M15
+     - The new scripts of the metal stage have no tests of their own.
+     - minor
+     - Not fixed. Each is seen at work in the stage's reports, and the electrical judge was seen to
+       fail on r13's change (24 of 42 nets over a limit).
+     - None

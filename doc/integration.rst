@@ -7,12 +7,12 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Release 1.1 is the current hand-off. It was made in metal only on the base layout r12, which has
-release 1.0's function, 459 spare cells and the metal revision, and its figures below are from run
-r13, ``make signoff`` from a clean clone of commit c64b4d9, unless a line names another run. Its
-sign-off failed on the slews of the change's wires (Open items), so release 1.1 is not signed
-off, while the base gave SIGNOFF PASS (r12). Figures of the floorplan, pins and trees marked r11 are those of
-release 1.0 (commit 380c58a); r12 and r13 share that outline, the pins and their spans. Outline
+Release 1.1 is the current hand-off. It was made in metal only on a base layout that has release
+1.0's function, 459 spare cells in 17 clusters, 147 points of two spare buffers and the metal
+revision, and its figures below are from run r14, ``make signoff`` from a clean clone of commit
+0c8009f, which gave SIGNOFF PASS, unless a line names another run. Figures of the floorplan, pins
+and trees marked r11 are those of release 1.0 (commit 380c58a); r12 to r14 share that outline, the
+pins and their spans. Outline
 sizes follow the floorplan settings of the flow (``core_width``, ``core_height`` and
 ``core_margin`` in ``flow/settings.tcl``), so they change with those settings.
 
@@ -29,11 +29,17 @@ Only two things change for the chip's software and none for its wiring:
   the full rule.
 
 The ports, pin shapes, outline and LEF abstract are those of the base layout, and the hand-off
-views in ``build/views/`` are 1.1's. Against the base layout r12, release 1.1 changed the masks
-mcon, met1, via, met2, via2 and met3 and no other: the frozen check of sign-off found no cell
-added, removed, moved or resized, 42 nets rerouted, and met4, via4 and met5 unchanged. A chip that has the base layout's masks takes release 1.1 by those masks alone.
-Release 1.0 (r11) has no spare cells and differs from the base in every layer, so 1.1 cannot be
-made on 1.0's masks.
+views in ``build/views/`` are 1.1's. Against its base layout, release 1.1 changed the masks mcon,
+met1, via, met2, via2 and met3 and no other: the frozen check of sign-off found no cell added,
+removed, moved or resized, 38 nets rerouted, and met4, via4 and met5 unchanged. The base is not
+r12's layout. The spare buffer points were added to it after release 1.1 failed on r12's spares
+(r13), so its cells and every mask differ from r12's, and no chip has its masks yet. A chip
+therefore takes release 1.1 as a full mask set, and a later change in metal only can be made on
+its base. Release 1.0 (r11) has no spare cells, so 1.1 cannot be made on 1.0's masks either.
+
+The two abort-cause flops of 1.1 sit on spare flops, which are not scan flops and are in no scan
+chain, so scan test neither sets nor observes them or the 16 gates between them and STATUS[7:6].
+The ten chains and their 12,072 flops are those of the base.
 
 Placement
 =========
@@ -427,41 +433,43 @@ neither has ``csb0`` in shift, where ``scan_mode`` holds it. The target fails if
 missing, if it lacks a group or check of an SRAM that the final netlist contains, or if it holds a
 line that cannot be read, and ``sram_paths_selftest`` shows it failing on a report without one
 SRAM. The SRAMs are numbered from the west in both rows, as in their instance names
-(``u_store.word_slice[i]`` and ``u_state.gen_macro[i]``). On r13 (commit c64b4d9, release 1.1)
+(``u_store.word_slice[i]`` and ``u_state.gen_macro[i]``). On r14 (commit 0c8009f, release 1.1)
 the worst slacks over the three modes are these, in ns:
 
 ======================  ========  ========  =======  =======
-Into the pins (r13)     Setup ss  Setup ff  Hold ss  Hold ff
+Into the pins (r14)     Setup ss  Setup ff  Hold ss  Hold ff
 ======================  ========  ========  =======  =======
-Correlation SRAM 0      10.728    12.169    0.472    0.158
-Correlation SRAM 1      10.190    11.964    0.453    0.148
-Correlation SRAM 2      9.555     11.765    0.691    0.236
-State SRAM 0            8.525     11.396    0.863    0.282
-State SRAM 1            9.103     11.629    0.355    0.102
-State SRAM 2            10.761    12.151    0.550    0.184
-State SRAM 3            11.102    12.319    0.538    0.164
-State SRAM 4            10.872    12.193    0.478    0.159
+Correlation SRAM 0      11.101    12.272    0.482    0.162
+Correlation SRAM 1      10.537    12.076    0.468    0.152
+Correlation SRAM 2      9.783     11.821    0.683    0.232
+State SRAM 0            6.596     10.804    0.650    0.216
+State SRAM 1            9.792     11.834    0.514    0.156
+State SRAM 2            11.094    12.231    0.592    0.186
+State SRAM 3            11.278    12.344    0.635    0.209
+State SRAM 4            10.628    12.127    0.567    0.191
 ======================  ========  ========  =======  =======
 
 ======================  ========  ========  =======  =======
-Out of read data (r13)  Setup ss  Setup ff  Hold ss  Hold ff
+Out of read data (r14)  Setup ss  Setup ff  Hold ss  Hold ff
 ======================  ========  ========  =======  =======
-Correlation SRAM 0      3.727     5.177     7.561    7.107
-Correlation SRAM 1      3.190     4.988     8.031    7.277
-Correlation SRAM 2      1.903     4.572     8.542    7.498
-State SRAM 0            2.739     4.884     8.098    7.308
-State SRAM 1            3.266     5.033     8.100    7.307
-State SRAM 2            3.820     5.234     7.722    7.145
-State SRAM 3            4.080     5.331     7.688    7.129
-State SRAM 4            2.928     4.936     8.049    7.256
+Correlation SRAM 0      3.948     5.252     7.645    7.142
+Correlation SRAM 1      3.112     4.987     8.009    7.281
+Correlation SRAM 2      1.336     4.381     8.517    7.491
+State SRAM 0            3.178     5.025     8.037    7.311
+State SRAM 1            3.234     5.023     8.046    7.307
+State SRAM 2            3.883     5.234     7.654    7.129
+State SRAM 3            4.079     5.328     7.610    7.114
+State SRAM 4            3.016     4.963     7.907    7.233
 ======================  ========  ========  =======  =======
 
 Every least setup slack is in func_a, the mode with the shortest ``cal_clk`` period. The most
-exposed paths are the read data of correlation SRAM 2 (``dout0[13]``) into its read register, with
-1.903 ns of setup slack at ss, and the address register of state SRAM 1 into ``addr0[7]``, with
-0.102 ns of hold slack at ff. The read data leaves the macro after the falling edge and has half a
-period less than the paths into the pins, which is why its setup slack is the smaller. On release
-1.0's layout (r11) the same two columns gave 0.991 ns and 0.158 ns.
+exposed paths are the read data of correlation SRAM 2 (``dout0[31]``) into its read register, with
+1.336 ns of setup slack at ss, and the write data register of correlation SRAM 1 into ``din0[0]``,
+with 0.152 ns of hold slack at ff. The read data leaves the macro after the falling edge and has
+half a period less than the paths into the pins, which is why its setup slack is the smaller. On
+release 1.0's layout (r11) the same two columns gave 0.991 ns and 0.158 ns, and on r13 1.903 ns
+and 0.102 ns. The base layout was placed and routed again for the spare buffer points, so these
+margins moved with it.
 
 The same Liberty limits slews on the SRAM address and mask pins to 0.04 ns, which no cell of the
 kit meets, and these pins are held to 0.5 ns instead, the limit that the Liberty gives the SRAMs'
@@ -472,14 +480,13 @@ views of the SRAMs should time the block again with them.
 Open items
 ==========
 
-* Release 1.1 is not signed off: in r13 the change's wires between two spare clusters leave 75
-  pins over the 0.5 ns slew limit at ss (worst 2.18 ns) and 4 over their capacitance limit. Its
-  timing meets (3.39 ns of setup and 0.38 ns of hold on the paths through the change), but a chip
-  should not take 1.1's masks until a layout of the change passes. Release 1.0 (r11) and the base
-  (r12) passed sign-off.
-* Global routing of the base ends with 314 tracks of overflow over the adjusted capacity (1,441 in
-  r11), in the logic band. Detailed routing ends with no violation.
-* The ``cal_clk`` skew is 0.51 ns in r13 (0.58 ns in r11), inside the specification's 0.6 ns.
+* Global routing of the base ends with 242 tracks of overflow over the adjusted capacity (314 in
+  r12, 1,441 in r11), in the logic band. Detailed routing ends with no violation.
+* The ``cal_clk`` skew is 0.51 ns in r14 (0.58 ns in r11), inside the specification's 0.6 ns.
+* The abort-cause flops of release 1.1 are in no scan chain (Release 1.1).
+* A spare buffer point lies within 110 um of every register, but a drive-1 register that already
+  drives a long net reaches less than that, so a later change that reads such a register far from
+  a cluster may find no buffer in reach. The metal stage then stops and names the net.
 * Mutant survivor 9 (``u_clock_mux.u_reset_b.meta`` without its reset) is covered by a directed
   test in ``test=reset_cal``, but no proof shows that no legal input can reveal it.
 * The CORDIC mutant (``rtl/publish_cordic.sv`` line 96, survivor 2 of the earlier draw and 1 in

@@ -193,44 +193,81 @@ The placement stage adds 17 clusters of spares after global placement, so that t
 density map is not disturbed, and the legalizer fits them in next to the logic. Each cluster
 holds 27 cells:
 
-==========================  =====  ============================================================
-Cell (sky130_fd_sc_hd)      Count  Use
-==========================  =====  ============================================================
-nand2_2, nor2_2, inv_2      4 each next-state and decode logic
-a21oi_2, o21ai_2            2 each and-or terms, enables
-a22oi_2, mux2_2             2 each read multiplexers
-xor2_2, nand3_2, nor3_2     1 each compares and wider decodes
-dfrtp_2                     2      flops with the core's asynchronous reset
-buf_8                       1      a long ECO net, or a repeater
-conb_1                      1      holds every input of the cluster low
-==========================  =====  ============================================================
+==========================  ======  ===========================================================
+Cell (sky130_fd_sc_hd)      Count   Use
+==========================  ======  ===========================================================
+nand2_2, nor2_2, inv_2      4 each  next-state and decode logic
+a21oi_2, o21ai_2            2 each  and-or terms, enables
+a22oi_2, mux2_2             2 each  read multiplexers
+xor2_2, nand3_2, nor3_2     1 each  compares and wider decodes
+dfrtp_2                     2       flops with the core's asynchronous reset
+buf_8                       1       a long ECO net, or a repeater
+conb_1                      1       holds every input of the cluster low
+==========================  ======  ===========================================================
 
 That is 459 cells, 0.9% of the 49,500 logic cells. The largest change we plan for, a status field
-of a few bits with its read-back, takes about 25 gates and two flops (the abort cause of release
-1.1 took 22 gates), so the nearest two or three clusters hold it, and the 17 clusters hold some 16
-such changes. A spare flop's clock pin is on the cal_clk tree from the start and its reset pin on
-the net of the core reset nearest the cluster, so the tree builder balances it like any other sink
-and a change needs no new clock or reset wire. Its D input is tied low, so it holds 0. The gates
-and the tie cell are dont_touch for the repairs, the flops are left free for the tree builder.
+of a few bits with its read-back, takes about 20 gates and two flops, so the nearest two clusters
+hold it, and the 17 clusters hold some 16 such changes. A spare flop's clock pin is on the cal_clk
+tree from the start and its reset pin on the net of the core reset nearest the cluster, so the
+tree builder balances it like any other sink and a change needs no new clock or reset wire. Its D
+input is tied low, so it holds 0. The gates and the tie cell are dont_touch for the repairs, the
+flops are left free for the tree builder, which makes them dfrtp_1. The spare flops are in no scan
+chain, so a register that a change adds is not scanned.
 
 The clusters stand at these centres (um from the die origin): six in the west half of the band
 (120, 620), (330, 780), (650, 620), (900, 780), (1,060, 620) and (1,365, 830) above the
 pass-through strip, five in the east half (1,720, 780) to (2,480, 780), two in the north pocket
 (1,560, 1,000) and (1,760, 1,160), and one low in each state gap at y = 200 um (290 um in gap 2).
 Every point of the band, the pocket and the gaps is within 320 um of a centre, and the floorplan
-check holds every register within 330 um of a complete cluster (307 um at most in the base
-layout). No cluster stands in the pass-through strip or within 10 um of the boxes where global
-routing overflowed in r11: x from 400 to 550 um low in the band, 750 to 800, 1,100 to 1,300 and
-1,450 to 1,650 um across the band.
+check holds every register within 330 um of a complete cluster. No cluster stands in the
+pass-through strip or within 10 um of the boxes where global routing overflowed in r11: x from
+400 to 550 um low in the band, 750 to 800, 1,100 to 1,300 and 1,450 to 1,650 um across the band.
 
-A change uses at most 14 gates of one cluster, since spare pins that stand close under the held
-wires left shorts between the new nets when 22 gates went into one cluster, and eight a cluster
-spread the patch so far that it missed setup. A spare whose pin the other wires shut in, that
-stands by a violation, or that drives a net over the antenna ratio is passed over in the next try.
-A change whose registers lie in two regions, as release 1.1's do (the AHB slave in gap 1 and frame
-control in the band), needs wires of 300 to 500 um between clusters, and drive-2 spares and the
-base's drive-1 registers leave those wires far over the slew limit (r13). Such wires must go
-behind the clusters' buf_8 spares, which the metal stage does not yet do.
+A cluster is far from most of the registers that a change reads, and the wire to it must stay
+within the 0.5 ns slew limit. We judge a changed net at 0.45 ns, 0.9 of the limit, because the
+sign-off's extraction read nets up to 7% slower than ours. From the slow Liberty (ss, 100 C,
+1.60 V), with an input slew of 0.3 ns, 0.2 fF of routed wire a micron and 10 fF of loads, each
+spare drives this much wire:
+
+==========  =========  ==========  =====================================================
+Cell        Load (fF)  Reach (um)  Use in a change
+==========  =========  ==========  =====================================================
+buf_8       180        849         a long net from a cluster
+buf_4       102        460         a long net from a point (below)
+inv_2       61         256         
+mux2_2      54         217         
+nand2_2     53         214         
+dfrtp_2     58         240         the spare flop before the tree builder sized it
+nand3_2     32         111         
+dfrtp_1     32         110         the spare flop as laid out
+sdfxtp_1    30         98          most of the base's registers, with no other load
+nor2_2      24         67          
+a21oi_2     21         55          
+o21ai_2     21         55          
+xor2_2      21         53          
+a22oi_2     18         38          
+nor3_2      13         16          
+==========  =========  ==========  =====================================================
+
+A change whose loads lie in two regions, such as release 1.1 (the AHB read data in gap 1 and
+frame control in the band, 420 um apart), needs wires that most spares cannot drive, and the
+base's own drive-1 registers reach only about 100 um more. The first layout of 1.1 drove such
+wires from drive-2 spares and left 75 pins over the limit (r13), and two further attempts on the
+r12 base still left 9 and 11 nets over, because no buffer stood near the weak drivers. The base
+was therefore laid out again with spare buffer points: the placement stage covers the register
+places greedily (the register farthest from every point so far becomes the next point) until
+each register lies within 110 um of one, which gave 147 points of two buf_4 and a tie, 441 cells.
+A long net of a change then starts at a point's buf_4 or a cluster's buf_8 next to its driver,
+and a net longer than one buffer reaches gets two in a row.
+
+The patch is placed by wire length. Every gate goes onto a spare of its own type, or of a wider
+type with the extra input tied (an a21oi_2 onto an a22oi_2, an inv_2 onto a nand2_2). A change
+uses at most 14 spares of one cluster, since spare pins that stand close under the held wires left
+shorts between the new nets when 22 gates went into one cluster. A spare whose pin the other wires
+shut in, that stands by a violation, or that drives a net over the antenna ratio is passed over in
+the next try, and the changed nets are extracted and judged for slew, load and fanout at ss, tt
+and ff before the change is taken. The patch never taps a base net that has wires on met4 or
+above, since that net would be routed anew on the lower metals and the upper masks would change.
 
 Clock trees
 -----------

@@ -23,6 +23,7 @@ r10  f49f689            GDS, sign-off     +0.104    0.000     +0.044    1,441   
 r11  380c58a            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,456
 r12  c74a514            GDS, sign-off     +0.496    0.000     +0.075    314         0      823,526
 r13  c64b4d9            metal ECO, s-o    +0.496    0.000     +0.076    314 (base)  0      823,526
+r14  0c8009f            base, metal ECO   +0.394    0.000     +0.067    242 (base)  0      831,439
 ===  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -48,5 +49,6 @@ Records:
 * r11_release.rst: the clean make signoff and the release run
 * r12_base_with_spares.rst: the base layout with spare cells and the metal revision, and two failed attempts
 * r13_release_1_1.rst: release 1.1 in metal only on the base, frozen check passed, electrical failed
+* r14_release_1_1.rst: release 1.1 on a new base with spare buffer points, signed off
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
