@@ -32,6 +32,10 @@ same build, with the figures that r14 recorded in runs/signoff.csv, gave::
 
 It took 32 minutes.
 
+Release 1.1 is named by its commits: 0c8009f holds the layout inputs that these runs built, and
+b485d1c, which adds this record, the documents and a picture option (``IMAGE_AREA``), is the
+release commit. The repository holds no tag for it.
+
 ``signoff/pending`` is empty in 0c8009f: the electrical row of r13 left it with the change that
 this run signed off.
 
