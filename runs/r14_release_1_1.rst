@@ -146,10 +146,9 @@ The masks that changed, and the frozen check against the base's final DEF::
    PASS  frozen       7 of 7 items passed, 512 s
    cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 38
 
-The equivalence job proved the changed netlist equal to the new RTL and refused the patch with
-two pins of one gate swapped::
+The equivalence job proved the changed netlist equal to the new RTL, with a decided proof and
+exit 0, and refused the patch with two pins of one gate swapped::
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
    metal_equiv: the patch with swapped pins fails as it must
 
 .. image:: img/r14_change_zoom.png
