@@ -252,7 +252,8 @@ the base build but no layout or sign-off. The findings and what became of them:
      - The base with the points is a new base, signed off on its own (``base_signoff``) and held
        to the hash of its DEF (``flow/base_layout.sha256``). A rebuilt base that differs stops the
        build.
-     - ``make base`` (hash), ``make base_signoff``, run r14
+     - ``make base`` (hash; seen to fail with one digit of the hash changed), ``make
+       base_signoff``, run r14
    * - M2
      - The points are 110 um apart by the register places, but a drive-1 scan flop that already
        drives a long net reaches less than that, so a point buffer near it can still break the
@@ -327,7 +328,7 @@ the base build but no layout or sign-off. The findings and what became of them:
      - The mask check does not see a changed net that the layout lacks.
      - minor
      - Fixed: such a net fails the check.
-     - ``masks.txt``
+     - ``masks.txt``; seen to fail on r14's net list with one name added that the layout lacks
    * - M13
      - The cluster limit and slew target are set in both the settings and the metal make rules.
      - minor
