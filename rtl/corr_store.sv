@@ -5,6 +5,7 @@ module corr_store (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_mode,
+    input  logic        scan_en,
     input  logic        wr_en,
     input  logic [8:0]  wr_addr,
     input  logic [95:0] wr_data,
@@ -27,6 +28,7 @@ module corr_store (
     sram_512x32 u_sram (
         .clk(clk),
         .scan_mode(scan_mode),
+        .scan_en(scan_en),
         .en(port_en),
         .we(wr_en),
         .addr(port_addr),

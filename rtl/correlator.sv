@@ -5,6 +5,7 @@
 module correlator (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               sample_valid,
     input  logic [11:0]        sample_i,
     input  logic [11:0]        sample_q,
@@ -149,12 +150,20 @@ module correlator (
   assign updated[71:48] = restart[71:48] + 24'(tone2_re);
   assign updated[95:72] = restart[95:72] + 24'(tone2_im);
 
-  always_ff @(posedge clk) begin
-    if (round_valid) begin
-      sums[0] <= updated;
-      for (int entry = 1; entry < 16; entry++) begin
-        sums[entry] <= sums[entry - 1];
-      end
+  // The sums take a clock only when a rounded product arrives.
+  logic sums_clk;
+
+  clock_gate u_sums_gate (
+    .clk  (clk),
+    .en   (round_valid),
+    .te   (scan_en),
+    .gclk (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
+    sums[0] <= updated;
+    for (int entry = 1; entry < 16; entry++) begin
+      sums[entry] <= sums[entry - 1];
     end
   end
 

@@ -6,6 +6,7 @@
 module despreader (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic        start_bank,
     input  logic [4:0]  cfg_noise_shift,
@@ -111,6 +112,15 @@ module despreader (
     second_pass <= word_count[4];
   end
 
+  logic sums_clk;
+
+  clock_gate u_sums_gate (
+    .clk  (clk),
+    .en   (store_valid),
+    .te   (scan_en),
+    .gclk (sums_clk)
+  );
+
   for (genvar lane = 0; lane < 4; lane++) begin : lane_sums
     logic signed [27:0] chirp_value;
 
@@ -121,29 +131,60 @@ module despreader (
 
       assign base = first_word ? 28'sd8 : sums[lane][row];
 
-      always_ff @(posedge clk) begin
-        if (store_valid) begin
-          sums[lane][row] <= subtract[row] ? base - chirp_value : base + chirp_value;
-        end
+      always_ff @(posedge sums_clk) begin
+        sums[lane][row] <= subtract[row] ? base - chirp_value : base + chirp_value;
       end
     end
   end
 
   // Prepare buffer
+  logic [95:0] first_rows [8];
+  logic [95:0] second_rows [4];
   logic [95:0] prep_rows [12];
   logic [3:0]  prep_index;
   logic [15:0] prep_weight;
 
-  always_ff @(posedge clk) begin
+  // Rows 0 to 7 load at the end of the first pass, rows 8 to 11 at the end of the second.
+  logic first_rows_en;
+  logic first_rows_clk;
+  logic second_rows_en;
+  logic second_rows_clk;
+
+  assign first_rows_en = pass_done & ~second_pass;
+  assign second_rows_en = pass_done & second_pass;
+
+  clock_gate u_first_rows_gate (
+    .clk  (clk),
+    .en   (first_rows_en),
+    .te   (scan_en),
+    .gclk (first_rows_clk)
+  );
+
+  clock_gate u_second_rows_gate (
+    .clk  (clk),
+    .en   (second_rows_en),
+    .te   (scan_en),
+    .gclk (second_rows_clk)
+  );
+
+  always_ff @(posedge first_rows_clk) begin
     for (int row = 0; row < 8; row++) begin
-      if (pass_done && !second_pass) begin
-        prep_rows[row] <= {sums[3][row][27:4], sums[2][row][27:4], sums[1][row][27:4], sums[0][row][27:4]};
-      end
+      first_rows[row] <= {sums[3][row][27:4], sums[2][row][27:4], sums[1][row][27:4], sums[0][row][27:4]};
+    end
+  end
+
+  always_ff @(posedge second_rows_clk) begin
+    for (int row = 0; row < 4; row++) begin
+      second_rows[row] <= {sums[3][row][27:4], sums[2][row][27:4], sums[1][row][27:4], sums[0][row][27:4]};
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      prep_rows[row] = first_rows[row];
     end
     for (int row = 0; row < 4; row++) begin
-      if (pass_done && second_pass) begin
-        prep_rows[8 + row] <= {sums[3][row][27:4], sums[2][row][27:4], sums[1][row][27:4], sums[0][row][27:4]};
-      end
+      prep_rows[8 + row] = second_rows[row];
     end
   end
 
@@ -255,12 +296,19 @@ module despreader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      held_rows <= prep_rows;
-      held_index <= prep_index;
-      held_weight <= prep_weight;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk  (clk),
+    .en   (move),
+    .te   (scan_en),
+    .gclk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_rows <= prep_rows;
+    held_index <= prep_index;
+    held_weight <= prep_weight;
   end
 
   // Read port of the RLS engine

@@ -9,6 +9,7 @@
 module publish (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // engine
   input  logic        pub_valid,
@@ -52,13 +53,43 @@ module publish (
   assign pub_empty = ~|full;
 
   // entries, written by transmitter
+  // Each entry's record takes a clock only when it is written.
+  logic [ENTRIES-1:0] record_clk;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : record_gate
+    logic               record_en;
+    logic signed [23:0] g_i_held;
+    logic signed [23:0] g_q_held;
+    logic signed [23:0] s_i_held;
+    logic signed [23:0] s_q_held;
+    logic [3:0]         flags_held;
+
+    assign record_en = pub_valid & (pub_pair[7:4] == 4'(entry));
+
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (record_en),
+      .te   (scan_en),
+      .gclk (record_clk[entry])
+    );
+
+    always_ff @(posedge record_clk[entry]) begin
+      g_i_held <= pub_g_i;
+      g_q_held <= pub_g_q;
+      s_i_held <= pub_s_i;
+      s_q_held <= pub_s_q;
+      flags_held <= pub_flags;
+    end
+
+    assign g_i[entry] = g_i_held;
+    assign g_q[entry] = g_q_held;
+    assign s_i[entry] = s_i_held;
+    assign s_q[entry] = s_q_held;
+    assign flags[entry] = flags_held;
+  end
+
   always_ff @(posedge clk) begin
     if (pub_valid) begin
-      g_i[pub_pair[7:4]] <= pub_g_i;
-      g_q[pub_pair[7:4]] <= pub_g_q;
-      s_i[pub_pair[7:4]] <= pub_s_i;
-      s_q[pub_pair[7:4]] <= pub_s_q;
-      flags[pub_pair[7:4]] <= pub_flags;
       rx <= pub_pair[3:0];
     end
   end
@@ -140,9 +171,28 @@ module publish (
     if (angle_valid & ~angle_lower) begin
       angle_upper <= angle;
     end
-    if (result) begin
-      delay[result_index] <= delay_next;
+  end
+
+  logic [ENTRIES-1:0] delay_clk;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : delay_gate
+    logic        delay_en;
+    logic [15:0] delay_held;
+
+    assign delay_en = result & (result_index == 4'(entry));
+
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (delay_en),
+      .te   (scan_en),
+      .gclk (delay_clk[entry])
+    );
+
+    always_ff @(posedge delay_clk[entry]) begin
+      delay_held <= delay_next;
     end
+
+    assign delay[entry] = delay_held;
   end
 
   // output word

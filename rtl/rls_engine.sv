@@ -9,6 +9,7 @@ module rls_engine #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   cfg_forget_shift,
 
   // despreader
@@ -120,6 +121,7 @@ module rls_engine #(
     rls_lane u_lane (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .start        (lane_start[lane]),
       .start_tone   (lane_tone[lane]),
       .start_tx     (lane_tx[lane]),
@@ -201,13 +203,26 @@ module rls_engine #(
     end
     if (write) begin
       st_addr <= {write_tx, rx};
-      st_wdata <= write_record;
-      pub_flags <= write_flags;
     end
     if (row_read) begin
       rd_tone <= row_tone;
       rd_tx <= row_tx;
     end
+  end
+
+  // Record to write, clocked only by a write
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk  (clk),
+    .en   (write),
+    .te   (scan_en),
+    .gclk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    st_wdata <= write_record;
+    pub_flags <= write_flags;
   end
 
   assign pub_pair = st_addr;

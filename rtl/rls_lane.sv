@@ -8,6 +8,7 @@
 module rls_lane (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         start_tone,
   input  logic [3:0]   start_tx,
@@ -84,6 +85,56 @@ module rls_lane (
   assign row_step = step[2];
   assign write_step = step[LAST_STEP];
 
+  // Register clocks
+  // Each register bank takes a clock only in the steps that load it. Steps 16 apart can be high
+  // together, but no two steps of one bank's enable can.
+  localparam int EARLY = 0;
+  localparam int VARIANCE = 1;
+  localparam int NORMAL = 2;
+  localparam int SEED = 3;
+  localparam int INVERSE = 4;
+  localparam int GAIN1 = 5;
+  localparam int GAIN2 = 6;
+  localparam int COVARIANCE = 7;
+  localparam int LATE = 8;
+  localparam int G_I = 9;
+  localparam int G_Q = 10;
+  localparam int S_I = 11;
+  localparam int S_Q = 12;
+  localparam int P11 = 13;
+  localparam int P22 = 14;
+  localparam int P12 = 15;
+  localparam int BANKS = 16;
+
+  logic [BANKS-1:0] bank_en;
+  logic [BANKS-1:0] bank_clk;
+
+  assign bank_en[EARLY] = step[3];
+  assign bank_en[VARIANCE] = step[4];
+  assign bank_en[NORMAL] = step[5];
+  assign bank_en[SEED] = step[6];
+  assign bank_en[INVERSE] = step[13];
+  assign bank_en[GAIN1] = step[16];
+  assign bank_en[GAIN2] = step[17];
+  assign bank_en[COVARIANCE] = step[20] | step[21] | step[22];
+  assign bank_en[LATE] = step[12];
+  assign bank_en[G_I] = step[12] | step[23];
+  assign bank_en[G_Q] = step[12] | step[24];
+  assign bank_en[S_I] = step[12] | step[25];
+  assign bank_en[S_Q] = step[12] | step[27];
+  assign bank_en[P11] = step[12] | step[21];
+  assign bank_en[P22] = step[12] | step[22];
+  assign bank_en[P12] = step[12] | step[23] | step[24];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : bank_gate
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (bank_en[bank]),
+      .te   (scan_en),
+      .gclk (bank_clk[bank])
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       tone_early <= start_tone;
@@ -92,18 +143,16 @@ module rls_lane (
   end
 
   // step 3: record and pair value
-  always_ff @(posedge clk) begin
-    if (step[3]) begin
-      g_i_early <= record_in[23:0];
-      g_q_early <= record_in[47:24];
-      s_i_early <= record_in[71:48];
-      s_q_early <= record_in[95:72];
-      p11_early <= record_in[111:96];
-      p22_early <= record_in[127:112];
-      p12_early <= record_in[143:128];
-      row_i_early <= row[23:0];
-      row_q_early <= row[47:24];
-    end
+  always_ff @(posedge bank_clk[EARLY]) begin
+    g_i_early <= record_in[23:0];
+    g_q_early <= record_in[47:24];
+    s_i_early <= record_in[71:48];
+    s_q_early <= record_in[95:72];
+    p11_early <= record_in[111:96];
+    p22_early <= record_in[127:112];
+    p12_early <= record_in[143:128];
+    row_i_early <= row[23:0];
+    row_q_early <= row[47:24];
   end
 
   // step 4: innovation variance S = p11 + p22 + 2 d p12 + R
@@ -117,10 +166,8 @@ module rls_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[4]) begin
-      variance <= variance_sum;
-    end
+  always_ff @(posedge bank_clk[VARIANCE]) begin
+    variance <= variance_sum;
   end
 
   // step 5: S = mantissa * 2^(exponent - 17), mantissa in [2^17, 2^18)
@@ -135,11 +182,9 @@ module rls_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[5]) begin
-      exponent <= leading_one;
-      mantissa <= variance << (5'd17 - leading_one);
-    end
+  always_ff @(posedge bank_clk[NORMAL]) begin
+    exponent <= leading_one;
+    mantissa <= variance << (5'd17 - leading_one);
   end
 
   // step 6: seed of 1 / mantissa
@@ -148,10 +193,8 @@ module rls_lane (
     .seed  (seed_next)
   );
 
-  always_ff @(posedge clk) begin
-    if (step[6]) begin
-      seed <= seed_next;
-    end
+  always_ff @(posedge bank_clk[SEED]) begin
+    seed <= seed_next;
   end
 
   // step 10: error of the seed, (2^34 - mantissa * seed) / 16, rounded
@@ -166,10 +209,8 @@ module rls_lane (
   assign refined = 18'(seed) + 18'($signed(product[40:30])) + 18'(product[29]);
   assign inverse_next = refined[17] ? GAIN_MAX : refined[16:0];
 
-  always_ff @(posedge clk) begin
-    if (step[13]) begin
-      inverse <= inverse_next;
-    end
+  always_ff @(posedge bank_clk[INVERSE]) begin
+    inverse <= inverse_next;
   end
 
   // steps 16 and 17: gains u / S and w / S in Q0.17
@@ -181,13 +222,12 @@ module rls_lane (
   assign gain_rounded = gain_shifted[34:1] + 34'(gain_shifted[0]);
   assign gain_next = (gain_rounded > 34'(GAIN_MAX)) ? GAIN_MAX : gain_rounded[16:0];
 
-  always_ff @(posedge clk) begin
-    if (step[16]) begin
-      gain1 <= gain_next;
-    end
-    if (step[17]) begin
-      gain2 <= gain_next;
-    end
+  always_ff @(posedge bank_clk[GAIN1]) begin
+    gain1 <= gain_next;
+  end
+
+  always_ff @(posedge bank_clk[GAIN2]) begin
+    gain2 <= gain_next;
   end
 
   // multiplier operands, one issue step at a time
@@ -348,19 +388,17 @@ module rls_lane (
   end
 
   // covariance difference p - round(product / 2^17), steps 20 to 22
-  always_ff @(posedge clk) begin
-    if (step[20]) begin
-      covariance <= 19'(p11_late) - 19'(correction);
-    end
-    if (step[21]) begin
-      covariance <= 19'(p22_late) - 19'(correction);
-    end
+  always_ff @(posedge bank_clk[COVARIANCE]) begin
     if (step[22]) begin
       if (tone_late) begin
         covariance <= 19'(p12_late) - 19'(correction);
       end else begin
         covariance <= 19'(p12_late) + 19'(correction);
       end
+    end else if (step[21]) begin
+      covariance <= 19'(p22_late) - 19'(correction);
+    end else begin
+      covariance <= 19'(p11_late) - 19'(correction);
     end
   end
 
@@ -396,49 +434,61 @@ module rls_lane (
   assign state_next = saturate24(26'(state_sum));
   assign state_clipped = 25'(state_next) != state_sum;
 
+  always_ff @(posedge bank_clk[LATE]) begin
+    tone_late <= tone_early;
+    tx_late <= tx_early;
+    u_late <= u_sum;
+    w_late <= w_sum;
+    e_i_late <= e_i_next;
+    e_q_late <= e_q_next;
+  end
+
+  always_ff @(posedge bank_clk[G_I]) begin
+    g_i_late <= step[23] ? state_next : g_i_early;
+  end
+
+  always_ff @(posedge bank_clk[G_Q]) begin
+    g_q_late <= step[24] ? state_next : g_q_early;
+  end
+
+  always_ff @(posedge bank_clk[S_I]) begin
+    s_i_late <= step[25] ? state_next : s_i_early;
+  end
+
+  always_ff @(posedge bank_clk[S_Q]) begin
+    s_q_late <= step[27] ? state_next : s_q_early;
+  end
+
+  always_ff @(posedge bank_clk[P11]) begin
+    p11_late <= step[21] ? diagonal_next : p11_early;
+  end
+
+  always_ff @(posedge bank_clk[P22]) begin
+    p22_late <= step[22] ? diagonal_next : p22_early;
+  end
+
+  always_ff @(posedge bank_clk[P12]) begin
+    if (step[24]) begin
+      p12_late <= bounded;
+    end else if (step[23]) begin
+      p12_late <= cross_next;
+    end else begin
+      p12_late <= p12_early;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step[12]) begin
-      tone_late <= tone_early;
-      tx_late <= tx_early;
-      g_i_late <= g_i_early;
-      g_q_late <= g_q_early;
-      s_i_late <= s_i_early;
-      s_q_late <= s_q_early;
-      p11_late <= p11_early;
-      p22_late <= p22_early;
-      p12_late <= p12_early;
-      u_late <= u_sum;
-      w_late <= w_sum;
-      e_i_late <= e_i_next;
-      e_q_late <= e_q_next;
       flags <= {3'b000, innovation_clipped};
     end
-    if (step[21]) begin
-      p11_late <= diagonal_next;
+    if (step[21] || step[22]) begin
       flags[2] <= flags[2] | diagonal_floor;
     end
-    if (step[22]) begin
-      p22_late <= diagonal_next;
-      flags[2] <= flags[2] | diagonal_floor;
-    end
-    if (step[23]) begin
-      p12_late <= cross_next;
-      g_i_late <= state_next;
+    if (step[23] || step[24] || step[25] || step[27]) begin
       flags[1] <= flags[1] | state_clipped;
     end
     if (step[24]) begin
-      p12_late <= bounded;
-      g_q_late <= state_next;
-      flags[1] <= flags[1] | state_clipped;
       flags[3] <= bound_hit;
-    end
-    if (step[25]) begin
-      s_i_late <= state_next;
-      flags[1] <= flags[1] | state_clipped;
-    end
-    if (step[27]) begin
-      s_q_late <= state_next;
-      flags[1] <= flags[1] | state_clipped;
     end
   end
 

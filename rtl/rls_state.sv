@@ -7,6 +7,7 @@ module rls_state (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
+  input  logic         scan_en,
 
   // engine, served in the cycle presented
   input  logic         st_req,
@@ -69,6 +70,7 @@ module rls_state (
     sram_256x32 u_sram (
       .clk       (clk),
       .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .en        (port_en),
       .we        (port_we),
       .addr      (port_addr),
@@ -125,10 +127,21 @@ module rls_state (
       snap_pair <= snap_addr[12:5];
       snap_word <= snap_addr[4:2];
     end
-    if (snap_return[2]) begin
-      snapshot <= rdata;
-      held_pair <= snap_pair;
-    end
+  end
+
+  // The snapshot takes a clock only when a record returns.
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk  (clk),
+    .en   (snap_return[2]),
+    .te   (scan_en),
+    .gclk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= rdata;
+    held_pair <= snap_pair;
   end
 
   always_comb begin

@@ -3,6 +3,7 @@
 module sram_256x32 (
   input  logic        clk,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -46,10 +47,17 @@ module sram_256x32 (
     read_pending <= en_q & ~we_q & ~scan_mode;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= dout;
-    end
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk  (clk),
+    .en   (read_pending),
+    .te   (scan_en),
+    .gclk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= dout;
   end
 
 endmodule

@@ -141,7 +141,7 @@ module sumbawa_cal #(
   // ports without a function in RTL
   logic         unused_inputs;
 
-  assign unused_inputs = ^{scan_en, scan_in, hburst, hprot};
+  assign unused_inputs = ^{scan_in, hburst, hprot};
 
   // Scan chains are stitched after placement, so their outputs are tied low here.
   assign scan_out = '0;
@@ -240,6 +240,7 @@ module sumbawa_cal #(
   correlator u_corr (
     .clk           (cal_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .sample_valid  (sample_valid),
     .sample_i      (sample_i),
     .sample_q      (sample_q),
@@ -260,6 +261,7 @@ module sumbawa_cal #(
   corr_store u_store (
     .clk       (cal_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .wr_en     (store_wr_en),
     .wr_addr   (store_wr_addr),
@@ -274,6 +276,7 @@ module sumbawa_cal #(
   despreader u_desp (
     .clk             (cal_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .start           (desp_start),
     .start_bank      (desp_bank),
     .cfg_noise_shift (cfg_noise_shift),
@@ -297,6 +300,7 @@ module sumbawa_cal #(
   ) u_rls (
     .clk              (cal_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cfg_forget_shift (cfg_forget_shift),
     .rx_valid         (rx_valid),
     .rx_index         (rx_index),
@@ -326,6 +330,7 @@ module sumbawa_cal #(
   rls_state u_state (
     .clk         (cal_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .cfg_p0      (cfg_p0),
     .st_req      (st_req),
@@ -344,6 +349,7 @@ module sumbawa_cal #(
   publish u_pub (
     .clk       (cal_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .pub_valid (pub_valid),
     .pub_pair  (pub_pair),
     .pub_g_i   (pub_g_i),
