@@ -23,7 +23,7 @@ export KIT_DIR := $(KIT)
 
 # The final layout comes from the metal-only change on the base layout (metal), or from the
 # timing ECO of a build from this RTL (eco), as for the base itself.
-FINAL_FROM := metal
+FINAL_FROM := eco
 BASE_BUILD := $(BUILD)/base
 
 # Scan chains are stitched at placement, which is the base's in a metal-only change.

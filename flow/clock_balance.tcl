@@ -18,10 +18,43 @@ proc clock_arrival {pin} {
     return ""
 }
 
+# A leaf is driven by a buffer (cal_clk_leaf_KEY) or by a copy of a bank's clock gate
+# (cal_clk_gate_KEY).
+proc leaf_output {key} {
+    set block [ord::get_db_block]
+    set inst [$block findInst cal_clk_leaf_$key]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst cal_clk_gate_$key]
+    }
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+}
+
+proc leaf_pin {key} {
+    set term [leaf_output $key]
+    get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
+proc leaf_net {key} {
+    [leaf_output $key] getNet
+}
+
+proc tree_sinks {net} {
+    set sinks {}
+    foreach sink [$net getITerms] {
+        if {![$sink isOutputSignal]} {
+            lappend sinks $sink
+        }
+    }
+    return $sinks
+}
+
 proc sink_arrivals {net} {
     set arrivals {}
-    foreach sink [$net getITerms] {
-        if {[$sink isOutputSignal]} continue
+    foreach sink [tree_sinks $net] {
         set arrival [clock_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]]
         if {$arrival ne ""} {
             lappend arrivals $arrival
@@ -34,14 +67,14 @@ proc sink_arrivals {net} {
 proc sink_spread {leaves} {
     set all {}
     foreach path $leaves {
-        lappend all {*}[sink_arrivals [[ord::get_db_block] findNet cal_clk_net_leaf_$path]]
+        lappend all {*}[sink_arrivals [leaf_net $path]]
     }
     list [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 }
 
 proc latest_of {paths lag} {
     tcl::mathfunc::max {*}[lmap path $paths {
-        expr {[clock_arrival [get_pins cal_clk_leaf_$path/X]] + [dict get $lag $path]}
+        expr {[clock_arrival [leaf_pin $path]] + [dict get $lag $path]}
     }]
 }
 
@@ -96,6 +129,21 @@ proc driver_slew {inst} {
     return $worst
 }
 
+# Worst slew at the loads of a driver's output
+proc output_slew {inst} {
+    set worst 0.0
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        foreach sink [[$term getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    return $worst
+}
+
 # The tree's cells are dont_touch for the repairs, not for this.
 proc resize {inst master} {
     set kept [$inst isDoNotTouch]
@@ -116,8 +164,8 @@ proc balance_clock_tree {leaves depth sizes} {
     set lag {}
     set under {}
     foreach path $leaves {
-        set output [clock_arrival [get_pins cal_clk_leaf_$path/X]]
-        dict set lag $path [expr {[tcl::mathfunc::max {*}[sink_arrivals [$block findNet cal_clk_net_leaf_$path]]] - $output}]
+        set output [clock_arrival [leaf_pin $path]]
+        dict set lag $path [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $path]]] - $output}]
         dict lappend under [string range $path 0 $depth-1] $path
     }
 
@@ -165,4 +213,49 @@ proc balance_clock_tree {leaves depth sizes} {
     lassign [sink_spread $leaves] earliest latest mean
     puts [format "cal_clk sinks after balancing at depth %d: %.3f to %.3f ns, mean %.3f" $depth $earliest $latest $mean]
     return $changed
+}
+
+# Leaf drivers
+# A leaf of a few sinks is faster than a full one. Each leaf driver takes the size, within its
+# kind (buffer or clock gate), that brings its latest sink nearest the latest of its trunk node,
+# and not later. The sinks' lag behind the driver's output is taken as fixed.
+proc balance_leaves {leaves node_depth sizes} {
+    foreach name {cts_balance_tolerance cts_balance_slew_limit} {
+        upvar #0 $name $name
+    }
+    lassign [sink_spread $leaves] earliest latest mean
+    puts [format "cal_clk sinks before leaf sizing: %.3f to %.3f ns, mean %.3f" $earliest $latest $mean]
+    set nodes [dict create]
+    set lag {}
+    foreach key $leaves {
+        dict lappend nodes [string range $key 0 $node_depth-1] $key
+        dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
+    }
+    set resized 0
+    dict for {node keys} $nodes {
+        set target [tcl::mathfunc::max {*}[lmap key $keys {expr {[clock_arrival [leaf_pin $key]] + [dict get $lag $key]}}]]
+        foreach key $keys {
+            set inst [[leaf_output $key] getInst]
+            set before [[$inst getMaster] getName]
+            set kind [expr {[string match *dlclkp* $before] ? "gate" : "buffer"}]
+            set best $before
+            set best_off [expr {$target - [clock_arrival [leaf_pin $key]] - [dict get $lag $key]}]
+            foreach master [dict get $sizes $kind] {
+                if {$master eq $before} continue
+                resize $inst $master
+                if {[output_slew $inst] > $cts_balance_slew_limit} continue
+                set off [expr {$target - [clock_arrival [leaf_pin $key]] - [dict get $lag $key]}]
+                if {$off >= -$cts_balance_tolerance && abs($off) < abs($best_off)} {
+                    set best $master
+                    set best_off $off
+                }
+            }
+            resize $inst $best
+            if {$best ne $before} {
+                incr resized
+            }
+        }
+    }
+    lassign [sink_spread $leaves] earliest latest mean
+    puts [format "cal_clk sinks after leaf sizing (%d resized): %.3f to %.3f ns, mean %.3f" $resized $earliest $latest $mean]
 }

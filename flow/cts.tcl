@@ -92,42 +92,106 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $
 # buffer stands at its parent's branch point and drives one wire to its own, where its children
 # stand, so every long wire has a driver of its own. Leaf buffers stand at the middle of their
 # sinks.
-proc halve {sinks depth path} {
+proc halve {sinks depth path {span_limit ""} {size_limit ""}} {
+    if {$span_limit eq ""} {
+        set span_limit $::cts_leaf_span
+    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span [expr {($width + $height) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-    if {$depth <= 0 && ($span <= $::cts_leaf_span || [llength $sinks] < 2)} {
+    set small [expr {$size_limit eq "" || [llength $sinks] <= $size_limit}]
+    if {$depth <= 0 && (($span <= $span_limit && $small) || [llength $sinks] < 2)} {
         return [list $path $sinks]
     }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
-    concat [halve [lrange $sorted 0 $half-1] [expr {$depth - 1}] ${path}0] \
-        [halve [lrange $sorted $half end] [expr {$depth - 1}] ${path}1]
+    concat [halve [lrange $sorted 0 $half-1] [expr {$depth - 1}] ${path}0 $span_limit $size_limit] \
+        [halve [lrange $sorted $half end] [expr {$depth - 1}] ${path}1 $span_limit $size_limit]
 }
 
 # Nets take a name apart from their driver's, since in SPEF a net's node and an instance's pin
 # would read alike.
-proc add_clock_buffer {name master input x y} {
+proc add_clock_buffer {name master input x y {gate ""}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block [string map {cal_clk_ cal_clk_net_} $name]]
     $net setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $net
+    if {$gate eq ""} {
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $net
+    } else {
+        [$inst findITerm CLK] connect $input
+        [$inst findITerm GATE] connect [[$gate findITerm GATE] getNet]
+        [$inst findITerm SCE] connect [[$gate findITerm SCE] getNet]
+        [$inst findITerm GCLK] connect $net
+    }
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     return $net
 }
 
+# Sinks
+# A clock gate of the RTL stands for its whole bank, which can spread over several regions. The
+# tree is built to the registers behind the gates, and the leaves of a region hold one bank each,
+# driven by a copy of the bank's gate or, for ungated registers, by a leaf buffer.
 set sinks {}
+set bank_gates {}
 foreach sink [$cal_net getITerms] {
     if {$sink eq $cal_root} continue
+    set inst [$sink getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend bank_gates $inst
+        foreach register [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$register isOutputSignal]} continue
+            lassign [$register getAvgXY] found x y
+            lappend sinks [list $register $x $y $inst]
+        }
+        continue
+    }
     lassign [$sink getAvgXY] found x y
-    lappend sinks [list $sink $x $y]
+    lappend sinks [list $sink $x $y {}]
 }
-set leaves [halve $sinks $cts_leaf_depth ""]
+puts "cal_clk: [llength $sinks] sinks, [llength $bank_gates] bank clock gates"
+# Banks are split into leaves within the regions of the second-last trunk depth, so that few
+# leaves hold only the tail of a bank. Each leaf then hangs on the last trunk node of its region
+# whose sinks lie nearest its own.
+set bank_depth [lindex $cts_trunk_depths end-1]
+set node_depth [lindex $cts_trunk_depths end]
+set leaves {}
+set leaf_gate [dict create]
+set leaf_count [dict create]
+foreach {region group} [halve $sinks $bank_depth "" 1e9] {
+    set node_centres {}
+    foreach {node part} [halve $group [expr {$node_depth - $bank_depth}] $region 1e9] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+        lappend node_centres $node $x $y
+    }
+    set banks [dict create]
+    foreach sink $group {
+        dict lappend banks [lindex $sink 3] $sink
+    }
+    dict for {gate bank} $banks {
+        foreach {path part} [halve $bank 0 "" $cts_leaf_span $cts_leaf_sinks] {
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+            set best ""
+            foreach {node node_x node_y} $node_centres {
+                set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $node
+                    set best_distance $distance
+                }
+            }
+            dict incr leaf_count $best
+            set key ${best}_[dict get $leaf_count $best]
+            lappend leaves $key $part
+            dict set leaf_gate $key $gate
+        }
+    }
+}
 
 # Sum and count of the sink positions under every node, by its path
 foreach {path group} $leaves {
@@ -174,15 +238,29 @@ foreach depth $cts_trunk_depths {
     }
     set parent_depth $depth
 }
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+set gate_copies 0
 foreach {path group} $leaves {
     set input [dict get $nets [string range $path 0 $parent_depth-1]]
-    set net [add_clock_buffer cal_clk_leaf_$path $buffer_master $input {*}[centre $path]]
+    set gate [dict get $leaf_gate $path]
+    if {$gate eq ""} {
+        set net [add_clock_buffer cal_clk_leaf_$path $leaf_master $input {*}[centre $path]]
+    } else {
+        set net [add_clock_buffer cal_clk_gate_$path [$gate getMaster] $input {*}[centre $path] $gate]
+        incr gate_copies
+    }
     foreach sink $group {
         set pin [lindex $sink 0]
         $pin disconnect
         $pin connect $net
     }
 }
+foreach gate $bank_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated
+}
+puts "cal_clk: [llength $bank_gates] bank clock gates placed as $gate_copies copies at the leaves"
 global_connect
 detailed_placement
 
@@ -222,6 +300,7 @@ detailed_placement
 set_routing_layers -clock $cts_clock_layers
 estimate_parasitics -placement
 set leaf_paths [lmap {path group} $leaves {set path}]
+balance_leaves $leaf_paths $node_depth $cts_leaf_sizes
 foreach {depth sizes} $cts_balance_steps {
     balance_clock_tree $leaf_paths $depth $sizes
 }

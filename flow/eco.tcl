@@ -23,7 +23,7 @@ timing_summary $out_dir/timing_routed.txt
 # before. Whatever changed is legalized and routed again.
 set leaf_paths {}
 foreach inst [$block getInsts] {
-    if {[regexp {^cal_clk_leaf_([01]+)$} [$inst getName] -> path]} {
+    if {[regexp {^cal_clk_(leaf|gate)_([01]+_[0-9]+)$} [$inst getName] -> kind path]} {
         lappend leaf_paths $path
     }
 }
@@ -206,12 +206,8 @@ if {[llength $long_wires] > 0} {
 set mux_sinks [concat [all_registers -clock hclk -clock_pins] [all_registers -clock rc_clk -clock_pins]]
 set core_sinks {}
 foreach path $leaf_paths {
-    foreach sink [[$block findNet cal_clk_net_leaf_$path] getITerms] {
-        if {[$sink isInputSignal]} {
-            lappend core_sinks [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-            break
-        }
-    }
+    set sink [lindex [tree_sinks [leaf_net $path]] 0]
+    lappend core_sinks [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
 }
 while {1} {
     set_mode shift

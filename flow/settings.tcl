@@ -141,24 +141,36 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 
 # Clock trees
-# cal_clk: about 11,700 sinks split in halves by location, nine times over, give 512 leaves of
-# about 23 sinks, few enough for a clock slew of 150 ps at the typical corner. A leaf whose
-# sinks span more than 200 um, in width and height together, is halved again. Trunk buffers stand at the halving depths below and drive the wire from their
-# parent's branch point to their own, where their children stand.
+# cal_clk: about 11,700 sinks split in halves by location, seven times over, give 128 nodes that
+# the trunk buffers reach. Within each group of four nodes the sinks of each clock gate's bank,
+# and the ungated ones, are halved again until a leaf holds at most 16 sinks within 200 um, width
+# and height together, and each leaf hangs on the nearest of the four. A leaf of a bank is driven by a copy of its clock gate, and a leaf of ungated
+# sinks by a buffer of like drive, so every register sees one cell below the trunk. Trunk
+# buffers stand at the halving depths below and drive the wire from their parent's branch point
+# to their own, where their children stand.
 set cts_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set cts_trunk_depths {1 3 5 7}
-set cts_leaf_depth 9
+# A gate copy has no size above sdlclkp_4, whose delay grows about 20 ps a sink at ss, so leaves
+# hold at most 16 sinks. Smaller leaves take weaker drivers, and ungated ones delay buffers too.
+set cts_leaf_sinks 16
 set cts_leaf_span 200.0
+set cts_leaf_sizes {
+    buffer {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+        sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1}
+    gate {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+}
 set cts_clock_layers met4-met5
 set cts_first_layers met3-met4
 # The halves of the die branch this share of the way from their centres toward the clock mux.
 set cts_half_pull 0.3
 set cts_source_buffer sky130_fd_sc_hd__clkbuf_4
-# The drivers at depth 5 are sized to even out the tree, among cells whose steps of delay are
-# about 50 to 150 ps at the slow corner. On the routed wires the ECO sizes them again, and then
-# the drivers at depth 7, which take up what the wires of each region left uneven.
+# The leaf drivers are sized first, then the drivers at depth 5 and 7 even out the tree, among
+# cells whose steps of delay are about 50 to 150 ps at the slow corner. On the routed wires the
+# ECO sizes the trunk drivers again.
 set cts_balance_steps {
     5 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+    7 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 }
 set eco_balance_steps {
     5 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
