@@ -338,11 +338,11 @@ def main():
                 if current in out_ports:
                     return ("port", out_ports[current], None)
                 for inst, pin in loads[current]:
-                    master = components[inst]["master"]
+                    master = components.get(inst, {}).get("master", "")
                     if pin == "SCD" or (pin == "D" and "__dlxtn" in master):
                         return ("cell", inst, pin)
                 for inst, pin in loads[current]:
-                    master = components[inst]["master"]
+                    master = components.get(inst, {}).get("master", "")
                     if pin == "A" and re.search(r"__(clk)?(buf|inv|dlygate)", master):
                         output = drivers.get((inst, "X")) or drivers.get((inst, "Y"))
                         if output and output not in seen:
@@ -353,6 +353,7 @@ def main():
 
     lengths = []
     broken = []
+    chained = set()
     chain_count = int(settings["scan_chain_count"])
     for chain in range(chain_count):
         nets = port_nets.get(f"scan_in[{chain}]", [])
@@ -369,6 +370,7 @@ def main():
                 break
             if pin == "SCD":
                 flops += 1
+                chained.add(name)
             net = drivers.get((name, "Q"))
         if ends != f"scan_out[{chain}]":
             broken.append(chain)
@@ -426,10 +428,19 @@ def main():
             farthest = (distance, name)
     if farthest[0] > reach:
         problems.append(f"register {farthest[1]} is {farthest[0]:.0f} um from the nearest cluster")
+    spare_flops = sorted(name for name, c in components.items()
+                         if re.match(r"spare_\d+_", name) and re.search(r"__s?e?df", c["master"]))
+    unchained = [name for name in spare_flops if name not in chained]
+    if unchained:
+        problems.append(f"spare flop {unchained[0]} on no scan chain"
+                        + (f", and {len(unchained) - 1} more" if len(unchained) > 1 else ""))
     spare_count = sum(len(cells) for cells in clusters.values())
     check.report("spares", centres and not problems,
-                 f"{len(found)} of {len(centres)} clusters complete, {spare_count} cells, farthest register "
-                 f"{farthest[0]:.0f} um from a cluster, limit {reach:.0f} um" + (f"; {problems[0]}" if problems else ""))
+                 f"{len(found)} of {len(centres)} clusters complete, {spare_count} cells, "
+                 f"{len(spare_flops) - len(unchained)} of {len(spare_flops)} flops on the scan chains, farthest "
+                 f"register {farthest[0]:.0f} um from a cluster, limit {reach:.0f} um"
+                 + (f"; {problems[0]}" if problems else ""))
+
 
     # Spare buffers: every register within reach of one, the reach measured as the cover was made
     point_reach = float(settings["spare_point_reach"])

@@ -17,12 +17,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_pad_sites -r
 global_placement -density $place_density -timing_driven
 write_db $out_dir/${top}_global.odb
 
+# Spare cells, placed by the legalizer at their cluster centres
+# The clusters go in before the chains are stitched, so that their flops join the chains.
+spare_insert $spare_clusters $spare_cells $spare_tie $spare_row_width
+
 # Scan chains by location
 scan_stitch_chains $scan_chain_count $lockup_master $scan_out_buffer $scan_column_width \
     $out_dir/scan_chains.txt
 
-# Spare cells, placed by the legalizer at their cluster centres
-spare_insert $spare_clusters $spare_cells $spare_tie $spare_row_width
+# Spare buffer points
 spare_points $spare_point_reach $spare_point_buffer $spare_point_buffers $spare_tie
 
 # Repair and legalization

@@ -174,6 +174,11 @@ proc scan_takes_crossing {inst domain domains} {
     expr {[dict exists $domains [$source getName]] && [dict get $domains [$source getName]] ne $domain}
 }
 
+proc scan_tied {inst} {
+    set driver [scan_driver [$inst findITerm D]]
+    expr {$driver ne "NULL" && [[$driver getMTerm] getName] in {HI LO}}
+}
+
 proc scan_stitch_chains {chain_count lockup_master buffer_master column_width report} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -240,10 +245,12 @@ proc scan_stitch_chains {chain_count lockup_master buffer_master column_width re
         incr next_primary [expr {$head + $tail}]
         incr next_secondary $share
 
-        # No chain ends on the first stage of a synchronizer
+        # No chain ends on the first stage of a synchronizer, nor on a flop whose D is tied, since
+        # a metal change may make a spare flop one.
         for {set back [expr {$length - 1}]} {$back > $length - $tail} {incr back -1} {
             set candidate [lindex $members $back]
-            if {![scan_takes_crossing $candidate [dict get $domains [$candidate getName]] $domains]} break
+            if {![scan_takes_crossing $candidate [dict get $domains [$candidate getName]] $domains]
+                    && ![scan_tied $candidate]} break
         }
         set members [concat [lreplace $members $back $back] [list [lindex $members $back]]]
         lappend chains $members

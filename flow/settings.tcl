@@ -78,10 +78,11 @@ set place_pad_sites 1
 
 # Spare cells
 # Clusters for functional changes in metal only, about 1% of the cells. Each cluster holds gates
-# for small next-state and read-mux logic, flops with the core's reset, a strong buffer and the
-# tie cell that holds all their inputs. Centres are in um from the die origin, in every region
-# that holds logic: the band (x from 15 to 2,574 um, y from 496 to 862 um), the north pocket and
-# the four state gaps. None stands in the pass-through strip or in the boxes where global routing
+# for small next-state and read-mux logic, scan flops with the core's reset, a strong buffer and
+# the tie cell that holds all their inputs. The flops join the scan chains, so a register that a
+# change puts on one is scanned. Centres are in um from the die origin, in every region that
+# holds logic: the band (x from 15 to 2,574 um, y from 496 to 862 um), the north pocket and the
+# four state gaps. None stands in the pass-through strip or in the boxes where global routing
 # overflowed in r11, and any point of those regions lies within spare_reach of a centre.
 set spare_clusters {
     {120 620} {330 780} {650 620} {900 780} {1060 620} {1365 830}
@@ -91,7 +92,7 @@ set spare_clusters {
 }
 set spare_cells {
     nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 a22oi_2 2 mux2_2 2
-    xor2_2 1 nand3_2 1 nor3_2 1 dfrtp_2 2 buf_8 1
+    xor2_2 1 nand3_2 1 nor3_2 1 sdfrtp_2 2 buf_8 1
 }
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_reach 330.0

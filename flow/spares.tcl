@@ -1,8 +1,9 @@
 # Spare cells for metal-only changes
 
 # Flops take cal_clk and the core reset, so the tree builder counts them as sinks and a change
-# needs no new clock or reset wire. Every other input is tied low. Gates and ties are
-# dont_touch, the flops stay free for the tree builder.
+# needs no new clock or reset wire. They are scan flops with their scan enable on scan_en, and
+# their scan data is left for the chain stitching. Every other input is tied low. Gates and ties
+# are dont_touch, the flops stay free for the tree builder.
 proc spare_insert {clusters cells tie_master row_width} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -12,6 +13,10 @@ proc spare_insert {clusters cells tie_master row_width} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
     set cal_net [[get_db_iterm [get_property [get_clocks cal_clk] sources]] getNet]
+    set scan_enable [$block findNet scan_en]
+    if {$scan_enable eq "NULL"} {
+        error "spares: no scan_en net for the scan enable of the spare flops"
+    }
     set reset_nets [spare_reset_nets [get_db_iterm [get_pins -of_objects [get_cells u_frame.core_busy*] \
         -filter "lib_pin_name == RESET_B"]]]
 
@@ -39,6 +44,8 @@ proc spare_insert {clusters cells tie_master row_width} {
                     switch [$mterm getName] {
                         CLK     { $iterm connect $cal_net }
                         RESET_B { $iterm connect [spare_nearest $reset_nets $centre_x $centre_y] }
+                        SCE     { $iterm connect $scan_enable }
+                        SCD     {}
                         default { $iterm connect $low }
                     }
                 }
@@ -57,7 +64,7 @@ proc spare_insert {clusters cells tie_master row_width} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             incr x $width
-            if {![string match *dfrtp* [[$inst getMaster] getName]]} {
+            if {[$inst findITerm CLK] eq "NULL"} {
                 $inst setDoNotTouch 1
             }
         }

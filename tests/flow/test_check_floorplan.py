@@ -48,12 +48,29 @@ def missing_buffers(text):
     return re.sub(r"^ *- spare_p00\d_\S+ [^;]*;\n", "", text, flags=re.M)
 
 
+def spare_flop_off_chain(text):
+    # The first spare flop leaves its chain, which runs from the net at its scan data straight on
+    # to the pins that its output fed, one flop shorter.
+    flop = re.search(r"^ *- (spare_\d+_s\w*df\w*) ", text, re.M).group(1)
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS")
+    records = text[start:end].split("\n    - ")
+    output = next(index for index, record in enumerate(records) if f"( {flop} Q )" in record)
+    scan_data = next(index for index, record in enumerate(records) if f"( {flop} SCD )" in record)
+    fed = [pin for pin in re.findall(r"\( \S+ \S+ \)", records[output].split(" + ")[0]) if pin != f"( {flop} Q )"]
+    for pin in fed:
+        records[output] = records[output].replace(" " + pin, "", 1)
+    records[scan_data] = records[scan_data].replace(f"( {flop} SCD )", " ".join(fed))
+    return text[:start] + "\n    - ".join(records) + text[end:]
+
+
 CASES = [
     ("die of the first full pass", earlier_outline, "FAIL die"),
     ("unturned state macro", unturned_state_macro, "FAIL state row"),
     ("bus pin on the wrong edge", north_bus_pin, "FAIL pins radar-cube input"),
     ("broken scan chain", broken_chain, "FAIL scan chains"),
     ("cluster of spare cells left out", missing_cluster, "FAIL spares"),
+    ("spare flop off its chain", spare_flop_off_chain, "on no scan chain"),
     ("spare buffers left out", missing_buffers, "FAIL spare buffers"),
 ]
 
