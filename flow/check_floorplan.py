@@ -7,6 +7,9 @@ import re
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_reach  # noqa: E402
+
 STORE = "sky130_sram_2kbyte_1rw1r_32x512_8"
 STATE = "sky130_sram_1kbyte_1rw1r_32x256_8"
 TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
@@ -45,6 +48,13 @@ def read_settings(path):
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
     return settings
+
+
+def resolve(settings, name):
+    """A setting with the variables and environment variables that it names filled in."""
+    value = settings[name]
+    value = re.sub(r"\$::env\((\w+)\)", lambda match: os.environ[match.group(1)], value)
+    return re.sub(r"\$(\w+)", lambda match: resolve(settings, match.group(1)), value)
 
 
 def read_braced(path, name):
@@ -161,6 +171,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", help="the floorplan's DEF, for the starting utilization")
+    parser.add_argument("--liberty", action="append",
+                        help="slow-corner Liberty of the cells and SRAMs, for the reach of the registers "
+                             "(by default the settings' slow library and the SRAMs' beside their LEF)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -441,26 +454,102 @@ def main():
                  f"register {farthest[0]:.0f} um from a cluster, limit {reach:.0f} um"
                  + (f"; {problems[0]}" if problems else ""))
 
+    # Spare buffers: every register within its own reach of one. The reach is the distance over
+    # which the register's Q can still drive a wire to a buffer within the slew target, from its
+    # drive load less the pin capacitance, port load and half-perimeter wire of its net, as the
+    # cover was made.
+    libraries = args.liberty or [resolve(settings, "slow_lib")] + [
+        re.sub(r"\.lef$", "_TT_1p8V_25C.lib", path) for path in args.lef
+        if os.path.basename(path).startswith("sky130_sram_")]
+    pin_caps = {}
+    for path in libraries:
+        with open(path) as source:
+            pin_caps.update(spare_reach.pin_capacitances(source.read()))
+    with open(libraries[0]) as source:
+        library = source.read()
 
-    # Spare buffers: every register within reach of one, the reach measured as the cover was made
-    point_reach = float(settings["spare_point_reach"])
+    def pin_cap(master, pin):
+        cap = pin_caps.get((master, pin), pin_caps.get((master, re.sub(r"\[\d+\]$", "", pin))))
+        if cap is None:
+            raise SystemExit(f"check_floorplan: no capacitance for {master}/{pin} in {', '.join(libraries)}")
+        return cap
+
+    # Drive loads of the settings against the Liberty
+    slew_target = float(settings["spare_slew_target"])
+    clock_slew = float(settings["spare_clock_slew"])
+    entries = read_braced(args.settings, "spare_drive_loads")
+    drive_loads = {entries[i]: float(entries[i + 1]) for i in range(0, len(entries), 2)}
+    wrong = []
+    for kind, load in sorted(drive_loads.items()):
+        text = spare_reach.cell_text(library, "sky130_fd_sc_hd__" + kind)
+        found = spare_reach.tables(text, "rise_transition") + spare_reach.tables(text, "fall_transition")
+        derived = min(spare_reach.load_for_slew(table, clock_slew, slew_target) for table in found) * 1000.0
+        limits = [float(value) * 1000.0 for value in re.findall(r"max_capacitance\s*:\s*([\d.eE-]+)", text)]
+        if limits:
+            derived = min(derived, min(limits))
+        if abs(derived - load) > 0.1:
+            wrong.append(f"{kind} {load:.1f} fF, the Liberty gives {derived:.1f}")
+    check.report("spare drive loads", drive_loads and not wrong,
+                 f"{len(drive_loads)} register types at {slew_target} ns and a clock slew of {clock_slew} ns"
+                 + (f"; {wrong[0]}" if wrong else ""))
+
+    # Pin places in um, from the component and the pin's centre in its LEF macro
+    def pin_place(inst, pin):
+        c = components[inst]
+        w, h = sizes[c["master"]]
+        px, py = lef_pins[(c["master"], pin)]
+        dx, dy = TRANSFORMS[c["orient"]](px, py, w, h)
+        return c["x"] / dbu + dx, c["y"] / dbu + dy
+
+    net_of = {}
+    for net, terminals in design["nets"].items():
+        for terminal in terminals:
+            net_of[terminal] = net
+    wire_cap = float(settings["spare_wire_cap"])
+    detour = float(settings["spare_wire_detour"])
+    port_load = float(settings["spare_port_load"])
+    floor = float(settings["spare_reach_floor"])
     point_master = settings["spare_point_buffer"]
+    buffer_pin = pin_cap(point_master, "A")
     points = []
     for name, c in components.items():
         if re.match(r"spare_p\d+_", name) and "x" in c and c["master"] == point_master:
             points.append((c["x"] / dbu, c["y"] / dbu))
-    farthest = (0.0, None)
+    worst = None
+    registers = 0
+    unknown = []
     for name, c in components.items():
-        if name.startswith("spare_") or "x" not in c or not re.search(r"__(s?df|s?edf)", c["master"]):
+        match = re.search(r"__(s?e?df\w+)$", c["master"])
+        if name.startswith("spare_") or "x" not in c or not match or (name, "Q") not in net_of:
             continue
+        if match.group(1) not in drive_loads:
+            unknown.append(f"{name} ({match.group(1)})")
+            continue
+        registers += 1
+        places = [pin_place(name, "Q")]
+        load = 0.0
+        for inst, pin in design["nets"][net_of[(name, "Q")]]:
+            if inst == "PIN":
+                _, box = pin_box(design["pins"][pin], dbu)
+                places += [box[:2], box[2:]]
+                load += port_load
+            elif inst != name and inst in components:
+                places.append(pin_place(inst, pin))
+                load += pin_cap(components[inst]["master"], pin)
+        load += wire_cap * (max(x for x, _ in places) - min(x for x, _ in places)
+                            + max(y for _, y in places) - min(y for _, y in places))
+        reach = max(floor, (drive_loads[match.group(1)] - load - buffer_pin) / (wire_cap * detour))
         x, y = c["x"] / dbu, c["y"] / dbu
         distance = min((abs(x - px) + abs(y - py) for px, py in points), default=float("inf"))
-        if distance > farthest[0]:
-            farthest = (distance, name)
+        if worst is None or distance - reach > worst[0]:
+            worst = (distance - reach, name, distance, reach)
     # The legalizer moves registers and buffers after the cover is made, by a few rows at most.
-    check.report("spare buffers", points and farthest[0] <= point_reach + 20.0,
-                 f"{len(points)} buffers at {len(points) // int(settings['spare_point_buffers'])} points, farthest register {farthest[1]} {farthest[0]:.0f} um from one, "
-                 f"limit {point_reach:.0f} um and 20 um of legalization")
+    excess, register, distance, reach = worst if worst else (float("inf"), "none", 0.0, 0.0)
+    check.report("spare buffers", points and not unknown and excess <= 20.0,
+                 f"{len(points)} buffers at {len(points) // int(settings['spare_point_buffers'])} points for "
+                 f"{registers} registers, worst {register} {distance:.0f} um from one with a reach of "
+                 f"{reach:.0f} um, allowed 20 um of legalization beyond it"
+                 + (f"; no drive load for {unknown[0]}" if unknown else ""))
 
     print(f"{check.failures} failed")
     return 1 if check.failures else 0

@@ -25,12 +25,16 @@ spare_insert $spare_clusters $spare_cells $spare_tie $spare_row_width
 scan_stitch_chains $scan_chain_count $lockup_master $scan_out_buffer $scan_column_width \
     $out_dir/scan_chains.txt
 
-# Spare buffer points
-spare_points $spare_point_reach $spare_point_buffer $spare_point_buffers $spare_tie
-
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Spare buffer points
+# The points follow the repair, which sizes the registers and buffers their long nets, and the
+# legalizer, so that each reach is taken from the drive, load and place that the layout keeps.
+spare_points $spare_drive_loads $spare_wire_cap $spare_wire_detour $spare_port_load $spare_reach_floor \
+    $spare_point_buffer $spare_point_buffers $spare_tie $out_dir/spare_reach.txt
 detailed_placement
 optimize_mirroring
 check_placement

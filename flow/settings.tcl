@@ -102,13 +102,31 @@ set overflow_boxes {
     {400 407 550 539} {750 462 800 849} {1100 490 1300 856} {1450 331 1650 849}
 }
 set spare_clear 10.0
-# Spare buffers at points so that every register lies within spare_point_reach of one
-# (Manhattan). A drive-1 scan flop with no other load drives about 100 um within 0.45 ns at ss,
-# and a buf_4's 460 um then reach a cluster. A register that already drives a long net reaches
-# less, and the patch's wiring estimate then refuses the tap. Release 1.1 needed two weak nets
-# buffered beside one point, so each point holds two. Being three cells, they may stand in the
-# overflow boxes.
-set spare_point_reach 110.0
+# Spare buffers at points so that every register lies within its own reach of one (Manhattan).
+# A register's reach is the distance over which its Q can still drive a wire to a point's buf_4
+# within 0.45 ns at ss, the metal stage's slew target. Its drive load is the largest load at which
+# the Q slew stays within the target at a clock slew of 0.3 ns, the load_fF column of
+#   flow/spare_reach.py --liberty $slow_lib --slew 0.45 --input-slew 0.3 --wire-cap 0.2 --load-cap 0
+# From that load come the Liberty capacitance of its load pins, 10 fF for an output port (as the
+# constraints load them), 0.2 fF a um of its net's half perimeter and the buf_4's input, and the
+# rest is wire at 1.2 times the distance, as the metal stage routes it. A sedfxtp_1 with two loads
+# of 2.5 fF and 40 um of net reaches (29.9 - 5 - 8 - 2.4) / (0.2 x 1.2) = 60 um. The metal stage
+# taps no base net that cannot take 60 um more wire, which is 50 um of distance, so no reach is
+# taken below that. Release 1.1 needed two weak nets buffered beside one point, so each point
+# holds two buffers. Being three cells, they may stand in the overflow boxes.
+set spare_drive_loads {
+    dfrtp_1 31.9 dfrtp_2 58.0 dfrtp_4 94.1
+    dfxtp_1 29.8 dfxtp_2 55.8 dfxtp_4 98.7
+    sdfrtp_1 33.2 sdfrtp_2 58.9 sdfrtp_4 98.7
+    sdfxtp_1 29.6 sdfxtp_2 56.3 sdfxtp_4 98.3
+    sedfxtp_1 29.9 sedfxtp_2 54.4 sedfxtp_4 88.0
+}
+set spare_slew_target 0.45
+set spare_clock_slew 0.3
+set spare_wire_cap 0.2
+set spare_wire_detour 1.2
+set spare_port_load 10.0
+set spare_reach_floor 50.0
 set spare_point_buffer sky130_fd_sc_hd__buf_4
 set spare_point_buffers 2
 

@@ -77,6 +77,32 @@ def output_pins(text):
     return found
 
 
+def pin_capacitances(text):
+    """Input capacitance in fF of every pin and bus of a Liberty's cells in pF, by (cell, pin), the
+    largest of its plain, rise and fall figures."""
+    found = {}
+    stack = []
+    group = re.compile(r'\s*(\w+)\s*\((.*)\)\s*\{')
+    attribute = re.compile(r"\s*(?:rise_|fall_)?capacitance\s*:\s*([-\d.eE]+)")
+    for line in text.splitlines():
+        opens = line.count("{")
+        if opens:
+            match = group.match(line)
+            stack.append((match.group(1), match.group(2).strip().strip('"')) if match else ("", ""))
+            stack += [("", "")] * (opens - 1)
+        else:
+            match = attribute.match(line)
+            if match and stack and stack[-1][0] in ("pin", "bus"):
+                cells = [name for kind, name in stack if kind == "cell"]
+                if cells:
+                    key = (cells[-1], stack[-1][1])
+                    found[key] = max(found.get(key, 0.0), float(match.group(1)) * 1000.0)
+        for _ in range(line.count("}")):
+            if stack:
+                stack.pop()
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True, help="slow-corner Liberty of the cells")

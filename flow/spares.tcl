@@ -128,41 +128,106 @@ proc spare_nearest {nets x y} {
 
 # Spare buffers beside the registers
 # A change that reads an x1 register or a weak base net far from a cluster needs a buffer at the
-# driver's end, so a few buffers stand at points chosen so that every register lies within reach
-# of one. The points come from a greedy cover of the register places (the farthest register
+# driver's end, so a few buffers stand at points chosen so that every register lies within its
+# own reach of one. A register's reach is the wire that its Q can still drive to a point's buffer
+# within the slew target: its drive load less what its net already loads it with (pin
+# capacitance of the loads, the output ports' load and the net's half perimeter of wire) and the
+# buffer's input, at the wire capacitance and detour, and never less than the floor. The points
+# come from a greedy cover of the register places (the register farthest beyond its own reach
 # becomes the next point), which is repeatable and needs no list in the settings.
-proc spare_points {reach buffer_master buffer_count tie_master} {
+proc spare_points {drive_loads wire_cap detour port_load floor buffer_master buffer_count tie_master report} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set places {}
+
+    # Reach of every register
+    # Liberty capacitances are in pF.
+    set buffer_pin [expr {1000.0 * [spare_pin_capacitance $buffer_master A]}]
+    set pin_loads {}
+    set names {}
+    set xs {}
+    set ys {}
+    set reaches {}
+    set file [open $report w]
+    puts $file [format "%-60s %-10s %8s %8s %4s %8s %8s %8s %8s" register master x_um y_um pins wire_um load_fF \
+        drive_fF reach_um]
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} continue
-        if {![regexp {__s?e?df} [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        lappend places [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-    }
-    set count [expr {[llength $places] / 2}]
-    set nearest [lrepeat $count 1e9]
-    set points {}
-    set next 0
-    while {1} {
-        set point_x [lindex $places [expr {2 * $next}]]
-        set point_y [lindex $places [expr {2 * $next + 1}]]
-        lappend points $point_x $point_y
-        set farthest 0.0
-        for {set index 0} {$index < $count} {incr index} {
-            set distance [expr {abs([lindex $places [expr {2 * $index}]] - $point_x) \
-                + abs([lindex $places [expr {2 * $index + 1}]] - $point_y)}]
-            if {$distance < [lindex $nearest $index]} {
-                lset nearest $index $distance
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(s?e?df\w+)$} $master -> kind]} continue
+        if {![dict exists $drive_loads $kind]} {
+            error "spares: no drive load for register [$inst getName] ($kind)"
+        }
+        set output [$inst findITerm Q]
+        if {$output eq "NULL"} continue
+        lassign [$output getAvgXY] found x_low y_low
+        set x_high $x_low
+        set y_high $y_low
+        set load 0.0
+        set pins 0
+        set net [$output getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $output} continue
+                set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+                if {![dict exists $pin_loads $key]} {
+                    dict set pin_loads $key [expr {1000.0 * [spare_pin_capacitance {*}[split $key /]]}]
+                }
+                set load [expr {$load + [dict get $pin_loads $key]}]
+                lassign [$iterm getAvgXY] found load_x load_y
+                set x_low [expr {min($x_low, $load_x)}]
+                set x_high [expr {max($x_high, $load_x)}]
+                set y_low [expr {min($y_low, $load_y)}]
+                set y_high [expr {max($y_high, $load_y)}]
+                incr pins
             }
-            if {[lindex $nearest $index] > $farthest} {
-                set farthest [lindex $nearest $index]
-                set next $index
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set x_low [expr {min($x_low, [$box xMin])}]
+                set x_high [expr {max($x_high, [$box xMax])}]
+                set y_low [expr {min($y_low, [$box yMin])}]
+                set y_high [expr {max($y_high, [$box yMax])}]
+                set load [expr {$load + $port_load}]
+                incr pins
             }
         }
-        if {$farthest <= $reach} break
+        set wire [expr {($x_high - $x_low + $y_high - $y_low) / double($dbu)}]
+        set load [expr {$load + $wire * $wire_cap}]
+        set drive [dict get $drive_loads $kind]
+        set reach [expr {max($floor, ($drive - $load - $buffer_pin) / ($wire_cap * $detour))}]
+        lassign [$inst getLocation] x y
+        lappend names [$inst getName]
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+        lappend reaches $reach
+        puts $file [format "%-60s %-10s %8.1f %8.1f %4d %8.1f %8.1f %8.1f %8.1f" [$inst getName] $kind \
+            [lindex $xs end] [lindex $ys end] $pins $wire $load $drive $reach]
+    }
+    close $file
+
+    # Greedy cover, starting from the register of the shortest reach
+    set count [llength $names]
+    set nearest [lrepeat $count 1e9]
+    set next [lsearch -exact $reaches [tcl::mathfunc::min {*}$reaches]]
+    set points {}
+    while {1} {
+        set point_x [lindex $xs $next]
+        set point_y [lindex $ys $next]
+        lappend points $point_x $point_y
+        set worst 0.0
+        set updated {}
+        set index 0
+        foreach x $xs y $ys reach $reaches distance $nearest {
+            set distance [expr {min($distance, abs($x - $point_x) + abs($y - $point_y))}]
+            lappend updated $distance
+            if {$distance - $reach > $worst} {
+                set worst [expr {$distance - $reach}]
+                set next $index
+            }
+            incr index
+        }
+        set nearest $updated
+        if {$worst <= 0.0} break
     }
 
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -193,5 +258,15 @@ proc spare_points {reach buffer_master buffer_count tie_master} {
         $low setDoNotTouch 1
         incr index
     }
-    puts [format "spares: %d points of %d buffers, every register within %.0f um of one" $index $buffer_count $reach]
+    set floored [llength [lsearch -all -exact -real $reaches $floor]]
+    puts [format "spares: %d points of %d buffers for %d registers, reaches %.0f to %.0f um, %d at the floor" \
+        $index $buffer_count $count [tcl::mathfunc::min {*}$reaches] [tcl::mathfunc::max {*}$reaches] $floored]
+}
+
+proc spare_pin_capacitance {master pin} {
+    set found [get_lib_pins -quiet $master/$pin]
+    if {[llength $found] == 0} {
+        error "spares: no Liberty pin $master/$pin"
+    }
+    get_property [lindex $found 0] capacitance
 }

@@ -14,6 +14,7 @@ LEFS = [os.path.join(PLATFORM, "sky130_fd_sc_hd.tlef"), os.path.join(PLATFORM, "
         os.path.join(BUILD, "kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
         os.path.join(BUILD, "kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef")]
 PLACED = os.path.join(BUILD, "place/sumbawa_cal.def")
+SETTINGS = os.path.join(ROOT, "flow/settings.tcl")
 
 
 def unturned_state_macro(text):
@@ -64,20 +65,41 @@ def spare_flop_off_chain(text):
     return text[:start] + "\n    - ".join(records) + text[end:]
 
 
+def register_out_of_reach(text):
+    # A drive-1 register reaches less than 120 um even on a net of its own, so the first sedfxtp_1
+    # moves to the place of the die farthest from every spare buffer, which must be 150 um or more.
+    buffers = [(int(x), int(y)) for x, y in
+               re.findall(r"^ *- spare_p\d+_buf_\d+_\d+ \S+ \+ PLACED \( (\d+) (\d+) \)", text, re.M)]
+    width, height = (int(v) for v in re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups())
+    spots = [(x, y) for x in range(0, width, 25000) for y in range(0, height, 25000)]
+    far = max(spots, key=lambda spot: min(abs(spot[0] - x) + abs(spot[1] - y) for x, y in buffers))
+    if not buffers or min(abs(far[0] - x) + abs(far[1] - y) for x, y in buffers) < 150000:
+        raise SystemExit("no place of the die 150 um from every spare buffer")
+    return re.sub(r"^( *- (?!spare_)\S+ sky130_fd_sc_hd__sedfxtp_1 \+ PLACED \( )\d+ \d+", rf"\g<1>{far[0]} {far[1]}",
+                  text, count=1, flags=re.M)
+
+
+def wrong_drive_load(text):
+    # The drive load of sedfxtp_1 is 10 fF above what the Liberty gives.
+    return re.sub(r"\bsedfxtp_1 ([\d.]+)", lambda match: "sedfxtp_1 %.1f" % (float(match.group(1)) + 10), text, count=1)
+
+
+# Each case breaks the placed DEF or the settings, and names the line that must fail.
 CASES = [
-    ("die of the first full pass", earlier_outline, "FAIL die"),
-    ("unturned state macro", unturned_state_macro, "FAIL state row"),
-    ("bus pin on the wrong edge", north_bus_pin, "FAIL pins radar-cube input"),
-    ("broken scan chain", broken_chain, "FAIL scan chains"),
-    ("cluster of spare cells left out", missing_cluster, "FAIL spares"),
-    ("spare flop off its chain", spare_flop_off_chain, "on no scan chain"),
-    ("spare buffers left out", missing_buffers, "FAIL spare buffers"),
+    ("die of the first full pass", earlier_outline, None, "FAIL die"),
+    ("unturned state macro", unturned_state_macro, None, "FAIL state row"),
+    ("bus pin on the wrong edge", north_bus_pin, None, "FAIL pins radar-cube input"),
+    ("broken scan chain", broken_chain, None, "FAIL scan chains"),
+    ("cluster of spare cells left out", missing_cluster, None, "FAIL spares"),
+    ("spare flop off its chain", spare_flop_off_chain, None, "on no scan chain"),
+    ("spare buffers left out", missing_buffers, None, "FAIL spare buffers"),
+    ("register out of its reach", register_out_of_reach, None, "FAIL spare buffers"),
+    ("drive load not the Liberty's", None, wrong_drive_load, "FAIL spare drive loads"),
 ]
 
 
-def run(def_file):
-    command = [sys.executable, os.path.join(ROOT, "flow/check_floorplan.py"), def_file,
-               "--settings", os.path.join(ROOT, "flow/settings.tcl")]
+def run(def_file, settings):
+    command = [sys.executable, os.path.join(ROOT, "flow/check_floorplan.py"), def_file, "--settings", settings]
     for lef in LEFS:
         command += ["--lef", lef]
     return subprocess.run(command, capture_output=True, text=True)
@@ -86,15 +108,22 @@ def run(def_file):
 def main():
     with open(PLACED) as source:
         placed = source.read()
+    with open(SETTINGS) as source:
+        settings = source.read()
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for title, mutate, expected in CASES:
-            text = mutate(placed)
+        for title, mutate_def, mutate_settings, expected in CASES:
+            text = mutate_def(placed) if mutate_def else placed
+            settings_text = mutate_settings(settings) if mutate_settings else settings
             path = os.path.join(folder, "bad.def")
             with open(path, "w") as bad:
                 bad.write(text)
-            result = run(path)
-            if text != placed and result.returncode == 1 and expected in result.stdout:
+            settings_path = os.path.join(folder, "settings.tcl")
+            with open(settings_path, "w") as bad:
+                bad.write(settings_text)
+            result = run(path, settings_path)
+            changed = text != placed or settings_text != settings
+            if changed and result.returncode == 1 and expected in result.stdout:
                 passed += 1
                 print(f"ok: {title} gives '{expected}'")
             else:
