@@ -16,7 +16,7 @@ import spare_reach  # noqa: E402
 
 CELL_PREFIX = "sky130_fd_sc_hd__"
 DEFAULT_SPARES = ["nand2_2", "nor2_2", "inv_2", "a21oi_2", "o21ai_2", "a22oi_2", "mux2_2", "xor2_2",
-                  "nand3_2", "nor3_2", "dfrtp_2", "buf_8", "conb_1"]
+                  "nand3_2", "nor3_2", "sdfrtp_2", "buf_8", "conb_1"]
 
 
 # Liberty
@@ -1266,6 +1266,12 @@ def source_label(source, names):
     return "%s/%s" % (source["instance"], source["pin"])
 
 
+def scan_pins(kind):
+    """Scan pins of a spare flop type, held at 0 in these netlists as scan_en holds them in function.
+    In the layout the flop keeps its place in the scan chain."""
+    return [("SCD", "1'b0"), ("SCE", "1'b0")] if re.search(r"__s\w*df", kind) else []
+
+
 def write_patch_netlist(patch, path):
     """The patch alone, its boundary nets named INSTANCE/PIN or by port, its outputs by sink."""
     names = {gate["name"]: gate["name"] + "_" + gate["output"] for gate in patch["gates"]}
@@ -1286,7 +1292,7 @@ def write_patch_netlist(patch, path):
         clock = label(register["clock"])
         reset = label(register["reset"]) if register["reset"] else "1'b1"
         pins = [("CLK", clock), ("D", label(register["d"])), ("RESET_B", reset), ("Q", register["name"] + "/Q")]
-        instances.append((register["type"], register["name"], pins))
+        instances.append((register["type"], register["name"], pins + scan_pins(register["type"])))
     for sink in patch["sinks"]:
         net = "%s/%s" % (sink["instance"], sink["pin"])
         outputs.append((net, label(sink["source"])))
@@ -1368,6 +1374,8 @@ def splice(base_path, patch, cells, out_path, swap=None):
             ("RESET_B", [reset]),
             ("Q", [names[register["name"]]]),
         ])
+        for pin, value in scan_pins(register["type"]):
+            pins[pin] = [value]
         netlist.instances[register["name"]] = (register["type"], pins)
     for sink in patch["sinks"]:
         pins = netlist.instances[sink["instance"]][1]

@@ -34,6 +34,9 @@ proc source_net {source} {
     lassign [split $source :] kind name
     switch $kind {
         new {
+            if {[dict exists $::kept_outputs $name]} {
+                return [dict get $::kept_outputs $name]
+            }
             set net [$::block findNet metal_$name]
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $::block metal_$name]
@@ -66,6 +69,19 @@ foreach gate $patch_gates {
     puts $report [format "%-12s %-10s %s" $id $type $spare]
 }
 close $report
+
+# A spare flop's output already drives the next flop of its scan chain, so a new register on it
+# keeps that net and its loads join it.
+set kept_outputs {}
+foreach gate $patch_gates {
+    lassign $gate id type pins
+    foreach {pin source} $pins {
+        set net [[[dict get $gate_cell $id] findITerm $pin] getNet]
+        if {$source eq "new:$id" && $net ne "NULL"} {
+            dict set kept_outputs $id $net
+        }
+    }
+}
 
 # A new register takes a spare flop, whose clock and reset come from the base: they must be those
 # of the register that the new netlist gives it, traced back through buffers and inverters.

@@ -16,12 +16,13 @@ PREFIX = "sky130_fd_sc_hd__"
 
 
 def read_def(path, wanted_nets):
-    """Component places (um) and masters, the pins of the nets that a wanted pin is on, and the
-    layers of those nets' wires."""
+    """Component places (um) and masters, the pins of the nets that a wanted pin is on, the layers
+    of those nets' wires, and the layers of the wires on each spare flop's output."""
     places = {}
     masters = {}
     nets = {}
     layers = collections.defaultdict(set)
+    spare_outputs = {}
     current = None
     section = None
     dbu = 1000
@@ -30,6 +31,9 @@ def read_def(path, wanted_nets):
     net_pins, net_layers, header = [], set(), False
 
     def finish(pins, found):
+        for inst, pin in pins:
+            if pin == "Q" and inst.startswith("spare_"):
+                spare_outputs[inst] = found
         if any(pin in wanted_nets for pin in pins):
             for pin in pins:
                 if pin in wanted_nets:
@@ -63,7 +67,7 @@ def read_def(path, wanted_nets):
                 header = "+" not in line and ";" not in line
             net_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", line))
     finish(net_pins, net_layers)
-    return places, masters, nets, layers
+    return places, masters, nets, layers, spare_outputs
 
 
 def distance(a, b):
@@ -367,14 +371,20 @@ def main():
         want(register["d"])
     for sink in patch["sinks"]:
         want(sink["source"])
-    places, masters, nets, layers = read_def(args.def_file, wanted)
+    places, masters, nets, layers, spare_outputs = read_def(args.def_file, wanted)
 
     # A tapped base net is routed anew with the change, so one with wires on the layers that the
-    # change must leave as they are is never tapped.
+    # change must leave as they are is never tapped. The same holds for the scan chain net on a
+    # spare flop's output, which a new register on that flop keeps.
     frozen = set(args.frozen)
     for pin, pins in list(nets.items()):
         if layers.get(tuple(pins), set()) & frozen:
             del nets[pin]
+    held = sorted(name for name, found in spare_outputs.items() if found & frozen)
+    blocked.update(held)
+    if held:
+        print("metal_patch: spare flops whose chain net has wires on %s are passed over: %s"
+              % (" ".join(sorted(frozen)), " ".join(held)))
 
     # Reach of every driver type, spares and the base's own drivers of tapped nets
     library = open(args.liberty).read()
