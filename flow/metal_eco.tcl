@@ -142,6 +142,7 @@ foreach gate $patch_gates {
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block ${cluster}_high]
                 set tie [$block findInst ${cluster}_tie]
+                $tie setDoNotTouch 0
                 [$tie findITerm HI] connect $net
             }
         } else {
