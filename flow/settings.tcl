@@ -78,10 +78,11 @@ set place_pad_sites 1
 
 # Spare cells
 # Clusters for functional changes in metal only, about 1% of the cells. Each cluster holds gates
-# for small next-state and read-mux logic, flops with the core's reset, a strong buffer and the
-# tie cell that holds all their inputs. Centres are in um from the die origin, in every region
-# that holds logic: the band (x from 15 to 2,574 um, y from 496 to 862 um), the north pocket and
-# the four state gaps. None stands in the pass-through strip or in the boxes where global routing
+# for small next-state and read-mux logic, scan flops with the core's reset, a strong buffer and
+# the tie cell that holds all their inputs. The flops join the scan chains, so a register that a
+# change puts on one is scanned. Centres are in um from the die origin, in every region that
+# holds logic: the band (x from 15 to 2,574 um, y from 496 to 862 um), the north pocket and the
+# four state gaps. None stands in the pass-through strip or in the boxes where global routing
 # overflowed in r11, and any point of those regions lies within spare_reach of a centre.
 set spare_clusters {
     {120 620} {330 780} {650 620} {900 780} {1060 620} {1365 830}
@@ -91,7 +92,7 @@ set spare_clusters {
 }
 set spare_cells {
     nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 a22oi_2 2 mux2_2 2
-    xor2_2 1 nand3_2 1 nor3_2 1 dfrtp_2 2 buf_8 1
+    xor2_2 1 nand3_2 1 nor3_2 1 sdfrtp_2 2 buf_8 1
 }
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_reach 330.0
@@ -101,13 +102,31 @@ set overflow_boxes {
     {400 407 550 539} {750 462 800 849} {1100 490 1300 856} {1450 331 1650 849}
 }
 set spare_clear 10.0
-# Spare buffers at points so that every register lies within spare_point_reach of one
-# (Manhattan). A drive-1 scan flop with no other load drives about 100 um within 0.45 ns at ss,
-# and a buf_4's 460 um then reach a cluster. A register that already drives a long net reaches
-# less, and the patch's wiring estimate then refuses the tap. Release 1.1 needed two weak nets
-# buffered beside one point, so each point holds two. Being three cells, they may stand in the
-# overflow boxes.
-set spare_point_reach 110.0
+# Spare buffers at points so that every register lies within its own reach of one (Manhattan).
+# A register's reach is the distance over which its Q can still drive a wire to a point's buf_4
+# within 0.45 ns at ss, the metal stage's slew target. Its drive load is the largest load at which
+# the Q slew stays within the target at a clock slew of 0.3 ns, the load_fF column of
+#   flow/spare_reach.py --liberty $slow_lib --slew 0.45 --input-slew 0.3 --wire-cap 0.2 --load-cap 0
+# From that load come the Liberty capacitance of its load pins, 10 fF for an output port (as the
+# constraints load them), 0.2 fF a um of its net's half perimeter and the buf_4's input, and the
+# rest is wire at 1.2 times the distance, as the metal stage routes it. A sedfxtp_1 with two loads
+# of 2.5 fF and 40 um of net reaches (29.9 - 5 - 8 - 2.4) / (0.2 x 1.2) = 60 um. The metal stage
+# taps no base net that cannot take 60 um more wire, which is 50 um of distance, so no reach is
+# taken below that. Release 1.1 needed two weak nets buffered beside one point, so each point
+# holds two buffers. Being three cells, they may stand in the overflow boxes.
+set spare_drive_loads {
+    dfrtp_1 31.9 dfrtp_2 58.0 dfrtp_4 94.1
+    dfxtp_1 29.8 dfxtp_2 55.8 dfxtp_4 98.7
+    sdfrtp_1 33.2 sdfrtp_2 58.9 sdfrtp_4 98.7
+    sdfxtp_1 29.6 sdfxtp_2 56.3 sdfxtp_4 98.3
+    sedfxtp_1 29.9 sedfxtp_2 54.4 sedfxtp_4 88.0
+}
+set spare_slew_target 0.45
+set spare_clock_slew 0.3
+set spare_wire_cap 0.2
+set spare_wire_detour 1.2
+set spare_port_load 10.0
+set spare_reach_floor 50.0
 set spare_point_buffer sky130_fd_sc_hd__buf_4
 set spare_point_buffers 2
 
