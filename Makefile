@@ -148,6 +148,7 @@ runtimes:
 include tests/checks.mk
 include flow/backend.mk
 include flow/metal.mk
+include flow/power.mk
 
 # Worst setup paths of the functional modes at ss, on the sign-off's own extraction
 WORST_PATHS_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
