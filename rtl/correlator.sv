@@ -1,7 +1,8 @@
 // Correlator. Every sample is multiplied by the conjugate of both tone phasors, and the rounded
 // products are added into running sums per receiver, tone and I/Q. The sums of the 16 receivers sit
-// in a 16-deep shift register that advances once per sample, so a receiver's sum is at the head when
-// its next sample arrives. On the last instant of a chirp each new sum is also written to the store.
+// in 16 slots written in turn, one per sample, so the slot about to be written holds the sum of the
+// receiver whose next sample has arrived. On the last instant of a chirp each new sum is also
+// written to the store.
 module correlator (
     input  logic               clk,
     input  logic               rst_n,
@@ -138,33 +139,61 @@ module correlator (
   end
 
   // Accumulator stage
+  // Each slot takes a clock only when its receiver's sample arrives, one sample in 16.
   logic [95:0] sums [16];
+  logic [3:0]  slot;
   logic [95:0] head;
   logic [95:0] restart;
   logic [95:0] updated;
+  logic [95:0] newest;
+  logic [15:0] slot_clk;
+  logic        newest_clk;
 
-  assign head = sums[15];
+  assign head = sums[slot];
   assign restart = round_first ? 96'd0 : head;
   assign updated[23:0] = restart[23:0] + 24'(tone1_re);
   assign updated[47:24] = restart[47:24] + 24'(tone1_im);
   assign updated[71:48] = restart[71:48] + 24'(tone2_re);
   assign updated[95:72] = restart[95:72] + 24'(tone2_im);
 
-  // The sums take a clock only when a rounded product arrives.
-  logic sums_clk;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 4'd0;
+    end else if (round_valid) begin
+      slot <= slot + 4'd1;
+    end
+  end
 
-  clock_gate u_sums_gate (
+  for (genvar entry = 0; entry < 16; entry++) begin : slot_gate
+    logic        slot_en;
+    logic [95:0] sum;
+
+    assign slot_en = round_valid & (slot == 4'(entry));
+
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (slot_en),
+      .te   (scan_en),
+      .gclk (slot_clk[entry])
+    );
+
+    always_ff @(posedge slot_clk[entry]) begin
+      sum <= updated;
+    end
+
+    assign sums[entry] = sum;
+  end
+
+  // The newest sum goes to the store.
+  clock_gate u_newest_gate (
     .clk  (clk),
     .en   (round_valid),
     .te   (scan_en),
-    .gclk (sums_clk)
+    .gclk (newest_clk)
   );
 
-  always_ff @(posedge sums_clk) begin
-    sums[0] <= updated;
-    for (int entry = 1; entry < 16; entry++) begin
-      sums[entry] <= sums[entry - 1];
-    end
+  always_ff @(posedge newest_clk) begin
+    newest <= updated;
   end
 
   // Store write
@@ -182,6 +211,6 @@ module correlator (
     wr_addr <= round_addr;
   end
 
-  assign wr_data = sums[0];
+  assign wr_data = newest;
 
 endmodule
