@@ -12,15 +12,6 @@ synth = "build/synth/sumbawa_cal.v"
 def = "$layout/sumbawa_cal.def"
 gds = "$layout/sumbawa_cal.gds"
 
-# Release by a change in metal only
-# The final layout is the base layout with the change made on its spare cells and in its wiring
-# from met1 to met3, so the masks from met4 up stay those of the base.
-
-[frozen]
-start = "build/base/final/sumbawa_cal.def"
-keep = ["base_layers", "pins", "outline", "ports"]
-layers = ["met4", "via4", "met5"]
-
 # Modes, all from one routed database
 
 [[mode]]
@@ -176,3 +167,9 @@ read, HTRANS[0] (SEQ against NONSEQ) makes no difference, and no register is wid
 
 [power]
 workload = "test=workload"
+
+# Release 1.2 recovers a fifth of release 1.1's workload power (135.7 mW) by clock gating.
+
+[[goal]]
+figure = "power_mw"
+max = 108.5
