@@ -200,7 +200,7 @@ nand2_2, nor2_2, inv_2      4 each  next-state and decode logic
 a21oi_2, o21ai_2            2 each  and-or terms, enables
 a22oi_2, mux2_2             2 each  read multiplexers
 xor2_2, nand3_2, nor3_2     1 each  compares and wider decodes
-dfrtp_2                     2       flops with the core's asynchronous reset
+sdfrtp_2                    2       scan flops with the core's asynchronous reset
 buf_8                       1       a long ECO net, or a repeater
 conb_1                      1       holds every input of the cluster low
 ==========================  ======  ===========================================================
@@ -210,9 +210,10 @@ of a few bits with its read-back, takes about 20 gates and two flops, so the nea
 hold it, and the 17 clusters hold some 16 such changes. A spare flop's clock pin is on the cal_clk
 tree from the start and its reset pin on the net of the core reset nearest the cluster, so the
 tree builder balances it like any other sink and a change needs no new clock or reset wire. Its D
-input is tied low, so it holds 0. The gates and the tie cell are dont_touch for the repairs, the
-flops are left free for the tree builder, which makes them dfrtp_1. The spare flops are in no scan
-chain, so a register that a change adds is not scanned.
+input is tied low, so it holds 0. From release 1.2 the spare flops are scan flops stitched into
+the chains like any other register, so a register that a change adds is scanned, and the change
+keeps the flop's output net, which also feeds the next flop of its chain. No chain ends on a spare
+flop. The gates and the tie cell are dont_touch for the repairs.
 
 The clusters stand at these centres (um from the die origin): six in the west half of the band
 (120, 620), (330, 780), (650, 620), (900, 780), (1,060, 620) and (1,365, 830) above the
@@ -256,7 +257,13 @@ wires from drive-2 spares and left 75 pins over the limit (r13), and two further
 r12 base still left 9 and 11 nets over, because no buffer stood near the weak drivers. The base
 was therefore laid out again with spare buffer points: the placement stage covers the register
 places greedily (the register farthest from every point so far becomes the next point) until
-each register lies within 110 um of one, which gave 147 points of two buf_4 and a tie, 441 cells.
+each register lies within reach of one. In release 1.1 one reach of 110 um served all registers,
+which is short for a drive-1 register that already drives a long net. From release 1.2 each
+register has its own reach: the wire that its drive can still take within the slew budget, from
+the ss Liberty, after the pin loads and the estimated wire of its present net and a buf_4 input,
+at 0.2 fF a micron with a detour of 1.2, and never below 50 um. The placed 1.2 netlist gave
+reaches of 50 to 332 um, with 5,701 of its 12,195 registers at the floor, and 492 points of two
+buf_4 and a tie. The floorplan check recomputes every reach from the placed design.
 A long net of a change then starts at a point's buf_4 or a cluster's buf_8 next to its driver,
 and a net longer than one buffer reaches gets two in a row.
 
@@ -273,9 +280,17 @@ Clock trees
 -----------
 
 The ``cal_clk`` tree starts at the OR gate of the clock mux, in the pocket, and splits the sinks in
-halves by location nine times over, into 512 leaves of about 23 sinks each. Trunk buffers stand at
-the first, third, fifth and seventh halving and run on met4 and met5, with the first levels on met3
-and met4, and each half of the die branches part of the way toward the mux. ``dec_clk`` and
+halves by location seven times over, into 128 nodes. Trunk buffers stand at the first, third, fifth
+and seventh halving and run on met4 and met5, with the first levels on met3 and met4, and each half
+of the die branches part of the way toward the mux. The sinks are the registers themselves, also
+those behind a clock gate of the RTL. Within each group of four nodes the registers of each gated
+bank, and the ungated ones, are halved again into leaves of at most 16 sinks within 200 um. A leaf
+of a bank is driven by a copy of the bank's clock gate, with the gate's enable and test enable, and
+a leaf of ungated registers by a clock buffer, so that every register sees one cell below the
+trunk and a closed gate stops its leaf net too. Each leaf driver is sized so that its latest sink
+comes nearest the latest of its node (a leaf of two sinks takes an sdlclkp_1, a full one an
+sdlclkp_4), and then the trunk drivers at the fifth and seventh halving are sized to even out the
+nodes. ``dec_clk`` and
 ``gd_clk`` each get a driver fed from the trunk nearest their pin, sized so that the pin's arrival
 comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns at ss in r11).
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
@@ -309,6 +324,65 @@ middle. The met4 straps and the rails add to that where they carry the state row
 the nearest met5 strap. Sign-off measured 18.1 mV (1.01%) on each rail in r11, worst at state
 SRAM 2, 8.9 mV inside the block's share. The 4 mW assumed for each SRAM makes these figures
 estimates.
+
+Power
+=====
+
+The workload run of the testbench (five frames at the func_a period) draws 135.7 mW in release 1.1
+(r14): 103.7 mW in the cells and SRAM views, and the 32 mW that the specification assumes for the
+eight SRAMs. Most of it goes to clocking registers that keep their value. Release 1.1 has no
+functional clock gating, so 8,544 of its 12,095 registers are enable flops that take the clock in
+every cycle and feed their own output back.
+
+Release 1.2 gates the register banks below, each with the kit's integrated clock gate (sdlclkp)
+behind the ``clock_gate`` wrapper. A gate opens only in the cycles in which its bank loads, so the
+gated registers become plain flops. The gate's test enable is ``scan_en``, so in shift every flop
+takes every clock. The share of cycles with the enable high was counted in the workload run of
+the RTL (``make gate_duty``, 23,703 cal_clk cycles), and the r14 figures are the power of each
+bank's registers in r14's sign-off power table (``make power_tables``).
+
+=================================  =====  ==================================  ======  ==============
+Bank (instances)                   Bits   Enable                              Duty    r14 (mW)
+=================================  =====  ==================================  ======  ==============
+u_corr slot 0 to 15                1,536  sample of the slot's receiver       5.4%    8.6
+u_corr newest sum                  96     any sample                          86.4%
+u_desp sums                        896    read data from the store            10.8%   12.0
+u_desp first and second rows,      2,324  end of a pass, hand-over            0.3%
+held rows, index and weight
+u_rls lanes (16 banks per lane)    1,629  the lane's schedule step            2.7 to  6.2
+                                                                              8.1%
+u_rls write record, u_state        560    a state write, a snapshot, an       8.1 to  2.2
+snapshot, SRAM read data                  SRAM read                           10.8%
+u_pub records and delays           1,392  a write to the entry                0.3%    5.2
+=================================  =====  ==================================  ======  ==============
+
+By their duty these banks should give back about 30 mW of the 34 mW that their registers draw.
+The gates themselves and the clock tree's leaves cost some of it back, and the leaf nets behind a
+closed gate stop switching, which saves some of the tree's 23 mW.
+
+The correlator's sums were a 16-deep shift register that advanced on every sample, so a gate
+on it would be open 86% of the time. They are 16 slots written in turn instead, selected by a
+slot counter, and each slot takes one sample in 16. Only the newest sum, which the store writes
+at the end of a chirp, is clocked on every sample.
+
+Left ungated:
+
+- The pipeline registers of the correlator, the despreader's squarer, the CORDIC and the sample
+  intake load on nearly every cycle of a frame.
+- The pass-through ranks load on every rc_clk cycle by design, and the east pins show their
+  outputs in every cycle, so a gate would change what ``rc_out`` shows in an idle cycle.
+- The gd port register clears from its own reset copy, and the AHB registers run on hclk.
+- Registers of fewer than 16 bits, whose gate would cost about as much as it saves (270 enable
+  flops remain, among them the lanes' ``p12_late``, whose clamp synthesis reads as an enable).
+
+The SRAM ports are selected only on an access, as in every release (csb0 follows the request, and
+port 1 is deselected). Their Liberty gives the clock pin the same energy whether the port is
+selected or not (27.6 pJ a cycle for the 512x32 macro, 19.2 pJ for the 256x32), so the sign-off's
+power counts no saving for it: by the Liberty, selecting on access saves 0% against a port
+selected in every cycle. The 4 mW allowed for each SRAM stays as the specification gives it.
+
+Release 1.2's target is a workload power of at most 108.5 mW, 20% below r14, with the SRAM
+allowance unchanged. The sign-off configuration carries it as a goal on ``power_mw``.
 
 Sizing
 ======
