@@ -17,3 +17,35 @@ simulator_version = $(shell $(SIMULATOR) --version)
 
 # Verilog netlist of a layout database: NETLIST_DB and NETLIST_OUT come from the environment
 netlist_step = $(LAYOUT) -no_splash -threads $(CHECK_THREADS) -exit $(1)
+
+# Equivalence of the RTL with a release's RTL, unit by unit, with the release's RTL read from the
+# repository's history
+RELEASE_COMMIT ?= b485d1c
+RELEASE_EQUIV := $(BUILD)/release_equiv
+
+.PHONY: release_equiv release_equiv_selftest
+
+# $(1) folder for the release's RTL
+define release_rtl
+	@rm -rf $(1) && mkdir -p $(1)
+	@files=$$(git ls-tree --name-only $(RELEASE_COMMIT) $(RTL_DIR)/) && [ -n "$$files" ] \
+		|| { echo "release_equiv: no RTL at $(RELEASE_COMMIT)"; exit 1; }; \
+	for file in $$files; do git show $(RELEASE_COMMIT):$$file > $(1)/$$(basename $$file) || exit 1; done
+endef
+
+release_equiv: $(KIT_VIEWS)
+	$(call release_rtl,$(RELEASE_EQUIV)/release_rtl)
+	tools/release_equiv.sh $(RELEASE_EQUIV)/run $(RELEASE_EQUIV)/release_rtl $(KIT) $(RTL)
+
+# The present RTL with the enable of the despreader's row buffer gate inverted must fail there.
+release_equiv_selftest: $(KIT_VIEWS)
+	$(call release_rtl,$(RELEASE_EQUIV)/release_rtl)
+	@rm -rf $(RELEASE_EQUIV)/bad_rtl && mkdir -p $(RELEASE_EQUIV)/bad_rtl && cp $(RTL) $(RELEASE_EQUIV)/bad_rtl/
+	@sed -i 's/\.en   (move),/.en   (~move),/' $(RELEASE_EQUIV)/bad_rtl/despreader.sv
+	@grep -q "(~move)" $(RELEASE_EQUIV)/bad_rtl/despreader.sv \
+		|| { echo "release_equiv_selftest: no enable to invert"; exit 1; }
+	@if tools/release_equiv.sh $(RELEASE_EQUIV)/bad $(RELEASE_EQUIV)/release_rtl $(KIT) \
+		$(RELEASE_EQUIV)/bad_rtl/*.sv; then echo "release_equiv_selftest: the inverted enable was proved"; exit 1; fi
+	@grep -q "despreader *NOT-EQUIVALENT" $(RELEASE_EQUIV)/bad/summary.txt \
+		|| { echo "release_equiv_selftest: the despreader did not fail with a difference"; exit 1; }
+	@echo "release_equiv_selftest: the inverted enable fails as it must"
