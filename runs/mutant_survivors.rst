@@ -52,19 +52,11 @@ The mutant sits in the last CORDIC stage, where ``y[15]`` is read only by ``y[i]
 depends on bit 20 alone, so a stuck bit 10 changes nothing, and sign-off's own proof was left
 undecided on the whole design. We proved it on the module with ``tools/mutants/prove.sh``, case
 ``cordic_y10``: the mutated ``publish_cordic`` is synthesized, and its netlist is proved from the
-first cycle against the original RTL and against the mutant's RTL. Log excerpt of the equivalence
-check::
-
-   original: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-             with registers free (not paired one to one), assuming coarse_cells: true
-   mutant:   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-             with registers free (not paired one to one), assuming coarse_cells: true
-
-Registers are not paired one to one because synthesis drops the bits of ``y[15]`` that only feed
-the sign test. The same job refuses case ``cordic_y20``, which sticks the sign bit itself::
-
-   original: diagnosis: suspect: turn[16][1]$_DFF_P_ (sky130_fd_sc_hd__dfxtp_1) net at its data
-   original: Verdict: NOT-EQUIVALENT (exit 1)
+first cycle against the original RTL and against the mutant's RTL. Both proofs pass. Registers
+are not paired one to one in them, because synthesis drops the bits of ``y[15]`` that only feed
+the sign test. The same job refuses case ``cordic_y20``, which sticks the sign bit itself, and
+points at bit 1 of ``turn[16]``. The equivalence tool's verdict lines are kept with the tool
+notes, in ``tools/logs/equivalence_excerpts.rst``.
 
 Clock mux reset synchronizer (9)
 ================================
@@ -86,9 +78,9 @@ mutant (``test=reset_cal`` with seed 1 on the draw's mutated design).
 
 A proof was tried on ``cal_clock_mux`` alone, inside a wrapper that can only make resets of at
 least 18 clk_sa and then 12 clk_sb edges. The wrapper around the original passed against its own
-netlist, but the mutant ended with no answer (exit 2, "no relation between the registers was
-found"), also when registers without a reset could take any value after it. That attempt is not a
-proof and is not kept. The survivor stays in the draw.
+netlist, but the mutant ended with no answer (exit 2), because no relation was found between the
+registers of the two, also when registers without a reset could take any value after it. That
+attempt is not a proof and is not kept. The survivor stays in the draw.
 
 Result
 ======

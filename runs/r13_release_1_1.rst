@@ -89,11 +89,13 @@ fill included), pins, outline and ports, and found met4, via4 and met5 unchanged
    PASS  frozen       7 of 7 items passed, 316 s
    cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 42
 
-The equivalence job proved the changed netlist equal to the new RTL, and refused the patch with
+The equivalence check proved the changed netlist equal to the new RTL, and refused the patch with
 two pins of one gate swapped::
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
    metal_equiv: the patch with swapped pins fails as it must
+
+The equivalence tool's verdict lines are kept with the tool notes, in
+``tools/logs/equivalence_excerpts.rst``.
 
 .. image:: img/r13_change.png
    :width: 720
