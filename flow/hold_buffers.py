@@ -373,9 +373,12 @@ class Design:
             frontier = following
         return found
 
+    def gates_on(self, path):
+        return {self.drivers[net][0] for net in path[1:] if self.cell(self.drivers[net][0]).kind == "gate"}
+
     def levels(self, launches, captures):
-        """Cells from the scan clock to the launch and to the capture clock pin, and the cells that both
-        paths share, for each pair under the scan clock."""
+        """Cells from the scan clock to the launch and to the capture clock pin, the cells that both paths
+        share, and whether clock gates lie on one path only, for each pair under the scan clock."""
         found = []
         for launch in launches:
             for capture in captures:
@@ -387,7 +390,10 @@ class Design:
                 shared = 0
                 while shared < min(len(first), len(second)) and first[shared] == second[shared]:
                     shared += 1
-                found.append((len(first) - 1, len(second) - 1, shared - 1))
+                apart = (bool(self.gates_on(first) - self.gates_on(second)),
+                         bool(self.gates_on(second) - self.gates_on(first)))
+                gates = "both sides" if all(apart) else "one side" if any(apart) else "shared"
+                found.append((len(first) - 1, len(second) - 1, shared - 1, gates))
         return found
 
     def chains(self):
@@ -458,7 +464,8 @@ class Chain:
 
     @property
     def key(self):
-        return self.cause, self.capture_pins, self.capture_clocks, self.launch
+        gates = ", ".join(sorted({level[3] for level in self.levels}))
+        return self.cause, self.capture_pins, self.capture_clocks, self.launch, gates
 
 
 # Tables
@@ -540,7 +547,8 @@ def report(run, earlier):
     suffix = f" {earlier.label}" if earlier else ""
     empty = {"chains": 0, "cells": 0, "area": 0.0, "watts": 0.0, "levels": []}
 
-    header = ["Cause", "Capture pin", "Capture clock", "Launch", "Levels", "Chains"] + figure_header(run)
+    header = ["Cause", "Capture pin", "Capture clock", "Launch", "Gates apart", "Levels", "Chains"]
+    header += figure_header(run)
     figures = class_figures(run)
     before = class_figures(earlier) if earlier else {}
     if earlier:
@@ -554,14 +562,17 @@ def report(run, earlier):
             line += [f"{old['chains']:,}"] + figure_columns(old, earlier)
         rows.append(line)
     total = summed(figures.values())
-    line = ["All hold cells", "", "", "", "", f"{total['chains']:,}"] + figure_columns(total, run)
+    line = ["All hold cells", "", "", "", "", "", f"{total['chains']:,}"] + figure_columns(total, run)
     if earlier:
         old = summed(before.values())
         line += [f"{old['chains']:,}"] + figure_columns(old, earlier)
     rows.append(line)
+    scan_clock = run.design.scan_clock
     text = ["Hold cells by cause", "",
-            f"Levels: cells from {run.design.scan_clock} to the launch clock pin / to the capture clock pin / "
-            "shared by both paths", "", render(header, rows), ""]
+            f"Gates apart: clock gates on one {scan_clock} path only, to the launch or the capture register, on "
+            "one side or both (shared: none)",
+            f"Levels: cells from {scan_clock} to the launch clock pin / to the capture clock pin / shared by both "
+            "paths", "", render(header, rows), ""]
 
     header = ["Kind"] + figure_header(run)
     figures = repair_figures(run)
@@ -586,11 +597,12 @@ def listed(names, shown=4):
 
 
 def chain_lines(chains):
-    lines = ["head\tcells\tcause\tlaunch\tcapture\tlevels\tlaunch points\tcapture pins"]
+    lines = ["head\tcells\tcause\tlaunch\tcapture\tgates apart\tlevels\tlaunch points\tcapture pins"]
     for chain in chains:
         captures = ", ".join(sorted({f"{point.label} {point.domain}" for point in chain.captures}))
         lines.append("\t".join([chain.head, str(len(chain.members)), chain.cause, chain.launch, captures,
-                                levels_text(chain.levels), listed(point.where for point in chain.launches),
+                                chain.key[-1], levels_text(chain.levels),
+                                listed(point.where for point in chain.launches),
                                 listed(point.where for point in chain.captures)]))
     return "\n".join(lines) + "\n"
 

@@ -12,9 +12,9 @@ LIBERTY = [os.path.join(KIT, "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.
            os.path.join(KIT, "sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib")]
 CLOCKS = ["clk_sa", "clk_sb", "hclk", "scan_clk"]
 
-# The cal_clk mux with scan_clk folded in, a trunk and two leaves; hclk behind its scan mux. Hold
-# chains: a scan hop between the leaves, an hclk register into a cal_clk D, an input port, an SRAM
-# address and an output port.
+# The cal_clk mux with scan_clk folded in, a trunk and two leaves, one of them behind a bank gate;
+# hclk behind its scan mux. Hold chains: a scan hop into the gated bank, an hclk register into a
+# cal_clk D, an input port, an SRAM address and an output port.
 NETLIST = r"""module sample (clk_sa, clk_sb, hclk, scan_clk, scan_mode, haddr, gd_valid);
  input clk_sa;
  input clk_sb;
@@ -32,10 +32,11 @@ NETLIST = r"""module sample (clk_sa, clk_sb, hclk, scan_clk, scan_mode, haddr, g
  sky130_fd_sc_hd__clkbuf_16 cal_clk_trunk_0 (.A(cal_clk), .X(cal_clk_net_trunk_0));
  sky130_fd_sc_hd__clkbuf_16 cal_clk_leaf_0 (.A(cal_clk_net_trunk_0), .X(cal_clk_net_leaf_0));
  sky130_fd_sc_hd__clkbuf_16 cal_clk_leaf_1 (.A(cal_clk_net_trunk_0), .X(cal_clk_net_leaf_1));
+ sky130_fd_sc_hd__sdlclkp_2 cal_clk_gate_1 (.CLK(cal_clk_net_leaf_1), .GATE(enable_b), .SCE(scan_mode), .GCLK(bank_clock));
  sky130_fd_sc_hd__mux2_4 \u_hclk_mux.u_cell  (.A0(hclk), .A1(scan_clk), .S(scan_mode), .X(hclk_root));
  sky130_fd_sc_hd__clkbuf_4 clkbuf_0_hclk (.A(hclk_root), .X(hclk_leaf));
  sky130_fd_sc_hd__sdfxtp_1 \u_frame.state[0]$_DFF_P_  (.D(next0), .Q(state0), .SCD(low), .SCE(scan_mode), .CLK(cal_clk_net_leaf_0));
- sky130_fd_sc_hd__sdfxtp_1 \u_frame.state[1]$_DFF_P_  (.D(hold_late), .Q(state1), .SCD(hop_late), .SCE(scan_mode), .CLK(cal_clk_net_leaf_1));
+ sky130_fd_sc_hd__sdfxtp_1 \u_frame.state[1]$_DFF_P_  (.D(hold_late), .Q(state1), .SCD(hop_late), .SCE(scan_mode), .CLK(bank_clock));
  sky130_fd_sc_hd__sdfxtp_1 \u_ahb.req_h$_DFF_P_  (.D(address_late), .Q(req_h), .SCD(state1), .SCE(scan_mode), .CLK(hclk_leaf));
  sky130_fd_sc_hd__nand2_1 _001_ (.A(state0), .B(state1), .Y(next0));
  sky130_fd_sc_hd__dlygate4sd3_1 hold1 (.A(state0), .X(hop_mid));
@@ -65,6 +66,7 @@ POWER = [
     ("cal_clk_leaf_0", "clkbuf_16", 0.25),
     ("cal_clk_leaf_1", "clkbuf_16", 0.25),
     ("u_hclk_mux.u_cell", "mux2_4", 0.02),
+    ("cal_clk_gate_1", "sdlclkp_2", 0.02),
     ("clkbuf_0_hclk", "clkbuf_4", 0.03),
     ("u_frame.state[0]$_DFF_P_", "sdfxtp_1", 1.0),
     ("u_frame.state[1]$_DFF_P_", "sdfxtp_1", 1.0),
@@ -130,10 +132,10 @@ def main():
         # Good sample
         status, output = run(folder)
         failures += check("good sample", status, output, expect_lines(output, [
-            "scan shift in one tree SCD cal_clk cal_clk register 4 / 4 / 3 1 2 13.8 0.005",
-            "scan_clk through different trees D cal_clk hclk register 2 / 4 / 0 1 1 5.0 0.004",
+            "scan shift in one tree SCD cal_clk cal_clk register one side 4 / 5 / 3 1 2 13.8 0.005",
+            "scan_clk through different trees D cal_clk hclk register one side 2 / 5 / 0 1 1 5.0 0.004",
             "input port budget D hclk port haddr 1 1 3.8 0.005",
-            "SRAM input SRAM addr0 cal_clk cal_clk register 4 / 4 / 4 1 1 3.8 0.006",
+            "SRAM input SRAM addr0 cal_clk cal_clk register one side 5 / 4 / 4 1 1 3.8 0.006",
             "output port budget output port gd_valid port cal_clk register 1 1 3.8 0.007",
             "All hold cells 5 6 30.0 0.027",
             "hold 6 30.0 0.027",
@@ -151,7 +153,7 @@ def main():
                          .replace(".SCD(hop_late)", ".SCD(hop_late2)"))
         status, output = run(folder, extra=["--baseline-netlist", earlier, "--baseline-label", "r14"])
         failures += check("baseline columns", status, output, expect_lines(output, [
-            "scan shift in one tree SCD cal_clk cal_clk register 4 / 4 / 3 1 2 13.8 0.005 1 2 13.8",
+            "scan shift in one tree SCD cal_clk cal_clk register one side 4 / 5 / 3 1 2 13.8 0.005 1 2 13.8",
             "All repair buffers 10 50.0 0.127 10 50.0",
         ]))
 
