@@ -149,6 +149,7 @@ include tests/checks.mk
 include flow/backend.mk
 include flow/metal.mk
 include flow/power.mk
+include flow/buffers.mk
 
 # Worst setup paths of the functional modes at ss, on the sign-off's own extraction
 WORST_PATHS_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
@@ -169,12 +170,14 @@ worst_paths: $(BUILD)/final/$(TOP).def
 # Everything from synthesis to GDS and the hand-off views, the project's own checks and the whole
 # sign-off on that layout. Every part runs even when an earlier one fails, and the target passes
 # only if all of them pass and the verdict is SIGNOFF PASS. SIGNOFF_ARGS can add --record. The
-# worst paths and the power tables are then read off the sign-off's own reports.
+# worst paths, the power tables and the hold buffers by cause are then read off the sign-off's own
+# reports.
 SIGNOFF_ARGS ?=
 # A metal-only change builds and checks the base first, and proves the changed netlist equal
 # to the RTL.
 SIGNOFF_PARTS := $(if $(filter metal,$(FINAL_FROM)),base base_check base_signoff,check) final gds \
-	$(if $(filter metal,$(FINAL_FROM)),metal_equiv) handoff xcheck scan_shift checks_selftest gate_duty power_selftest
+	$(if $(filter metal,$(FINAL_FROM)),metal_equiv) handoff xcheck scan_shift checks_selftest gate_duty power_selftest \
+	hold_buffers_selftest release_equiv
 
 .PHONY: signoff
 signoff:
@@ -193,7 +196,7 @@ signoff:
 	grep -E "^(PASS|FAIL|ERROR|OPEN) " $(BUILD)/signoff_logs/signoff_run.log; \
 	tail -n 1 $(BUILD)/signoff_logs/signoff_run.log; \
 	tail -n 1 $(BUILD)/signoff_logs/signoff_run.log | grep -q "^SIGNOFF PASS" || { status=1; failed="$$failed signoff_run"; }; \
-	for report in worst_paths power_tables $(if $(filter metal,$(FINAL_FROM)),metal_paths); do \
+	for report in worst_paths power_tables hold_buffers $(if $(filter metal,$(FINAL_FROM)),metal_paths); do \
 		$(MAKE) --no-print-directory $$report > $(BUILD)/signoff_logs/$$report.log 2>&1 \
 			|| { tail -n 5 $(BUILD)/signoff_logs/$$report.log; status=1; failed="$$failed $$report"; }; \
 	done; \
