@@ -35,7 +35,7 @@ clock_report: $(BUILD)/final/clock_report.txt
 
 # Clock trees and timing repair at both corners
 $(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/$(TOP).odb
-	$(call stamp,$(BUILD)/place/$(TOP).odb $(CONSTRAINTS) flow/cts.tcl $(BACKEND_COMMON))
+	$(call stamp,$(BUILD)/place/$(TOP).odb $(CONSTRAINTS) flow/cts.tcl flow/clock_balance.tcl $(BACKEND_COMMON))
 
 $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha256
 	$(call run,cts,$(call layout_step,flow/cts.tcl))
@@ -51,7 +51,7 @@ $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def &: $(BUILD)/route/inputs.sha
 
 # Timing ECO on extracted parasitics, where the routed design misses
 $(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/$(TOP).odb
-	$(call stamp,$(BUILD)/route/$(TOP).odb $(CONSTRAINTS) flow/eco.tcl $(BACKEND_COMMON))
+	$(call stamp,$(BUILD)/route/$(TOP).odb $(CONSTRAINTS) flow/eco.tcl flow/clock_balance.tcl $(BACKEND_COMMON))
 
 $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def &: $(BUILD)/eco/inputs.sha256
 	$(call run,eco,$(call layout_step,flow/eco.tcl))

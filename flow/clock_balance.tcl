@@ -216,13 +216,11 @@ proc balance_clock_tree {leaves depth sizes} {
 }
 
 # Leaf drivers
-# A leaf of a few sinks is faster than a full one. Each leaf driver takes the size, within its
-# kind (buffer or clock gate), that brings its latest sink nearest the latest of its trunk node,
-# and not later. The sinks' lag behind the driver's output is taken as fixed.
-proc balance_leaves {leaves node_depth sizes} {
-    foreach name {cts_balance_tolerance cts_balance_slew_limit} {
-        upvar #0 $name $name
-    }
+# A leaf of a few sinks is faster than a full one, and the trunk reaches some nodes earlier than
+# others. Each leaf driver takes the size, within its kind (buffer or clock gate), that brings its
+# latest sink nearest the mean latest sink of all leaves, among the sizes whose output slew stays
+# within the limit. The sinks' lag behind the driver's output is taken as fixed.
+proc balance_leaves {leaves node_depth sizes slew_limit} {
     lassign [sink_spread $leaves] earliest latest mean
     puts [format "cal_clk sinks before leaf sizing: %.3f to %.3f ns, mean %.3f" $earliest $latest $mean]
     set nodes [dict create]
@@ -232,23 +230,25 @@ proc balance_leaves {leaves node_depth sizes} {
         dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
     }
     set resized 0
+    set latest_sinks [lmap key $leaves {expr {[clock_arrival [leaf_pin $key]] + [dict get $lag $key]}}]
+    set target [expr {[tcl::mathop::+ {*}$latest_sinks] / [llength $latest_sinks]}]
     dict for {node keys} $nodes {
-        set target [tcl::mathfunc::max {*}[lmap key $keys {expr {[clock_arrival [leaf_pin $key]] + [dict get $lag $key]}}]]
         foreach key $keys {
             set inst [[leaf_output $key] getInst]
             set before [[$inst getMaster] getName]
             set kind [expr {[string match *dlclkp* $before] ? "gate" : "buffer"}]
-            set best $before
-            set best_off [expr {$target - [clock_arrival [leaf_pin $key]] - [dict get $lag $key]}]
+            set best ""
             foreach master [dict get $sizes $kind] {
-                if {$master eq $before} continue
                 resize $inst $master
-                if {[output_slew $inst] > $cts_balance_slew_limit} continue
+                if {[output_slew $inst] > $slew_limit} continue
                 set off [expr {$target - [clock_arrival [leaf_pin $key]] - [dict get $lag $key]}]
-                if {$off >= -$cts_balance_tolerance && abs($off) < abs($best_off)} {
+                if {$best eq "" || abs($off) < abs($best_off)} {
                     set best $master
                     set best_off $off
                 }
+            }
+            if {$best eq ""} {
+                set best [lindex [dict get $sizes $kind] end]
             }
             resize $inst $best
             if {$best ne $before} {
@@ -258,4 +258,74 @@ proc balance_leaves {leaves node_depth sizes} {
     }
     lassign [sink_spread $leaves] earliest latest mean
     puts [format "cal_clk sinks after leaf sizing (%d resized): %.3f to %.3f ns, mean %.3f" $resized $earliest $latest $mean]
+}
+
+# Delay pads
+# A leaf whose latest sink still comes early, once the drivers are sized, gets a delay cell in
+# front of its driver: of the pad cells, the one whose delay comes nearest the leaf's gap to the
+# target without passing it by more than the least gap. The pads' delays are measured once, in
+# front of the first leaf that takes a pad.
+proc pad_leaves {leaves target least_gap pad_cells} {
+    set block [ord::get_db_block]
+    set gaps {}
+    foreach key $leaves {
+        set latest [tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]]
+        if {$target - $latest >= $least_gap} {
+            dict set gaps $key [expr {$target - $latest}]
+        }
+    }
+    set delays {}
+    set padded 0
+    dict for {key gap} $gaps {
+        set driver [[leaf_output $key] getInst]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        set trunk [$input getNet]
+        set kept [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        set name cal_clk_pad_$key
+        for {set copy 1} {[$block findInst $name] ne "NULL"} {incr copy} {
+            set name cal_clk_pad_${key}_$copy
+        }
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pad_cells 0]] $name]
+        set net [odb::dbNet_create $block [string map {cal_clk_pad_ cal_clk_net_pad_} $name]]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect $trunk
+        [$pad findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        lassign [$driver getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        if {$delays eq ""} {
+            set before [expr {$target - $gap}]
+            foreach master $pad_cells {
+                $pad swapMaster [[ord::get_db] findMaster $master]
+                dict set delays $master [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - $before}]
+            }
+            puts "cal_clk pad delays: $delays"
+        }
+        set best ""
+        dict for {master delay} $delays {
+            if {$delay <= $gap + $least_gap && ($best eq "" || abs($gap - $delay) < abs($gap - $best_delay))} {
+                set best $master
+                set best_delay $delay
+            }
+        }
+        if {$best eq "" || abs($gap - $best_delay) >= $gap} {
+            $input disconnect
+            $input connect $trunk
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $net
+        } else {
+            $pad swapMaster [[ord::get_db] findMaster $best]
+            $pad setDoNotTouch 1
+            incr padded
+        }
+        $driver setDoNotTouch $kept
+    }
+    lassign [sink_spread $leaves] earliest latest mean
+    puts [format "cal_clk sinks after delay pads (%d leaves padded): %.3f to %.3f ns, mean %.3f" $padded $earliest $latest $mean]
 }

@@ -53,6 +53,58 @@ foreach {mode clock insertion_limit skew_limit} [list \
         $early $late $skew $insertion_limit $skew_limit [expr {$pass ? "pass" : "MISS"}]]
 }
 
+# Registers behind the clock gates
+# The same figures over the clock pins that a copy of a bank's clock gate drives, from each pin's
+# own early and late arrival, and over all of cal_clk's register pins for comparison. A pin
+# without an arrival fails the report.
+proc pin_arrivals {mode pin} {
+    with_output_to_variable text {
+        report_arrival -scene ${mode}_ss -digits 4 $pin
+    }
+    if {![regexp {\(cal_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no cal_clk arrival at [get_full_name $pin] in $mode"
+    }
+    list $early $late
+}
+
+set block [ord::get_db_block]
+set gated {}
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]] || [string match u_clock_mux* [$inst getName]]} continue
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            lappend gated [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        }
+    }
+}
+if {[llength $gated] == 0} {
+    error "no register behind a clock gate"
+}
+foreach mode {func_a func_b} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    set all_pins [all_registers -clock cal_clk -rise_clock cal_clk -edge_triggered -clock_pins]
+    foreach {group pins} [list "behind gates" $gated "all registers" $all_pins] {
+        set earliest ""
+        set latest ""
+        foreach pin $pins {
+            lassign [pin_arrivals $mode $pin] early late
+            if {$earliest eq "" || $early < $earliest} {
+                set earliest $early
+            }
+            if {$latest eq "" || $late > $latest} {
+                set latest $late
+            }
+        }
+        set skew [expr {$latest - $earliest}]
+        set pass [expr {$latest <= $cal_clk_insertion_limit && $skew <= $cal_clk_skew_limit}]
+        incr misses [expr {!$pass}]
+        lappend lines [format "%-7s %-8s %5.2f to %5.2f     %5.2f     %4.2f / %4.2f   %s   %s, %d pins" $mode cal_clk \
+            $earliest $latest $skew $cal_clk_insertion_limit $cal_clk_skew_limit [expr {$pass ? "pass" : "MISS"}] \
+            $group [llength $pins]]
+    }
+}
+
 # Forwarded clocks
 # For reference: where dec_clk and gd_clk reach their pins against the mean register arrival,
 # late, in func_a.
@@ -86,6 +138,6 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 if {$misses} {
-    puts "clock_report: $misses of 3 figures miss their limits"
+    puts "clock_report: $misses figures miss their limits"
     exit 1
 }

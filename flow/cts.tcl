@@ -111,6 +111,30 @@ proc halve {sinks depth path {span_limit ""} {size_limit ""}} {
         [halve [lrange $sorted $half end] [expr {$depth - 1}] ${path}1 $span_limit $size_limit]
 }
 
+proc part_centre {part} {
+    list [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+}
+
+# Splits sinks by location into the given number of parts of nearly one size, across the longer
+# side of their box each time; a part that still spans more than the limit is halved further.
+proc split_even {sinks parts path span_limit} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {($width + $height) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    if {[llength $sinks] < 2 || ($parts <= 1 && $span <= $span_limit)} {
+        return [list $path $sinks]
+    }
+    set parts [expr {max($parts, 2)}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set left [expr {$parts / 2}]
+    set cut [expr {max(1, min([llength $sorted] - 1, round([llength $sorted] * double($left) / $parts)))}]
+    concat [split_even [lrange $sorted 0 $cut-1] $left ${path}0 $span_limit] \
+        [split_even [lrange $sorted $cut end] [expr {$parts - $left}] ${path}1 $span_limit]
+}
+
 # Nets take a name apart from their driver's, since in SPEF a net's node and an instance's pin
 # would read alike.
 proc add_clock_buffer {name master input x y {gate ""}} {
@@ -154,42 +178,64 @@ foreach sink [$cal_net getITerms] {
     lappend sinks [list $sink $x $y {}]
 }
 puts "cal_clk: [llength $sinks] sinks, [llength $bank_gates] bank clock gates"
-# Banks are split into leaves within the regions of the second-last trunk depth, so that few
-# leaves hold only the tail of a bank. Each leaf then hangs on the last trunk node of its region
-# whose sinks lie nearest its own.
-set bank_depth [lindex $cts_trunk_depths end-1]
+# Each bank is split into leaves over the whole die, as few as hold it at the most sinks a leaf
+# takes and of nearly one size, so that no leaf holds only a bank's tail. Each leaf then hangs on the last trunk
+# node whose sinks lie nearest its own.
 set node_depth [lindex $cts_trunk_depths end]
+set node_centres {}
+foreach {node part} [halve $sinks $node_depth "" 1e9] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+    lappend node_centres $node $x $y
+}
+set banks [dict create]
+foreach sink $sinks {
+    dict lappend banks [lindex $sink 3] $sink
+}
 set leaves {}
 set leaf_gate [dict create]
 set leaf_count [dict create]
-foreach {region group} [halve $sinks $bank_depth "" 1e9] {
-    set node_centres {}
-    foreach {node part} [halve $group [expr {$node_depth - $bank_depth}] $region 1e9] {
-        set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
-        lappend node_centres $node $x $y
-    }
-    set banks [dict create]
-    foreach sink $group {
-        dict lappend banks [lindex $sink 3] $sink
-    }
-    dict for {gate bank} $banks {
-        foreach {path part} [halve $bank 0 "" $cts_leaf_span $cts_leaf_sinks] {
-            set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
-            set best ""
-            foreach {node node_x node_y} $node_centres {
-                set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $node
-                    set best_distance $distance
-                }
-            }
-            dict incr leaf_count $best
-            set key ${best}_[dict get $leaf_count $best]
-            lappend leaves $key $part
-            dict set leaf_gate $key $gate
+dict for {gate bank} $banks {
+    set parts [expr {([llength $bank] + $cts_leaf_sinks - 1) / $cts_leaf_sinks}]
+    set bank_leaves [lmap {path part} [split_even $bank $parts "" $cts_leaf_span] {set part}]
+    # A part of a scattered bank with only a few sinks joins the nearest part of the same bank,
+    # since a gate copy that drives one or two registers is faster than any leaf of 16.
+    set small {}
+    foreach part $bank_leaves {
+        if {[llength $part] < $cts_leaf_least} {
+            lappend small $part
         }
+    }
+    foreach part $small {
+        set index [lsearch -exact $bank_leaves $part]
+        if {$index < 0 || [llength $bank_leaves] < 2} continue
+        set bank_leaves [lreplace $bank_leaves $index $index]
+        lassign [part_centre $part] x y
+        set best ""
+        for {set other 0} {$other < [llength $bank_leaves]} {incr other} {
+            lassign [part_centre [lindex $bank_leaves $other]] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        lset bank_leaves $best [concat [lindex $bank_leaves $best] $part]
+    }
+    foreach part $bank_leaves {
+        lassign [part_centre $part] x y
+        set best ""
+        foreach {node node_x node_y} $node_centres {
+            set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $node
+                set best_distance $distance
+            }
+        }
+        dict incr leaf_count $best
+        set key ${best}_[dict get $leaf_count $best]
+        lappend leaves $key $part
+        dict set leaf_gate $key $gate
     }
 }
 
@@ -300,10 +346,14 @@ detailed_placement
 set_routing_layers -clock $cts_clock_layers
 estimate_parasitics -placement
 set leaf_paths [lmap {path group} $leaves {set path}]
-balance_leaves $leaf_paths $node_depth $cts_leaf_sizes
+balance_leaves $leaf_paths $node_depth $cts_leaf_sizes $cts_leaf_slew_limit
 foreach {depth sizes} $cts_balance_steps {
     balance_clock_tree $leaf_paths $depth $sizes
 }
+lassign [sink_spread $leaf_paths] earliest latest mean
+pad_leaves $leaf_paths [expr {$latest - $cts_pad_margin}] $cts_pad_least $cts_pad_cells
+global_connect
+detailed_placement
 estimate_parasitics -placement
 lassign [sink_spread $leaf_paths] earliest latest mean
 

@@ -17,8 +17,8 @@ extract_corners $out_dir
 timing_summary $out_dir/timing_routed.txt
 
 # Clock balance and slew on the routed wires
-# Routing moves the arrivals that the tree was balanced for at placement, so the trunk drivers
-# are sized again on the extracted parasitics, which a new size leaves as they are. Slew and
+# Routing moves the arrivals that the tree was balanced for at placement, so the leaf and trunk
+# drivers are sized again on the extracted parasitics, which a new size leaves as they are. Slew and
 # load are then repaired on the same parasitics, with the scan inputs' case analysis lifted as
 # before. Whatever changed is legalized and routed again.
 set leaf_paths {}
@@ -27,13 +27,16 @@ foreach inst [$block getInsts] {
         lappend leaf_paths $path
     }
 }
+remove_fillers
+global_route -start_incremental
+balance_leaves $leaf_paths [lindex $cts_trunk_depths end] $cts_leaf_sizes $cts_balance_slew_limit
 set resized {}
 foreach {depth sizes} $eco_balance_steps {
     lappend resized {*}[balance_clock_tree $leaf_paths $depth $sizes]
 }
 puts "eco: [llength [lsort -unique $resized]] clock drivers resized"
-remove_fillers
-global_route -start_incremental
+lassign [sink_spread $leaf_paths] earliest latest mean
+pad_leaves $leaf_paths [expr {$latest - $cts_pad_margin}] $cts_pad_least $cts_pad_cells
 repair_design_all_nets
 detailed_placement
 global_route -end_incremental
@@ -156,8 +159,11 @@ reread_constraints
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set long_wires {}
 foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $violations] {
-    # A driver's own pin can be listed too, and buffering is done at its loads.
+    # A driver's own pin can be listed too, and buffering is done at its loads. A clock net keeps
+    # its tree.
     if {[get_property [get_pins $pin] direction] eq "output"} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    if {[$net getSigType] eq "CLOCK"} continue
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
     if {[llength $driver] != 1} continue
     set places {}

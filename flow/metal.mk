@@ -3,7 +3,7 @@
 # repository's history and checked against base_rtl.sha256. The change goes onto its spare
 # cells and becomes the final layout.
 
-BASE_COMMIT := 5c25a64207ba80629b6b96af8ffcbfa5d6ed47e3
+BASE_COMMIT := 46bbc4c6b6df0316930d32158bafa8dc6698add7
 BASE_RTL := $(BASE_BUILD)/rtl
 METAL := $(BUILD)/metal
 
@@ -50,7 +50,7 @@ METAL_WIRE := --slew 0.45 --input-slew 0.3 --wire-cap 0.2 --load-cap 10
 METAL_FROZEN := via3 met4 via4 met5
 # Routed nets of the change ran up to 1.17 times their half perimeter (release 1.1, first try).
 METAL_PLACE := $(METAL_WIRE) --pin-cap 2.5 --slew-growth 0.03 --cluster-limit 14 --frozen $(METAL_FROZEN) --detour 1.2
-METAL_SPARE_TYPES := nand2_2 nor2_2 inv_2 a21oi_2 o21ai_2 a22oi_2 mux2_2 xor2_2 nand3_2 nor3_2 dfrtp_2 buf_8 buf_4
+METAL_SPARE_TYPES := nand2_2 nor2_2 inv_2 a21oi_2 o21ai_2 a22oi_2 mux2_2 xor2_2 nand3_2 nor3_2 sdfrtp_2 buf_8 buf_4
 
 $(METAL)/inputs.sha256: FORCE | base $(BUILD)/synth/$(TOP).v
 	$(call stamp,$(BASE_BUILD)/final/$(TOP).def $(BASE_BUILD)/final/$(TOP).v $(BUILD)/synth/$(TOP).v \

@@ -62,6 +62,27 @@ global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
+
+# Power recovery
+# Cells on paths with setup slack to spare are sized down by the repair's own recovery step, and
+# hold is repaired again for what that moved.
+proc cell_census {label} {
+    set buffers 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        if {[regexp {__(buf|dlygate|clkbuf)_} [$master getName]]} {
+            incr buffers
+        }
+    }
+    puts [format "recovery %s: %d buffers, %.0f um2 of cells" $label $buffers $area]
+}
+cell_census before
+repair_timing -recover_power $grt_recover_power
+repair_timing -hold -hold_margin $grt_hold_margin
+cell_census after
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -160,24 +160,38 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 
 # Clock trees
-# cal_clk: about 11,700 sinks split in halves by location, seven times over, give 128 nodes that
-# the trunk buffers reach. Within each group of four nodes the sinks of each clock gate's bank,
-# and the ungated ones, are halved again until a leaf holds at most 16 sinks within 200 um, width
-# and height together, and each leaf hangs on the nearest of the four. A leaf of a bank is driven by a copy of its clock gate, and a leaf of ungated
-# sinks by a buffer of like drive, so every register sees one cell below the trunk. Trunk
+# cal_clk: about 11,800 sinks split in halves by location, seven times over, give 128 nodes that
+# the trunk buffers reach. The sinks of each clock gate's bank, and the ungated ones, are split
+# by location into as few leaves of nearly one size as hold them at 12 sinks, each within 200 um,
+# width and height together. A leaf of fewer than four sinks joins the nearest leaf of its bank,
+# and each leaf hangs on the nearest node. A leaf of a bank is driven by a copy of its clock gate
+# and a leaf of ungated sinks by a buffer, so every register sees one cell below the trunk. Trunk
 # buffers stand at the halving depths below and drive the wire from their parent's branch point
 # to their own, where their children stand.
 set cts_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set cts_trunk_depths {1 3 5 7}
 # A gate copy has no size above sdlclkp_4, whose delay grows about 20 ps a sink at ss, so leaves
-# hold at most 16 sinks. Smaller leaves take weaker drivers, and ungated ones delay buffers too.
-set cts_leaf_sinks 16
+# hold at most 12 sinks. Smaller leaves take weaker drivers, and ungated ones delay buffers too.
+set cts_leaf_sinks 12
 set cts_leaf_span 200.0
+set cts_leaf_least 4
+# The strongest size comes last. The placement's estimate of a leaf net read a clkbuf_1's slew
+# under a third of the 1.3 ns that its routed wire gave, so the tree stage keeps leaf slews to
+# 0.25 ns, and the ECO sizes the leaves again on the routed wires, to 0.45 ns.
 set cts_leaf_sizes {
-    buffer {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-        sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1}
+    buffer {sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+        sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
     gate {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+}
+set cts_leaf_slew_limit 0.25
+# A leaf more than 60 ps ahead of the latest sink less 50 ps gets a delay pad, once the trunk
+# drivers are sized, at the tree stage and again in the ECO on the routed wires.
+set cts_pad_margin 0.05
+set cts_pad_least 0.06
+set cts_pad_cells {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 set cts_clock_layers met4-met5
 set cts_first_layers met3-met4
@@ -221,6 +235,8 @@ set cts_hold_margin 0.05
 set grt_layer_adjustments {met1 0.15 met2 0.2 met3 0.1 met4 0.2 met5 0.1}
 set grt_setup_margin 0.05
 set grt_hold_margin 0.03
+# Share of the paths with setup slack to spare whose cells the recovery step may size down
+set grt_recover_power 100
 set antenna_diode sky130_fd_sc_hd__diode_2
 set sram_input_layers met1-met3
 set antenna_ratio_margin 30
