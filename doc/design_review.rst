@@ -259,10 +259,11 @@ the base build but no layout or sign-off. The findings and what became of them:
        drives a long net reaches less than that, so a point buffer near it can still break the
        slew limit of the register's net.
      - serious
-     - Not fixed in this base. The patch takes no base net that a further 60 um of wire would take
-       over the slew target, and the extraction judges every changed net. The next base should
-       size the cover per register from its net's load.
-     - The metal stage's wiring estimate and electrical judge; open in the README
+     - Fixed in release 1.2's base. Each register has its own reach, from its drive and its net's
+       load in the ss Liberty, never below 50 um, and the points cover every register within its
+       own reach (492 points on the placed 1.2 netlist). Release 1.1's base keeps one reach.
+     - The floorplan check recomputes each reach from the placed design, and was seen to fail on a
+       register moved out of reach and on a drive load 10 fF too high (tests/flow)
    * - M3
      - The buffer check of a tapped base net counted one pin in place of the net's own, so a
        buffer that the extraction then refused was taken.
@@ -294,10 +295,12 @@ the base build but no layout or sign-off. The findings and what became of them:
    * - M7
      - A new register goes onto a spare flop, which is in no scan chain, and no check reports it.
      - moderate
-     - Not fixed. The two abort-cause flops of release 1.1 are outside the chains, and the README
-       and the integration notes say so. Scan spares stitched into the chains with D tied are
-       the fix for a next base.
-     - Listed open in the README
+     - Fixed in release 1.2. The spare flops are sdfrtp_2 scan flops with D tied, stitched into
+       the ten chains, and a change keeps the flop's output net, which feeds the next flop of its
+       chain. 1.1's abort-cause flops are ordinary scan flops in 1.2. In release 1.1 they stay
+       outside the chains.
+     - The floorplan check fails on a spare flop that is on no chain (seen to fail once), and the
+       scan shift of the final netlist runs through every chain
    * - M8
      - Buffered copies of a register are kept by their distance to the register, not to the
        far loads.
