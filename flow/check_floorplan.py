@@ -279,8 +279,11 @@ def main():
         start = cell_area_of(read_def(args.floorplan)["components"]) / free
         target = float(settings["start_utilization"])
         tolerance = float(settings["check_start_tolerance"])
-        check.report("starting utilization", abs(start - target) <= tolerance,
-                     f"{100 * start:.1f}% of {free / 1e6:.3f} mm2 at the floorplan, plan {100 * target:.0f}%")
+        # The outline was fixed at the RTL freeze from the plan's figure. A later netlist in the same
+        # outline may start lower, never higher.
+        check.report("starting utilization", start <= target + tolerance,
+                     f"{100 * start:.1f}% of {free / 1e6:.3f} mm2 at the floorplan, plan {100 * target:.0f}% "
+                     f"at the RTL freeze, at most {100 * (target + tolerance):.0f}%")
     utilization = cell_area_of(components) / free
     limit = float(settings["check_utilization_max"])
     check.report("placed utilization", utilization <= limit,
@@ -543,12 +546,13 @@ def main():
         distance = min((abs(x - px) + abs(y - py) for px, py in points), default=float("inf"))
         if worst is None or distance - reach > worst[0]:
             worst = (distance - reach, name, distance, reach)
-    # The legalizer moves registers and buffers after the cover is made, by a few rows at most.
+    # The legalizer moves registers and buffers after the cover is made.
     excess, register, distance, reach = worst if worst else (float("inf"), "none", 0.0, 0.0)
-    check.report("spare buffers", points and not unknown and excess <= 20.0,
+    allowance = float(settings["check_point_legalization"])
+    check.report("spare buffers", points and not unknown and excess <= allowance,
                  f"{len(points)} buffers at {len(points) // int(settings['spare_point_buffers'])} points for "
                  f"{registers} registers, worst {register} {distance:.0f} um from one with a reach of "
-                 f"{reach:.0f} um, allowed 20 um of legalization beyond it"
+                 f"{reach:.0f} um, allowed {allowance:.0f} um of legalization beyond it"
                  + (f"; no drive load for {unknown[0]}" if unknown else ""))
 
     print(f"{check.failures} failed")

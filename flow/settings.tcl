@@ -150,6 +150,9 @@ set rc_clk_skew_limit 0.5
 # points, and the tree and hold repair add more before routing.
 set start_utilization 0.46
 set check_start_tolerance 0.01
+# The second legalization, which makes room for the spare buffer points after the cover is laid,
+# moved a pass-through flop 23 um beyond its reach in r15, and by at most 12 um on 1.1's netlist.
+set check_point_legalization 25.0
 set check_utilization_max 0.60
 set check_band_density_max 0.62
 

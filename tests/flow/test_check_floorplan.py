@@ -14,6 +14,7 @@ LEFS = [os.path.join(PLATFORM, "sky130_fd_sc_hd.tlef"), os.path.join(PLATFORM, "
         os.path.join(BUILD, "kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
         os.path.join(BUILD, "kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef")]
 PLACED = os.path.join(BUILD, "place/sumbawa_cal.def")
+FLOORPLAN = os.path.join(BUILD, "floorplan/sumbawa_cal.def")
 SETTINGS = os.path.join(ROOT, "flow/settings.tcl")
 
 
@@ -79,6 +80,11 @@ def register_out_of_reach(text):
                   text, count=1, flags=re.M)
 
 
+def low_plan_utilization(text):
+    # The plan's starting utilization is set 10 points below what the netlist starts at.
+    return re.sub(r"^set start_utilization [\d.]+", "set start_utilization 0.32", text, count=1, flags=re.M)
+
+
 def wrong_drive_load(text):
     # The drive load of sedfxtp_1 is 10 fF above what the Liberty gives.
     return re.sub(r"\bsedfxtp_1 ([\d.]+)", lambda match: "sedfxtp_1 %.1f" % (float(match.group(1)) + 10), text, count=1)
@@ -95,11 +101,13 @@ CASES = [
     ("spare buffers left out", missing_buffers, None, "FAIL spare buffers"),
     ("register out of its reach", register_out_of_reach, None, "FAIL spare buffers"),
     ("drive load not the Liberty's", None, wrong_drive_load, "FAIL spare drive loads"),
+    ("netlist above the plan's starting utilization", None, low_plan_utilization, "FAIL starting utilization"),
 ]
 
 
 def run(def_file, settings):
-    command = [sys.executable, os.path.join(ROOT, "flow/check_floorplan.py"), def_file, "--settings", settings]
+    command = [sys.executable, os.path.join(ROOT, "flow/check_floorplan.py"), def_file, "--settings", settings,
+               "--floorplan", FLOORPLAN]
     for lef in LEFS:
         command += ["--lef", lef]
     return subprocess.run(command, capture_output=True, text=True)
