@@ -348,3 +348,67 @@ the base build but no layout or sign-off. The findings and what became of them:
      - Not fixed. Each is seen at work in the stage's reports, and the electrical judge was seen to
        fail on r13's change (24 of 42 nets over a limit).
      - None
+
+Clock gating
+============
+
+Release 1.2 gates the register banks and builds the cal_clk tree through the gates. The Power,
+Clock trees and Scan sections of the plan, the RTL's clock gates and the tree scripts were
+reviewed by a reviewer who had no part in them. The reviewer worked five cases through them
+(an enable that changes in the cycle its bank loads, shift and capture, resets and the
+correlator's slot pointer, a bank spread over many leaves, and the power claim), ran the
+testbench on the RTL with a slot monitor and three variants, and ran sign-off's structure,
+crossing, equiv and rtl checks on a trial layout. No fault breaks function. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The newest correlator sum is clocked on every sample (86% of the workload's cycles), so the
+       96-bit store write bus changes about 42 bits a cycle, where the store takes it only at a
+       chirp's end.
+     - moderate
+     - Not fixed. Enabling it by the store write alone passed the bench but rests on a write
+       always coming with a sample, which the equivalence with release 1.1 does not show. The
+       estimate is 1.2 to 1.6 mW, inside the power target's margin.
+     - Open in the README
+   * - G2
+     - The project's equivalence script proves the placed netlist with one gate per RTL gate, but
+       ends undecided at its 300 s budget on the final netlist, where the gates are copied at the
+       leaves. A metal-only change on 1.2's base would be proved the same way and fail.
+     - moderate
+     - Not fixed. Sign-off's equiv and rtl checks prove the final netlist. The metal stage's
+       proof must compare against the base's final netlist, or allow copied gates, before the
+       next change in metal.
+     - Open in the README
+   * - G3
+     - A leaf of one or two gated sinks arrives up to 0.23 ns at ss before a full one, and no size
+       of the gate closes it, which would spend a third of the 0.6 ns skew limit.
+     - moderate
+     - Fixed. Leaves under four sinks join their neighbours, leaves of a bank are split to nearly
+       one size, and a leaf still early gets a delay cell in front of its driver, at the tree
+       stage and again on the routed wires.
+     - The clock report of every routed run (r15)
+   * - G4
+     - The plan said that a bank under 16 bits would cost as much as it saves. By the Liberty a
+       gate pays from about one bit; the 270 enable flops left hold about 1.2 mW.
+     - minor
+     - The plan gives the real reason: each gate adds leaves, and small leaves come early.
+     - The plan, Power
+   * - G5
+     - The 323 request flops of the SRAM wrappers load in every cycle, where a port is used in 17%.
+     - minor
+     - Not gated in 1.2, and listed in the plan as left ungated with an estimate of 1.1 mW.
+     - The plan, Power
+   * - G6
+     - The workload runs chirps of 16 instants, the shortest allowed, and the duty of every
+       per-frame bank scales as 16 over the chirp length, which the plan did not state.
+     - minor
+     - The plan states the chirp length of the workload and the scaling.
+     - The plan, Power

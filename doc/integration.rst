@@ -7,14 +7,40 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Release 1.1 is the current hand-off. It was made in metal only on a base layout that has release
-1.0's function, 459 spare cells in 17 clusters, 147 points of two spare buffers and the metal
-revision, and its figures below are from run r14, ``make signoff`` from a clean clone of commit
-0c8009f, which gave SIGNOFF PASS, unless a line names another run. Figures of the floorplan, pins
-and trees marked r11 are those of release 1.0 (commit 380c58a); r12 to r14 share that outline, the
-pins and their spans. Outline
-sizes follow the floorplan settings of the flow (``core_width``, ``core_height`` and
-``core_margin`` in ``flow/settings.tcl``), so they change with those settings.
+Release 1.2 is the current hand-off. It is a full mask set with release 1.1's function, ports,
+pins, outline, budgets and ID, and it draws about a third less power in the workload, because its
+register banks take the clock only in the cycles that load them. Its figures below are from run
+r15, ``make signoff`` from a clean clone of commit 6ed2a8b, unless a line names another run.
+Figures of the floorplan, pins and trees marked r11 are those of release 1.0 (commit 380c58a);
+r12 to r15 share that outline, the pins and their spans. Outline sizes follow the floorplan
+settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
+``flow/settings.tcl``), so they change with those settings.
+
+Release 1.2
+===========
+
+Nothing changes for the chip's software. The ports, pin shapes and layers, outline, port budgets,
+register map and ID (0x5CA1_0101) are 1.1's, and so is every function at the ports. The pins stay
+on their edges and in their regions, but the pin placer set the north pins and those of gaps 2
+and 3 anew from 1.2's netlist: north x 1,432 to 1,657 um (1,406 to 1,458 in 1.1), gap 2 x 1,496
+to 1,551 um and gap 3 x 2,037 to 2,124 um (r15). The radar-cube pins and gaps 0 and 1 keep their
+spans. The chip's wiring must therefore follow 1.2's LEF abstract. What changes inside:
+
+* Power. The workload's power (sign-off, tt, at the func_a period, with the specification's 4 mW
+  for each SRAM) falls from 135.7 mW in release 1.1 (r14) to the figure of r15 in the README.
+  The chip's supply and IR budgets can count on the lower current, which sign-off measured on the
+  same workload.
+* Clock gating. 103 clock gates of the RTL hold the correlator's sums, the despreader's rows and
+  sums, the RLS lanes and write record, the state snapshot, the SRAM read data and the publish
+  entries, and the tree drives each bank's registers through copies of its gate at the leaves.
+  The gates' test enable is ``scan_en``, so shift clocks every flop, and the ten chains stay
+  balanced.
+* Scan. The two abort-cause flops of 1.1, which sat on spare flops outside the chains, are
+  ordinary scan flops in 1.2, and the spare flops of 1.2's base are scan flops in the chains.
+* Spares. 1.2's layout is the base for the next change in metal only, with 17 clusters of spares
+  and 492 points of two spare buffers, each register within its own reach of a point.
+
+Release 1.2 cannot be made from 1.1's masks. A chip takes it as a full mask set.
 
 Release 1.1
 ===========
@@ -37,9 +63,9 @@ r12's layout. The spare buffer points were added to it after release 1.1 failed 
 therefore takes release 1.1 as a full mask set, and a later change in metal only can be made on
 its base. Release 1.0 (r11) has no spare cells, so 1.1 cannot be made on 1.0's masks either.
 
-The two abort-cause flops of 1.1 sit on spare flops, which are not scan flops and are in no scan
-chain, so scan test neither sets nor observes them or the 16 gates between them and STATUS[7:6].
-The ten chains and their 12,072 flops are those of the base.
+In release 1.1 the two abort-cause flops sit on spare flops, which are not scan flops and are in
+no scan chain, so scan test neither sets nor observes them or the 16 gates between them and
+STATUS[7:6]. The ten chains and their 12,072 flops are those of its base.
 
 Placement
 =========

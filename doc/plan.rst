@@ -283,14 +283,17 @@ The ``cal_clk`` tree starts at the OR gate of the clock mux, in the pocket, and 
 halves by location seven times over, into 128 nodes. Trunk buffers stand at the first, third, fifth
 and seventh halving and run on met4 and met5, with the first levels on met3 and met4, and each half
 of the die branches part of the way toward the mux. The sinks are the registers themselves, also
-those behind a clock gate of the RTL. Within each group of four nodes the registers of each gated
-bank, and the ungated ones, are halved again into leaves of at most 16 sinks within 200 um. A leaf
-of a bank is driven by a copy of the bank's clock gate, with the gate's enable and test enable, and
-a leaf of ungated registers by a clock buffer, so that every register sees one cell below the
-trunk and a closed gate stops its leaf net too. Each leaf driver is sized so that its latest sink
-comes nearest the latest of its node (a leaf of two sinks takes an sdlclkp_1, a full one an
-sdlclkp_4), and then the trunk drivers at the fifth and seventh halving are sized to even out the
-nodes. ``dec_clk`` and
+those behind a clock gate of the RTL. Each gated bank, and the set of ungated registers, is split
+by location into as few leaves of nearly one size as hold it at 12 sinks within 200 um, a leaf of
+fewer than four sinks joins the nearest leaf of its bank, and each leaf hangs on the node whose
+sinks lie nearest its own. A leaf of a bank is driven by a copy of the bank's clock gate, with the
+gate's enable and test enable, and a leaf of ungated registers by a clock buffer, so every register
+sees one cell below the trunk and a closed gate stops its leaf net too. The leaf drivers are sized
+toward the mean leaf arrival (sdlclkp_1 to sdlclkp_4 for a gate copy, a delay buffer to clkbuf_8
+for the others), the trunk drivers at the fifth and seventh halving are sized to even out the
+nodes, and a leaf that still comes more than 60 ps early gets a delay cell in front of its driver.
+The ECO does the same on the routed wires. A gate copy drives at most 12 sinks because
+sdlclkp_4, the kit's strongest gate, adds about 20 ps a sink at ss. ``dec_clk`` and
 ``gd_clk`` each get a driver fed from the trunk nearest their pin, sized so that the pin's arrival
 comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns at ss in r11).
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
@@ -339,7 +342,10 @@ behind the ``clock_gate`` wrapper. A gate opens only in the cycles in which its 
 gated registers become plain flops. The gate's test enable is ``scan_en``, so in shift every flop
 takes every clock. The share of cycles with the enable high was counted in the workload run of
 the RTL (``make gate_duty``, 23,703 cal_clk cycles), and the r14 figures are the power of each
-bank's registers in r14's sign-off power table (``make power_tables``).
+bank's registers in r14's sign-off power table (``make power_tables``). The workload runs chirps
+of 16 instants, the shortest allowed. The correlator's duties are per sample and stay as they are
+at any chirp length, while those of the despreader, the RLS and the publish unit are per frame
+and scale as 16 over the chirp length, so the workload is the busiest case.
 
 =================================  =====  ==================================  ======  ==============
 Bank (instances)                   Bits   Enable                              Duty    r14 (mW)
@@ -372,8 +378,14 @@ Left ungated:
 - The pass-through ranks load on every rc_clk cycle by design, and the east pins show their
   outputs in every cycle, so a gate would change what ``rc_out`` shows in an idle cycle.
 - The gd port register clears from its own reset copy, and the AHB registers run on hclk.
-- Registers of fewer than 16 bits, whose gate would cost about as much as it saves (270 enable
-  flops remain, among them the lanes' ``p12_late``, whose clamp synthesis reads as an enable).
+- Registers of fewer than 16 bits. By the Liberty a gate pays for itself from about one bit, but
+  each gate adds leaves to the clock tree, and a leaf of few registers comes early and costs skew.
+  270 enable flops remain (about 1.2 mW), among them the lanes' ``p12_late``, whose clamp
+  synthesis reads as an enable.
+- The request flops of the SRAM wrappers (address, data and controls, 323 in all) load in every
+  cycle while a port is used in 17% of them. Gating them with the request would save about 1.1 mW.
+- The newest correlator sum is clocked on every sample, although the store takes it only at the
+  end of a chirp, which costs about 1.2 to 1.6 mW in the clock and on the store's write bus.
 
 The SRAM ports are selected only on an access, as in every release (csb0 follows the request, and
 port 1 is deselected). Their Liberty gives the clock pin the same energy whether the port is
