@@ -298,14 +298,19 @@ sdlclkp_4, the kit's strongest gate, adds about 20 ps a sink at ss. ``dec_clk`` 
 comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns at ss in r11).
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
 
-==========  ==================================  ===============  ========================
-Clock       Path at ss                          Limit            r06
-==========  ==================================  ===============  ========================
-cal_clk     pin, mux gate and OR gate, trunk,   3.5 ns, skew     2.51 to 3.01 ns, skew
-            leaves                              0.6 ns           0.50 ns
-rc_clk      pin in gap 2, cluster of 288 flops  3.0 ns, skew     1.63 to 1.94 ns, skew
-                                                0.5 ns           0.31 ns
-==========  ==================================  ===============  ========================
+==========  ==================================  ===============  ========================  ========================
+Clock       Path at ss                          Limit            r06                       r15 (release 1.2)
+==========  ==================================  ===============  ========================  ========================
+cal_clk     pin, mux gate and OR gate, trunk,   3.5 ns, skew     2.51 to 3.01 ns, skew     2.73 to 3.33 ns, skew
+            leaves (gate copies from r15)       0.6 ns           0.50 ns                   0.59 ns
+rc_clk      pin in gap 2, cluster of 288 flops  3.0 ns, skew     1.63 to 1.94 ns, skew     1.64 to 2.02 ns, skew
+                                                0.5 ns           0.31 ns                   0.38 ns
+==========  ==================================  ===============  ========================  ========================
+
+In r15 the tree has 903 copies of the 103 gates, 293 leaf buffers and 791 delay cells in front of
+early leaves (369 from the tree stage, 422 from the ECO). Over every register pin, from each pin's
+own early and late arrival, the cal_clk skew is 0.60 ns, at the limit, and 0.59 ns over the 8,485
+registers behind the gates.
 
 Power grid
 ----------
