@@ -24,6 +24,7 @@ r11  380c58a            GDS, sign-off     +0.104    0.000     +0.044    1,441   
 r12  c74a514            GDS, sign-off     +0.496    0.000     +0.075    314         0      823,526
 r13  c64b4d9            metal ECO, s-o    +0.496    0.000     +0.076    314 (base)  0      823,526
 r14  0c8009f            base, metal ECO   +0.394    0.000     +0.067    242 (base)  0      831,439
+r15  40de75a            GDS, sign-off     +0.306    0.000     +0.062    1,030       0      778,200
 ===  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -50,5 +51,6 @@ Records:
 * r12_base_with_spares.rst: the base layout with spare cells and the metal revision, and two failed attempts
 * r13_release_1_1.rst: release 1.1 in metal only on the base, frozen check passed, electrical failed
 * r14_release_1_1.rst: release 1.1 on a new base with spare buffer points, signed off
+* r15_release_1_2_first.rst: release 1.2 with clock gating, power goal met, failed on clock slew
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
