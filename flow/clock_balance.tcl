@@ -18,19 +18,19 @@ proc clock_arrival {pin} {
     return ""
 }
 
-# A leaf is driven by a buffer (cal_clk_leaf_KEY) or by a copy of a bank's clock gate
-# (cal_clk_gate_KEY).
+# A leaf's registers hang on its leaf buffer (cal_clk_leaf_KEY), which a copy of a bank's clock
+# gate (cal_clk_gate_KEY) or a small buffer (cal_clk_head_KEY) drives: the leaf's head.
 proc leaf_output {key} {
+    [[ord::get_db_block] findInst cal_clk_leaf_$key] findITerm X
+}
+
+proc leaf_head {key} {
     set block [ord::get_db_block]
-    set inst [$block findInst cal_clk_leaf_$key]
+    set inst [$block findInst cal_clk_gate_$key]
     if {$inst eq "NULL"} {
-        set inst [$block findInst cal_clk_gate_$key]
+        set inst [$block findInst cal_clk_head_$key]
     }
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
-        }
-    }
+    return $inst
 }
 
 proc leaf_pin {key} {
@@ -215,9 +215,9 @@ proc balance_clock_tree {leaves depth sizes} {
     return $changed
 }
 
-# Leaf drivers
+# Leaf heads
 # A leaf of a few sinks is faster than a full one, and the trunk reaches some nodes earlier than
-# others. Each leaf driver takes the size, within its kind (buffer or clock gate), that brings its
+# others. Each leaf's head takes the size, within its kind (buffer or clock gate), that brings its
 # latest sink nearest the mean latest sink of all leaves, among the sizes whose output slew stays
 # within the limit. The sinks' lag behind the driver's output is taken as fixed.
 proc balance_leaves {leaves node_depth sizes slew_limit} {
@@ -234,7 +234,7 @@ proc balance_leaves {leaves node_depth sizes slew_limit} {
     set target [expr {[tcl::mathop::+ {*}$latest_sinks] / [llength $latest_sinks]}]
     dict for {node keys} $nodes {
         foreach key $keys {
-            set inst [[leaf_output $key] getInst]
+            set inst [leaf_head $key]
             set before [[$inst getMaster] getName]
             set kind [expr {[string match *dlclkp* $before] ? "gate" : "buffer"}]
             set best ""
@@ -262,7 +262,7 @@ proc balance_leaves {leaves node_depth sizes slew_limit} {
 
 # Delay pads
 # A leaf whose latest sink still comes early, once the drivers are sized, gets a delay cell in
-# front of its driver: of the pad cells, the one whose delay comes nearest the leaf's gap to the
+# front of its head: of the pad cells, the one whose delay comes nearest the leaf's gap to the
 # target without passing it by more than the least gap. The pads' delays are measured once, in
 # front of the first leaf that takes a pad.
 proc pad_leaves {leaves target least_gap pad_cells} {
@@ -277,7 +277,7 @@ proc pad_leaves {leaves target least_gap pad_cells} {
     set delays {}
     set padded 0
     dict for {key gap} $gaps {
-        set driver [[leaf_output $key] getInst]
+        set driver [leaf_head $key]
         set input [$driver findITerm A]
         if {$input eq "NULL"} {
             set input [$driver findITerm CLK]

@@ -54,7 +54,7 @@ foreach {mode clock insertion_limit skew_limit} [list \
 }
 
 # Registers behind the clock gates
-# The same figures over the clock pins that a copy of a bank's clock gate drives, from each pin's
+# The same figures over the clock pins behind a copy of a bank's clock gate, from each pin's
 # own early and late arrival, and over all of cal_clk's register pins for comparison. A pin
 # without an arrival fails the report.
 proc pin_arrivals {mode pin} {
@@ -67,15 +67,25 @@ proc pin_arrivals {mode pin} {
     list $early $late
 }
 
+proc register_pins {net} {
+    set pins {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        if {[regexp {__(clkbuf|clkdlybuf4s\d+|buf)_} [[$inst getMaster] getName]]} {
+            lappend pins {*}[register_pins [[$inst findITerm X] getNet]]
+        } else {
+            lappend pins [get_pins [$inst getName]/[[$sink getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
 set block [ord::get_db_block]
 set gated {}
 foreach inst [$block getInsts] {
     if {![string match *dlclkp* [[$inst getMaster] getName]] || [string match u_clock_mux* [$inst getName]]} continue
-    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$sink isInputSignal]} {
-            lappend gated [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-        }
-    }
+    lappend gated {*}[register_pins [[$inst findITerm GCLK] getNet]]
 }
 if {[llength $gated] == 0} {
     error "no register behind a clock gate"

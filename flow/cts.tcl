@@ -284,17 +284,22 @@ foreach depth $cts_trunk_depths {
     }
     set parent_depth $depth
 }
+# A leaf is two cells: a copy of the bank's gate, or a small buffer for ungated registers, and a
+# strong leaf buffer beside it that drives the registers with sharp edges. The first cell is
+# sized for balance, the leaf buffer stays as it is.
 set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+set head_master [[ord::get_db] findMaster $cts_head_buffer]
 set gate_copies 0
 foreach {path group} $leaves {
     set input [dict get $nets [string range $path 0 $parent_depth-1]]
     set gate [dict get $leaf_gate $path]
     if {$gate eq ""} {
-        set net [add_clock_buffer cal_clk_leaf_$path $leaf_master $input {*}[centre $path]]
+        set head [add_clock_buffer cal_clk_head_$path $head_master $input {*}[centre $path]]
     } else {
-        set net [add_clock_buffer cal_clk_gate_$path [$gate getMaster] $input {*}[centre $path] $gate]
+        set head [add_clock_buffer cal_clk_gate_$path [$gate getMaster] $input {*}[centre $path] $gate]
         incr gate_copies
     }
+    set net [add_clock_buffer cal_clk_leaf_$path $leaf_master $head {*}[centre $path]]
     foreach sink $group {
         set pin [lindex $sink 0]
         $pin disconnect

@@ -23,7 +23,7 @@ timing_summary $out_dir/timing_routed.txt
 # before. Whatever changed is legalized and routed again.
 set leaf_paths {}
 foreach inst [$block getInsts] {
-    if {[regexp {^cal_clk_(leaf|gate)_([01]+_[0-9]+)$} [$inst getName] -> kind path]} {
+    if {[regexp {^cal_clk_leaf_([01]+_[0-9]+)$} [$inst getName] -> path]} {
         lappend leaf_paths $path
     }
 }

@@ -172,19 +172,19 @@ set repair_cap_margin 10
 # buffers stand at the halving depths below and drive the wire from their parent's branch point
 # to their own, where their children stand.
 set cts_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_head_buffer sky130_fd_sc_hd__clkbuf_2
 set cts_trunk_depths {1 3 5 7}
 # A gate copy has no size above sdlclkp_4, whose delay grows about 20 ps a sink at ss, so leaves
 # hold at most 12 sinks. Smaller leaves take weaker drivers, and ungated ones delay buffers too.
-set cts_leaf_sinks 12
+set cts_leaf_sinks 16
 set cts_leaf_span 200.0
 set cts_leaf_least 4
 # The strongest size comes last. The placement's estimate of a leaf net read a clkbuf_1's slew
 # under a third of the 1.3 ns that its routed wire gave, so the tree stage keeps leaf slews to
 # 0.25 ns, and the ECO sizes the leaves again on the routed wires, to 0.45 ns.
 set cts_leaf_sizes {
-    buffer {sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
-        sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+    buffer {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
     gate {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 }
 set cts_leaf_slew_limit 0.25
