@@ -7,10 +7,12 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Release 1.2 is the current hand-off. It is a full mask set with release 1.1's function, ports,
-pins, outline, budgets and ID, and it draws about a third less power in the workload, because its
-register banks take the clock only in the cycles that load them. Its figures below are from run
-r15, ``make signoff`` from a clean clone of commit 6ed2a8b, unless a line names another run.
+Release 1.1 is the current hand-off. Release 1.2, a full mask set with 1.1's function, ports,
+outline, budgets and ID that draws over a quarter less power in the workload because its register
+banks take the clock only in the cycles that load them, is not yet signed off: its first clean
+run (r15, commit 40de75a) failed on the clock slew at the leaves. The section Release 1.2 says
+what it changes for the chip. Figures below are from run r14 (release 1.1) unless a line names
+another run.
 Figures of the floorplan, pins and trees marked r11 are those of release 1.0 (commit 380c58a);
 r12 to r15 share that outline, the pins and their spans. Outline sizes follow the floorplan
 settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
@@ -27,9 +29,9 @@ to 1,551 um and gap 3 x 2,037 to 2,124 um (r15). The radar-cube pins and gaps 0 
 spans. The chip's wiring must therefore follow 1.2's LEF abstract. What changes inside:
 
 * Power. The workload's power (sign-off, tt, at the func_a period, with the specification's 4 mW
-  for each SRAM) falls from 135.7 mW in release 1.1 (r14) to the figure of r15 in the README.
-  The chip's supply and IR budgets can count on the lower current, which sign-off measured on the
-  same workload.
+  for each SRAM) falls from 135.7 mW in release 1.1 (r14) to 97.7 mW in r15, and the worst static
+  drop from 1.02% to 0.80% per rail. The chip's supply and IR budgets can count on the lower
+  current, which sign-off measured on the same workload.
 * Clock gating. 103 clock gates of the RTL hold the correlator's sums, the despreader's rows and
   sums, the RLS lanes and write record, the state snapshot, the SRAM read data and the publish
   entries, and the tree drives each bank's registers through copies of its gate at the leaves.
