@@ -220,7 +220,7 @@ proc balance_clock_tree {leaves depth sizes} {
 # others. Each leaf's head takes the size, within its kind (buffer or clock gate), that brings its
 # latest sink nearest the mean latest sink of all leaves, among the sizes whose output slew stays
 # within the limit. The sinks' lag behind the driver's output is taken as fixed.
-proc balance_leaves {leaves node_depth sizes slew_limit} {
+proc balance_leaves {leaves node_depth sizes slew_limit {target ""}} {
     lassign [sink_spread $leaves] earliest latest mean
     puts [format "cal_clk sinks before leaf sizing: %.3f to %.3f ns, mean %.3f" $earliest $latest $mean]
     set nodes [dict create]
@@ -230,8 +230,10 @@ proc balance_leaves {leaves node_depth sizes slew_limit} {
         dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
     }
     set resized 0
-    set latest_sinks [lmap key $leaves {expr {[clock_arrival [leaf_pin $key]] + [dict get $lag $key]}}]
-    set target [expr {[tcl::mathop::+ {*}$latest_sinks] / [llength $latest_sinks]}]
+    if {$target eq ""} {
+        set latest_sinks [lmap key $leaves {expr {[clock_arrival [leaf_pin $key]] + [dict get $lag $key]}}]
+        set target [expr {[tcl::mathop::+ {*}$latest_sinks] / [llength $latest_sinks]}]
+    }
     dict for {node keys} $nodes {
         foreach key $keys {
             set inst [leaf_head $key]
@@ -265,7 +267,10 @@ proc balance_leaves {leaves node_depth sizes slew_limit} {
 # front of its head: of the pad cells, the one whose delay comes nearest the leaf's gap to the
 # target without passing it by more than the least gap. The pads' delays are measured once, in
 # front of the first leaf that takes a pad.
-proc pad_leaves {leaves target least_gap pad_cells} {
+proc pad_leaves {leaves target least_gap pad_cells {overshoot ""}} {
+    if {$overshoot eq ""} {
+        set overshoot $least_gap
+    }
     set block [ord::get_db_block]
     set gaps {}
     foreach key $leaves {
@@ -309,7 +314,7 @@ proc pad_leaves {leaves target least_gap pad_cells} {
         }
         set best ""
         dict for {master delay} $delays {
-            if {$delay <= $gap + $least_gap && ($best eq "" || abs($gap - $delay) < abs($gap - $best_delay))} {
+            if {$delay <= $gap + $overshoot && ($best eq "" || abs($gap - $delay) < abs($gap - $best_delay))} {
                 set best $master
                 set best_delay $delay
             }

@@ -29,14 +29,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-balance_leaves $leaf_paths [lindex $cts_trunk_depths end] $cts_leaf_sizes $cts_balance_slew_limit
 set resized {}
 foreach {depth sizes} $eco_balance_steps {
     lappend resized {*}[balance_clock_tree $leaf_paths $depth $sizes]
 }
 puts "eco: [llength [lsort -unique $resized]] clock drivers resized"
+# On the routed wires the heads aim at the latest sink less the pads' margin, so that late leaves
+# take faster heads and early ones slower, and the pads then fill what is left without passing
+# the target by more than the overshoot.
 lassign [sink_spread $leaf_paths] earliest latest mean
-pad_leaves $leaf_paths [expr {$latest - $cts_pad_margin}] $cts_pad_least $cts_pad_cells
+balance_leaves $leaf_paths [lindex $cts_trunk_depths end] $cts_leaf_sizes $cts_balance_slew_limit \
+    [expr {$latest - $cts_pad_margin}]
+lassign [sink_spread $leaf_paths] earliest latest mean
+pad_leaves $leaf_paths [expr {$latest - $cts_pad_margin}] $cts_pad_least $cts_pad_cells $eco_pad_overshoot
 repair_design_all_nets
 detailed_placement
 global_route -end_incremental

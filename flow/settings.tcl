@@ -184,7 +184,7 @@ set cts_leaf_least 4
 # under a third of the 1.3 ns that its routed wire gave, so the tree stage keeps leaf slews to
 # 0.25 ns, and the ECO sizes the leaves again on the routed wires, to 0.45 ns.
 set cts_leaf_sizes {
-    buffer {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+    buffer {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
     gate {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 }
 set cts_leaf_slew_limit 0.25
@@ -192,6 +192,9 @@ set cts_leaf_slew_limit 0.25
 # drivers are sized, at the tree stage and again in the ECO on the routed wires.
 set cts_pad_margin 0.05
 set cts_pad_least 0.06
+# On the routed wires a pad may pass its target by 20 ps at most: the tree stage's pads of up to
+# 60 ps over, with slow heads, made the latest leaves of the first layout with leaf buffers.
+set eco_pad_overshoot 0.02
 set cts_pad_cells {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
