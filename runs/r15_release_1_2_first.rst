@@ -127,3 +127,29 @@ Pictures
 The second picture marks the 903 gate copies. They follow the banks: the despreader and RLS in
 the west band, the correlator under the north pocket, and the publish unit and the state
 read-back over the south gaps.
+
+After r15: leaf buffers
+=======================
+
+Two layouts of the fixed tree were built in the working build folder after r15, each from
+placement to the final database, and judged by the project's clock report and by sign-off's
+clocks, electrical and slack checks (``signoff run --only``). Neither is a clean ``make signoff``:
+
+=====================================  ==================  ==================
+Figure                                 408e794             5be4163
+=====================================  ==================  ==================
+cal_clk insertion, func_a (report)     2.90 to 3.50 ns     2.81 to 3.42 ns
+cal_clk skew over every register pin   0.60 ns (MISS)      0.61 ns (MISS)
+Sign-off clocks, electrical, slack     not run             PASS, PASS, PASS
+Worst clock slew at tt (sign-off)      not run             149.96 ps (150)
+Setup / hold, worst (sign-off)         not run             +0.280 / +0.066 ns
+=====================================  ==================  ==================
+
+The leaf buffers cleared both of r15's sign-off failures, with the clock slew at the limit. The
+extra cell per leaf added about 0.17 ns of insertion, and the skew over every register pin, which
+the project's clock report takes as the latest late arrival less the earliest early one with the
+5% derates, stays at 0.60 to 0.61 ns against the specification's 0.6 ns. The leaves after the
+ECO's pads still spread over about 0.3 ns on the routed wires, and the derates of a 3.4 ns tree
+add about 0.3 ns to that. Closing it needs a shorter tree (one trunk level fewer, with the leaf
+buffers as the last level) or pads with finer steps than the 0.14 ns of the smallest clock
+buffer, which were not tried.
