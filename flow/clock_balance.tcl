@@ -334,3 +334,236 @@ proc pad_leaves {leaves target least_gap pad_cells {overshoot ""}} {
     lassign [sink_spread $leaves] earliest latest mean
     puts [format "cal_clk sinks after delay pads (%d leaves padded): %.3f to %.3f ns, mean %.3f" $padded $earliest $latest $mean]
 }
+
+# Leaf trim on the routed wires
+# Each leaf takes the head size and the delay pad that together bring its latest sink nearest the
+# target, never later than the target and the overshoot. A pad stands between the head and the
+# leaf buffer, so the trunk net keeps its pins and its extracted wires, and only the leaf's own
+# short nets are estimated anew. Each choice is timed on the leaf itself; the sinks' lag behind
+# the leaf buffer's output is taken as fixed. Returns the number of leaves changed.
+proc leaf_late {key lag} {
+    expr {[clock_arrival [leaf_pin $key]] + [dict get $lag $key]}
+}
+
+proc trim_pad {key master} {
+    set block [ord::get_db_block]
+    set leaf [[leaf_output $key] getInst]
+    set input [$leaf findITerm A]
+    set head_net [$input getNet]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] cal_clk_trim_$key]
+    set net [odb::dbNet_create $block cal_clk_net_trim_$key]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect $head_net
+    [$pad findITerm X] connect $net
+    set kept [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    $leaf setDoNotTouch $kept
+    lassign [$leaf getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    return $pad
+}
+
+proc untrim_pad {key pad} {
+    set leaf [[leaf_output $key] getInst]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    set head_net [[$pad findITerm A] getNet]
+    set kept [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    $input disconnect
+    $input connect $head_net
+    $leaf setDoNotTouch $kept
+    $pad setDoNotTouch 0
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+}
+
+# Latest sink of each leaf with its head at the fastest size, without a pad
+proc fastest_leaves {leaves sizes lag} {
+    set fastest {}
+    foreach key $leaves {
+        set inst [leaf_head $key]
+        set before [[$inst getMaster] getName]
+        set kind [expr {[string match *dlclkp* $before] ? "gate" : "buffer"}]
+        resize $inst [lindex [dict get $sizes $kind] end]
+        dict set fastest $key [leaf_late $key $lag]
+        resize $inst $before
+    }
+    return $fastest
+}
+
+proc trim_leaves {leaves target overshoot tolerance sizes pad_cells slew_limit lag {log ""}} {
+    # A netlist edit costs the timer far more than a new size, so each leaf is timed first at
+    # every head size without a pad; then every leaf that a pad could bring nearer gets one in a
+    # single edit, and the pads and heads are timed together by size alone.
+    set todo {}
+    set options {}
+    set before {}
+    foreach key $leaves {
+        set now [leaf_late $key $lag]
+        if {abs($now - $target) <= $tolerance && $now <= $target + $overshoot} continue
+        lappend todo $key
+        set inst [leaf_head $key]
+        dict set before $key [[$inst getMaster] getName]
+        set kind [expr {[string match *dlclkp* [dict get $before $key]] ? "gate" : "buffer"}]
+        # A pad from an earlier pass stays, and is timed among the pads below.
+        set pad [[ord::get_db_block] findInst cal_clk_trim_$key]
+        set current [expr {$pad eq "NULL" ? "" : [[$pad getMaster] getName]}]
+        foreach head [dict get $sizes $kind] {
+            resize $inst $head
+            if {[output_slew $inst] > $slew_limit} continue
+            dict set options $key [list $head $current] [leaf_late $key $lag]
+        }
+        resize $inst [dict get $before $key]
+    }
+    # Leaves whose best choice without a pad stays early by more than the tolerance
+    set padded {}
+    foreach key $todo {
+        set nearest ""
+        if {[dict exists $options $key]} {
+            dict for {choice late} [dict get $options $key] {
+                if {$late <= $target + $overshoot && ($nearest eq "" || abs($late - $target) < $nearest)} {
+                    set nearest [expr {abs($late - $target)}]
+                }
+            }
+        }
+        if {$nearest ne "" && $nearest > $tolerance} {
+            set pad [[ord::get_db_block] findInst cal_clk_trim_$key]
+            if {$pad eq "NULL"} {
+                set pad [trim_pad $key [lindex $pad_cells 0]]
+            } else {
+                $pad setDoNotTouch 0
+            }
+            dict set padded $key $pad
+        }
+    }
+    # The pads are timed where the legalizer puts them, since their new wires are estimated
+    # from the placement.
+    if {[dict size $padded]} {
+        detailed_placement
+    }
+    set done 0
+    dict for {key pad} $padded {
+        if {[incr done] % 200 == 0} {
+            puts "leaf trim: pads timed on $done of [dict size $padded] leaves"
+        }
+        set inst [leaf_head $key]
+        set kind [expr {[string match *dlclkp* [dict get $before $key]] ? "gate" : "buffer"}]
+        foreach head [dict get $sizes $kind] {
+            resize $inst $head
+            if {[output_slew $inst] > $slew_limit} continue
+            foreach master $pad_cells {
+                $pad swapMaster [[ord::get_db] findMaster $master]
+                if {[output_slew $pad] > $slew_limit} continue
+                set late [leaf_late $key $lag]
+                dict set options $key [list $head $master] $late
+                # The pads come in order of delay, so a later one would pass the target too.
+                # The buffers among them differ by a few ps only, hence the allowance.
+                if {$late > $target + $overshoot + 0.05} break
+            }
+        }
+        resize $inst [dict get $before $key]
+    }
+    # Each leaf takes its nearest choice that does not pass the target by more than the
+    # overshoot, or else its fastest head without a pad.
+    set changed 0
+    set pads 0
+    set lines {}
+    foreach key $todo {
+        set inst [leaf_head $key]
+        set kind [expr {[string match *dlclkp* [dict get $before $key]] ? "gate" : "buffer"}]
+        set best [list [lindex [dict get $sizes $kind] end] ""]
+        set best_off ""
+        if {[dict exists $options $key]} {
+            dict for {choice late} [dict get $options $key] {
+                if {$late > $target + $overshoot} continue
+                if {$best_off eq "" || abs($late - $target) < $best_off} {
+                    set best $choice
+                    set best_off [expr {abs($late - $target)}]
+                }
+            }
+        }
+        lassign $best head master
+        lappend lines [format "%s\t%s\t%s\t%s" $key $head [expr {$master eq "" ? "-" : $master}] \
+            [expr {$best_off eq "" ? "-" : [dict get $options $key $best]}]]
+        resize $inst $head
+        set pad [[ord::get_db_block] findInst cal_clk_trim_$key]
+        if {$pad ne "NULL" && ![dict exists $padded $key]} {
+            # A pad from an earlier pass that was not timed again keeps its size
+            set master [[$pad getMaster] getName]
+        } elseif {[dict exists $padded $key]} {
+            set pad [dict get $padded $key]
+            if {$master eq ""} {
+                untrim_pad $key $pad
+            } else {
+                $pad swapMaster [[ord::get_db] findMaster $master]
+                $pad setDoNotTouch 1
+            }
+        }
+        if {$master ne ""} {
+            incr pads
+        }
+        if {$head ne [dict get $before $key] || $master ne ""} {
+            incr changed
+        }
+    }
+    if {$log ne ""} {
+        set out [open $log w]
+        puts $out "# leaf\thead\tpad\ttimed latest sink ns"
+        puts $out [join $lines \n]
+        close $out
+    }
+    list $changed $pads
+}
+
+# Leaf trim on the routed pads
+# On their routed wires some pads come out later than timed on the estimate (up to 0.1 ns in a
+# trial). Each leaf whose latest sink now passes the target by more than the overshoot takes the
+# faster pad, or none, that comes nearest the target without passing it, or else the fastest.
+# Returns the number of leaves changed.
+proc correct_leaves {leaves target overshoot pad_cells lag} {
+    set block [ord::get_db_block]
+    set changed 0
+    foreach key $leaves {
+        set pad [$block findInst cal_clk_trim_$key]
+        if {$pad eq "NULL"} continue
+        set now [leaf_late $key $lag]
+        if {$now <= $target + $overshoot} continue
+        set before [[$pad getMaster] getName]
+        $pad setDoNotTouch 0
+        set options {}
+        foreach master $pad_cells {
+            $pad swapMaster [[ord::get_db] findMaster $master]
+            dict set options $master [leaf_late $key $lag]
+        }
+        $pad swapMaster [[ord::get_db] findMaster $before]
+        set best ""
+        set fastest ""
+        dict for {master late} $options {
+            if {$fastest eq "" || $late < [dict get $options $fastest]} {
+                set fastest $master
+            }
+            if {$late <= $target + $overshoot && ($best eq "" || $late > [dict get $options $best])} {
+                set best $master
+            }
+        }
+        if {$best eq ""} {
+            # No pad passes the target by less than the overshoot: without a pad, if that
+            # comes nearer
+            untrim_pad $key $pad
+            set bare [leaf_late $key $lag]
+            if {$bare > [dict get $options $fastest] || $target - $bare > [dict get $options $fastest] - $target} {
+                set pad [trim_pad $key $fastest]
+                $pad setDoNotTouch 1
+            }
+        } else {
+            $pad swapMaster [[ord::get_db] findMaster $best]
+            $pad setDoNotTouch 1
+        }
+        incr changed
+    }
+    return $changed
+}

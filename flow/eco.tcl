@@ -34,14 +34,25 @@ foreach {depth sizes} $eco_balance_steps {
     lappend resized {*}[balance_clock_tree $leaf_paths $depth $sizes]
 }
 puts "eco: [llength [lsort -unique $resized]] clock drivers resized"
-# On the routed wires the heads aim at the latest sink less the pads' margin, so that late leaves
-# take faster heads and early ones slower, and the pads then fill what is left without passing
-# the target by more than the overshoot.
-lassign [sink_spread $leaf_paths] earliest latest mean
-balance_leaves $leaf_paths [lindex $cts_trunk_depths end] $cts_leaf_sizes $cts_balance_slew_limit \
-    [expr {$latest - $cts_pad_margin}]
-lassign [sink_spread $leaf_paths] earliest latest mean
-pad_leaves $leaf_paths [expr {$latest - $cts_pad_margin}] $cts_pad_least $cts_pad_cells $eco_pad_overshoot
+# On the routed wires each leaf then takes the head size and the delay pad behind its head that
+# bring its latest sink nearest the target: the latest of the leaves' fastest arrivals, that is
+# of each leaf with its fastest head and no pad. A head's new size loads the trunk net that its
+# siblings share, which moved the leaves of one trunk node by up to 35 ps in a trial; a second
+# pass made the latest sink later, so the passes are set in the settings.
+set lag {}
+foreach key $leaf_paths {
+    dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
+}
+set fastest [fastest_leaves $leaf_paths $cts_leaf_sizes $lag]
+set target [tcl::mathfunc::max {*}[dict values $fastest]]
+puts [format "eco: leaf trim target %.3f ns, the latest of the leaves' fastest arrivals" $target]
+for {set pass 1} {$pass <= $eco_trim_passes} {incr pass} {
+    lassign [trim_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_tolerance $cts_leaf_sizes \
+        $eco_trim_pads $cts_balance_slew_limit $lag $out_dir/leaf_trim_$pass.tsv] changed pads
+    lassign [sink_spread $leaf_paths] earliest latest mean
+    puts [format "cal_clk sinks after leaf trim %d (%d leaves changed, %d pads): %.3f to %.3f ns, mean %.3f" \
+        $pass $changed $pads $earliest $latest $mean]
+}
 repair_design_all_nets
 detailed_placement
 global_route -end_incremental
@@ -49,6 +60,27 @@ detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 extract_corners $out_dir
+
+# The leaves whose pads came out late on their routed wires take faster pads, and are routed again.
+set lag {}
+foreach key $leaf_paths {
+    dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
+}
+lassign [sink_spread $leaf_paths] earliest latest mean
+puts [format "cal_clk sinks on the routed pads: %.3f to %.3f ns, mean %.3f" $earliest $latest $mean]
+set corrected [correct_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_pads $lag]
+lassign [sink_spread $leaf_paths] earliest latest mean
+puts [format "cal_clk sinks after %d late pads were changed: %.3f to %.3f ns, mean %.3f" $corrected $earliest $latest $mean]
+if {$corrected} {
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_corners $out_dir
+}
 timing_summary $out_dir/timing_balanced.txt
 
 # Repair

@@ -188,13 +188,24 @@ set cts_leaf_sizes {
     gate {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 }
 set cts_leaf_slew_limit 0.25
-# A leaf more than 60 ps ahead of the latest sink less 50 ps gets a delay pad, once the trunk
-# drivers are sized, at the tree stage and again in the ECO on the routed wires.
+# At the tree stage a leaf more than 60 ps ahead of the latest sink less 50 ps gets a delay pad
+# in front of its head, once the trunk drivers are sized.
 set cts_pad_margin 0.05
 set cts_pad_least 0.06
-# On the routed wires a pad may pass its target by 20 ps at most: the tree stage's pads of up to
-# 60 ps over, with slow heads, made the latest leaves of the first layout with leaf buffers.
-set eco_pad_overshoot 0.02
+# On the routed wires the ECO trims each leaf by its head's size and a pad between the head and
+# the leaf buffer, to within the tolerance of the target and never more than the overshoot past
+# it. In r16 the ECO's pads in front of the heads, chosen from one table of delays, passed their
+# target by up to 0.12 ns and left the latest sinks 0.61 ns from the earliest. The trim's pads of
+# drive 1 came out up to 0.1 ns later on their routed wires than timed on the estimate, so the
+# pads are of drive 2 and more, and leaves whose routed pads still pass the target take faster ones.
+set eco_trim_pads {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set eco_trim_tolerance 0.015
+set eco_trim_overshoot 0.01
+set eco_trim_passes 1
 set cts_pad_cells {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
