@@ -353,8 +353,8 @@ Clock gating
 ============
 
 Release 1.2 gates the register banks and builds the cal_clk tree through the gates. The Power,
-Clock trees and Scan sections of the plan, the RTL's clock gates and the tree scripts were
-reviewed by a reviewer who had no part in them. The reviewer worked five cases through them
+Clock trees and Scan sections of the plan, the RTL's clock gates and the tree scripts had a
+review of their own, in a pass that wrote none of them. It worked five cases through them
 (an enable that changes in the cycle its bank loads, shift and capture, resets and the
 correlator's slot pointer, a bank spread over many leaves, and the power claim), ran the
 testbench on the RTL with a slot monitor and three variants, and ran sign-off's structure,
@@ -394,7 +394,8 @@ crossing, equiv and rtl checks on a trial layout. No fault breaks function. The 
      - Fixed. Leaves under four sinks join their neighbours, leaves of a bank are split to nearly
        one size, and a leaf still early gets a delay cell in front of its driver, at the tree
        stage and again on the routed wires.
-     - The clock report of every routed run (r15)
+     - The clock report of every routed run (r15 to r17); from r17 the ECO trims each leaf on
+       the routed wires
    * - G4
      - The plan said that a bank under 16 bits would cost as much as it saves. By the Liberty a
        gate pays from about one bit; the 270 enable flops left hold about 1.2 mW.

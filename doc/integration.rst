@@ -7,12 +7,12 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Release 1.1 is the current hand-off. Release 1.2, a full mask set with 1.1's function, ports,
-outline, budgets and ID that draws over a quarter less power in the workload because its register
-banks take the clock only in the cycles that load them, is not yet signed off: its first clean
-run (r15, commit 40de75a) failed on the clock slew at the leaves. The section Release 1.2 says
-what it changes for the chip. Figures below are from run r14 (release 1.1) unless a line names
-another run.
+Release 1.2 is the current hand-off: a full mask set with 1.1's function, ports, outline, budgets
+and ID that draws over a quarter less power in the workload, because its register banks take the
+clock only in the cycles that load them. It was signed off in run r17 (commit 8afb7e6). The
+section Release 1.2 says what it changes for the chip against 1.1. Figures below are from run r14
+(release 1.1) unless a line names another run; 1.2's timing, tree and drop figures are in the
+section Release 1.2 and in the README's targets.
 Figures of the floorplan, pins and trees marked r11 are those of release 1.0 (commit 380c58a);
 r12 to r15 share that outline, the pins and their spans. Outline sizes follow the floorplan
 settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
@@ -25,13 +25,17 @@ Nothing changes for the chip's software. The ports, pin shapes and layers, outli
 register map and ID (0x5CA1_0101) are 1.1's, and so is every function at the ports. The pins stay
 on their edges and in their regions, but the pin placer set the north pins and those of gaps 2
 and 3 anew from 1.2's netlist: north x 1,432 to 1,657 um (1,406 to 1,458 in 1.1), gap 2 x 1,496
-to 1,551 um and gap 3 x 2,037 to 2,124 um (r15). The radar-cube pins and gaps 0 and 1 keep their
+to 1,551 um and gap 3 x 2,037 to 2,124 um (r15 to r17). The radar-cube pins and gaps 0 and 1 keep their
 spans. The chip's wiring must therefore follow 1.2's LEF abstract. What changes inside:
 
 * Power. The workload's power (sign-off, tt, at the func_a period, with the specification's 4 mW
-  for each SRAM) falls from 135.7 mW in release 1.1 (r14) to 97.7 mW in r15, and the worst static
-  drop from 1.02% to 0.80% per rail. The chip's supply and IR budgets can count on the lower
-  current, which sign-off measured on the same workload.
+  for each SRAM) falls from 135.7 mW in release 1.1 (r14) to 99.5 mW in 1.2 (r17), and the worst
+  static drop from 1.02% to 0.82% per rail. The chip's supply and IR budgets can count on the
+  lower current, which sign-off measured on the same workload.
+* Timing. The cal_clk tree is later: 2.89 to 3.42 ns at ss in 1.2 (r17) against up to 2.96 ns in
+  1.1, with a skew of 0.53 ns. The port budgets count from the mean register arrival, so they
+  stand as they are, and the Liberty models of 1.2 carry the new clock arrivals. The worst setup
+  slack is +0.324 ns and the worst hold slack +0.066 ns (r17).
 * Clock gating. 103 clock gates of the RTL hold the correlator's sums, the despreader's rows and
   sums, the RLS lanes and write record, the state snapshot, the SRAM read data and the publish
   entries, and the tree drives each bank's registers through copies of its gate at the leaves.

@@ -284,33 +284,42 @@ halves by location seven times over, into 128 nodes. Trunk buffers stand at the 
 and seventh halving and run on met4 and met5, with the first levels on met3 and met4, and each half
 of the die branches part of the way toward the mux. The sinks are the registers themselves, also
 those behind a clock gate of the RTL. Each gated bank, and the set of ungated registers, is split
-by location into as few leaves of nearly one size as hold it at 12 sinks within 200 um, a leaf of
+by location into as few leaves of nearly one size as hold it at 16 sinks within 200 um, a leaf of
 fewer than four sinks joins the nearest leaf of its bank, and each leaf hangs on the node whose
-sinks lie nearest its own. A leaf of a bank is driven by a copy of the bank's clock gate, with the
-gate's enable and test enable, and a leaf of ungated registers by a clock buffer, so every register
-sees one cell below the trunk and a closed gate stops its leaf net too. The leaf drivers are sized
-toward the mean leaf arrival (sdlclkp_1 to sdlclkp_4 for a gate copy, a delay buffer to clkbuf_8
-for the others), the trunk drivers at the fifth and seventh halving are sized to even out the
-nodes, and a leaf that still comes more than 60 ps early gets a delay cell in front of its driver.
-The ECO does the same on the routed wires. A gate copy drives at most 12 sinks because
-sdlclkp_4, the kit's strongest gate, adds about 20 ps a sink at ss. ``dec_clk`` and
+sinks lie nearest its own. A leaf of a bank is headed by a copy of the bank's clock gate, with the
+gate's enable and test enable, and a leaf of ungated registers by a clock buffer. Behind each head
+a clkbuf_16 leaf buffer drives the registers, so that the leaf nets meet the clock slew limit at
+tt (from r16), and a closed gate stops its leaf net too. At the tree stage the heads are sized
+toward the mean leaf arrival (sdlclkp_1 to sdlclkp_4 for a gate copy, clkbuf_1 to clkbuf_8 for
+the others), the trunk drivers at the fifth and seventh halving are sized to even out the nodes,
+and a leaf that still comes more than 60 ps early gets a delay cell in front of its head. On the
+routed wires the ECO sizes the trunk drivers again and then trims every leaf (from r17): among
+the head's sizes, with or without a delay cell between the head and the leaf buffer (clkbuf_2,
+clkbuf_4 or a clkdlybuf4s*_2), it takes the one that brings the leaf's latest sink nearest the
+target without passing it by more than 10 ps, each choice timed on the leaf itself. The target is
+the latest of the leaves' fastest arrivals. Once routed and extracted, the leaves whose new cells
+still pass the target take faster ones and are routed again. A leaf holds at most 16 sinks; in r15,
+before the leaf buffers, it held 12, because the gate copy drove them and sdlclkp_4, the kit's
+strongest gate, adds about 20 ps a sink at ss. ``dec_clk`` and
 ``gd_clk`` each get a driver fed from the trunk nearest their pin, sized so that the pin's arrival
 comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns at ss in r11).
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
 
 ==========  ==================================  ===============  ========================  ========================
-Clock       Path at ss                          Limit            r06                       r15 (release 1.2)
+Clock       Path at ss                          Limit            r06                       r17 (release 1.2)
 ==========  ==================================  ===============  ========================  ========================
-cal_clk     pin, mux gate and OR gate, trunk,   3.5 ns, skew     2.51 to 3.01 ns, skew     2.73 to 3.33 ns, skew
-            leaves (gate copies from r15)       0.6 ns           0.50 ns                   0.59 ns
-rc_clk      pin in gap 2, cluster of 288 flops  3.0 ns, skew     1.63 to 1.94 ns, skew     1.64 to 2.02 ns, skew
+cal_clk     pin, mux gate and OR gate, trunk,   3.5 ns, skew     2.51 to 3.01 ns, skew     2.89 to 3.42 ns, skew
+            leaves (gate copies from r15)       0.6 ns           0.50 ns                   0.53 ns
+rc_clk      pin in gap 2, cluster of 288 flops  3.0 ns, skew     1.63 to 1.94 ns, skew     1.66 to 2.04 ns, skew
                                                 0.5 ns           0.31 ns                   0.38 ns
 ==========  ==================================  ===============  ========================  ========================
 
-In r15 the tree has 903 copies of the 103 gates, 293 leaf buffers and 791 delay cells in front of
-early leaves (369 from the tree stage, 422 from the ECO). Over every register pin, from each pin's
-own early and late arrival, the cal_clk skew is 0.60 ns, at the limit, and 0.59 ns over the 8,485
-registers behind the gates.
+In r15 the tree had 903 copies of the 103 gates, 293 leaf buffers and 791 delay cells in front of
+early leaves, and a cal_clk skew of 0.60 ns; its leaves failed the clock slew. In r16, with a leaf
+buffer behind every head, the skew was 0.61 ns, because the ECO's pads passed their target. In r17
+the tree has 298 delay cells in front of heads from the tree stage and 613 trim cells between
+heads and leaf buffers from the ECO. Over every register pin, from each pin's own early and late
+arrival, the cal_clk skew is 0.53 ns, and 0.52 ns over the 8,485 registers behind the gates.
 
 Power grid
 ----------
@@ -400,6 +409,7 @@ selected in every cycle. The 4 mW allowed for each SRAM stays as the specificati
 
 Release 1.2's target is a workload power of at most 108.5 mW, 20% below r14, with the SRAM
 allowance unchanged. The sign-off configuration carries it as a goal on ``power_mw``.
+Release 1.2 as signed off in run r17 draws 99.53 mW.
 
 Sizing
 ======

@@ -26,6 +26,7 @@ r13  c64b4d9            metal ECO, s-o    +0.496    0.000     +0.076    314 (bas
 r14  0c8009f            base, metal ECO   +0.394    0.000     +0.067    242 (base)  0      831,439
 r15  40de75a            GDS, sign-off     +0.306    0.000     +0.062    1,030       0      778,200
 r16  5be4163            GDS, sign-off     +0.280    0.000     +0.066    1,917       0      810,839
+r17  8afb7e6            GDS, release      +0.324    0.000     +0.066    1,917       0      815,004
 ===  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -54,5 +55,6 @@ Records:
 * r14_release_1_1.rst: release 1.1 on a new base with spare buffer points, signed off
 * r15_release_1_2_first.rst: release 1.2 with clock gating, power goal met, failed on clock slew
 * r16_release_1_2_leaf_buffers.rst: release 1.2 with leaf buffers, SIGNOFF PASS, cal_clk skew 0.61 ns open
+* r17_release_1_2.rst: release 1.2 with the ECO's leaf trim, signed off, and the release run
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
