@@ -148,6 +148,15 @@ Against r14 (135.73 mW): enable flops 34.93 to 0.81 mW, clock buffers and invert
 are now plain flops. The cal_clk tree's cells by level, 0 to 5: 0.12, 0.33, 0.76, 3.20, 2.76 and
 2.52 mW.
 
+Base for the next change in metal
+=================================
+
+``flow/base_layout.sha256`` now holds the hash of r17's final DEF (commit ff9f8af). ``make base``
+on a clean clone of 8afb7e6 with that hash, an empty ``build/`` and an empty ``HOME`` rebuilt the
+layout from the RTL of commit 46bbc4c, as the metal stage takes it, in 27 minutes, and its DEF
+matched. Commit 999f48f changed comments in ``flow/settings.tcl`` after the layout commit, and no
+setting.
+
 Still open
 ==========
 
