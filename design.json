@@ -28,7 +28,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sa", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk_sa", "period_ns": 13.333, "target_ns": 11.111},
     {"port": "clk_sb", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "rc_clk", "period_ns": 10.0, "target_ns": 10.0},

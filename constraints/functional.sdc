@@ -6,7 +6,10 @@ set cal_idle [expr {$cal_source eq "clk_sa" ? "clk_sb" : "clk_sa"}]
 set idle_gate [expr {$cal_source eq "clk_sa" ? "u_gate_b" : "u_gate_a"}]
 
 # Source clocks
-create_clock -name clk_sa -period 13.333 [get_ports clk_sa]
+# clk_sa runs at 90 MHz, the speed grade of release 1.3 (specification, Speed grade). A part closed
+# at 90 MHz also runs at the 75 MHz of release 1.2.
+set sa_period 11.111
+create_clock -name clk_sa -period $sa_period [get_ports clk_sa]
 create_clock -name clk_sb -period 20.0 [get_ports clk_sb]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 create_clock -name rc_clk -period 10.0 [get_ports rc_clk]
@@ -21,17 +24,18 @@ set_case_analysis 0 [get_ports scan_clk]
 # cal_clk
 # The mux has settled on cal_source, so the gate of the other source is held closed. The timer
 # can't see that through the gate's latch, hence the constant on its output. cal_clk is then
-# cal_source behind the OR gate.
+# cal_source behind the NAND gate that joins the inverted gated clocks.
 set_case_analysis 0 [get_pins u_clock_mux.$idle_gate.u_cell/GCLK]
-create_generated_clock -name cal_clk -combinational -source [get_ports $cal_source] -master_clock $cal_source [get_pins u_clock_mux.u_clock_or/X]
+set cal_root [get_pins -of_objects [get_cells u_clock_mux.u_clock_or] -filter "direction == output"]
+create_generated_clock -name cal_clk -combinational -source [get_ports $cal_source] -master_clock $cal_source $cal_root
 
 # Forwarded clocks
 # dec_clk and gd_clk carry cal_clk to the decimators and to the gain and delay receiver, which
 # launch the samples and take gd_* on these pins. As generated clocks on the ports they time each
 # budget from the edge that the neighbour sees, wherever the tree taps the pin. Budgets from the
 # mean register arrival would match that only with both pins tapped exactly at the mean latency.
-create_generated_clock -name dec_clk -source [get_pins u_clock_mux.u_clock_or/X] -master_clock cal_clk -divide_by 1 [get_ports dec_clk]
-create_generated_clock -name gd_clk -source [get_pins u_clock_mux.u_clock_or/X] -master_clock cal_clk -divide_by 1 [get_ports gd_clk]
+create_generated_clock -name dec_clk -source $cal_root -master_clock cal_clk -divide_by 1 [get_ports dec_clk]
+create_generated_clock -name gd_clk -source $cal_root -master_clock cal_clk -divide_by 1 [get_ports gd_clk]
 
 # Uncertainty: setup 3% of each period, hold 50 ps
 set_clock_uncertainty -setup 0.40 [get_clocks clk_sa]
@@ -99,14 +103,14 @@ if {[llength $lockup_outputs]} {
 # Asynchronous inputs
 # cal_clk_sel and cal_rst_n meet two-flop synchronizers first. They are bounded to one clk_sa
 # period so that every synchronizer sees a change within one of its cycles, and have no hold check.
-set_max_delay -ignore_clock_latency 13.333 -from [get_ports {cal_clk_sel cal_rst_n}]
+set_max_delay -ignore_clock_latency $sa_period -from [get_ports {cal_clk_sel cal_rst_n}]
 set_false_path -hold -from [get_ports {cal_clk_sel cal_rst_n}]
 
 # Clock mux handshake
 # The cross-coupled enables and the request cross between clk_sa and clk_sb through two-flop
 # synchronizers. Each is bounded to one period of the receiving clock, without a hold check.
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk_sa] -to [get_clocks clk_sb]
-set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_sb] -to [get_clocks clk_sa]
+set_max_delay -ignore_clock_latency $sa_period -from [get_clocks clk_sb] -to [get_clocks clk_sa]
 set_false_path -hold -from [get_clocks clk_sa] -to [get_clocks clk_sb]
 set_false_path -hold -from [get_clocks clk_sb] -to [get_clocks clk_sa]
 

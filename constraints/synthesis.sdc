@@ -5,7 +5,7 @@
 # adders had used up.
 
 set cal_source clk_sa
-set cal_period 13.333
+set cal_period 11.111
 set cal_setup_uncertainty 1.40
 
 source [file join [file dirname [info script]] functional.sdc]

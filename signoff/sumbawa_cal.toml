@@ -168,8 +168,21 @@ read, HTRANS[0] (SEQ against NONSEQ) makes no difference, and no register is wid
 [power]
 workload = "test=workload"
 
-# Release 1.2 recovers a fifth of release 1.1's workload power (135.7 mW) by clock gating.
+# Speed grade of release 1.3: clk_sa, and cal_clk in func_a, at 90 MHz. The limits allow 75 MHz.
+
+[[goal]]
+figure = "period_ns"
+max = 11.111
+
+# Workload power at the 90 MHz period: release 1.2's 67.5 mW of cells scaled to 90 MHz, the
+# 32 mW SRAM allowance and 5 mW for the sizes that the grade adds.
 
 [[goal]]
 figure = "power_mw"
-max = 108.5
+max = 118.0
+
+# Clock slew at tt with a margin under the 150 ps limit, which an rc_clk leaf reached in release 1.2.
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 140.0
