@@ -17,7 +17,7 @@ proc iterm {pin} {
     $inst findITerm [string range $name $split+1 end]
 }
 
-# The OR gate of the clock mux drives cal_clk. Synthesis named its net after the dec_clk port.
+# The NAND gate of the clock mux drives cal_clk. Synthesis named its net after the dec_clk port.
 set cal_root [iterm [get_property [get_clocks cal_clk] sources]]
 set cal_net [$cal_root getNet]
 $cal_net rename cal_clk
@@ -83,7 +83,7 @@ foreach port {hclk rc_clk} {
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_size $cts_port_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     {*}$cts_args
 
 # cal_clk tree

@@ -31,6 +31,9 @@ module cal_clock_mux (
   logic gclk_a;
   logic gclk_b;
   logic gclk_scan;
+  logic gclk_a_n;
+  logic gclk_b_n;
+  logic gclk_scan_n;
 
   // request side, clk_sa
   // The clk_sa side enters reset four clk_sa edges after cal_rst_n falls, by which time any rise
@@ -137,11 +140,28 @@ module cal_clock_mux (
     .gclk (gclk_scan)
   );
 
-  sky130_fd_sc_hd__or3_4 u_clock_or (
+  // The gated clocks meet in a NAND of their inverses. An or3 gave the falling edge 0.6 ns more
+  // delay than the rising one, which shortened the half cycle after the SRAMs' falling edge.
+  sky130_fd_sc_hd__clkinv_4 u_clock_inv_a (
     .A (gclk_a),
-    .B (gclk_b),
-    .C (gclk_scan),
-    .X (cal_clk)
+    .Y (gclk_a_n)
+  );
+
+  sky130_fd_sc_hd__clkinv_4 u_clock_inv_b (
+    .A (gclk_b),
+    .Y (gclk_b_n)
+  );
+
+  sky130_fd_sc_hd__clkinv_4 u_clock_inv_scan (
+    .A (gclk_scan),
+    .Y (gclk_scan_n)
+  );
+
+  sky130_fd_sc_hd__nand3_4 u_clock_or (
+    .A (gclk_a_n),
+    .B (gclk_b_n),
+    .C (gclk_scan_n),
+    .Y (cal_clk)
   );
 
   assign clk_req_b = req;
