@@ -52,10 +52,35 @@ proc tree_sinks {net} {
     return $sinks
 }
 
+# The SRAMs give their read data after the falling edge and a lockup latch opens on it, and the
+# falling edge reaches a pin up to 0.4 ns later than the rising one behind the same cells (run
+# r17). Such a sink counts by the later of its two edges, each from its own edge at the root,
+# which falls at half the period.
+proc falling_edge_sink {inst} {
+    regexp {^sky130_sram_|__dlxtn_} [[$inst getMaster] getName]
+}
+
+proc fall_latency {pin} {
+    with_output_to_variable text {
+        report_arrival -scene func_a_ss -digits 4 $pin
+    }
+    if {[regexp {\(cal_clk v\) r [-\d.:]+ f [-\d.]+:([-\d.]+)} $text -> late]} {
+        return [expr {$late - 0.5 * [get_property [get_clocks cal_clk] period]}]
+    }
+    return ""
+}
+
 proc sink_arrivals {net} {
     set arrivals {}
     foreach sink [tree_sinks $net] {
-        set arrival [clock_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]]
+        set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        set arrival [clock_arrival $pin]
+        if {$arrival ne "" && [falling_edge_sink [$sink getInst]]} {
+            set fall [fall_latency $pin]
+            if {$fall ne "" && $fall > $arrival} {
+                set arrival $fall
+            }
+        }
         if {$arrival ne ""} {
             lappend arrivals $arrival
         }

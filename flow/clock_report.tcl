@@ -1,4 +1,5 @@
-# Insertion delay and skew of cal_clk and rc_clk on the routed design
+# Insertion delay and skew of cal_clk and rc_clk on the routed design, on both clock edges where
+# a pin uses the falling one
 
 source flow/settings.tcl
 set_thread_count $thread_count
@@ -114,6 +115,85 @@ foreach mode {func_a func_b} {
             $group [llength $pins]]
     }
 }
+
+# Falling edges
+# The SRAMs give their read data after the falling edge of their clock, and a lockup latch opens
+# on it. Each such pin's rising and falling arrival, each from its own edge at the root, and the
+# cal_clk figures again with these pins counted at both edges.
+proc edge_arrivals {mode pin} {
+    with_output_to_variable text {
+        report_arrival -scene ${mode}_ss -digits 4 $pin
+    }
+    if {![regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock rise_early rise_late]} {
+        return ""
+    }
+    if {![regexp {\(\S+ v\) r [-\d.:]+ f ([-\d.]+):([-\d.]+)} $text -> fall_early fall_late]} {
+        error "no falling arrival at [get_full_name $pin] in $mode"
+    }
+    set half [expr {0.5 * [get_property [get_clocks $clock] period]}]
+    list $clock $rise_early $rise_late [expr {$fall_early - $half}] [expr {$fall_late - $half}]
+}
+
+set falling {}
+set srams 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sky130_sram_* $master]} {
+        incr srams
+        set clocked 0
+        foreach term {clk0 clk1} {
+            set pin [get_pins [$inst getName]/$term]
+            if {[llength [edge_arrivals func_a $pin]]} {
+                lappend falling $pin
+                incr clocked
+            }
+        }
+        if {!$clocked} {
+            error "SRAM [$inst getName] has no clock arrival"
+        }
+    } elseif {[string match *__dlxtn_* $master]} {
+        lappend falling [get_pins [$inst getName]/GATE_N]
+    }
+}
+if {$srams == 0} {
+    error "no SRAM found"
+}
+set both {}
+lappend lines "" [format "%-7s %-8s %-19s %-19s %-9s %s" mode clock "rise ns" "fall ns" "fall-rise" "pin"]
+foreach mode {func_a func_b} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    set earliest ""
+    set latest ""
+    foreach pin [all_registers -clock cal_clk -rise_clock cal_clk -edge_triggered -clock_pins] {
+        lassign [pin_arrivals $mode $pin] early late
+        if {$earliest eq "" || $early < $earliest} {
+            set earliest $early
+        }
+        if {$latest eq "" || $late > $latest} {
+            set latest $late
+        }
+    }
+    foreach pin $falling {
+        set arrivals [edge_arrivals $mode $pin]
+        if {![llength $arrivals]} {
+            error "no clock arrival at [get_full_name $pin] in $mode"
+        }
+        lassign $arrivals clock rise_early rise_late fall_early fall_late
+        lappend lines [format "%-7s %-8s %5.2f to %5.2f      %5.2f to %5.2f      %+5.2f     %s" $mode $clock \
+            $rise_early $rise_late $fall_early $fall_late [expr {$fall_late - $rise_late}] [get_full_name $pin]]
+        if {$clock eq "cal_clk"} {
+            set earliest [tcl::mathfunc::min $earliest $rise_early $fall_early]
+            set latest [tcl::mathfunc::max $latest $rise_late $fall_late]
+        }
+    }
+    set skew [expr {$latest - $earliest}]
+    set pass [expr {$latest <= $cal_clk_insertion_limit && $skew <= $cal_clk_skew_limit}]
+    incr misses [expr {!$pass}]
+    lappend both [format "%-7s %-8s %5.2f to %5.2f     %5.2f     %4.2f / %4.2f   %s   registers and the pins above, both edges" \
+        $mode cal_clk $earliest $latest $skew $cal_clk_insertion_limit $cal_clk_skew_limit [expr {$pass ? "pass" : "MISS"}]]
+}
+lappend lines "" [format "%-7s %-8s %-19s %-9s %-13s %s" mode clock "insertion ns" "skew ns" "limits ns" verdict] {*}$both
 
 # Forwarded clocks
 # For reference: where dec_clk and gd_clk reach their pins against the mean register arrival,
