@@ -137,6 +137,9 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_port_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_cluster_size 40
 set cts_cluster_diameter 150
+# The hclk and rc_clk trees cluster fewer sinks. An rc_clk leaf of 40 registers gave 149.8 ps of
+# clock slew at tt (run r17) against the 150 ps limit, so 30 keep the leaves well under it.
+set cts_port_cluster_size 30
 set cts_buffer_distance 1000
 set cal_clk_insertion_limit 3.5
 set cal_clk_skew_limit 0.6
