@@ -4,7 +4,7 @@ CI_DIR := $(BUILD)/ci
 CI_CONFIG := signoff/$(TOP).toml
 CI_CORES := 4
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_ITEMS := function unit_ahb flow floorplan_test equivalence early
+CI_ITEMS := function unit_ahb switch switch_90 flow floorplan_test equivalence early
 
 .PHONY: ci_run ci_tools $(addprefix ci_,$(CI_ITEMS))
 
@@ -59,6 +59,13 @@ ci_function:
 # Unit bench of the AHB slave
 ci_unit_ahb:
 	$(call ci_item,unit_ahb,$(MAKE) --no-print-directory unit_ahb)
+
+# Clock switch test, clk_sa at 75 and at 90 MHz against clk_sb at 50 MHz
+ci_switch:
+	$(call ci_item,switch,$(MAKE) --no-print-directory switch_test)
+
+ci_switch_90:
+	$(call ci_item,switch_90,$(MAKE) --no-print-directory switch_test_90)
 
 # Synthesis through global placement and the checks of the placed design
 ci_flow:

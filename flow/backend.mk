@@ -202,9 +202,9 @@ sram_paths_selftest: $(VIEWS)/timing/sram_paths.txt
 	$(call expect_view_failure,sram_paths_cut_line,FAIL .*line 5 unparsed,\
 		$(call sram_check,$(SRAM_SELFTEST)/cut_line))
 
-# The hand-off: GDS, views, timing reports, SRAM paths, clock report and switch-test log, each view
-# and report checked
+# The hand-off: GDS, views, timing reports, SRAM paths, clock report and switch-test logs at
+# 75/50 and 90/50 MHz, each view and report checked
 handoff: views_selftest sram_paths_selftest clock_report
-	$(MAKE) --no-print-directory switch_test
-	cp $(BUILD)/final/clock_report.txt $(BUILD)/checks/switch_test.log $(VIEWS)/
+	$(MAKE) --no-print-directory switch_test switch_test_90
+	cp $(BUILD)/final/clock_report.txt $(BUILD)/checks/switch_test.log $(BUILD)/checks/switch_test_90.log $(VIEWS)/
 	@echo "handoff: views, reports and logs in $(VIEWS)"

@@ -7,21 +7,23 @@ CHECKS := $(BUILD)/checks
 SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 SRAM_MODELS := $(foreach sram,$(SRAMS),$(CHECKS)/kit/$(sram).v)
 SWITCH_DIR := $(CHECKS)/switch
+SWITCH_90_DIR := $(CHECKS)/switch_90
 SCAN_DIR := $(CHECKS)/scan
 XCHECK_DIR := $(CHECKS)/xcheck
 SELFTEST_DIR := $(CHECKS)/selftest
 UNIT_AHB_DIR := $(CHECKS)/unit_ahb
 SWITCH_SEED ?= 1
 SWITCH_CHANGES ?= 200
+SWITCH_90_PERIOD_SA_PS := 11111
 SCAN_STAGE ?= place
 
-.PHONY: checks switch_test scan_shift xcheck checks_selftest unit_ahb
+.PHONY: checks switch_test switch_test_90 scan_shift xcheck checks_selftest unit_ahb
 
 # Every check runs, and the target fails if any of them failed. The netlists are brought up to
 # date once, before the runs.
 checks: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
 	@status=0; failed=""; \
-	for check in switch_test scan_shift xcheck; do \
+	for check in switch_test switch_test_90 scan_shift xcheck; do \
 		$(MAKE) --no-print-directory -o $(BUILD)/$(SCAN_STAGE)/$(TOP).odb -o $(BUILD)/synth/$(TOP).v $$check \
 			|| { status=1; failed="$$failed $$check"; }; \
 	done; \
@@ -49,11 +51,12 @@ unit_ahb:
 		echo "unit_ahb: FAIL"; exit 1; fi
 
 # Clock switch test: stimulus, RTL run, verdict against the reference model
-# $(1) folder, $(2) RTL files, $(3) plusargs, $(4) select changes, $(5) seed, $(6) test log
+# $(1) folder, $(2) RTL files, $(3) plusargs, $(4) select changes, $(5) seed, $(6) test log,
+# $(7) clk_sa period in ps (13333 if empty)
 define switch_run
 	@mkdir -p $(1)
-	python3 tests/switch/gen_switch_case.py --out $(1)/case --seed $(5) --changes $(4)
-	$(call rtl_sim_step,switch_tb,$(SRAM_MODELS) $(2) tests/switch/switch_tb.sv,+data=$(1)/case $(3)) \
+	python3 tests/switch/gen_switch_case.py --out $(1)/case --seed $(5) --changes $(4) $(if $(7),--period-sa-ps $(7))
+	$(call rtl_sim_step,switch_tb,$(SRAM_MODELS) $(2) tb/clock_monitor.sv tests/switch/switch_tb.sv,+data=$(1)/case $(3)) \
 		> $(1)/sim.log 2>&1 || { tail -n 20 $(1)/sim.log; exit 1; }
 	python3 tests/switch/check_switch.py --output $(1)/sim.log --case $(1)/case --log $(6) \
 		--tool "$(simulator_version)"
@@ -61,6 +64,11 @@ endef
 
 switch_test: $(SRAM_MODELS)
 	$(call switch_run,$(SWITCH_DIR),$(RTL),,$(SWITCH_CHANGES),$(SWITCH_SEED),$(CHECKS)/switch_test.log)
+
+# The same test with clk_sa at 90 MHz, the speed grade of func_a
+switch_test_90: $(SRAM_MODELS)
+	$(call switch_run,$(SWITCH_90_DIR),$(RTL),,$(SWITCH_CHANGES),$(SWITCH_SEED),$(CHECKS)/switch_test_90.log,\
+		$(SWITCH_90_PERIOD_SA_PS))
 
 # Netlist of a layout stage and its chains, traced from the netlist and held to the chain list of
 # placement
@@ -71,19 +79,23 @@ define scan_netlist
 		$(call netlist_step,tests/scan/write_netlist.tcl) > $(1)/netlist.log 2>&1 \
 		|| { tail -n 20 $(1)/netlist.log; exit 1; }
 	python3 tests/scan/trace_chains.py $(1)/$(TOP)_$(SCAN_STAGE).v --list $(SCAN_CHAINS) \
-		--out $(1)/chains.hex > $(1)/chains.txt || { cat $(1)/chains.txt; exit 1; }
+		--out $(1)/chains.hex --enables $(1)/scan_enables.svh > $(1)/chains.txt \
+		|| { cat $(1)/chains.txt; exit 1; }
 endef
 
 # Shift through every chain
-# $(1) folder, $(2) netlist, $(3) chain lengths
+# $(1) folder, $(2) netlist, $(3) chain lengths, $(4) plusargs
+# The log is written for a failed run too, with the bench's failure lines. A run that ends before
+# its verdict shows the end of the simulator's output instead.
 define scan_run
-	$(call netlist_sim_step,scan_tb,$(SRAM_MODELS) $(2) tests/scan/scan_tb.sv,+chains=$(3)) \
-		> $(1)/sim.log 2>&1 || { tail -n 20 $(1)/sim.log; exit 1; }
+	$(call netlist_sim_step,scan_tb,$(SRAM_MODELS) $(2) tests/scan/scan_tb.sv,+chains=$(3) $(4),$(1)) \
+		> $(1)/sim.log 2>&1; echo $$? > $(1)/sim.status
 	@{ echo "Scan shift of $(2) with scan_mode and scan_en at 1 and every clock running"; echo; \
 		echo "Chains traced in the netlist:"; cat $(1)/chains.txt; echo; echo "Shift:"; \
-		grep -E "^(chain|MISMATCH|SCAN)" $(1)/sim.log; } > $(1)/scan_shift.log
+		grep -E "^(chain|shift edges|MISMATCH)|SCAN (PASS|FAIL)" $(1)/sim.log; } > $(1)/scan_shift.log
 	@cat $(1)/scan_shift.log
-	@grep -q "^SCAN PASS" $(1)/sim.log
+	@grep -q -E "SCAN (PASS|FAIL)" $(1)/sim.log || { tail -n 20 $(1)/sim.log; exit 1; }
+	@test "$$(cat $(1)/sim.status)" = 0 && grep -q "^SCAN PASS" $(1)/sim.log
 endef
 
 scan_shift: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(SRAM_MODELS)
@@ -113,9 +125,9 @@ xcheck: $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
 	$(call xcheck_run,$(XCHECK_DIR),$(BUILD)/synth/$(TOP).v,$(CHECKS)/xcheck.log)
 
 # Each check must fail on a bad input: a clock mux without its settle rule, a decimator that sends
-# a sample twice after a switch, a cut scan chain, a chain length one too long, and gd_valid left
-# undriven. A run that passes, or fails for another reason, fails this target. The netlists are
-# brought up to date once, before the runs.
+# a sample twice after a switch, a cut scan chain, a chain length one too long, scan_en low at one
+# shift edge, and gd_valid left undriven. A run that passes, or fails for another reason, fails
+# this target. The netlists are brought up to date once, before the runs.
 define expect_failure
 	@if $(MAKE) --no-print-directory -o $(BUILD)/$(SCAN_STAGE)/$(TOP).odb -o $(BUILD)/synth/$(TOP).v $(1) \
 			> $(SELFTEST_DIR)/$(1).out 2>&1; then \
@@ -127,12 +139,24 @@ define expect_failure
 	fi
 endef
 
+# A further check that the same bad input must trip, read from the output of the run above
+# $(1) self-test, $(2) its failure line, $(3) name of the check
+define expect_also
+	@grep -q -E "$(2)" $(SELFTEST_DIR)/$(1).out || { echo "selftest: $(1) passed $(3)"; exit 1; }
+	@echo "selftest: $(1) fails $(3) too: $$(grep -m 1 -E "$(2)" $(SELFTEST_DIR)/$(1).out)"
+endef
+
 checks_selftest: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
 	@mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,selftest_switch_mux,RUNT)
+	$(call expect_also,selftest_switch_mux,clock monitor:,the clock monitor)
+	$(call expect_failure,selftest_switch_mux_90,RUNT)
+	$(call expect_also,selftest_switch_mux_90,clock monitor:,the clock monitor)
+	$(call expect_also,selftest_switch_mux_90,FAIL switch .* cal_clk low,the pause check)
 	$(call expect_failure,selftest_switch_repeat,FAIL gd word)
 	$(call expect_failure,selftest_scan_cut,SCAN FAIL)
 	$(call expect_failure,selftest_scan_length,SCAN FAIL)
+	$(call expect_failure,selftest_scan_enable,SCAN FAIL scan_en 0)
 	$(call expect_failure,selftest_xcheck_output,known states: gd_valid)
 
 .PHONY: selftest_switch_mux selftest_switch_repeat selftest_scan_cut selftest_scan_length \
@@ -143,6 +167,14 @@ selftest_switch_mux: $(SRAM_MODELS)
 	sed -E 's/(assign settled =).*;/\1 1;/' rtl/cal_clock_mux.sv > $(SELFTEST_DIR)/mux/cal_clock_mux.sv
 	$(call switch_run,$(SELFTEST_DIR)/mux,$(filter-out rtl/cal_clock_mux.sv,$(RTL)) \
 		$(SELFTEST_DIR)/mux/cal_clock_mux.sv,,40,2,$(SELFTEST_DIR)/mux/switch_test.log)
+
+.PHONY: selftest_switch_mux_90
+
+selftest_switch_mux_90: $(SRAM_MODELS)
+	@mkdir -p $(SELFTEST_DIR)/mux_90
+	sed -E 's/(assign settled =).*;/\1 1;/' rtl/cal_clock_mux.sv > $(SELFTEST_DIR)/mux_90/cal_clock_mux.sv
+	$(call switch_run,$(SELFTEST_DIR)/mux_90,$(filter-out rtl/cal_clock_mux.sv,$(RTL)) \
+		$(SELFTEST_DIR)/mux_90/cal_clock_mux.sv,,40,2,$(SELFTEST_DIR)/mux_90/switch_test.log,$(SWITCH_90_PERIOD_SA_PS))
 
 selftest_switch_repeat: $(SRAM_MODELS)
 	$(call switch_run,$(SELFTEST_DIR)/repeat,$(RTL),+fault=repeat,40,2,$(SELFTEST_DIR)/repeat/switch_test.log)
@@ -158,6 +190,12 @@ selftest_scan_length: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(SRAM_MODELS)
 		lines[7] = '%08x' % (int(lines[7], 16) + 1); open(sys.argv[2], 'w').write('\n'.join(lines) + '\n')" \
 		$(SELFTEST_DIR)/length/chains.hex $(SELFTEST_DIR)/length/longer.hex
 	$(call scan_run,$(SELFTEST_DIR)/length,$(SELFTEST_DIR)/length/$(TOP)_$(SCAN_STAGE).v,$(SELFTEST_DIR)/length/longer.hex)
+
+.PHONY: selftest_scan_enable
+
+selftest_scan_enable: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(SRAM_MODELS)
+	$(call scan_netlist,$(SELFTEST_DIR)/enable)
+	$(call scan_run,$(SELFTEST_DIR)/enable,$(SELFTEST_DIR)/enable/$(TOP)_$(SCAN_STAGE).v,$(SELFTEST_DIR)/enable/chains.hex,+fault=scan_en)
 
 selftest_xcheck_output: $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
 	@mkdir -p $(SELFTEST_DIR)/xcheck

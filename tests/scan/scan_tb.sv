@@ -23,6 +23,8 @@ module scan_tb;
   logic hclk = 1'b0;
   logic rc_clk = 1'b0;
   logic scan_clk = 1'b0;
+  logic scan_mode = 1'b1;
+  logic scan_en = 1'b1;
 
   initial begin
     #2111;
@@ -68,8 +70,8 @@ module scan_tb;
     .cal_rst_n   (1'b1),
     .hresetn     (1'b1),
     .cal_clk_sel (1'b0),
-    .scan_mode   (1'b1),
-    .scan_en     (1'b1),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
     .rc_in       (144'd0),
@@ -114,9 +116,57 @@ module scan_tb;
   int errors [CHAINS];
   int checked [CHAINS];
 
+  // Shift enable at every shift edge
+  // The shift mode's hold exception on the scan flops' D pins is valid only if every rising
+  // scan_clk edge of a shift finds scan_en and scan_mode high at the ports and SCE high at every
+  // scan flop, so that each flop takes SCD. The bench has no capture cycle, so every edge it gives
+  // is a shift edge, and all of them are checked.
+  `include "scan_enables.svh"
+
+  logic shifting = 1'b0;
+  int   shift_edges;
+  int   port_low_edges;
+  int   pin_low_edges;
+  int   first_port_low = -1;
+  int   first_pin_low = -1;
+
+  always @(posedge scan_clk) begin
+    if (shifting) begin
+      assert (scan_en === 1'b1 && scan_mode === 1'b1) else begin
+        if (port_low_edges < 5)
+          $error("SCAN FAIL scan_en %b, scan_mode %b at shift edge %0d", scan_en, scan_mode,
+                 shift_edges);
+        if (port_low_edges == 0)
+          first_port_low = shift_edges;
+        port_low_edges++;
+      end
+      assert (scan_enables === '1) else begin
+        int low_nets;
+        int first_net;
+        low_nets = 0;
+        first_net = 0;
+        for (int net = ENABLE_NETS - 1; net >= 0; net--) begin
+          if (scan_enables[net] !== 1'b1) begin
+            low_nets++;
+            first_net = net;
+          end
+        end
+        if (pin_low_edges < 5)
+          $error("SCAN FAIL SCE not high on %0d of %0d nets at shift edge %0d, %s at %b", low_nets,
+                 ENABLE_NETS, shift_edges, enable_names[first_net], scan_enables[first_net]);
+        if (pin_low_edges == 0)
+          first_pin_low = shift_edges;
+        pin_low_edges++;
+      end
+      shift_edges++;
+    end
+  end
+
   initial begin
     string path;
+    string fault;
     int    longest;
+    int    drop_edge;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $display("SCAN FAIL no +chains=FILE given");
@@ -140,9 +190,20 @@ module scan_tb;
     end
     make_patterns();
 
+    // Fault for the self-test: scan_en low for one edge in mid-shift
+    drop_edge = -1;
+    if ($value$plusargs("fault=%s", fault)) begin
+      if (fault != "scan_en") begin
+        $display("SCAN FAIL unknown fault %s", fault);
+        $finish;
+      end
+      drop_edge = cycles / 2;
+    end
+
     // Shift: scan_in changes mid-cycle, scan_out is taken a quarter period before the rising edge.
     // Before edge j the last flop of a chain of length L holds the bit that entered at edge j - L.
     #100000;
+    shifting = 1'b1;
     for (int edge_index = 0; edge_index <= cycles; edge_index++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         int source;
@@ -159,6 +220,7 @@ module scan_tb;
         if (edge_index < cycles)
           scan_in[chain] = pattern[chain][edge_index];
       end
+      scan_en = edge_index != drop_edge;
       if (edge_index == cycles)
         break;
       #(PERIOD_SCAN / 4);
@@ -167,6 +229,7 @@ module scan_tb;
       scan_clk = 1'b0;
       #(PERIOD_SCAN / 4);
     end
+    shifting = 1'b0;
 
     begin
       int failed;
@@ -177,9 +240,19 @@ module scan_tb;
         if (errors[chain] != 0 || checked[chain] < EXTRA_CYCLES)
           failed++;
       end
+      $display("shift edges: %0d of %0d checked, scan_en or scan_mode low at %0d, SCE low at %0d",
+               shift_edges, cycles, port_low_edges, pin_low_edges);
+      if (shift_edges != cycles)
+        $display("SCAN FAIL scan enable checked at %0d of %0d shift edges", shift_edges, cycles);
+      if (port_low_edges != 0)
+        $display("SCAN FAIL scan_en or scan_mode low at %0d of %0d shift edges, first at edge %0d",
+                 port_low_edges, cycles, first_port_low);
+      if (pin_low_edges != 0)
+        $display("SCAN FAIL SCE low at %0d of %0d shift edges, first at edge %0d", pin_low_edges, cycles,
+                 first_pin_low);
       if (failed != 0)
         $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
-      else
+      if (failed == 0 && shift_edges == cycles && port_low_edges == 0 && pin_low_edges == 0)
         $display("SCAN PASS %0d chains, %0d shift cycles", CHAINS, cycles);
     end
     $finish;

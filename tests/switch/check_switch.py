@@ -14,10 +14,9 @@ sys.path.insert(0, HERE)
 import front  # noqa: E402
 import publish  # noqa: E402
 import rls  # noqa: E402
-from gen_switch_case import PULSE_WIDTH_PS, SETTINGS  # noqa: E402
+from gen_switch_case import PULSE_LONGEST_PS, SETTINGS  # noqa: E402
 
 WORDS_PER_FRAME = rls.PAIRS
-PULSE_LONGEST_PS = PULSE_WIDTH_PS[1]
 
 # A switch aborts the frame in flight at the edge that takes the first sample after the pause, or
 # at the edge before it when the request is seen in cal_clk ahead of the pause (clk_sb to clk_sa,
@@ -62,16 +61,21 @@ class Run:
         self.start_ps = None
         self.frames = []
         self.pauses = []        # (first edge after the pause, time, rise to rise)
+        self.pause_lows = []
         self.counts = {"frames": [], "aborts": []}
         self.windows = []
         self.words = []
         self.clocks = None
+        self.monitor = None
         self.final = None
         self.faults = []
         self.problems = []
         with open(path, errors="replace") as handle:
             for line in handle:
-                self.parse(line.split())
+                if "clock monitor:" in line:
+                    self.problems.append(" ".join(line.split()))
+                else:
+                    self.parse(line.split())
 
     def parse(self, fields):
         if not fields:
@@ -83,6 +87,7 @@ class Run:
             self.frames.append(Frame(*(int(value) for value in fields[1:6])))
         elif kind == "PAUSE":
             self.pauses.append(tuple(int(value) for value in fields[1:4]))
+            self.pause_lows.append(int(fields[4]))
         elif kind == "COUNT":
             self.counts[fields[1]].append(tuple(int(value) for value in fields[2:6]))
         elif kind == "SELECT":
@@ -93,6 +98,8 @@ class Run:
             self.start_ps = int(fields[1])
         elif kind == "CLOCKS":
             self.clocks = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
+        elif kind == "MONITOR":
+            self.monitor = dict(zip(fields[1::2], fields[2::2]))
         elif kind == "FINAL":
             self.final = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
         elif kind == "FAULT":
@@ -129,6 +136,24 @@ def expected_words(order, pool, settings):
     return words
 
 
+def pause_lows(settings):
+    """Shortest and longest time cal_clk stays low, for switches to clk_sb (0) and to clk_sa (1).
+
+    The low time is the rise-to-rise gap, 3 to 4 periods of the new clock, less the last high
+    phase of the old clock, half its period. At 75 MHz this gives 60 - 6.667 = 53.333 to
+    80 - 6.667 = 73.333 ns to clk_sb and 40 - 10 = 30.0 to 53.333 - 10 = 43.333 ns to clk_sa, the
+    table in Sumbawa-CAL interface, Clocks seen at the ports, which the clock monitor holds. At
+    90 MHz the same rule gives 60 - 5.556 = 54.444 to 80 - 5.556 = 74.444 ns to clk_sb and
+    33.333 - 10 = 23.333 to 44.444 - 10 = 34.444 ns to clk_sa. The limits allow 2 ps either way,
+    as the gap does.
+    """
+    limits = {}
+    for parity, new, old in ((0, "period_sb_ps", "period_sa_ps"), (1, "period_sa_ps", "period_sb_ps")):
+        limits[parity] = (3 * settings[new] - (settings[old] + 1) // 2 - 2,
+                          4 * settings[new] - settings[old] // 2 + 2)
+    return limits
+
+
 def fate(first, last, pauses):
     """'aborted', 'completed' or 'either' for a frame whose samples are taken at edges first..last."""
     either = False
@@ -157,6 +182,20 @@ def check(run, settings, pool):
         if high < limit_ps or low < limit_ps:
             problems.append("cal_clk pulse at %s_clk shorter than %d ps: high %d ps, low %d ps"
                             % (clock, limit_ps, high, low))
+
+    # The clock monitor's result, and the pulse limit it was given: half the clk_sa period rounded
+    # down, less 2 ps as in the top-level bench
+    if run.monitor is None:
+        problems.append("no result from the clock monitor")
+    else:
+        if run.monitor.get("failed") != "0":
+            problems.append("clock monitor failed (%s)" % run.monitor.get("failed"))
+        if run.monitor.get("rising_edges", "0") == "0":
+            problems.append("the clock monitor saw no dec_clk edge")
+        if run.monitor.get("min_pulse_ps") != str(limit_ps - 2):
+            problems.append("clock monitor pulse limit %s ps, not %d ps"
+                            % (run.monitor.get("min_pulse_ps"), limit_ps - 2))
+
     if len(run.windows) != settings["change_count"]:
         problems.append("%d select changes reported, %d planned" % (len(run.windows), settings["change_count"]))
 
@@ -175,12 +214,17 @@ def check(run, settings, pool):
                             % (window.change, window.level, window.held / 1000))
 
     # From the last rising edge of the old clock to the first of the new one: 3 to 4 periods of the
-    # new clock
-    for index, (_, time, gap) in enumerate(run.pauses):
+    # new clock, and cal_clk low for that less the old clock's high phase
+    limits = pause_lows(settings)
+    for index, ((_, time, gap), low) in enumerate(zip(run.pauses, run.pause_lows)):
         period = settings["period_sb_ps"] if index % 2 == 0 else settings["period_sa_ps"]
         if not 3 * period - 2 <= gap <= 4 * period + 2:
             problems.append("switch %d at %d ps: cal_clk gap %d ps, not 3 to 4 periods of %d ps"
                             % (index, time, gap, period))
+        shortest, longest = limits[index % 2]
+        if not shortest <= low <= longest:
+            problems.append("switch %d at %d ps: cal_clk low %d ps, not %d to %d ps"
+                            % (index, time, low, shortest, longest))
 
     # Which frames completed: each FRAME_COUNT step belongs to the frame that ended just before it
     completed = []
@@ -283,6 +327,8 @@ def report(path, run, settings, problems, notes, tool):
     lines.append("")
     lines.append("seed                %d" % settings["seed"])
     lines.append("simulator           %s" % tool)
+    lines.append("periods             clk_sa %.3f ns, clk_sb %.3f ns"
+                 % (settings["period_sa_ps"] / 1000, settings["period_sb_ps"] / 1000))
     if widths:
         lines.append("select changes      %d, of which %d are pulses of %.3f to %.3f ns"
                      % (len(run.windows), len(widths), min(widths) / 1000, max(widths) / 1000))
@@ -298,6 +344,10 @@ def report(path, run, settings, problems, notes, tool):
         if gaps:
             lines.append("  %s  cal_clk gap %.3f to %.3f ns, last old rise to first new rise"
                          % (name, min(gaps) / 1000, max(gaps) / 1000))
+            lows = [low for index, low in enumerate(run.pause_lows) if index % 2 == parity]
+            shortest, longest = pause_lows(settings)[parity]
+            lines.append("%18s  cal_clk low %.3f to %.3f ns (limits %.3f to %.3f ns)"
+                         % ("", min(lows) / 1000, max(lows) / 1000, shortest / 1000, longest / 1000))
     if run.final is not None:
         lines.append("frames sent         %d of %d samples (chirp length %d), back to back"
                      % (run.final["frames_sent"], 256 * settings["chirp_len"], settings["chirp_len"]))
@@ -312,6 +362,11 @@ def report(path, run, settings, problems, notes, tool):
                          % (run.clocks[clock + "_high_ps"] / 1000, run.clocks[clock + "_low_ps"] / 1000, clock))
         lines.append("                    (limit %.3f ns, half the clk_sa period of %.3f ns at 1 ps resolution)"
                      % (settings["period_sa_ps"] // 2 / 1000, settings["period_sa_ps"] / 1000))
+    if run.monitor is not None:
+        lines.append("clock monitor       pulse limit %s ps, %s, failed %s"
+                     % (run.monitor.get("min_pulse_ps"),
+                        "pauses judged" if run.monitor.get("pause_check") == "1"
+                        else "pauses not judged (75 MHz limits)", run.monitor.get("failed")))
     if run.faults:
         lines.append("injected fault      one sample sent twice in %d frames (%s)" % (len(run.faults), run.faults[0]))
     lines.append("")

@@ -29,7 +29,7 @@ POOL_FRAMES = 4
 # Gaps between events are either short, so that switches meet switches in progress, or long
 # enough for whole frames to complete in between.
 PULSE_SHARE = 0.5
-PULSE_WIDTH_PS = (PERIODS_PS["clk_sa"], 40000)
+PULSE_LONGEST_PS = 40000
 SHORT_GAP_PS = (300000, 5000000)
 LONG_GAP_PS = (20000000, 130000000)
 LONG_GAP_SHARE = 0.6
@@ -61,7 +61,7 @@ def loopback_pool(rng, config):
     return pool
 
 
-def select_changes(rng, count):
+def select_changes(rng, count, periods):
     """(delay from the previous change in ps, new level) for `count` changes, starting at level 0."""
     changes = []
     level = 0
@@ -71,7 +71,7 @@ def select_changes(rng, count):
         else:
             gap = int(rng.integers(*SHORT_GAP_PS))
         if count - len(changes) >= 2 and rng.random() < PULSE_SHARE:
-            width = int(rng.integers(PULSE_WIDTH_PS[0], PULSE_WIDTH_PS[1] + 1))
+            width = int(rng.integers(periods["clk_sa"], PULSE_LONGEST_PS + 1))
             changes.append((gap, 1 - level))
             changes.append((width, level))
         else:
@@ -80,7 +80,7 @@ def select_changes(rng, count):
     return changes
 
 
-def settings(config, seed, rng, change_count):
+def settings(config, seed, rng, change_count, periods):
     values = {
         "chirp_len": config["chirp_len"],
         "tone1_step": config["tone1_step"],
@@ -90,20 +90,20 @@ def settings(config, seed, rng, change_count):
         "r_min": config["r_min"],
         "pool_frames": POOL_FRAMES,
         "change_count": change_count,
-        "period_sa_ps": PERIODS_PS["clk_sa"],
-        "period_sb_ps": PERIODS_PS["clk_sb"],
-        "period_h_ps": PERIODS_PS["hclk"],
-        "period_rc_ps": PERIODS_PS["rc_clk"],
+        "period_sa_ps": periods["clk_sa"],
+        "period_sb_ps": periods["clk_sb"],
+        "period_h_ps": periods["hclk"],
+        "period_rc_ps": periods["rc_clk"],
         "sample_delay_ps": SAMPLE_DELAY_PS,
         "seed": seed,
         # the first change comes after the first frame has completed on clk_sa, and the run ends
         # with two frames on the last clock
-        "first_change_ps": int(frame_samples(config) * PERIODS_PS["clk_sa"] * 1.4),
-        "settle_ps": int(frame_samples(config) * PERIODS_PS["clk_sb"] * 2.5),
+        "first_change_ps": int(frame_samples(config) * periods["clk_sa"] * 1.4),
+        "settle_ps": int(frame_samples(config) * periods["clk_sb"] * 2.5),
     }
     for name, clock in (("offset_sa_ps", "clk_sa"), ("offset_sb_ps", "clk_sb"), ("offset_h_ps", "hclk"),
                         ("offset_rc_ps", "rc_clk")):
-        values[name] = int(rng.integers(0, PERIODS_PS[clock]))
+        values[name] = int(rng.integers(0, periods[clock]))
     return [values[name] for name in SETTINGS]
 
 
@@ -120,15 +120,21 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the hex files")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--changes", type=int, default=200)
+    parser.add_argument("--period-sa-ps", type=int, default=PERIODS_PS["clk_sa"],
+                        help="clk_sa period, which also sets the shortest select pulse")
     args = parser.parse_args()
+    # The bench takes a rise-to-rise gap over 25 ns for the pause of a switch.
+    if not 0 < args.period_sa_ps < 25000:
+        parser.error("a clk_sa period of %d ps is not below the bench's 25 ns pause" % args.period_sa_ps)
 
     rng = np.random.default_rng(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
-    values = settings(CONFIG, args.seed, rng, args.changes)
+    periods = dict(PERIODS_PS, clk_sa=args.period_sa_ps)
+    values = settings(CONFIG, args.seed, rng, args.changes, periods)
     write_hex(os.path.join(args.out, "switch_settings.hex"), values, 8, " ".join(SETTINGS))
 
-    changes = select_changes(rng, args.changes)
+    changes = select_changes(rng, args.changes, periods)
     words = []
     for delay, level in changes:
         words += [delay, level]

@@ -267,6 +267,41 @@ module switch_tb;
       $display("CLOCK FAIL dec_clk %b and gd_clk %b differ at %0d ps", dec_clk, gd_clk, now_ps());
   end
 
+  // Clock monitor of the top-level bench on the same clocks
+  // Its limits on cal_clk low during a switch are fixed for clk_sa at 75 MHz and clk_sb at 50 MHz,
+  // so it judges the pauses at those periods only. The verdict judges them at any period.
+  bit      monitor_pauses;
+  int      monitor_source;
+  int      monitor_switches;
+  realtime monitor_switch_time;
+  realtime monitor_pause_end;
+  longint  monitor_edges;
+  logic    monitor_failed;
+
+  clock_monitor u_clock_monitor (
+    .dec_clk          (dec_clk),
+    .gd_clk           (gd_clk),
+    .scan_clk         (1'b0),
+    .enable           (monitoring),
+    .pause_check      (monitor_pauses),
+    .scan_check       (1'b0),
+    .min_pulse_ps     (int'(period_sa_ps / 2) - 2),
+    .period_sa_ps     (int'(period_sa_ps)),
+    .period_sb_ps     (int'(period_sb_ps)),
+    .period_scan_ps   (0),  // scan_clk held low
+    .source           (monitor_source),
+    .switches         (monitor_switches),
+    .last_switch_time (monitor_switch_time),
+    .pause_end_time   (monitor_pause_end),
+    .rising_edges     (monitor_edges),
+    .failed           (monitor_failed)
+  );
+
+  initial begin
+    wait (loaded);
+    monitor_pauses = (period_sa_ps == 13333 && period_sb_ps == 20000);
+  end
+
   // Decimator model on dec_clk: frames back to back from the pool. Each sample is launched after
   // an edge and taken by the port register at the next one, so a frame's edges are counted there.
   bit     streaming;
@@ -295,7 +330,7 @@ module switch_tb;
       if (monitoring && gap_ps > PAUSE_PS) begin
         pauses++;
         repeat_armed = (fault == "repeat");
-        $display("PAUSE %0d %0d %0d", dec_edges, rise_ps, gap_ps);
+        $display("PAUSE %0d %0d %0d %0d", dec_edges, rise_ps, gap_ps, rise_ps - last_fall_ps);
       end else if (gap_ps > period_sa_ps - 100 && gap_ps < period_sa_ps + 100) begin
         source = "clk_sa";
       end else if (gap_ps > period_sb_ps - 100 && gap_ps < period_sb_ps + 100) begin
@@ -540,6 +575,8 @@ module switch_tb;
     read_register(ADDR_PUBLISH_COUNT, published);
     $display("CLOCKS dec_high_ps %0d dec_low_ps %0d gd_high_ps %0d gd_low_ps %0d pauses %0d",
              least_high_ps[0], least_low_ps[0], least_high_ps[1], least_low_ps[1], pauses);
+    $display("MONITOR failed %0d rising_edges %0d min_pulse_ps %0d pause_check %0d", monitor_failed,
+             monitor_edges, u_clock_monitor.min_pulse_ps, monitor_pauses);
     $display("FINAL frames_sent %0d frames %0d aborts %0d overruns %0d published %0d words %0d end_ps %0d",
              frame_index, frame_count, abort_count, overruns, published, words, now_ps());
     $finish;
