@@ -166,6 +166,22 @@ worst_paths: $(BUILD)/final/$(TOP).def
 		echo "$$mode at ss:"; cat $(BUILD)/report/worst_paths_$${mode}_ss.txt; \
 	done
 
+# Setup endpoints of func_a by path class and unit, on a routed layout and its extraction at ss
+# (by default this build's final layout; GRADE_LAYOUT and GRADE_SPEF may name another release's),
+# under the present constraints. Endpoints below GRADE_SLACK ns are listed.
+GRADE_LAYOUT ?= $(BUILD)/final
+GRADE_SPEF ?= $(GRADE_LAYOUT)/$(TOP)_ss.spef
+GRADE_SLACK ?= 0.0
+
+.PHONY: grade_paths
+grade_paths: $(KIT_VIEWS)
+	@mkdir -p $(BUILD)/report
+	GRADE_DEF=$(GRADE_LAYOUT)/$(TOP).def GRADE_SPEF=$(GRADE_SPEF) GRADE_SLACK=$(GRADE_SLACK) \
+		GRADE_OUT=$(BUILD)/report/grade_paths.tsv $(call layout_step,flow/grade_paths.tcl) \
+		> $(BUILD)/report/grade_paths.log 2>&1 || { tail -n 20 $(BUILD)/report/grade_paths.log; exit 1; }
+	python3 flow/grade_table.py $(BUILD)/report/grade_paths.tsv > $(BUILD)/report/grade_paths.txt
+	@head -n 20 $(BUILD)/report/grade_paths.txt
+
 # Sign-off
 # Everything from synthesis to GDS and the hand-off views, the project's own checks and the whole
 # sign-off on that layout. Every part runs even when an earlier one fails, and the target passes

@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the
-requirements and the plan. Each finding below was shown with a failing case. A second set of cases
+The plan was read before design work in separate review passes that had no part in writing it and
+had only the requirements and the plan. Each finding below was shown with a failing case. A second set of cases
 (C1 to C5) came from a later reading of the plan and the requirements. Rows marked "ours" were found
 while writing the specification. Bench runs are named as in ``design.json`` (``test=NAME``).
 
@@ -162,11 +162,11 @@ Floorplan and clocking changes
 
 The changes made after the first full pass (the clock mux in the north pocket under the clock
 pins, the radar-cube pins on met3 at the ends of the band, the 2:1 die, the pass-through strip and
-the state macros' data faces on the gcell grid) were reviewed the same way, by a reviewer who had
-no part in the plan and had only the requirements and the plan. The reviewer recomputed the
+the state macros' data faces on the gcell grid) were read the same way, in a separate review pass that had
+no part in the plan and had only the requirements and the plan. The pass recomputed the
 outline, the band, pocket and gap sizes, the pin counts, the port budgets, the clock mux's pause,
 first-pulse and reset bounds, the switch aborts, the power grid and the RLS schedule, and found
-the faults below. S1 changed the RTL after the freeze (RTL freeze, Changes after the freeze).
+the faults below (L1 to L6). L1 changed the RTL after the freeze (RTL freeze, Changes after the freeze).
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ the faults below. S1 changed the RTL after the freeze (RTL freeze, Changes after
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - S1
+   * - L1
      - ``core_rst_n`` falls at any time, and publish cleared its 65 output flops synchronously from
        it. A reset inside the setup window of one ``cal_clk`` edge could clear part of a pending
        word at that edge and ``gd_valid`` at the next, and the receiver could take the torn word.
@@ -187,7 +187,7 @@ the faults below. S1 changed the RTL after the freeze (RTL freeze, Changes after
        fourth. Until then a word on the port holds whole and can be taken.
      - ``test=reset_cal``: a word held with ``gd_ready`` low when a core reset starts must keep
        its bits and clear at the third or fourth edge (it fails at edge 1 on the unit as it was)
-   * - S2
+   * - L2
      - A ``cal_rst_n`` alone in func_b moves ``cal_clk``, and so ``dec_clk``, to clk_sa for the
        whole reset and about 150 ns more, with a pause at each end, while the long-range profile
        is selected.
@@ -196,7 +196,7 @@ the faults below. S1 changed the RTL after the freeze (RTL freeze, Changes after
        clk_sa is the source that the mux reaches from any phase of a switch. The core takes no
        sample in reset, and the integration notes tell the decimators what ``dec_clk`` does.
      - ``test=reset_cal`` (the mux's reset sweep); integration notes, forwarded clocks
-   * - S3
+   * - L3
      - The plan said the bus reset clears the whole cal half of the AHB handshake. A flag of an
        unanswered read inside it would be lost, and the next read would return the old answer.
      - moderate
@@ -204,7 +204,7 @@ the faults below. S1 changed the RTL after the freeze (RTL freeze, Changes after
        reset. The plan now says so.
      - ``test=reset_h``: a bus reset in each of 68 steps of a core read and during 3 reads that
        wait behind a restart clear
-   * - S4
+   * - L4
      - The plan said no write can be accepted and then lost, but the configuration sees the core
        reset through a ``sync_2ff``, so a write in the first two or three hclk cycles of a core
        reset ends with OKAY and is then cleared.
@@ -212,7 +212,7 @@ the faults below. S1 changed the RTL after the freeze (RTL freeze, Changes after
      - None in the design: in those cycles the configuration is not yet in reset, and the reset
        then clears it with the rest, as the interface specifies. The plan's sentence is corrected.
      - ``test=reset_cal``: transfers from the first hclk cycle of each core reset in its sweeps
-   * - S5
+   * - L5
      - The 3% static drop covers the chip's grid and the block together, but no share was fixed
        for the block, so a later layout could use all of it.
      - moderate
@@ -220,7 +220,7 @@ the faults below. S1 changed the RTL after the freeze (RTL freeze, Changes after
        the other 1.5%. The limits file keeps the specification's 3%, and the block's figure is
        held to 1.5% in the run records.
      - Sign-off ``ir``; the specification's power grid section; integration notes
-   * - S6
+   * - L6
      - The plan put the band alone at about 66% density, but 657,785 um2 in 935,973 um2 is 70%.
      - minor
      - Corrected. The conclusion stands, and the pocket and the gaps take the rest.
@@ -230,10 +230,10 @@ Metal-only change
 =================
 
 Release 1.1 first went onto the spares of r12 and failed the slew limit on its long wires (r13).
-The spare plan and the metal-change method were then reviewed by a reviewer who had no part in
+The spare plan and the metal-change method were then read in a separate review pass that had no part in
 them, against four cases: a change that reads registers in two regions, one that needs more gates
 of one type than a cluster holds, one that adds a flop that must be in a scan chain, and a long
-new net through the band's overflow. The reviewer read the scripts and ran small experiments on
+new net through the band's overflow. The pass read the scripts and ran small experiments on
 the base build but no layout or sign-off. The findings and what became of them:
 
 .. list-table::

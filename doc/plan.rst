@@ -12,8 +12,8 @@ unit sends gain and delay to channel correction. A 144-bit radar-cube write bus 
 crosses the block from west to east, through two flop ranks of ours.
 
 The block is one flat level, ``sumbawa_cal``, on sky130hd. It runs on one core clock, ``cal_clk``,
-which the glitch-free clock mux takes from ``clk_sa`` (75 MHz, wideband profile) or ``clk_sb``
-(50 MHz, long-range profile), and is closed in three modes (``func_a``, ``func_b`` and ``shift``)
+which the glitch-free clock mux takes from ``clk_sa`` (90 MHz from release 1.3, 75 MHz before, wideband
+profile) or ``clk_sb`` (50 MHz, long-range profile), and is closed in three modes (``func_a``, ``func_b`` and ``shift``)
 from one routed database.
 
 Units and data flow
@@ -103,6 +103,75 @@ arrival of their clock at the registers. ``gd_ready`` is valid by half the perio
 ``gd_clk`` edge. ``cal_clk_sel`` and ``cal_rst_n`` meet synchronizers first and are bounded to one
 clk_sa period from the pin, without a hold check. In shift every data port is timed at half the
 ``scan_clk`` period on each side.
+
+Speed grade
+===========
+
+Release 1.3 is a speed grade of ``func_a``: the wideband profile's decimators run at 90 MHz, so
+``clk_sa``, and ``cal_clk`` in func_a, have a period of 11.111 ns. ``clk_sb`` and cal_clk in func_b
+stay at 50 MHz, ``hclk`` at 50 MHz, ``rc_clk`` at 100 MHz and ``scan_clk`` at 25 MHz. 50 MHz is still
+no whole fraction of 90 MHz, so the clock mux is unchanged in function. A part closed at 90 MHz also
+runs at 75 MHz, and function, ports, registers and ID are those of release 1.2.
+
+The port budgets stay in nanoseconds as stated above, so the time left inside the block in func_a
+shrinks by the 2.222 ns that the period loses. The setup uncertainty of clk_sa and cal_clk stays at
+0.40 ns, which is 3.6% of the new period.
+
+=================  ==========  ========  ===============  ===============  ===============
+Interface          Ports       Clock     Outside          Inside, 75 MHz   Inside, 90 MHz
+=================  ==========  ========  ===============  ===============  ===============
+Samples            dec\_*      dec_clk   0.5 to 6.0 ns    6.93 ns          4.71 ns
+Gain and delay     gd\_*       gd_clk    6.5 / -0.3 ns    6.43 ns          4.21 ns
+gd_ready           gd_ready    gd_clk    half the period  6.27 ns          5.16 ns
+Scan chain ends    scan\_*     cal_clk   half the period  6.27 ns          5.16 ns
+=================  ==========  ========  ===============  ===============  ===============
+
+The bounds on ``cal_clk_sel``, ``cal_rst_n`` and the clock mux's crossings into clk_sa follow the
+clk_sa period (11.111 ns). The locked testbench keeps running clk_sa at 13.333 ns. It checks the
+function, which counts cycles and is the same at both rates, and the project's clock switch test
+runs once more at 90 MHz against 50 MHz.
+
+Path classes at 90 MHz
+----------------------
+
+Release 1.2's routed database, timed at 11.111 ns in func_a at ss with its own extraction
+(``flow/grade_paths.tcl``, run r18), fails setup at 1,055 endpoints, by 1.90 ns at worst.
+
+================================  =========  ========  =====  ==================================
+Class                             Endpoints  Worst ns  Cells  Cause and fix
+================================  =========  ========  =====  ==================================
+Register to register, u_pub       168        -1.90     41     cell delay of the CORDIC fold
+Register to register, u_rls       507        -1.87     31     cell delay of the lane multipliers
+Register to register, u_nco       15         -1.58     23     cell delay of the phase adders
+Register to register, u_corr      172        -1.44     27     cell delay of the tone products
+Register to register, u_desp      166        -1.36     49     cell delay of the chirp sums
+Register to register, u_frame     26         -0.85     26     cell delay of the cycle counters
+scan_out port                     1          -0.17     10     cell delay from a CORDIC register
+SRAM read data, falling edge      0          +0.49     10     half a period, duty cycle
+Clock-gate enables                0          +2.60     15     none needed
+Input ports                       0          +1.48     9      none needed
+SRAM inputs                       0          over 3    ..     none needed
+================================  =========  ========  =====  ==================================
+
+Wires carry under 2% of the delay of every failing class, so each miss is logic that release 1.2
+sized for 13.333 ns, not distance. Synthesis at the new period and the layout's repair are the
+first fix, and RTL pipelining is kept for the paths that still miss once they have been tried. A
+stage added in the RTL would add a cycle of latency inside the unit, which the update budget of
+600 + 8,400 / ``LANES`` cycles has room for (the testbench measures 2,750 of 3,400), and must leave
+every port's cycle timing as it is.
+
+The SRAMs give their read data after the falling edge of their clock, so that path has half a
+period, 5.556 ns at 90 MHz. In release 1.2 the falling edge reached the SRAM clock pins 0.42 to
+0.51 ns later than the rising edge did, which takes that much from the half cycle. Most of it came
+from the or3 gate that joins the gated sources in the clock mux (0.83 ns falling against 0.24 ns
+rising at ss). Release 1.3 joins them in a NAND3 of their inverses instead (0.51 against 0.40 ns
+at a 60 fF load). The tree counts each SRAM clock pin and each lockup latch by the later of its two
+edges, so that the falling edge also keeps within the cal_clk insertion and skew limits.
+
+In shift, scan_en selects SCD at every scan flop, and the cells' hold check on D has no condition on
+SCE. Release 1.2 met those checks with hold buffers on functional paths. From release 1.3 hold to D
+and DE of the scan flops is not checked in shift, since the scan shift simulation asserts that
+scan_en, scan_mode and the SCE pin of every scan flop are high at every shift edge.
 
 Floorplan
 =========
