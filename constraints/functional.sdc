@@ -24,7 +24,7 @@ set_case_analysis 0 [get_ports scan_clk]
 # cal_clk
 # The mux has settled on cal_source, so the gate of the other source is held closed. The timer
 # can't see that through the gate's latch, hence the constant on its output. cal_clk is then
-# cal_source behind the NAND gate that joins the inverted gated clocks.
+# cal_source behind the NOR and NAND gates that join the gated clocks.
 set_case_analysis 0 [get_pins u_clock_mux.$idle_gate.u_cell/GCLK]
 set cal_root [get_pins -of_objects [get_cells u_clock_mux.u_clock_or] -filter "direction == output"]
 create_generated_clock -name cal_clk -combinational -source [get_ports $cal_source] -master_clock $cal_source $cal_root

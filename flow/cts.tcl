@@ -17,7 +17,7 @@ proc iterm {pin} {
     $inst findITerm [string range $name $split+1 end]
 }
 
-# The NAND gate of the clock mux drives cal_clk. Synthesis named its net after the dec_clk port.
+# The NAND2 of the clock mux drives cal_clk. Synthesis named its net after the dec_clk port.
 set cal_root [iterm [get_property [get_clocks cal_clk] sources]]
 set cal_net [$cal_root getNet]
 $cal_net rename cal_clk

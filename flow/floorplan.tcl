@@ -241,8 +241,8 @@ proc keep_in_region {name insts box type} {
 }
 set centre_x [expr {($core_left + $core_right) / 2}]
 
-# The clock mux is the gate that drives cal_clk, the inverters and clock gates that feed it and
-# the flops on clk_sa and clk_sb, and the pass-through is every register on rc_clk.
+# The clock mux is the gate that drives cal_clk, the gates and clock gates that feed it and the
+# flops on clk_sa and clk_sb, and the pass-through is every register on rc_clk.
 set or_gate [get_full_name [get_cells -of_objects [get_property [get_clocks cal_clk] sources]]]
 set mux_cells [list [$block findInst $or_gate]]
 set fan_in [list $or_gate]
@@ -253,7 +253,7 @@ while {[llength $fan_in]} {
         foreach driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
             set name [get_full_name [get_cells -of_objects $driver]]
             lappend mux_cells [$block findInst $name]
-            if {[string match *clkinv* [get_property [get_cells $name] ref_name]]} {
+            if {![string match *dlclkp* [get_property [get_cells $name] ref_name]]} {
                 lappend fan_in $name
             }
         }

@@ -31,8 +31,7 @@ module cal_clock_mux (
   logic gclk_a;
   logic gclk_b;
   logic gclk_scan;
-  logic gclk_a_n;
-  logic gclk_b_n;
+  logic gclk_source_n;
   logic gclk_scan_n;
 
   // request side, clk_sa
@@ -140,16 +139,14 @@ module cal_clock_mux (
     .gclk (gclk_scan)
   );
 
-  // The gated clocks meet in a NAND of their inverses. An or3 gave the falling edge 0.6 ns more
-  // delay than the rising one, which shortened the half cycle after the SRAMs' falling edge.
-  sky130_fd_sc_hd__clkinv_4 u_clock_inv_a (
+  // clk_sa and clk_sb meet in a NOR, whose output joins the inverted scan clock in a NAND. An or3
+  // gave the falling edge 0.6 ns more delay than the rising one, which shortened the half cycle
+  // after the SRAMs' falling edge, and a NAND3 of the three inverted clocks was 35 ps slower from
+  // clk_sb than from clk_sa.
+  sky130_fd_sc_hd__nor2_4 u_clock_nor (
     .A (gclk_a),
-    .Y (gclk_a_n)
-  );
-
-  sky130_fd_sc_hd__clkinv_4 u_clock_inv_b (
-    .A (gclk_b),
-    .Y (gclk_b_n)
+    .B (gclk_b),
+    .Y (gclk_source_n)
   );
 
   sky130_fd_sc_hd__clkinv_4 u_clock_inv_scan (
@@ -157,10 +154,9 @@ module cal_clock_mux (
     .Y (gclk_scan_n)
   );
 
-  sky130_fd_sc_hd__nand3_4 u_clock_or (
-    .A (gclk_a_n),
-    .B (gclk_b_n),
-    .C (gclk_scan_n),
+  sky130_fd_sc_hd__nand2_4 u_clock_or (
+    .A (gclk_source_n),
+    .B (gclk_scan_n),
     .Y (cal_clk)
   );
 
