@@ -54,8 +54,7 @@ proc tree_sinks {net} {
 
 # The SRAMs give their read data after the falling edge and a lockup latch opens on it, and the
 # falling edge reaches a pin up to 0.4 ns later than the rising one behind the same cells (run
-# r17). Such a sink counts by the later of its two edges, each from its own edge at the root,
-# which falls at half the period.
+# r17). Such a sink counts by the later of its two edges, each from its own edge at clk_sa.
 proc falling_edge_sink {inst} {
     regexp {^sky130_sram_|__dlxtn_} [[$inst getMaster] getName]
 }
@@ -64,10 +63,14 @@ proc fall_latency {pin} {
     with_output_to_variable text {
         report_arrival -scene func_a_ss -digits 4 $pin
     }
-    if {[regexp {\(cal_clk v\) r [-\d.:]+ f [-\d.]+:([-\d.]+)} $text -> late]} {
-        return [expr {$late - 0.5 * [get_property [get_clocks cal_clk] period]}]
+    with_output_to_variable edge {
+        report_arrival -scene func_a_ss -digits 4 [get_ports clk_sa]
     }
-    return ""
+    if {![regexp {\(cal_clk v\) r [-\d.:]+ f [-\d.]+:([-\d.]+)} $text -> late]
+            || ![regexp {\(clk_sa v\) r [-\d.:]+ f ([-\d.]+):} $edge -> fall]} {
+        error "no falling arrival of cal_clk at [get_full_name $pin]"
+    }
+    expr {$late - $fall}
 }
 
 proc sink_arrivals {net} {
@@ -76,10 +79,7 @@ proc sink_arrivals {net} {
         set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
         set arrival [clock_arrival $pin]
         if {$arrival ne "" && [falling_edge_sink [$sink getInst]]} {
-            set fall [fall_latency $pin]
-            if {$fall ne "" && $fall > $arrival} {
-                set arrival $fall
-            }
+            set arrival [tcl::mathfunc::max $arrival [fall_latency $pin]]
         }
         if {$arrival ne ""} {
             lappend arrivals $arrival
@@ -548,15 +548,36 @@ proc trim_leaves {leaves target overshoot tolerance sizes pad_cells slew_limit l
 # On their routed wires some pads come out later than timed on the estimate (up to 0.1 ns in a
 # trial). Each leaf whose latest sink now passes the target by more than the overshoot takes the
 # faster pad, or none, that comes nearest the target without passing it, or else the fastest.
-# Returns the number of leaves changed.
-proc correct_leaves {leaves target overshoot pad_cells lag} {
+# A late leaf without a pad takes the head size that does so. Returns the number of leaves
+# changed.
+proc correct_leaves {leaves target overshoot pad_cells sizes lag} {
     set block [ord::get_db_block]
     set changed 0
     foreach key $leaves {
-        set pad [$block findInst cal_clk_trim_$key]
-        if {$pad eq "NULL"} continue
         set now [leaf_late $key $lag]
         if {$now <= $target + $overshoot} continue
+        set pad [$block findInst cal_clk_trim_$key]
+        if {$pad eq "NULL"} {
+            set inst [leaf_head $key]
+            set before [[$inst getMaster] getName]
+            set kind [expr {[string match *dlclkp* $before] ? "gate" : "buffer"}]
+            set best $before
+            set best_late $now
+            foreach head [dict get $sizes $kind] {
+                resize $inst $head
+                set late [leaf_late $key $lag]
+                if {($best_late > $target + $overshoot && $late < $best_late)
+                        || ($late <= $target + $overshoot && $late > $best_late)} {
+                    set best $head
+                    set best_late $late
+                }
+            }
+            resize $inst $best
+            if {$best ne $before} {
+                incr changed
+            }
+            continue
+        }
         set before [[$pad getMaster] getName]
         $pad setDoNotTouch 0
         set options {}

@@ -61,41 +61,33 @@ filler_placement $fill_cells
 global_connect
 extract_corners $out_dir
 
-# The leaves whose pads came out late on their routed wires take faster pads, and are routed again.
-set lag {}
-foreach key $leaf_paths {
-    dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
+# The leaves that came out late on their routed wires take faster pads or heads, and are routed
+# again. Every later routing round moves the leaves a little too (up to 0.03 ns in one layout), so
+# this is done once more at the end.
+proc correct_late_leaves {stage} {
+    global leaf_paths target eco_trim_overshoot eco_trim_pads cts_leaf_sizes out_dir fill_cells
+    set lag {}
+    foreach key $leaf_paths {
+        dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
+    }
+    lassign [sink_spread $leaf_paths] earliest latest mean
+    puts [format "cal_clk sinks %s: %.3f to %.3f ns, mean %.3f" $stage $earliest $latest $mean]
+    set corrected [correct_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_pads $cts_leaf_sizes $lag]
+    lassign [sink_spread $leaf_paths] earliest latest mean
+    puts [format "cal_clk sinks after %d late leaves were changed: %.3f to %.3f ns, mean %.3f" $corrected $earliest $latest $mean]
+    if {$corrected} {
+        remove_fillers
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+        filler_placement $fill_cells
+        global_connect
+        extract_corners $out_dir
+    }
 }
-lassign [sink_spread $leaf_paths] earliest latest mean
-puts [format "cal_clk sinks on the routed pads: %.3f to %.3f ns, mean %.3f" $earliest $latest $mean]
-set corrected [correct_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_pads $lag]
-lassign [sink_spread $leaf_paths] earliest latest mean
-puts [format "cal_clk sinks after %d late pads were changed: %.3f to %.3f ns, mean %.3f" $corrected $earliest $latest $mean]
-if {$corrected} {
-    remove_fillers
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    extract_corners $out_dir
-}
+correct_late_leaves "on the routed pads"
 timing_summary $out_dir/timing_balanced.txt
-
-# Repair
-# Only where the routed design misses. The repair extracts at the slow corner alone, so hold
-# keeps a margin for the fast corner's lighter wires.
-set worst_setup [tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -max -scene [get_name $scene]}]]
-set worst_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -min -scene [get_name $scene]}]]
-if {$worst_setup < 0 || $worst_hold < 0} {
-    repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-        -extract_args [list -ext_model_file [rcx_rules max]]
-    check_antennas -report_file $out_dir/antenna.rpt
-    extract_corners $out_dir
-} else {
-    puts "eco: every scene meets setup and hold, nothing to repair"
-}
 
 # Slew and load after the last routing
 # Detailed routing can lead a net round crowded gcells, far longer than its global route, and a
@@ -284,6 +276,24 @@ while {1} {
     global_connect
     extract_corners $out_dir
 }
+correct_late_leaves "after the slew repairs"
+
+# Repair
+# Only where the routed design misses, once the clock and the slews are final, since the slew
+# rounds above buffer long nets without regard to timing (0.37 ns lost on a lane path in one
+# layout). The repair extracts at the slow corner alone, so hold keeps a margin for the fast
+# corner's lighter wires.
+set worst_setup [tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -max -scene [get_name $scene]}]]
+set worst_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -min -scene [get_name $scene]}]]
+if {$worst_setup < 0 || $worst_hold < 0} {
+    repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+        -extract_args [list -ext_model_file [rcx_rules max]]
+    check_antennas -report_file $out_dir/antenna.rpt
+    extract_corners $out_dir
+} else {
+    puts "eco: every scene meets setup and hold, nothing to repair"
+}
+
 timing_summary $out_dir/timing.txt
 
 write_db $out_dir/$top.odb
