@@ -174,28 +174,30 @@ Clocks
 
 The chip provides five clocks and one asynchronous select. The constraints take each clock with a
 50% duty cycle. The block was closed with a setup uncertainty of 3% of each period and 50 ps for
-hold, so source jitter beyond that comes out of the port budgets.
+hold, so source jitter beyond that comes out of the port budgets. On clk_sa, and on ``cal_clk`` in
+func_a, the setup uncertainty stays at 0.40 ns in the 90 MHz grade, which is 3.6% of the period.
 
-===========  =================================  ==========  ====================================
-Pin          Source                             Period      Rule
-===========  =================================  ==========  ====================================
-clk_sa       PLL divider, wideband profile      13.333 ns   Runs at all times
-clk_sb       PLL divider, long-range profile    20 ns       Runs at all times, from its own
-                                                            divider
-hclk         AHB fabric                         20 ns       Runs in operation and whenever
-                                                            ``cal_rst_n`` is low
-rc_clk       DSP bus                            10 ns       Clocks the pass-through only
-scan_clk     tester                             40 ns       Held low outside scan test
-cal_clk_sel  chirp profile select               async       0 for clk_sa, 1 for clk_sb
-===========  =================================  ==========  ====================================
+===========  =================================  =====================  ===============================
+Pin          Source                             Period                 Rule
+===========  =================================  =====================  ===============================
+clk_sa       PLL divider, wideband profile      13.333 ns (75 MHz)     Runs at all times
+                                                or 11.111 ns (90 MHz)
+clk_sb       PLL divider, long-range profile    20 ns                  Runs at all times, from its
+                                                                       own divider
+hclk         AHB fabric                         20 ns                  Runs in operation and
+                                                                       whenever ``cal_rst_n`` is low
+rc_clk       DSP bus                            10 ns                  Clocks the pass-through only
+scan_clk     tester                             40 ns                  Held low outside scan test
+cal_clk_sel  chirp profile select               async                  0 for clk_sa, 1 for clk_sb
+===========  =================================  =====================  ===============================
 
 clk_sa and clk_sb meet only inside the glitch-free clock mux, which makes ``cal_clk`` for the core
 and all eight SRAMs. Both must run whichever is selected, because the mux hands over between them
 through flops in both domains and a reset moves ``cal_clk`` back to clk_sa by the same handshake. A
 stopped source stalls a switch or a reset and stops ``cal_clk`` with it. 50 MHz is not a whole
-fraction of 75 MHz, so clk_sb cannot be made from clk_sa by an enable. hclk must run during a
-``cal_rst_n`` because the configuration registers are hclk flops that the core reset clears
-synchronously.
+fraction of 75 MHz or of 90 MHz, so clk_sb cannot be made from clk_sa by an enable. hclk must run
+during a ``cal_rst_n`` because the configuration registers are hclk flops that the core reset
+clears synchronously.
 
 ``cal_clk_sel`` may change at any time. A level held for 300 ns or more is always followed, and a
 shorter pulse either switches the clock or does not, without a glitch in either case. A switch
@@ -212,15 +214,28 @@ own copy of clk_sa or clk_sb for these ports, because only the forwarded clocks 
 core during a switch. Route each forwarded clock with its data bus. The neighbours must expect the
 following:
 
-* both clocks stay low during a switch, for 53.3 to 73.3 ns from clk_sa to clk_sb and 30.0 to
-  43.3 ns from clk_sb to clk_sa, and then run at the new rate;
+* both clocks stay low during a switch, for the times in the table below, and then run at the new
+  rate;
 * both carry ``scan_clk`` in scan test;
-* a ``cal_rst_n`` alone moves both to clk_sa within 126.7 ns, whatever ``cal_clk_sel`` is, and
-  after the release they return to clk_sb within about 153 ns when it is selected, so in the long
-  range profile the decimators run at 75 MHz for the length of the reset and about 150 ns more,
-  with a pause at each end (the core takes no sample then);
+* a ``cal_rst_n`` alone moves both to clk_sa, whatever ``cal_clk_sel`` is, and after the release
+  they return to clk_sb when it is selected, so in the long range profile the decimators run at
+  the clk_sa rate from the start of the reset until clk_sb returns, with a pause at each end (the
+  core takes no sample then);
 * at power-up, before the first ``cal_rst_n`` has settled the mux, both can carry short pulses, so
   the neighbours must stay in reset until ``cal_rst_n`` has been released.
+
+===========================================  ===============  ===============
+``dec_clk`` and ``gd_clk``                   clk_sa 75 MHz    clk_sa 90 MHz
+===========================================  ===============  ===============
+Shortest high or low phase                   6.667 ns         5.556 ns
+Low in a switch from clk_sa to clk_sb        53.3 to 73.3 ns  54.4 to 74.4 ns
+Low in a switch from clk_sb to clk_sa        30.0 to 43.3 ns  23.3 to 34.4 ns
+On clk_sa after ``cal_rst_n`` falls          within 126.7 ns  within 108.9 ns
+Back on clk_sb after ``cal_rst_n`` rises     within 160 ns    within 147 ns
+===========================================  ===============  ===============
+
+The last row applies when ``cal_clk_sel`` is 1 at the release, and Bring-up below gives its
+parts.
 
 At the chip level ``dec_clk`` and ``gd_clk`` are generated clocks of clk_sa in func_a and of clk_sb
 in func_b, and the neighbours' ports are timed against them. For example, in func_a with the block
@@ -301,7 +316,8 @@ rc_out[143:0]                     east   rc_clk at the      neighbour setup 4.5 
 dec_valid, dec_sof, dec_i, dec_q  north  dec_clk pin        valid 0.5 to 6.0 ns after the edge
 gd_valid, gd_data[63:0]           south  gd_clk pin         neighbour setup 6.5 ns, hold 0.3 ns
 gd_ready                          south  gd_clk pin         valid by half the period (6.67 ns in
-                                                            func_a, 10 ns in func_b), hold 0
+                                                            func_a at 75 MHz, 5.56 ns at 90 MHz,
+                                                            10 ns in func_b), hold 0
 AHB-Lite inputs                   south  hclk at the        valid 0 to 9.0 ns after the edge
                                          port registers
 hrdata, hreadyout, hresp          south  hclk at the        neighbour setup 10.0 ns, hold 0.3 ns
@@ -309,7 +325,8 @@ hrdata, hreadyout, hresp          south  hclk at the        neighbour setup 10.0
 hresetn                           south  hclk at the        valid by 10.0 ns, hold 0
                                          port registers
 cal_clk_sel, cal_rst_n            N, S   asynchronous       reach their synchronizers within one
-                                                            clk_sa period of the pin
+                                                            clk_sa period of the pin (13.333 ns,
+                                                            or 11.111 ns at 90 MHz)
 scan_in, scan_out                 south  cal_clk, or        half the period each side
                                          scan_clk in shift
 ================================  =====  =================  =======================================
@@ -361,12 +378,13 @@ Reset           Release               Minimum length  Clears
 ==============  ====================  ==============  ===========================================
 
 ``cal_rst_n`` counts its length with clk_sa, clk_sb and hclk running, and at power-up from the time
-that all three run. The 240 ns (18 clk_sa periods) cover the longest job of the reset, which is to
-bring ``cal_clk`` back to clk_sa from any phase of a switch, with a margin over the bound of
-126.7 ns that the specification derives. ``hresetn`` needs one hclk period, so that the two bus
-outputs see an edge. The slave uses ``hresetn`` directly and takes a transfer in the first hclk
-cycle after release, so the fabric must release it synchronously to hclk. The pass-through has no
-reset, and no reset of the block changes ``rc_out``.
+that all three run. The 240 ns apply at either rate (18 clk_sa periods at 75 MHz). They cover the
+longest job of the reset, which is to bring ``cal_clk`` back to clk_sa from any phase of a switch,
+with a margin over the bound of 126.7 ns (108.9 ns at 90 MHz) that the specification derives.
+``hresetn`` needs one hclk period, so that the two bus outputs see an edge. The slave uses
+``hresetn`` directly and takes a transfer in the first hclk cycle after release, so the fabric
+must release it synchronously to hclk. The pass-through has no reset, and no reset of the block
+changes ``rc_out``.
 
 Either reset can be asserted alone or with the other at any time. A ``cal_rst_n`` alone loses the
 frames in flight and in the store, and the slave answers core accesses with ERROR until the core
@@ -381,10 +399,10 @@ Bring-up
    ``scan_en`` and ``scan_clk`` low, and ``cal_clk_sel`` at the profile wanted. Hold the
    decimators and the gain and delay receiver in reset.
 2. Release ``hresetn`` and ``cal_rst_n`` after their minimum lengths. ``cal_clk`` runs from
-   clk_sa, and the core leaves reset two ``cal_clk`` edges later (26.7 ns). If ``cal_clk_sel`` is
-   1, ``cal_clk`` moves to clk_sb about 140 to 160 ns after the release (four clk_sa edges for the
-   mux to leave reset, two more to close the clk_sa gate, then three to four clk_sb periods).
-   Release the neighbours.
+   clk_sa, and the core leaves reset two ``cal_clk`` edges later (26.7 ns, or 22.2 ns at 90 MHz).
+   If ``cal_clk_sel`` is 1, ``cal_clk`` moves to clk_sb about 140 to 160 ns after the release
+   (127 to 147 ns at 90 MHz), which is four clk_sa edges for the mux to leave reset, two more to
+   close the clk_sa gate, then three to four clk_sb periods. Release the neighbours.
 3. Read ID (0x5CA1_0100 in the base layout, 0x5CA1_0101 from release 1.1) and CAPABILITY, which
    gives the number of filter lanes. Until the core has left reset, a read of STATUS ends with
    ERROR, so software polls it until it answers OKAY.

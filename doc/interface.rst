@@ -10,6 +10,11 @@ unchanged in two ``rc_clk`` cycles. This document is what a testbench checks aga
 the registers, the word formats, and the outcome wherever two requests meet. The arithmetic behind
 the words is in the Sumbawa-CAL specification.
 
+Release 1.3 is the 90 MHz speed grade. It runs clk_sa, and ``cal_clk`` in func_a, at 11.111 ns
+instead of 13.333 ns, and keeps the function, ports, registers and ID of the 75 MHz part. Where a
+figure follows the clk_sa period, both values are given. The top-level testbench runs clk_sa at
+75 MHz.
+
 Ports
 =====
 
@@ -32,7 +37,7 @@ its route included. Every input is driven by a sky130_fd_sc_hd__buf_4 and every 
    * - clk_sa
      - in
      - 1
-     - 13.333 ns
+     - 13.333 ns (75 MHz) or 11.111 ns (90 MHz)
      - north
      - Source of ``cal_clk`` in func_a. The clock mux's own flops run on it in every mode.
      -
@@ -200,10 +205,10 @@ its route included. Every input is driven by a sky130_fd_sc_hd__buf_4 and every 
        the layout.
      - half the period
 
-The figures for gd_ready come to 6.67 ns in func_a and 10 ns in func_b. Budgets on ``rc_*`` and
-the AHB ports count from the clock edge as our registers see it, at the clock tree's mean insertion
-delay. Budgets on ``dec_*`` and ``gd_*`` count from the edge at the ``dec_clk`` and ``gd_clk``
-pins.
+The figures for gd_ready come to 6.67 ns in func_a at 75 MHz, 5.56 ns at 90 MHz and 10 ns in func_b.
+Budgets on ``rc_*`` and the AHB ports count from the clock edge as our registers see it, at the
+clock tree's mean insertion delay. Budgets on ``dec_*`` and ``gd_*`` count from the edge at the
+``dec_clk`` and ``gd_clk`` pins.
 
 Clocks seen at the ports
 ========================
@@ -214,17 +219,31 @@ The glitch-free clock mux takes ``cal_clk`` from clk_sa or clk_sb, as ``cal_clk_
 verification holds it to these rules:
 
 * Every high phase of ``cal_clk`` is a whole high phase of one source, and every low phase lasts
-  at least half a period of a source. No pulse, high or low, is shorter than 6.667 ns.
+  at least half a period of a source. No pulse, high or low, is shorter than half a clk_sa
+  period, which is 6.667 ns at 75 MHz and 5.556 ns at 90 MHz.
 * A select level held for 300 ns or more is always followed. A shorter pulse may cause a switch or
   not, and either way without a glitch. A pulse shorter than a clk_sa period can be missed.
 * During a switch ``cal_clk``, ``dec_clk`` and ``gd_clk`` stay low, as the table gives.
 
-=================  ================================  ===================  ============================
-Switch             Last old rise to first new rise   cal_clk low          Select change to first pulse
-=================  ================================  ===================  ============================
-clk_sa to clk_sb   3 to 4 clk_sb periods             53.3 to 73.3 ns      100 to 133 ns
-clk_sb to clk_sa   3 to 4 clk_sa periods             30.0 to 43.3 ns      107 to 153 ns
-=================  ================================  ===================  ============================
+=================  ========  ================================  ===================  ============================
+Switch             clk_sa    Last old rise to first new rise   cal_clk low          Select change to first pulse
+=================  ========  ================================  ===================  ============================
+clk_sa to clk_sb   75 MHz    3 to 4 clk_sb periods             53.3 to 73.3 ns      100 to 133 ns
+clk_sa to clk_sb   90 MHz    3 to 4 clk_sb periods             54.4 to 74.4 ns      93.3 to 124.4 ns
+clk_sb to clk_sa   75 MHz    3 to 4 clk_sa periods             30.0 to 43.3 ns      107 to 153 ns
+clk_sb to clk_sa   90 MHz    3 to 4 clk_sa periods             23.3 to 34.4 ns      95.6 to 137.8 ns
+=================  ========  ================================  ===================  ============================
+
+The low time is the gap between the two rises less the high phase of the old clock. From the
+select change, the synchronizers and enables take 3 to 4 periods of each clock to reach the first
+clk_sb pulse, and 5 to 7 clk_sa periods plus 2 to 3 clk_sb periods to reach the first clk_sa
+pulse. For example, a switch to clk_sa at 90 MHz leaves ``cal_clk`` low for at least
+3 x 11.111 - 10 = 23.3 ns.
+
+The top-level testbench checks these rules at 75 MHz. The clock switch test runs both at 75 MHz
+and at 90 MHz against clk_sb at 50 MHz, and at 90 MHz it holds every pulse to half the clk_sa
+period and every pause to the cal_clk low times of the 90 MHz rows. At its resolution of 1 ps the
+half period of 11.111 ns is rounded down to 5.555 ns, which is the limit it applies.
 
 STATUS[5] shows which clock the core has seen requested. ``cal_clk`` keeps running through
 ``cal_rst_n`` and ends on clk_sa (see Resets).
@@ -238,7 +257,8 @@ carries no sample and pauses the count. ``dec_sof`` is looked at only together w
 and it marks receiver 0 of the first instant of a frame. From there the block counts receiver 0 to
 15, then instant 0 to L - 1, then chirp 0 to 15, where L is CHIRP_LEN. A frame is 256 L samples,
 and the sample for receiver r, instant n and chirp c is the one numbered 16 (c L + n) + r after
-``dec_sof``. With the reset value L = 64, a frame is 16,384 samples, 218 us at 75 MHz.
+``dec_sof``. With the reset value L = 64, a frame is 16,384 samples, 218 us at 75 MHz and 182 us
+at 90 MHz.
 
 A frame starts at a ``dec_sof`` that the core sees while ENABLE is 1. It is *accepted* if the
 correlation bank that it would write is free, and *dropped* otherwise. An accepted frame is
@@ -320,29 +340,65 @@ at. Only word transfers are served. The slave answers its own registers (ID, CAP
 the configuration) at once and passes the rest to the core across the clock boundary, with wait
 states.
 
-===========================================  =========================================  ======================================
-Transfer                                     Wait states                                Response
-===========================================  =========================================  ======================================
-Read of ID, CAPABILITY, CTRL or a            0, or 1 directly after a configuration     OKAY
-configuration register                       write
-Write of a configuration register            0                                          OKAY
-Write of CTRL with RESTART = 0               1                                          OKAY
-Write of CTRL with RESTART = 1               until the core has taken the restart       OKAY
-Read of STATUS or a counter                  6 to 7 in func_a, 8 in func_b              OKAY
-Read of STATE word 1 to 4 of the held pair   as STATUS                                  OKAY
-Read of STATE word 0, or of another pair     9 in func_a, 12 to 13 in func_b, when the  OKAY
-                                             state port is free
-Any refused transfer                         1                                          ERROR
-===========================================  =========================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Transfer
+     - Wait states, func_a at 75 MHz
+     - func_a at 90 MHz
+     - func_b
+     - Response
+   * - Read of ID, CAPABILITY, CTRL or a configuration register
+     - 0
+     - 0
+     - 0
+     - OKAY
+   * - The same, directly after a configuration write
+     - 1
+     - 1
+     - 1
+     - OKAY
+   * - Write of a configuration register
+     - 0
+     - 0
+     - 0
+     - OKAY
+   * - Write of CTRL with RESTART = 0
+     - 1
+     - 1
+     - 1
+     - OKAY
+   * - Write of CTRL with RESTART = 1
+     - until the core has taken the restart
+     - as at 75 MHz
+     - as at 75 MHz
+     - OKAY
+   * - Read of STATUS or a counter, or of STATE word 1 to 4 of the held pair
+     - 6 to 7
+     - 6
+     - 8
+     - OKAY
+   * - Read of STATE word 0, or of another pair, with the state port free
+     - 9
+     - 8
+     - 12 to 13
+     - OKAY
+   * - Any refused transfer
+     - 1
+     - 1
+     - 1
+     - ERROR
 
 The wait states of a core access are those of an idle bus and core. A synchronizer that resolves
-late adds one cycle on its side, a core access directly behind another waits up to two more
-cycles for the last acknowledge to fall, a restart takes one or two cycles more than a STATUS
-read, and a clock switch adds its pause. A state read also waits for engine accesses (fewer than
-2 x LANES cycles in a row) and for a restart clear (192 ``cal_clk`` cycles). Allowing for one
-clear, the handshake and a switch, a bus time-out must be at least 160 hclk cycles in func_a and
-230 in func_b. A testbench checks the count of the
-slave's own registers exactly, and a core access against this bound.
+late adds one cycle on its side, a core access directly behind another waits up to two more cycles
+for the last acknowledge to fall, a restart takes one or two cycles more than a STATUS read, and a
+clock switch adds its pause. A state read also waits for engine accesses (fewer than 2 x LANES
+cycles in a row) and for a restart clear (192 ``cal_clk`` cycles). Allowing for one clear, the
+handshake and a switch, a bus time-out must be at least 160 hclk cycles in func_a and 230 in func_b.
+The func_a figure holds at both rates, because at 90 MHz the clear and the handshake are shorter. A
+testbench checks the count of the slave's own registers exactly, and a core access against this
+bound.
 
 An ERROR response is one cycle with HREADYOUT = 0 and then one with HREADYOUT = 1, both with
 HRESP = 1. HRDATA is valid only in the last cycle of an OKAY read. A transfer is refused with ERROR
@@ -519,14 +575,21 @@ restart was pending at the fall:
 ======================  ================  ======================
 Clock                   ERROR in cycles   OKAY from cycle
 ======================  ================  ======================
-func_a (clk_sa)         1 to 4            8
+func_a at 75 MHz        1 to 4            8
+func_a at 90 MHz        1 to 3            7
 func_b (clk_sb)         1 to 5            10
 ======================  ================  ======================
 
-Between the two, either response can occur. If ENABLE rises and falls again before the core has
-returned the first fall, the second is sent once the first is back, so the refusal can last up to
-twice as long. A write of CTRL with RESTART = 1 and ENABLE = 0 clears ENABLE when the restart has
-been taken, and the clear then keeps the configuration locked as busy.
+Between the two, either response can occur. Counted from the hclk edge at which ENABLE falls, the
+return leaves the core between 3 and 6 ``cal_clk`` periods later, and a write in cycle n is taken
+only if the return was seen in hclk by the edge that starts cycle n. At 90 MHz it leaves the core
+after 33.3 ns at the earliest and is seen at the second hclk edge after that (60 ns, cycle 4), and
+at the latest it leaves at 66.7 ns and is seen at the third edge after that (120 ns, cycle 7).
+
+If ENABLE rises and falls again before the core has returned the first fall, the second is sent once
+the first is back, so the refusal can last up to twice as long. A write of CTRL with RESTART = 1 and
+ENABLE = 0 clears ENABLE when the restart has been taken, and the clear then keeps the configuration
+locked as busy.
 
 A restart waits until no frame is being processed and the filter pipeline is empty. It then writes
 every one of the 192 records with g = s = 0, p11 = p22 = RLS_P0 and p12 = 0, one record per cycle
@@ -754,11 +817,12 @@ while the logic behind it is in reset: samples are not taken, ``gd_valid`` is 0 
      - As for ``hresetn``, and the configuration and ENABLE take their reset values.
      - Abandoned.
 
-``cal_rst_n`` must stay low for at least 240 ns (18 clk_sa periods), with clk_sa, clk_sb and hclk
-running. That covers its longest job, the return of ``cal_clk`` to clk_sa from any phase of a
-switch. ``en_b`` falls at the next clk_sb edge, the clk_sa side of the mux enters reset within five
-clk_sa periods, and ``en_a`` rises once ``en_b`` has been seen low in clk_sa, so ``cal_clk`` runs
-from clk_sa again within 126.7 ns of the reset's start. At power-up the same length counts from the
+``cal_rst_n`` must stay low for at least 240 ns at either rate (18 clk_sa periods at 75 MHz), with
+clk_sa, clk_sb and hclk running. That covers its longest job, the return of ``cal_clk`` to clk_sa
+from any phase of a switch. ``en_b`` falls at the next clk_sb edge, the clk_sa side of the mux
+enters reset within five clk_sa periods, and ``en_a`` rises once ``en_b`` has been seen low in
+clk_sa, so ``cal_clk`` runs from clk_sa again within one clk_sb and eight clk_sa periods of the
+reset's start (126.7 ns at 75 MHz, 108.9 ns at 90 MHz). At power-up the same length counts from the
 time all three clocks run, because the clock mux's flops start unknown and ``cal_clk`` can carry
 short pulses until they have settled.
 
@@ -768,9 +832,10 @@ clears is cleared asynchronously.
 
 After ``cal_rst_n`` rises, the clock mux follows ``cal_clk_sel`` again four clk_sa edges later, and
 the core leaves reset two ``cal_clk`` edges after the rise. After a reset of the minimum length,
-``cal_clk`` runs from clk_sa at the rise, so the core takes samples again within 26.7 ns and the
-slave takes core accesses within 90 ns. If ``cal_clk_sel`` is 1, a switch to clk_sb follows, which
-is handled like any switch. After ``hresetn`` rises, the slave takes a transfer in the first cycle.
+``cal_clk`` runs from clk_sa at the rise, so the core takes samples again within 26.7 ns (22.2 ns at
+90 MHz) and the slave takes core accesses within 90 ns at either rate. If ``cal_clk_sel`` is 1, a
+switch to clk_sb follows, which is handled like any switch. After ``hresetn`` rises, the slave takes
+a transfer in the first cycle.
 
 Scan mode
 =========

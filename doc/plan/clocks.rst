@@ -6,16 +6,18 @@ Every core register and all eight SRAMs run on ``cal_clk``, which the clock mux 
 pass-through on ``rc_clk``. Apart from ``clk_sa`` and ``clk_sb``, which meet only inside the mux, the
 clocks are asynchronous to each other.
 
-==========  ===========  =========  ==================================================================
-Clock       Source       Period     Sinks
-==========  ===========  =========  ==================================================================
-clk_sa      port         13.333 ns  cal_clk in ``func_a``, the mux's own flops
-clk_sb      port         20 ns      cal_clk in ``func_b``, the mux's own flops
-cal_clk     mux output   as source  core registers, SRAMs, cal half of the AHB slave, dec_clk, gd_clk
-hclk        port         20 ns      AHB slave and configuration registers
-rc_clk      port         10 ns      the two pass-through ranks
-scan_clk    port         40 ns      every scanned flop, in shift only
-==========  ===========  =========  ==================================================================
+==========  ===========  =====================  =================================================
+Clock       Source       Period                 Sinks
+==========  ===========  =====================  =================================================
+clk_sa      port         13.333 ns (75 MHz)     cal_clk in ``func_a``, the mux's own flops
+                         or 11.111 ns (90 MHz)
+clk_sb      port         20 ns                  cal_clk in ``func_b``, the mux's own flops
+cal_clk     mux output   as source              core registers, SRAMs, cal half of the AHB slave,
+                                                dec_clk, gd_clk
+hclk        port         20 ns                  AHB slave and configuration registers
+rc_clk      port         10 ns                  the two pass-through ranks
+scan_clk    port         40 ns                  every scanned flop, in shift only
+==========  ===========  =====================  =================================================
 
 ==========  =========  =======  ==========================================================
 Mode        scan_mode  scan_en  cal_clk
@@ -58,21 +60,25 @@ the last one of the old source. Three synchronizer and enable edges later in the
 new source's gate opens. Between the rising edge of the last old pulse and the rising edge of the
 first new pulse there are 3 to 4 periods of the new source, and ``cal_clk`` stays low meanwhile:
 
-=================  ================================  ===================  ============================
-Switch             Last old rise to first new rise   cal_clk low          Select change to first pulse
-=================  ================================  ===================  ============================
-clk_sa to clk_sb   3 to 4 clk_sb periods             53.3 to 73.3 ns      100 to 133 ns
-clk_sb to clk_sa   3 to 4 clk_sa periods             30.0 to 43.3 ns      107 to 153 ns
-=================  ================================  ===================  ============================
+=================  ========  ================================  ===================  ============================
+Switch             clk_sa    Last old rise to first new rise   cal_clk low          Select change to first pulse
+=================  ========  ================================  ===================  ============================
+clk_sa to clk_sb   75 MHz    3 to 4 clk_sb periods             53.3 to 73.3 ns      100 to 133 ns
+clk_sa to clk_sb   90 MHz    3 to 4 clk_sb periods             54.4 to 74.4 ns      93.3 to 124.4 ns
+clk_sb to clk_sa   75 MHz    3 to 4 clk_sa periods             30.0 to 43.3 ns      107 to 153 ns
+clk_sb to clk_sa   90 MHz    3 to 4 clk_sa periods             23.3 to 34.4 ns      95.6 to 137.8 ns
+=================  ========  ================================  ===================  ============================
 
-The switch test of the mux (200 select changes at random phase, half of them pulses of one clk_sa
-period to 40 ns) measured 53.3 to 73.3 ns and 30.0 to 43.3 ns over five seeds.
+The low time is the gap between the two rises less the high phase of the old clock, so a switch
+to clk_sa at 90 MHz leaves ``cal_clk`` low for at least 3 x 11.111 - 10 = 23.3 ns. The switch test
+of the mux (200 select changes at random phase, half of them pulses of one clk_sa period to 40 ns)
+measured 53.3 to 73.3 ns and 30.0 to 43.3 ns over five seeds at 75 MHz.
 
 These are the rules that verification holds the mux to:
 
 * Every high phase of ``cal_clk`` is a whole high phase of one source, and every low phase is at
   least a half period of a source. No ``cal_clk`` pulse, high or low, is shorter than half a clk_sa
-  period (6.667 ns).
+  period (6.667 ns at 75 MHz, 5.556 ns at 90 MHz).
 * A select level that is held for 300 ns or more is always followed. A shorter pulse may cause a
   switch or not, and both outcomes are glitch-free. A pulse shorter than a clk_sa period can be
   missed altogether.
@@ -180,8 +186,8 @@ A reset of one domain alone
        core register or of the state window ends with ERROR, and the configuration and ENABLE are
        held at their reset values. ID, CAPABILITY, CTRL and the configuration registers can be
        read. After a reset of the minimum length ``cal_clk`` runs from clk_sa at release, so the
-       core leaves reset within 26.7 ns and the slave takes core accesses again within 90 ns of
-       the release.
+       core leaves reset within 26.7 ns (22.2 ns at 90 MHz) and the slave takes core accesses
+       again within 90 ns of the release at either rate.
      - A core read or a restart in flight ends with ERROR, unless its answer has already reached
        the hclk side, in which case it ends with OKAY and its data.
    * - hresetn alone
@@ -203,19 +209,23 @@ consistent, because the transfer that asked for it is abandoned.
 Minimum reset lengths
 ---------------------
 
-``cal_rst_n`` must stay low for at least 240 ns (18 clk_sa periods, 12 hclk periods), with clk_sa,
-clk_sb and hclk running. The longest job that it must finish is the return of ``cal_clk`` to
-clk_sa. ``en_b`` falls within one clk_sb period of the reset's start, and the clk_sa side enters
-reset within five clk_sa periods. ``en_b`` is seen low in clk_sa two clk_sa edges after it falls,
-and ``en_a`` rises at the next edge, so ``cal_clk`` runs from clk_sa again within
+``cal_rst_n`` must stay low for at least 240 ns at either rate (18 clk_sa periods at 75 MHz,
+12 hclk periods), with clk_sa, clk_sb and hclk running. The longest job that it must finish is
+the return of ``cal_clk`` to clk_sa. ``en_b`` falls within one clk_sb period of the reset's start,
+and the clk_sa side enters reset within five clk_sa periods. ``en_b`` is seen low in clk_sa two
+clk_sa edges after it falls, and ``en_a`` rises at the next edge, so ``cal_clk`` runs from clk_sa
+again within
 
 .. math::
 
-   T_{sb} + 5 \, T_{sa} + 3 \, T_{sa} = 20 + 106.7 = 126.7\ \mathrm{ns}
+   T_{sb} + 5 \, T_{sa} + 3 \, T_{sa} = 20 + 106.7 = 126.7\ \mathrm{ns} \quad \mathrm{at\ 75\ MHz}
 
-of the reset's start. The mux's unit bench measured at most 80 ns over 40 resets, one started in
-each phase of a switch, on four seeds. The figure of 240 ns keeps a margin of about 110 ns over
-that bound, which also covers the two ``cal_clk`` edges that clear the output flops.
+   T_{sb} + 5 \, T_{sa} + 3 \, T_{sa} = 20 + 88.9 = 108.9\ \mathrm{ns} \quad \mathrm{at\ 90\ MHz}
+
+of the reset's start. The mux's unit bench measured at most 80 ns over 40 resets at 75 MHz, one
+started in each phase of a switch, on four seeds. The figure of 240 ns keeps a margin of about
+110 ns over that bound at 75 MHz and about 130 ns at 90 MHz, which also covers the two ``cal_clk``
+edges that clear the output flops.
 
 The other jobs are shorter. Every core register is cleared asynchronously, and the output flops at
 the first rising ``cal_clk`` edge, which comes at most 80 ns (four clk_sb periods, during a switch)
