@@ -413,3 +413,99 @@ crossing, equiv and rtl checks on a trial layout. No fault breaks function. The 
      - minor
      - The plan states the chirp length of the workload and the scaling.
      - The plan, Power
+
+Speed grade
+===========
+
+The 90 MHz speed grade of release 1.3 was read in a separate review pass that had no part in it,
+before any layout at the new period was judged. The pass read the requirements, the plan's Speed
+grade section and the sections it relies on, the interface's clock, switch, reset and ENABLE
+rules, the changes to the constraints, the clock mux, the clock balance and report scripts and
+the switch and scan tests, the clock monitor, the RLS lane schedule and the 11.111 ns path table
+of release 1.2's layout (r18). It timed that layout at 11.111 ns with and without its wire
+parasitics, traced the SCE pin of every scan flop of its netlist to its source, timed the new
+clock join against the or3 on the ss Liberty, and read the sign-off's power rules and a testbench
+run at 11.111 ns. It ran no switch test, scan shift, synthesis, layout or sign-off. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Sign-off runs the testbench at the first clock's ``period_ns`` of ``design.json``, which
+       stays 13.333 ns for the locked testbench, and the workload named for power had no period of
+       its own. The power check would have found clk_sa run at 13.333 ns where func_a times it at
+       11.111 ns, and the 118 mW goal would have been judged on 75 MHz activity.
+     - serious
+     - The power workload is ``test=workload +period_ns=11.111``. The testbench takes the first
+       ``+period_ns`` it is given.
+     - Sign-off ``power`` and ``goals`` of release 1.3
+   * - S2
+     - The interface gave only the 75 MHz figures: the shortest cal_clk pulse (6.667 ns, now
+       5.556 ns), the pauses of a switch (to clk_sa 30.0 to 43.3 ns, now 23.3 to 34.4 ns), the
+       select-to-first-pulse times, ``gd_ready`` (6.67 ns, now 5.56 ns), the frame time and the
+       ENABLE refusal window. A testbench run at 11.111 ns had a configuration write in cycle 4
+       after the fall taken with OKAY, where the 75 MHz table gives ERROR. The locked clock
+       monitor's pause bounds are those of 75 MHz, and it takes only a low time over 25 ns for a
+       pause.
+     - serious
+     - The interface gives the 90 MHz figures beside the 75 MHz ones. The project's switch test
+       runs at 90/50 MHz too, through the locked clock monitor with its pause check off and the
+       pauses judged against bounds derived for 90 MHz.
+     - ``make switch_test_90`` in CI and the hand-off; the interface, Clocks seen at the ports
+   * - S3
+     - The plan kept RTL pipelining as the fallback. A third stage in the lane multiplier would
+       overrun the lane schedule, which holds the late registers from step 12 to step 28 of one
+       update exactly until the next update of the lane reaches step 12, and an odd stretch would
+       put a lane's state write onto another lane's read tick.
+     - serious
+     - No stage was added: synthesis at the new period and the layout's repair closed every class
+       (r19). The plan states that a stage in a lane needs a new schedule.
+     - r19 and the clean run of release 1.3
+   * - S4
+     - The path table read wires as under 2% of the delay, but a wire's load counts in the delay of
+       the cell that drives it. Without wire load release 1.2's layout fails at 49 endpoints
+       instead of 958 (u_pub -1.90 to -0.14 ns, u_corr -1.44 to -0.20 ns).
+     - serious
+     - The plan and r18 give both figures. The repair at the new period sizes and buffers against
+       the load, which closed the layout without a change to the placement.
+     - ``make grade_paths`` with ``GRADE_SPEF=none`` (r18); r19
+   * - S5
+     - The table counted 1,055 failing rows for 958 endpoints, and filed 135 paths from the
+       static configuration registers on hclk, under their one-period bound, as lane multipliers.
+     - minor
+     - Each endpoint is counted once, on its worst path, and crossings are a class of their own.
+       The repair closed them with the rest.
+     - ``make grade_paths`` (r18, r19)
+   * - S6
+     - The SRAM read data has half a period after the falling edge, +0.49 ns at 90 MHz on release
+       1.2's layout, and that rests on the typical-only SRAM view. On the worst bit ten buffers
+       take 2.43 ns between the macro and its read flop.
+     - minor
+     - The new clock join gives back about 0.44 ns of the falling edge's delay, and the tree
+       counts SRAM clock pins by their falling edge. The figure is marked as an estimate. The read
+       flops are not held at the macro pins.
+     - ``make sram_paths`` and the grade run of release 1.3
+   * - S7
+     - The shift exception on D and DE is true (every one of 12,208 scan flops has SCE on scan_en
+       through buffers and an even number of inverters), but it drops the only hold check that the
+       capture edge had: in scan mode hclk and rc_clk reach their registers about 1.5 ns before
+       cal_clk, and the hclk-to-cal_clk synchronizer inputs lose their hold buffers. The scan_en
+       tree is a constant in every mode and timed nowhere, and the scan shift simulation never
+       passes from capture to shift.
+     - minor
+     - Not fixed. Capture is not constrained, as before, and the integration notes say so. The
+       scan shift simulation checks scan_en, scan_mode and every SCE at each shift edge.
+     - ``make scan_shift``; open
+   * - S8
+     - The clock balance read a falling-edge sink by its rising edge without a word where no
+       falling arrival was reported, and took half the period of the current mode.
+     - minor
+     - It stops with an error where a falling arrival is missing, and counts the falling edge
+       from clk_sa's own falling edge in func_a.
+     - The tree stage and the ECO of release 1.3

@@ -127,45 +127,56 @@ Scan chain ends    scan\_*     cal_clk   half the period  6.27 ns          5.16 
 =================  ==========  ========  ===============  ===============  ===============
 
 The bounds on ``cal_clk_sel``, ``cal_rst_n`` and the clock mux's crossings into clk_sa follow the
-clk_sa period (11.111 ns). The locked testbench keeps running clk_sa at 13.333 ns. It checks the
-function, which counts cycles and is the same at both rates, and the project's clock switch test
-runs once more at 90 MHz against 50 MHz.
+clk_sa period (11.111 ns). The locked testbench keeps running clk_sa at 13.333 ns, and its
+workload run gives the activity for power at 11.111 ns. What it checks in cal_clk cycles holds at
+both rates. Two things counted in hclk cycles do not: the ENABLE-fall refusal and the AHB wait
+states are shorter at 90 MHz (the interface gives both), and no committed test checks their 90 MHz
+figures. The project's clock switch test runs once more at 90 MHz against 50 MHz, through the
+locked clock monitor.
 
 Path classes at 90 MHz
 ----------------------
 
 Release 1.2's routed database, timed at 11.111 ns in func_a at ss with its own extraction
-(``flow/grade_paths.tcl``, run r18), fails setup at 1,055 endpoints, by 1.90 ns at worst.
+(``make grade_paths``, run r18), fails setup at 958 endpoints, by 1.90 ns at worst.
 
 ================================  =========  ========  =====  ==================================
-Class                             Endpoints  Worst ns  Cells  Cause and fix
+Class                             Endpoints  Worst ns  Cells  Cause
 ================================  =========  ========  =====  ==================================
-Register to register, u_pub       168        -1.90     41     cell delay of the CORDIC fold
-Register to register, u_rls       507        -1.87     31     cell delay of the lane multipliers
-Register to register, u_nco       15         -1.58     23     cell delay of the phase adders
-Register to register, u_corr      172        -1.44     27     cell delay of the tone products
-Register to register, u_desp      166        -1.36     49     cell delay of the chirp sums
-Register to register, u_frame     26         -0.85     26     cell delay of the cycle counters
-scan_out port                     1          -0.17     10     cell delay from a CORDIC register
+Register to register, u_pub       168        -1.90     41     CORDIC fold
+Register to register, u_rls       281        -1.87     31     lane multipliers
+Register to register, u_nco       9          -1.58     23     phase adders
+Register to register, u_corr      172        -1.44     27     tone products
+Register to register, u_desp      166        -1.36     49     chirp sums
+Register to register, u_frame     26         -0.85     26     cycle counters
+Configuration into cal_clk        135        -1.70     45     static crossing, one-period bound
+scan_out port                     1          -0.17     10     CORDIC register at half the period
 SRAM read data, falling edge      0          +0.49     10     half a period, duty cycle
-Clock-gate enables                0          +2.60     15     none needed
-Input ports                       0          +1.48     9      none needed
-SRAM inputs                       0          over 3    ..     none needed
+Clock-gate enables                0          +2.60     15
+Input ports                       0          +1.48     9
+SRAM inputs                       0          over 3
 ================================  =========  ========  =====  ==================================
 
-Wires carry under 2% of the delay of every failing class, so each miss is logic that release 1.2
-sized for 13.333 ns, not distance. Synthesis at the new period and the layout's repair are the
-first fix, and RTL pipelining is kept for the paths that still miss once they have been tried. A
-stage added in the RTL would add a cycle of latency inside the unit, which the update budget of
-600 + 8,400 / ``LANES`` cycles has room for (the testbench measures 2,750 of 3,400), and must leave
-every port's cycle timing as it is.
+The wires' own delay is under 2% of every failing class, but their load sits in the delays of
+the cells that drive them. Timed with no wire load, the same layout fails at 49 endpoints only, by
+0.62 ns at worst (phase adders, lane multipliers and CORDIC). Most of the loss is therefore wire
+load on cells that release 1.2 sized for 13.333 ns, and the logic alone misses by a few gates.
+Synthesis at the new period and the layout's repair, which sizes and buffers against the load,
+are the fix, and a trial layout met 11.111 ns with them (+0.85 ns at global route). No RTL
+pipelining is needed, so no latency is added and every port keeps its cycle timing. A stage in an
+RLS lane would not fit anyway: the lane holds its late registers from step 12 to step 28 of one
+update, exactly until the next update of the lane reaches step 12.
 
 The SRAMs give their read data after the falling edge of their clock, so that path has half a
 period, 5.556 ns at 90 MHz. In release 1.2 the falling edge reached the SRAM clock pins 0.42 to
 0.51 ns later than the rising edge did, which takes that much from the half cycle. Most of it came
 from the or3 gate that joins the gated sources in the clock mux (0.83 ns falling against 0.24 ns
-rising at ss). Release 1.3 joins them in a NAND3 of their inverses instead (0.51 against 0.40 ns
-at a 60 fF load). The tree counts each SRAM clock pin and each lockup latch by the later of its two
+rising at ss). Release 1.3 joins clk_sa and clk_sb in a NOR and that with the inverted scan
+clock in a NAND2. From a source gate's clock pin to the root net (170 fF) at ss this takes 0.96 to
+0.98 ns rising and 1.06 to 1.10 ns falling from either source, against 1.01 and 1.45 ns through
+the or3. A NAND3
+of the three inverted clocks, tried first in a trial layout, was 35 ps slower from clk_sb than
+from clk_sa. The tree counts each SRAM clock pin and each lockup latch by the later of its two
 edges, so that the falling edge also keeps within the cal_clk insertion and skew limits.
 
 In shift, scan_en selects SCD at every scan flop, and the cells' hold check on D has no condition on

@@ -1,13 +1,14 @@
 # Setup endpoints of func_a at ss on a routed layout, under the present constraints: one line each
 #
 # Static timing only. The layout (GRADE_DEF) is read with its extracted parasitics at ss
-# (GRADE_SPEF), and the constraints of func_a are read as committed, so a layout built for the
+# (GRADE_SPEF, or none for no wire load at all), and the constraints of func_a are read as committed, so a layout built for the
 # 13.333 ns clock of release 1.2 is timed here at the 11.111 ns of the speed grade. Each endpoint
 # with less than GRADE_SLACK ns of setup slack (default 0) gets one line on its worst path, in
 # GRADE_OUT: slack, path class, unit, logic depth, cell and wire delay, startpoint and endpoint.
 # flow/grade_table.py sums the lines by class and unit.
 #
 # Path classes
+#   crossing   from a register of another clock, under a bound of the constraints
 #   reg        register to register, by the endpoint's unit
 #   sram_read  from an SRAM's read data, which comes after the falling edge of its clock
 #   sram_in    into an SRAM's address, data, mask or select pins
@@ -33,7 +34,9 @@ foreach master $sram_masters {
     read_liberty $kit_dir/${master}_TT_1p8V_25C.lib
 }
 read_def $def
-read_spef $spef
+if {$spef ne "none"} {
+    read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -61,12 +64,20 @@ if {[llength $ends] >= $max_paths} {
 set file [open $out w]
 puts $file [join {slack class unit depth cell_ns wire_ns start end} "\t"]
 set count 0
+set seen {}
 foreach path_end $ends {
-    set slack [get_property $path_end slack]
+    # An endpoint can end a rising and a falling path; the first listed is its worst.
     set end_pin [get_property $path_end endpoint]
-    set start_pin [get_property $path_end startpoint]
     set end_name [get_full_name $end_pin]
+    if {[dict exists $seen $end_name]} continue
+    dict set seen $end_name 1
+    set slack [get_property $path_end slack]
+    set start_pin [get_property $path_end startpoint]
     set start_name [get_full_name $start_pin]
+    set start_clock [get_property $path_end startpoint_clock]
+    set end_clock [get_property $path_end endpoint_clock]
+    set crossing [expr {$start_clock ne "" && $end_clock ne ""
+        && [get_name $start_clock] ne [get_name $end_clock]}]
     set end_port [expr {[get_property $end_pin is_port]}]
     set start_port [expr {[get_property $start_pin is_port]}]
 
@@ -103,7 +114,9 @@ foreach path_end $ends {
         set start_inst [get_property $start_pin instance]
         set end_cell [get_property $end_inst ref_name]
         set unit [unit_of $end_name]
-        if {[is_sram $start_inst]} {
+        if {$crossing} {
+            set class crossing
+        } elseif {[is_sram $start_inst]} {
             set class sram_read
         } elseif {[is_sram $end_inst]} {
             set class sram_in

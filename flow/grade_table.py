@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Failing setup endpoints of flow/grade_paths.tcl, by path class and by unit.
 
-For each class (register to register by the endpoint's unit, SRAM read data, SRAM inputs,
-clock-gate enables, ports): the number of endpoints below the slack bound, the worst slack, the
+For each class (register to register by the endpoint's unit, crossings from another clock, SRAM
+read data, SRAM inputs, clock-gate enables, ports): the number of endpoints below the slack bound, the worst slack, the
 logic depth and the cell and wire delay of the worst path, the deepest path, and whether cell or
 wire delay is the larger share summed over the class's paths.
 """
@@ -12,7 +12,7 @@ import collections
 import csv
 import sys
 
-CLASSES = ["reg", "sram_read", "sram_in", "gate", "in_port", "out_port"]
+CLASSES = ["reg", "crossing", "sram_read", "sram_in", "gate", "in_port", "out_port"]
 
 
 def read(path):

@@ -165,8 +165,10 @@ read, HTRANS[0] (SEQ against NONSEQ) makes no difference, and no register is wid
 # The solver feeds each supply net over its block pins. Those are the met5 strap ends on the west
 # and east die edges, where the chip's ring meets the grid, so no other sources are given.
 
+# The workload runs clk_sa at the speed grade's 11.111 ns, so that the activity is that of 90 MHz.
+# The other runs of the testbench keep its 13.333 ns, which checks the same cycles.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=11.111"
 
 # Speed grade of release 1.3: clk_sa, and cal_clk in func_a, at 90 MHz. The limits allow 75 MHz.
 
