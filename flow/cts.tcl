@@ -137,7 +137,7 @@ proc split_even {sinks parts path span_limit} {
 
 # Nets take a name apart from their driver's, since in SPEF a net's node and an instance's pin
 # would read alike.
-proc add_clock_buffer {name master input x y {gate ""}} {
+proc add_clock_buffer {name master input x y {gate ""} {test_enable ""}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block [string map {cal_clk_ cal_clk_net_} $name]]
@@ -148,7 +148,7 @@ proc add_clock_buffer {name master input x y {gate ""}} {
     } else {
         [$inst findITerm CLK] connect $input
         [$inst findITerm GATE] connect [[$gate findITerm GATE] getNet]
-        [$inst findITerm SCE] connect [[$gate findITerm SCE] getNet]
+        [$inst findITerm SCE] connect $test_enable
         [$inst findITerm GCLK] connect $net
     }
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -284,20 +284,80 @@ foreach depth $cts_trunk_depths {
     }
     set parent_depth $depth
 }
+# Test enables of the gate copies
+# A copy takes its test enable from the scan_en net of the nearest scan flop in its own leaf. On
+# the RTL gate's own net every copy of a bank hung on one branch of the scan_en tree, which then
+# ran across the die, and in r17 these nets added about 330 tracks to the global router's overflow.
+# Only a net of the scan_en tree with the polarity of the gate's own is taken, never a tied one.
+proc scan_enable_tree {} {
+    set root [[[ord::get_db_block] findBTerm scan_en] getNet]
+    set tree [dict create $root 0]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "A"} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*)_\d+$} $master]} {
+                set output [$inst findITerm X]
+                set flip 0
+            } elseif {[regexp {__(inv|clkinv|bufinv)_\d+$} $master]} {
+                set output [$inst findITerm Y]
+                set flip 1
+            } else {
+                continue
+            }
+            set next [$output getNet]
+            if {$next eq "NULL" || [dict exists $tree $next]} continue
+            dict set tree $next [expr {[dict get $tree $net] ^ $flip}]
+            lappend queue $next
+        }
+    }
+    return $tree
+}
+
+proc leaf_test_enable {group gate tree x y} {
+    set own [[$gate findITerm SCE] getNet]
+    if {![dict exists $tree $own]} {
+        return $own
+    }
+    set best $own
+    set best_distance ""
+    foreach sink $group {
+        set pin [[[lindex $sink 0] getInst] findITerm SCE]
+        if {$pin eq "NULL"} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || ![dict exists $tree $net] || [dict get $tree $net] != [dict get $tree $own]} continue
+        set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set scan_enables [scan_enable_tree]
+
 # A leaf is two cells: a copy of the bank's gate, or a small buffer for ungated registers, and a
 # strong leaf buffer beside it that drives the registers with sharp edges. The first cell is
 # sized for balance, the leaf buffer stays as it is.
 set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
 set head_master [[ord::get_db] findMaster $cts_head_buffer]
 set gate_copies 0
+set local_test_enables 0
 foreach {path group} $leaves {
     set input [dict get $nets [string range $path 0 $parent_depth-1]]
     set gate [dict get $leaf_gate $path]
     if {$gate eq ""} {
         set head [add_clock_buffer cal_clk_head_$path $head_master $input {*}[centre $path]]
     } else {
-        set head [add_clock_buffer cal_clk_gate_$path [$gate getMaster] $input {*}[centre $path] $gate]
+        set test_enable [leaf_test_enable $group $gate $scan_enables {*}[centre $path]]
+        set head [add_clock_buffer cal_clk_gate_$path [$gate getMaster] $input {*}[centre $path] $gate $test_enable]
         incr gate_copies
+        if {$test_enable ne [[$gate findITerm SCE] getNet]} {
+            incr local_test_enables
+        }
     }
     set net [add_clock_buffer cal_clk_leaf_$path $leaf_master $head {*}[centre $path]]
     foreach sink $group {
@@ -311,7 +371,8 @@ foreach gate $bank_gates {
     odb::dbInst_destroy $gate
     odb::dbNet_destroy $gated
 }
-puts "cal_clk: [llength $bank_gates] bank clock gates placed as $gate_copies copies at the leaves"
+puts "cal_clk: [llength $bank_gates] bank clock gates placed as $gate_copies copies at the leaves,\
+    $local_test_enables with the test enable of their own leaf"
 global_connect
 detailed_placement
 

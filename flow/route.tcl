@@ -53,6 +53,8 @@ foreach {layer adjustment} $grt_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+# The incremental routes below write the same report again, so the first route's is kept apart.
+file copy -force $out_dir/congestion.rpt $out_dir/congestion_first.rpt
 write_db $out_dir/${top}_global.odb
 
 # Repair on global routes
