@@ -7,27 +7,31 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
 worst hold slack before hold repair where the stage has none. Area is the standard-cell area
 (with scan flops, without taps and fill). Figures before routing come from placement parasitics.
 
-===  =================  ================  ========  ========  ========  ==========  =====  ===========
-Run  Commit             Stage reached     WNS ns    TNS ns    Hold ns   Overflow    DRC    Area um2
-===  =================  ================  ========  ========  ========  ==========  =====  ===========
-r01  9291f74 + LANES    synthesis         n/a       n/a       n/a       n/a         n/a    see record
-r02  9291f74 (tree)     placement         -0.132    -0.252    -0.53     n/a         n/a    718,000
-r03  dd685eb            placement, tree   +0.085    0.000     -0.334    n/a         n/a    657,785
-r04  e88685a            GDS, sign-off     +0.232    0.000     +0.053    not kept    10     836,480
-r05  8cc9a3f            GDS, sign-off     +0.316    0.000     +0.072    not kept    20     826,892
-r06  cff6479            GDS, sign-off     +0.358    0.000     +0.033    119         0      838,060
-r07  59bbe5a            GDS               +0.035    0.000     +0.049    393         0      not kept
-r08  af098c1            GDS, sign-off     +0.663    0.000     +0.040    1,357       0      841,037
-r09  a2e80e5            GDS, sign-off     +0.104    0.000     +0.055    1,441       0      850,464
-r10  f49f689            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,453
-r11  380c58a            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,456
-r12  c74a514            GDS, sign-off     +0.496    0.000     +0.075    314         0      823,526
-r13  c64b4d9            metal ECO, s-o    +0.496    0.000     +0.076    314 (base)  0      823,526
-r14  0c8009f            base, metal ECO   +0.394    0.000     +0.067    242 (base)  0      831,439
-r15  40de75a            GDS, sign-off     +0.306    0.000     +0.062    1,030       0      778,200
-r16  5be4163            GDS, sign-off     +0.280    0.000     +0.066    1,917       0      810,839
-r17  8afb7e6            GDS, release      +0.324    0.000     +0.066    1,917       0      815,004
-===  =================  ================  ========  ========  ========  ==========  =====  ===========
+====  =================  ================  ========  ========  ========  ==========  =====  ===========
+Run   Commit             Stage reached     WNS ns    TNS ns    Hold ns   Overflow    DRC    Area um2
+====  =================  ================  ========  ========  ========  ==========  =====  ===========
+r01   9291f74 + LANES    synthesis         n/a       n/a       n/a       n/a         n/a    see record
+r02   9291f74 (tree)     placement         -0.132    -0.252    -0.53     n/a         n/a    718,000
+r03   dd685eb            placement, tree   +0.085    0.000     -0.334    n/a         n/a    657,785
+r04   e88685a            GDS, sign-off     +0.232    0.000     +0.053    not kept    10     836,480
+r05   8cc9a3f            GDS, sign-off     +0.316    0.000     +0.072    not kept    20     826,892
+r06   cff6479            GDS, sign-off     +0.358    0.000     +0.033    119         0      838,060
+r07   59bbe5a            GDS               +0.035    0.000     +0.049    393         0      not kept
+r08   af098c1            GDS, sign-off     +0.663    0.000     +0.040    1,357       0      841,037
+r09   a2e80e5            GDS, sign-off     +0.104    0.000     +0.055    1,441       0      850,464
+r10   f49f689            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,453
+r11   380c58a            GDS, sign-off     +0.104    0.000     +0.044    1,441       0      850,456
+r12   c74a514            GDS, sign-off     +0.496    0.000     +0.075    314         0      823,526
+r13   c64b4d9            metal ECO, s-o    +0.496    0.000     +0.076    314 (base)  0      823,526
+r14   0c8009f            base, metal ECO   +0.394    0.000     +0.067    242 (base)  0      831,439
+r15   40de75a            GDS, sign-off     +0.306    0.000     +0.062    1,030       0      778,200
+r16   5be4163            GDS, sign-off     +0.280    0.000     +0.066    1,917       0      810,839
+r17   8afb7e6            GDS, release      +0.324    0.000     +0.066    1,917       0      815,004
+r18   8afb7e6 at 11.111  timing only       -1.899    see rec.  n/a       n/a         n/a    815,004
+r19   73687df            final, flow       -0.369    -1.024    +0.029    2,074       0      not kept
+r20a  00d77dd            final, sign-off   +0.271    0.000     +0.070    985         0      not kept
+r20b  ffaa193            final, flow       +0.021    0.000     +0.073    957         0      not kept
+====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
 parasitics, except for r07, which was not signed off and gives the layout tool's own timing on its
@@ -36,6 +40,10 @@ the capacity that the layer adjustments leave. The records of r04 and r05 kept n
 figure, and from r04 on detailed routing ended with no violation. DRC counts the KLayout deck's
 markers. r05 was taken back. Area from r04 on is the placed cell area after tree, repair and
 routing, without taps and fill. r07 and its layouts judged at global route are in one record.
+r18 times r17's layout at the 90 MHz period and builds nothing. r19, r20a and r20b are layouts
+built apart and judged before a clean run, with the layout tool's timing on its own extraction
+(r20a with sign-off's slack too), and the router's figure of a first global route swings by
+hundreds of tracks between near-equal layouts (r20).
 
 Records:
 
@@ -56,5 +64,8 @@ Records:
 * r15_release_1_2_first.rst: release 1.2 with clock gating, power goal met, failed on clock slew
 * r16_release_1_2_leaf_buffers.rst: release 1.2 with leaf buffers, SIGNOFF PASS, cal_clk skew 0.61 ns open
 * r17_release_1_2.rst: release 1.2 with the ECO's leaf trim, signed off, and the release run
+* r18_speed_grade_report.rst: release 1.2's layout timed at 90 MHz, path classes with and without wire load
+* r19_first_layout_90mhz.rst: first layout at 90 MHz, setup lost in the ECO's slew rounds, insertion missed
+* r20_trial_layouts_90mhz.rst: the clock join and the ECO's second leaf correction, and the cause of the overflow
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
