@@ -45,12 +45,13 @@ set_output_delay {*}$scan_clock -min 0.0 $outputs
 # Functional inputs of the scan flops
 # In shift scan_en is high at every scan flop's SCE, so the flop takes SCD and never D. The
 # library's hold check on D has no condition on SCE, and would otherwise ask for hold buffers on
-# functional paths, so hold to D is not checked in this mode. Setup to D stays checked. The scan
-# shift simulation asserts that scan_en is high at every shift edge. The same holds for the data
-# enable DE of the flops that have one. The scan flops exist once the floorplan has swapped them in.
+# functional paths, so hold from registers to D is not checked in this mode. Setup to D stays
+# checked, and so does hold from the ports, which keep their budgets. The scan shift simulation
+# asserts that scan_en is high at every shift edge. The same holds for the data enable DE of the
+# flops that have one. The scan flops exist once the floorplan has swapped them in.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf* || ref_name =~ sky130_fd_sc_hd__sedf*"]
 if {[llength $scan_flops]} {
-    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D || name == DE"]
+    set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "name == D || name == DE"]
 }
 
 # Asynchronous inputs

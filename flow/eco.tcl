@@ -282,10 +282,11 @@ correct_late_leaves "after the slew repairs"
 # Only where the routed design misses, once the clock and the slews are final, since the slew
 # rounds above buffer long nets without regard to timing (0.37 ns lost on a lane path in one
 # layout). The repair extracts at the slow corner alone, so hold keeps a margin for the fast
-# corner's lighter wires.
+# corner's lighter wires. Setup is repaired below its margin too, because this session, with
+# both corners read, gave an rc_out budget 36 ps more than a session of the slow corner alone.
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -max -scene [get_name $scene]}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -min -scene [get_name $scene]}]]
-if {$worst_setup < 0 || $worst_hold < 0} {
+if {$worst_setup < $eco_setup_margin || $worst_hold < 0} {
     repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -extract_args [list -ext_model_file [rcx_rules max]]
     check_antennas -report_file $out_dir/antenna.rpt

@@ -264,7 +264,7 @@ set antenna_ratio_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # ECO
-set eco_setup_margin 0.02
+set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 set eco_slew_limit 0.47
 set eco_size_slew_limit 0.45
