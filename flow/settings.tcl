@@ -168,7 +168,7 @@ set repair_cap_margin 10
 # Clock trees
 # cal_clk: about 11,800 sinks split in halves by location, seven times over, give 128 nodes that
 # the trunk buffers reach. The sinks of each clock gate's bank, and the ungated ones, are split
-# by location into as few leaves of nearly one size as hold them at 16 sinks, each within 200 um,
+# by location into as few leaves of nearly one size as hold them at 14 sinks, each within 200 um,
 # width and height together. A leaf of fewer than four sinks joins the nearest leaf of its bank,
 # and each leaf hangs on the nearest node. A leaf of a bank is headed by a copy of its clock gate
 # and a leaf of ungated sinks by a buffer, and a leaf buffer behind the head drives the sinks. Trunk
@@ -178,10 +178,11 @@ set cts_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_head_buffer sky130_fd_sc_hd__clkbuf_2
 set cts_trunk_depths {1 3 5 7}
-# The leaf buffer drives at most 16 sinks. Before the leaf buffers, the gate copy drove them, and
-# sdlclkp_4, the strongest, grows about 20 ps a sink at ss, so leaves held 12. Smaller leaves take
-# weaker heads.
-set cts_leaf_sinks 16
+# The leaf buffer drives at most 14 sinks. Before the leaf buffers, the gate copy drove them, and
+# sdlclkp_4, the strongest, grows about 20 ps a sink at ss, so leaves held 12. With 16, full leaves
+# and those that took in a small one (up to 18 loads) gave the clkbuf_16 an output slew of 145 ps
+# at tt in a clean run at 90 MHz, over the 140 ps goal. Smaller leaves take weaker heads.
+set cts_leaf_sinks 14
 set cts_leaf_span 200.0
 set cts_leaf_least 4
 # The strongest size comes last. The placement's estimate of a leaf net read a clkbuf_1's slew
