@@ -359,15 +359,17 @@ above, since that net would be routed anew on the lower metals and the upper mas
 Clock trees
 -----------
 
-The ``cal_clk`` tree starts at the OR gate of the clock mux, in the pocket, and splits the sinks in
+The ``cal_clk`` tree starts at the NAND2 of the clock mux, in the pocket, and splits the sinks in
 halves by location seven times over, into 128 nodes. Trunk buffers stand at the first, third, fifth
 and seventh halving and run on met4 and met5, with the first levels on met3 and met4, and each half
 of the die branches part of the way toward the mux. The sinks are the registers themselves, also
 those behind a clock gate of the RTL. Each gated bank, and the set of ungated registers, is split
-by location into as few leaves of nearly one size as hold it at 16 sinks within 200 um, a leaf of
+by location into as few leaves of nearly one size as hold it at 14 sinks within 200 um, a leaf of
 fewer than four sinks joins the nearest leaf of its bank, and each leaf hangs on the node whose
 sinks lie nearest its own. A leaf of a bank is headed by a copy of the bank's clock gate, with the
-gate's enable and test enable, and a leaf of ungated registers by a clock buffer. Behind each head
+gate's enable, and a leaf of ungated registers by a clock buffer. A gate copy takes its test
+enable from the scan_en net of the nearest scan flop in its leaf (from r20b), not from the RTL
+gate's branch, which would run to every copy across the die. Behind each head
 a clkbuf_16 leaf buffer drives the registers, so that the leaf nets meet the clock slew limit at
 tt (from r16), and a closed gate stops its leaf net too. At the tree stage the heads are sized
 toward the mean leaf arrival (sdlclkp_1 to sdlclkp_4 for a gate copy, clkbuf_1 to clkbuf_8 for
@@ -378,9 +380,12 @@ the head's sizes, with or without a delay cell between the head and the leaf buf
 clkbuf_4 or a clkdlybuf4s*_2), it takes the one that brings the leaf's latest sink nearest the
 target without passing it by more than 10 ps, each choice timed on the leaf itself. The target is
 the latest of the leaves' fastest arrivals. Once routed and extracted, the leaves whose new cells
-still pass the target take faster ones and are routed again. A leaf holds at most 16 sinks; in r15,
-before the leaf buffers, it held 12, because the gate copy drove them and sdlclkp_4, the kit's
-strongest gate, adds about 20 ps a sink at ss. ``dec_clk`` and
+still pass the target take faster ones, or faster heads, and are routed again, once after the
+trim and once more after the ECO's slew repairs (from r20a). An SRAM clock pin and a lockup latch
+count by the later of their two edges. A leaf holds at most 14 sinks (16 in r16 to r21, whose
+full leaves reached 145 ps of clock slew at tt in r21); in r15, before the leaf buffers, it held
+12, because the gate copy drove them and sdlclkp_4, the kit's strongest gate, adds about 20 ps a
+sink at ss. ``dec_clk`` and
 ``gd_clk`` each get a driver fed from the trunk nearest their pin, sized so that the pin's arrival
 comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns at ss in r11).
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
