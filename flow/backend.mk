@@ -191,9 +191,11 @@ SRAM_SELFTEST := $(VIEWS)/selftest/sram_paths
 sram_check = tclsh flow/sram_paths.tcl $(1) $(BUILD)/final/$(TOP).v "$(MODES)" $(1)/sram_paths.txt
 
 sram_paths_selftest: $(VIEWS)/timing/sram_paths.txt
-	@rm -rf $(SRAM_SELFTEST) && mkdir -p $(SRAM_SELFTEST)/missing_macro $(SRAM_SELFTEST)/cut_line
+	@rm -rf $(SRAM_SELFTEST) && mkdir -p $(SRAM_SELFTEST)/missing_macro $(SRAM_SELFTEST)/cut_line \
+		$(SRAM_SELFTEST)/excepted
 	cp $(SRAM_PATHS) $(SRAM_SELFTEST)/missing_macro
 	cp $(SRAM_PATHS) $(SRAM_SELFTEST)/cut_line
+	cp $(SRAM_PATHS) $(SRAM_SELFTEST)/excepted
 	grep -v -F 'u_store.word_slice[1].' $(VIEWS)/timing/sram_paths_func_b_ff.txt \
 		> $(SRAM_SELFTEST)/missing_macro/sram_paths_func_b_ff.txt
 	sed '5s/ [^ ]*$$//' $(VIEWS)/timing/sram_paths_shift_ss.txt > $(SRAM_SELFTEST)/cut_line/sram_paths_shift_ss.txt
@@ -201,6 +203,10 @@ sram_paths_selftest: $(VIEWS)/timing/sram_paths.txt
 		$(call sram_check,$(SRAM_SELFTEST)/missing_macro))
 	$(call expect_view_failure,sram_paths_cut_line,FAIL .*line 5 unparsed,\
 		$(call sram_check,$(SRAM_SELFTEST)/cut_line))
+	sed -E '0,/read_data +hold +-?[0-9]+\.[0-9]+/s/(read_data +hold +)-?[0-9]+\.[0-9]+/\1excepted/' \
+		$(VIEWS)/timing/sram_paths_func_a_ff.txt > $(SRAM_SELFTEST)/excepted/sram_paths_func_a_ff.txt
+	$(call expect_view_failure,sram_paths_excepted,FAIL .*excepted outside shift-mode read data hold,\
+		$(call sram_check,$(SRAM_SELFTEST)/excepted))
 
 # The hand-off: GDS, views, timing reports, SRAM paths, clock report and switch-test logs at
 # 75/50 and 90/50 MHz, each view and report checked

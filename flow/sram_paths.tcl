@@ -80,8 +80,11 @@ if {$argc == 0} {
                             [get_full_name [get_property $path endpoint]]]
                     }
                 }
+                # In shift the read data's flops take SCD, and the constraints do not check hold
+                # from registers to their D pins.
                 if {$worst eq {}} {
-                    puts $out [format $row_format $name $group $check unconstrained - -]
+                    set state [expr {$mode eq "shift" && $group eq "read_data" && $check eq "hold" ? "excepted" : "unconstrained"}]
+                    puts $out [format $row_format $name $group $check $state - -]
                     continue
                 }
                 lassign $worst slack start end
@@ -138,7 +141,7 @@ foreach mode $modes {
             if {[string match "#*" $line] || [string match "instance *" $line]} {
                 continue
             }
-            set fields [regexp -inline {^(\S+)\s+(address|data|mask|control|read_data)\s+(setup|hold)\s+(-?\d+\.\d+|constant|unconstrained)\s+(\S+)\s+(\S+)$} $line]
+            set fields [regexp -inline {^(\S+)\s+(address|data|mask|control|read_data)\s+(setup|hold)\s+(-?\d+\.\d+|constant|unconstrained|excepted)\s+(\S+)\s+(\S+)$} $line]
             if {$fields eq {}} {
                 lappend failures "$file line $number unparsed: $line"
                 continue
@@ -153,6 +156,9 @@ foreach mode $modes {
             }
             if {$slack eq "unconstrained"} {
                 lappend failures "$file line $number: no timed path for $name $group $check"
+            }
+            if {$slack eq "excepted" && !($mode eq "shift" && $group eq "read_data" && $check eq "hold")} {
+                lappend failures "$file line $number: $name $group $check excepted outside shift-mode read data hold"
             }
             dict set results $key [list $slack $sram_pin $far_end]
         }
@@ -188,7 +194,7 @@ set worst {}
 dict for {key value} $results {
     lassign $key mode corner name group check
     lassign $value slack sram_pin far_end
-    if {$slack eq "constant"} {
+    if {$slack in {constant excepted}} {
         continue
     }
     set side [expr {$group eq "read_data" ? "read" : "in"}]

@@ -6,7 +6,7 @@ import re
 import sys
 
 PREFIX = "sky130_fd_sc_hd__"
-BUFFERS = re.compile(r"^(buf|clkbuf|dlygate\w*|dlymetal\w*|bufbuf)_\d+$")
+BUFFERS = re.compile(r"^(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|bufbuf)_\d+$")
 INVERTERS = re.compile(r"^(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOPS = re.compile(r"^s\w*df\w*_\d+$")
 LATCHES = re.compile(r"^dl\w*_\d+$")
