@@ -31,6 +31,8 @@ r18   8afb7e6 at 11.111  timing only       -1.899    see rec.  n/a       n/a    
 r19   73687df            final, flow       -0.369    -1.024    +0.029    2,074       0      not kept
 r20a  00d77dd            final, sign-off   +0.271    0.000     +0.070    985         0      not kept
 r20b  ffaa193            final, flow       +0.021    0.000     +0.073    957         0      not kept
+r21   0e404b3            GDS, sign-off     +0.159    0.000     +0.071    957         0      810,695
+r22   edd2e13            GDS, sign-off     +0.308    0.000     +0.067    955         0      811,270
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -67,5 +69,7 @@ Records:
 * r18_speed_grade_report.rst: release 1.2's layout timed at 90 MHz, path classes with and without wire load
 * r19_first_layout_90mhz.rst: first layout at 90 MHz, setup lost in the ECO's slew rounds, insertion missed
 * r20_trial_layouts_90mhz.rst: the clock join and the ECO's second leaf correction, and the cause of the overflow
+* r21_first_clean_run_90mhz.rst: first clean run at 90 MHz, failed on a model difference, port hold in shift and clock slew
+* r22_second_clean_run_90mhz.rst: second clean run, failed on two report scripts and a trunk wire's slew
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
