@@ -127,9 +127,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # against 0.453 ns), past what the rounds above allow for. Each driver whose loads see more than
 # the repairs' own target of 0.45 ns takes the next larger size of its cell, which adds no cell
 # and leaves the others where they stand. At 0.42 ns that sized up 329 drivers, and the routing
-# that followed left a new net over the limit. The cal_clk trunk drivers are sized too: the
-# balance above sizes them down for their arrival, and the routing after it took the wire of one,
-# a clkbuf_2 at the fifth halving, to 0.52 ns (0.535 ns in sign-off's extraction, r22).
+# that followed left a new net over the limit.
 foreach mode {func_a func_b shift} {
     set_mode $mode
     set_max_transition $eco_size_slew_limit [current_design]
@@ -149,8 +147,7 @@ foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+
 set resized {}
 foreach name [lsort -unique $drivers] {
     set inst [$block findInst $name]
-    set trunk [string match cal_clk_trunk_* $name]
-    if {([$inst isDoNotTouch] && !$trunk) || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+    if {[$inst isDoNotTouch] || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
     foreach step [lrange $eco_size_steps [expr {[lsearch $eco_size_steps $size] + 1}] end] {
         set master [[ord::get_db] findMaster $family$step]
         if {$master ne "NULL"} {
@@ -164,7 +161,7 @@ if {[llength $resized] > 0} {
     remove_fillers
     global_route -start_incremental
     foreach change $resized {
-        resize [lindex $change 0] [[lindex $change 1] getName]
+        [lindex $change 0] swapMaster [lindex $change 1]
     }
     detailed_placement
     global_route -end_incremental
