@@ -9,14 +9,48 @@ and in the registers is specified in the Sumbawa-CAL interface.
 
 Release 1.2 is the current hand-off: a full mask set with 1.1's function, ports, outline, budgets
 and ID that draws over a quarter less power in the workload, because its register banks take the
-clock only in the cycles that load them. It was signed off in run r17 (commit 8afb7e6). The
-section Release 1.2 says what it changes for the chip against 1.1. Figures below are from run r14
-(release 1.1) unless a line names another run; 1.2's timing, tree and drop figures are in the
-section Release 1.2 and in the README's targets.
+clock only in the cycles that load them. It was signed off in run r17 (commit 8afb7e6). Release
+1.3, a 90 MHz speed grade, is not signed off yet; the section Release 1.3 says what it will change
+for the chip, with the figures of its best clean run so far (r22). The section Release 1.2 says
+what 1.2 changes against 1.1. Figures below are from run r14 (release 1.1) unless a line names
+another run; 1.2's timing, tree and drop figures are in the section Release 1.2 and in the
+README's targets.
 Figures of the floorplan, pins and trees marked r11 are those of release 1.0 (commit 380c58a);
 r12 to r15 share that outline, the pins and their spans. Outline sizes follow the floorplan
 settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
 ``flow/settings.tcl``), so they change with those settings.
+
+Release 1.3
+===========
+
+Release 1.3 is not signed off yet (see the README). It is a speed grade: ``clk_sa``, and ``cal_clk`` in func_a, run at 90 MHz (11.111 ns).
+Nothing else changes for the chip's software. The ports, pin layers, outline, port budgets in
+nanoseconds, register map, function and ID (0x5CA1_0101) are 1.2's, and a part closed at 90 MHz
+also runs at 75 MHz. The figures that follow the clk_sa period (shortest pulse, switch pauses,
+``gd_ready``, the ENABLE-fall refusal, resets) are given at both rates in the interface and above.
+What changes for the chip:
+
+* Clocks. The chip's PLL divider may give clk_sa at 90 MHz. clk_sb, hclk, rc_clk and scan_clk
+  are unchanged, and so is the clock mux's rule. With the budgets in nanoseconds the decimators
+  have 4.71 ns inside the block after their 6.0 ns, and the gain/delay receiver's 6.5 ns leave
+  4.21 ns, at 90 MHz.
+* Power. The workload draws 112.3 mW at 90 MHz (sign-off, tt, with the specification's 4 mW for
+  each SRAM), against 99.5 mW at 75 MHz in 1.2 (r17). The worst static drop is 0.89% per rail.
+* Timing. cal_clk arrives at 2.86 to 3.48 ns at ss in func_a (2.82 to 3.44 ns in func_b), with a skew
+  of 0.62 ns, over the 0.6 ns limit and still open; the Liberty models of 1.3 carry the new arrivals. The worst setup slack is +0.308 ns
+  and the worst hold slack +0.067 ns (r22).
+* Clock mux. The gated sources meet in a NOR and a NAND2 instead of an or3, so the falling edge of
+  cal_clk, dec_clk and gd_clk no longer trails the rising one by 0.4 ns; the duty cycle at the
+  pins is within 0.12 ns of the source's at the SRAMs.
+* Pins. They stay on their edges and in their regions, and the pin placer set the north pins and
+  those of the gaps anew from 1.3's netlist (north x 1,406 to 1,656 um in r20b, against 1,432 to
+  1,657 um in 1.2). The chip's wiring must follow 1.3's LEF
+  abstract.
+* Shift. Hold from registers to the functional inputs of the scan flops is not checked in shift,
+  where scan_en selects SCD, so their hold buffers are gone. Capture is still not constrained.
+* Spares. 1.3's layout is the base for the next change in metal only (``make base``).
+
+Release 1.3 cannot be made from 1.2's masks. A chip takes it as a full mask set.
 
 Release 1.2
 ===========

@@ -390,14 +390,15 @@ sink at ss. ``dec_clk`` and
 comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns at ss in r11).
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
 
-==========  ==================================  ===============  ========================  ========================
-Clock       Path at ss                          Limit            r06                       r17 (release 1.2)
-==========  ==================================  ===============  ========================  ========================
-cal_clk     pin, mux gate and OR gate, trunk,   3.5 ns, skew     2.51 to 3.01 ns, skew     2.89 to 3.42 ns, skew
-            leaves (gate copies from r15)       0.6 ns           0.50 ns                   0.53 ns
-rc_clk      pin in gap 2, cluster of 288 flops  3.0 ns, skew     1.63 to 1.94 ns, skew     1.66 to 2.04 ns, skew
-                                                0.5 ns           0.31 ns                   0.38 ns
-==========  ==================================  ===============  ========================  ========================
+==========  ==================================  ===============  ========================  ========================  ========================
+Clock       Path at ss                          Limit            r06                       r17 (release 1.2)         r22 (1.3, not signed off)
+==========  ==================================  ===============  ========================  ========================  ========================
+cal_clk     pin, mux gate and join (or3 to      3.5 ns, skew     2.51 to 3.01 ns, skew     2.89 to 3.42 ns, skew     2.86 to 3.48 ns, skew
+            1.2, NOR and NAND2 from 1.3),       0.6 ns           0.50 ns                   0.53 ns                   0.62 ns (r22)
+            trunk, leaves
+rc_clk      pin in gap 2, cluster of 288 flops  3.0 ns, skew     1.63 to 1.94 ns, skew     1.66 to 2.04 ns, skew     1.78 to 2.14 ns, skew
+                                                0.5 ns           0.31 ns                   0.38 ns                   0.36 ns (r22)
+==========  ==================================  ===============  ========================  ========================  ========================
 
 In r15 the tree had 903 copies of the 103 gates, 293 leaf buffers and 791 delay cells in front of
 early leaves, and a cal_clk skew of 0.60 ns; its leaves failed the clock slew. In r16, with a leaf
@@ -495,6 +496,11 @@ selected in every cycle. The 4 mW allowed for each SRAM stays as the specificati
 Release 1.2's target is a workload power of at most 108.5 mW, 20% below r14, with the SRAM
 allowance unchanged. The sign-off configuration carries it as a goal on ``power_mw``.
 Release 1.2 as signed off in run r17 draws 99.53 mW.
+
+Release 1.3 runs func_a at 90 MHz, which raises the power of every cell clocked by cal_clk in
+proportion. Its goal is 118 mW: r17's 67.5 mW of cells scaled to 90 MHz (81.0 mW), the 32 mW of
+the SRAMs and 5 mW for the sizes that the grade adds. The workload of the sign-off runs clk_sa at
+11.111 ns for it, and release 1.3's layout in run r22, which is not signed off, draws 112.33 mW.
 
 Sizing
 ======

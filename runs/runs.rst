@@ -33,6 +33,8 @@ r20a  00d77dd            final, sign-off   +0.271    0.000     +0.070    985    
 r20b  ffaa193            final, flow       +0.021    0.000     +0.073    957         0      not kept
 r21   0e404b3            GDS, sign-off     +0.159    0.000     +0.071    957         0      810,695
 r22   edd2e13            GDS, sign-off     +0.308    0.000     +0.067    955         0      811,270
+r23   1dcdc82            stopped in ECO    n/a       n/a       n/a       not read    n/a    not kept
+r24   7328655            GDS, clock rep.   see rec.  see rec.  see rec.  not read    n/a    not kept
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -71,5 +73,6 @@ Records:
 * r20_trial_layouts_90mhz.rst: the clock join and the ECO's second leaf correction, and the cause of the overflow
 * r21_first_clean_run_90mhz.rst: first clean run at 90 MHz, failed on a model difference, port hold in shift and clock slew
 * r22_second_clean_run_90mhz.rst: second clean run, failed on two report scripts and a trunk wire's slew
+* r24_fourth_clean_run_90mhz.rst: fourth clean run, the trunk size-up after routing broke the cal_clk skew
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
