@@ -179,9 +179,12 @@ proc resize {inst master} {
 
 # Sizes the drivers at one depth among the given cells, the fastest first. Returns the drivers
 # whose size changed.
-proc balance_clock_tree {leaves depth sizes} {
+proc balance_clock_tree {leaves depth sizes {slew_limit ""}} {
     foreach name {cts_balance_tolerance cts_balance_rounds cts_balance_slew_limit} {
         upvar #0 $name $name
+    }
+    if {$slew_limit eq ""} {
+        set slew_limit $cts_balance_slew_limit
     }
     set block [ord::get_db_block]
     lassign [sink_spread $leaves] earliest latest mean
@@ -201,7 +204,7 @@ proc balance_clock_tree {leaves depth sizes} {
         dict set before $node [[$inst getMaster] getName]
         foreach master $sizes {
             resize $inst $master
-            if {$master ne [lindex $sizes 0] && [driver_slew $inst] > $cts_balance_slew_limit} {
+            if {$master ne [lindex $sizes 0] && [driver_slew $inst] > $slew_limit} {
                 continue
             }
             dict set table $node $master [latest_of $paths $lag]
@@ -542,6 +545,51 @@ proc trim_leaves {leaves target overshoot tolerance sizes pad_cells slew_limit l
         close $out
     }
     list $changed $pads
+}
+
+# Early leaves
+# Some leaves stay early after the trim, since the fastest pad that fits behind their head
+# passes the target (in run r22 a leaf of a drive-1 gate copy stayed 0.18 ns early, and the
+# latest sinks of ten leaves lay 0.13 ns or more before the target). Each leaf whose latest sink
+# lies more than the margin before the target takes the leaf buffer size whose latest sink comes
+# nearest the target without passing it by more than the overshoot, among the sizes whose
+# output slew stays within the limit; a leaf that took a weaker size
+# before and has come out late since takes the same choice, or else its fastest size. The sizes
+# come strongest first. Each leaf is timed by its own sinks, since a weaker buffer also slows
+# its wire. Returns the number of leaves resized.
+proc lift_early_leaves {leaves target margin overshoot sizes slew_limit lag} {
+    set changed 0
+    foreach key $leaves {
+        set inst [[leaf_output $key] getInst]
+        set before [[$inst getMaster] getName]
+        set now [leaf_late $key $lag]
+        set early [expr {$now < $target - $margin}]
+        set late [expr {$before ne [lindex $sizes 0] && $now > $target + $overshoot}]
+        if {!$early && !$late} continue
+        set best ""
+        set fastest ""
+        foreach master $sizes {
+            resize $inst $master
+            if {$master ne [lindex $sizes 0] && [output_slew $inst] > $slew_limit} continue
+            set arrival [tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]]
+            if {$fastest eq "" || $arrival < $fastest_arrival} {
+                set fastest $master
+                set fastest_arrival $arrival
+            }
+            if {$arrival <= $target + $overshoot && ($best eq "" || abs($arrival - $target) < $best_off)} {
+                set best $master
+                set best_off [expr {abs($arrival - $target)}]
+            }
+        }
+        if {$best eq ""} {
+            set best $fastest
+        }
+        resize $inst $best
+        if {$best ne $before} {
+            incr changed
+        }
+    }
+    return $changed
 }
 
 # Leaf trim on the routed pads

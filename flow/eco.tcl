@@ -31,7 +31,7 @@ remove_fillers
 global_route -start_incremental
 set resized {}
 foreach {depth sizes} $eco_balance_steps {
-    lappend resized {*}[balance_clock_tree $leaf_paths $depth $sizes]
+    lappend resized {*}[balance_clock_tree $leaf_paths $depth $sizes $eco_balance_slew_limit]
 }
 puts "eco: [llength [lsort -unique $resized]] clock drivers resized"
 # On the routed wires each leaf then takes the head size and the delay pad behind its head that
@@ -53,6 +53,11 @@ for {set pass 1} {$pass <= $eco_trim_passes} {incr pass} {
     puts [format "cal_clk sinks after leaf trim %d (%d leaves changed, %d pads): %.3f to %.3f ns, mean %.3f" \
         $pass $changed $pads $earliest $latest $mean]
 }
+set lifted [lift_early_leaves $leaf_paths $target $eco_lift_margin $eco_trim_overshoot $eco_leaf_buffers \
+    $eco_lift_slew_limit $lag]
+lassign [sink_spread $leaf_paths] earliest latest mean
+puts [format "cal_clk sinks after %d early leaves took weaker leaf buffers: %.3f to %.3f ns, mean %.3f" \
+    $lifted $earliest $latest $mean]
 repair_design_all_nets
 detailed_placement
 global_route -end_incremental
@@ -66,6 +71,7 @@ extract_corners $out_dir
 # this is done once more at the end.
 proc correct_late_leaves {stage} {
     global leaf_paths target eco_trim_overshoot eco_trim_pads cts_leaf_sizes out_dir fill_cells
+    global eco_lift_margin eco_leaf_buffers eco_lift_slew_limit
     set lag {}
     foreach key $leaf_paths {
         dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
@@ -75,6 +81,11 @@ proc correct_late_leaves {stage} {
     set corrected [correct_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_pads $cts_leaf_sizes $lag]
     lassign [sink_spread $leaf_paths] earliest latest mean
     puts [format "cal_clk sinks after %d late leaves were changed: %.3f to %.3f ns, mean %.3f" $corrected $earliest $latest $mean]
+    set lifted [lift_early_leaves $leaf_paths $target $eco_lift_margin $eco_trim_overshoot $eco_leaf_buffers \
+        $eco_lift_slew_limit $lag]
+    lassign [sink_spread $leaf_paths] earliest latest mean
+    puts [format "cal_clk sinks after %d leaf buffers were sized: %.3f to %.3f ns, mean %.3f" $lifted $earliest $latest $mean]
+    incr corrected $lifted
     if {$corrected} {
         remove_fillers
         global_route -start_incremental
@@ -291,6 +302,9 @@ if {$worst_setup < $eco_setup_margin || $worst_hold < 0} {
         -extract_args [list -ext_model_file [rcx_rules max]]
     check_antennas -report_file $out_dir/antenna.rpt
     extract_corners $out_dir
+    # The repair's routing moved a leaf 0.07 ns later in run r22, so the leaves are corrected
+    # once more.
+    correct_late_leaves "after the timing repair"
 } else {
     puts "eco: every scene meets setup and hold, nothing to repair"
 }

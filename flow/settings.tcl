@@ -211,6 +211,15 @@ set eco_trim_pads {
 set eco_trim_tolerance 0.015
 set eco_trim_overshoot 0.01
 set eco_trim_passes 1
+# A leaf whose latest sink stays more than 60 ps before the target after the trim takes a weaker
+# leaf buffer, whose steps are finer than a pad's. In run r22 a dozen leaves lay 0.13 to 0.18 ns
+# early and set the early end of the cal_clk skew.
+set eco_lift_margin 0.06
+set eco_leaf_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+# A weaker leaf buffer keeps its output slew at ss to 0.22 ns. In a trial that let the leaves
+# reach the worst slew among them, clkbuf_4 leaves of up to 0.25 ns at ss gave 141.8 ps at tt,
+# over the 140 ps goal on the clock slew.
+set eco_lift_slew_limit 0.22
 set cts_pad_cells {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
@@ -240,6 +249,9 @@ set cts_balance_tolerance 0.02
 # A smaller size is taken only if the slews at its input and loads stay under the SDC's 0.5 ns
 # less the repair margin. A clkbuf_2 chosen for balance on a long trunk branch gave 0.8 ns.
 set cts_balance_slew_limit 0.45
+# On the routed wires the ECO's balance keeps more room: the routing rounds after it took a
+# trunk wire that it had sized for 0.45 ns to 0.52 ns, and sign-off read 0.535 ns (run r22).
+set eco_balance_slew_limit 0.38
 # scan_clk: a buffer for its way north, and a line of delay cells for its way to the hclk and
 # rc_clk roots, each stage about 1.6 ns at the slow corner.
 set cts_scan_buffer sky130_fd_sc_hd__clkbuf_8
