@@ -3,7 +3,9 @@
 # repository's history and checked against base_rtl.sha256. The change goes onto its spare
 # cells and becomes the final layout.
 
-BASE_COMMIT := 46bbc4c6b6df0316930d32158bafa8dc6698add7
+# Release 1.3's RTL (run r25); 1.2's base was 46bbc4c6b6df0316930d32158bafa8dc6698add7, which the
+# flow of commit 5b8ac53 rebuilds.
+BASE_COMMIT := 97a3e76be042a85c40acb051b720a0f0977287e5
 BASE_RTL := $(BASE_BUILD)/rtl
 METAL := $(BUILD)/metal
 
@@ -153,7 +155,7 @@ metal_paths: $(BUILD)/final/$(TOP).def
 # Sign-off of the base layout
 # The base's masks are made once and kept by every change in metal, so its layout is judged on
 # its own by the sign-off's checks of the layout. Function, bench and equivalence belong to the
-# base's RTL, which base_rtl.sha256 holds to the RTL signed off in run r12, and the frozen check
+# base's RTL, which base_rtl.sha256 holds to the RTL signed off in run r25, and the frozen check
 # belongs to the change, so those are left to the release's own sign-off. Power and drop run the
 # workload of the present testbench on the layout's netlist, which reads the new ID, so they are
 # judged on the release's layout, whose grid and cells are the base's.
