@@ -35,6 +35,8 @@ r21   0e404b3            GDS, sign-off     +0.159    0.000     +0.071    957    
 r22   edd2e13            GDS, sign-off     +0.308    0.000     +0.067    955         0      811,270
 r23   1dcdc82            stopped in ECO    n/a       n/a       n/a       not read    n/a    not kept
 r24   7328655            GDS, clock rep.   see rec.  see rec.  see rec.  not read    n/a    not kept
+r25a  a1bd197 (trial)    final, sign-off   +0.318    0.000     +0.067    955         n/a    not kept
+r25   f45f37c            GDS, release      +0.318    0.000     +0.067    955         0      810,903
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -47,7 +49,9 @@ routing, without taps and fill. r07 and its layouts judged at global route are i
 r18 times r17's layout at the 90 MHz period and builds nothing. r19, r20a and r20b are layouts
 built apart and judged before a clean run, with the layout tool's timing on its own extraction
 (r20a with sign-off's slack too), and the router's figure of a first global route swings by
-hundreds of tracks between near-equal layouts (r20).
+hundreds of tracks between near-equal layouts (r20). r25a ran the ECO and later stages of commit
+a1bd197, with a looser bound on the leaf buffers' slew, on a copy of r22's routed database, and
+was judged by sign-off's slack, clocks, electrical, power and goals checks.
 
 Records:
 
@@ -74,5 +78,6 @@ Records:
 * r21_first_clean_run_90mhz.rst: first clean run at 90 MHz, failed on a model difference, port hold in shift and clock slew
 * r22_second_clean_run_90mhz.rst: second clean run, failed on two report scripts and a trunk wire's slew
 * r24_fourth_clean_run_90mhz.rst: fourth clean run, the trunk size-up after routing broke the cal_clk skew
+* r25_release_1_3.rst: release 1.3 at 90 MHz, signed off, the trial r25a, the release run and the renewed base
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
