@@ -465,8 +465,8 @@ run at 11.111 ns. It ran no switch test, scan shift, synthesis, layout or sign-o
        put a lane's state write onto another lane's read tick.
      - serious
      - No stage was added: synthesis at the new period and the layout's repair closed every class
-       (r20a, r23). The plan states that a stage in a lane needs a new schedule.
-     - r20a and the clean run of release 1.3 (r23)
+       (r20a, r25). The plan states that a stage in a lane needs a new schedule.
+     - r20a and the clean run of release 1.3 (r25)
    * - S4
      - The path table read wires as under 2% of the delay, but a wire's load counts in the delay of
        the cell that drives it. Without wire load release 1.2's layout fails at 49 endpoints
@@ -474,14 +474,14 @@ run at 11.111 ns. It ran no switch test, scan shift, synthesis, layout or sign-o
      - serious
      - The plan and r18 give both figures. The repair at the new period sizes and buffers against
        the load, which closed the layout without a change to the placement.
-     - ``make grade_paths`` with ``GRADE_SPEF=none`` (r18); r23
+     - ``make grade_paths`` with ``GRADE_SPEF=none`` (r18); r25
    * - S5
      - The table counted 1,055 failing rows for 958 endpoints, and filed 135 paths from the
        static configuration registers on hclk, under their one-period bound, as lane multipliers.
      - minor
      - Each endpoint is counted once, on its worst path, and crossings are a class of their own.
        The repair closed them with the rest.
-     - ``make grade_paths`` (r18, r23)
+     - ``make grade_paths`` (r18, r25)
    * - S6
      - The SRAM read data has half a period after the falling edge, +0.49 ns at 90 MHz on release
        1.2's layout, and that rests on the typical-only SRAM view. On the worst bit ten buffers
@@ -490,7 +490,7 @@ run at 11.111 ns. It ran no switch test, scan shift, synthesis, layout or sign-o
      - The new clock join gives back about 0.44 ns of the falling edge's delay, and the tree
        counts SRAM clock pins by their falling edge. The figure is marked as an estimate. The read
        flops are not held at the macro pins.
-     - ``make sram_paths`` and the grade run of release 1.3 (r23)
+     - ``make sram_paths`` and the grade run of release 1.3 (r25)
    * - S7
      - The shift exception on D and DE is true (every one of 12,208 scan flops has SCE on scan_en
        through buffers and an even number of inverters), but it drops the only hold check that the

@@ -7,11 +7,12 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Release 1.2 is the current hand-off: a full mask set with 1.1's function, ports, outline, budgets
-and ID that draws over a quarter less power in the workload, because its register banks take the
-clock only in the cycles that load them. It was signed off in run r17 (commit 8afb7e6). Release
-1.3, a 90 MHz speed grade, is not signed off yet; the section Release 1.3 says what it will change
-for the chip, with the figures of its best clean run so far (r22). The section Release 1.2 says
+Release 1.3 is the current hand-off: a 90 MHz speed grade of 1.2, signed off in run r25 (layout
+commit f45f37c); the section Release 1.3 says what it changes for the chip. Release 1.2, a full
+mask set with 1.1's function, ports, outline, budgets and ID that draws over a quarter less power
+in the workload, because its register banks take the clock only in the cycles that load them, was
+signed off in run r17 (commit 8afb7e6) and stays the part for a chip that keeps 75 MHz and 1.2's
+masks. The section Release 1.2 says
 what 1.2 changes against 1.1. Figures below are from run r14 (release 1.1) unless a line names
 another run; 1.2's timing, tree and drop figures are in the section Release 1.2 and in the
 README's targets.
@@ -23,7 +24,8 @@ settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
 Release 1.3
 ===========
 
-Release 1.3 is not signed off yet (see the README). It is a speed grade: ``clk_sa``, and ``cal_clk`` in func_a, run at 90 MHz (11.111 ns).
+Release 1.3 was signed off in run r25 (see the README). It is a speed grade: ``clk_sa``, and
+``cal_clk`` in func_a, run at 90 MHz (11.111 ns).
 Nothing else changes for the chip's software. The ports, pin layers, outline, port budgets in
 nanoseconds, register map, function and ID (0x5CA1_0101) are 1.2's, and a part closed at 90 MHz
 also runs at 75 MHz. The figures that follow the clk_sa period (shortest pulse, switch pauses,
@@ -35,15 +37,17 @@ What changes for the chip:
   have 4.71 ns inside the block after their 6.0 ns, and the gain/delay receiver's 6.5 ns leave
   4.21 ns, at 90 MHz.
 * Power. The workload draws 112.3 mW at 90 MHz (sign-off, tt, with the specification's 4 mW for
-  each SRAM), against 99.5 mW at 75 MHz in 1.2 (r17). The worst static drop is 0.89% per rail.
-* Timing. cal_clk arrives at 2.86 to 3.48 ns at ss in func_a (2.82 to 3.44 ns in func_b), with a skew
-  of 0.62 ns, over the 0.6 ns limit and still open; the Liberty models of 1.3 carry the new arrivals. The worst setup slack is +0.308 ns
-  and the worst hold slack +0.067 ns (r22).
+  each SRAM), against 99.5 mW at 75 MHz in 1.2 (r17). The worst static drop is 0.89% per rail
+  (r25).
+* Timing. cal_clk arrives at 2.86 to 3.41 ns at ss in func_a (2.83 to 3.38 ns in func_b), a skew
+  of 0.55 ns over both edges; the Liberty models of 1.3 carry the new arrivals. The worst setup
+  slack is +0.318 ns in func_a, +0.577 ns in func_b and +8.941 ns in shift, and the worst hold
+  slack +0.067 ns (r25).
 * Clock mux. The gated sources meet in a NOR and a NAND2 instead of an or3, so the falling edge of
   cal_clk, dec_clk and gd_clk no longer trails the rising one by 0.4 ns; the duty cycle at the
   pins is within 0.12 ns of the source's at the SRAMs.
 * Pins. They stay on their edges and in their regions, and the pin placer set the north pins and
-  those of the gaps anew from 1.3's netlist (north x 1,406 to 1,656 um in r20b, against 1,432 to
+  those of the gaps anew from 1.3's netlist (north x 1,406 to 1,656 um in r25, against 1,432 to
   1,657 um in 1.2). The chip's wiring must follow 1.3's LEF
   abstract.
 * Shift. Hold from registers to the functional inputs of the scan flops is not checked in shift,

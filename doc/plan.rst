@@ -375,13 +375,20 @@ tt (from r16), and a closed gate stops its leaf net too. At the tree stage the h
 toward the mean leaf arrival (sdlclkp_1 to sdlclkp_4 for a gate copy, clkbuf_1 to clkbuf_8 for
 the others), the trunk drivers at the fifth and seventh halving are sized to even out the nodes,
 and a leaf that still comes more than 60 ps early gets a delay cell in front of its head. On the
-routed wires the ECO sizes the trunk drivers again and then trims every leaf (from r17): among
+routed wires the ECO sizes the trunk drivers again, keeping their slews to 0.38 ns so that the
+later routing rounds leave room under the 0.5 ns limit (from r25; at 0.45 ns one trunk wire
+reached 0.535 ns at sign-off in r22), and then trims every leaf (from r17): among
 the head's sizes, with or without a delay cell between the head and the leaf buffer (clkbuf_2,
 clkbuf_4 or a clkdlybuf4s*_2), it takes the one that brings the leaf's latest sink nearest the
 target without passing it by more than 10 ps, each choice timed on the leaf itself. The target is
 the latest of the leaves' fastest arrivals. Once routed and extracted, the leaves whose new cells
 still pass the target take faster ones, or faster heads, and are routed again, once after the
-trim and once more after the ECO's slew repairs (from r20a). An SRAM clock pin and a lockup latch
+trim and once more after the ECO's slew repairs (from r20a), and again after its timing repair,
+whose routing left one leaf 0.07 ns late in r22 (from r25). A leaf that no head and delay cell
+bring within 60 ps of the target, since the fastest delay cell passes it, takes a clkbuf_8 or
+clkbuf_4 leaf buffer instead of the clkbuf_16, whose steps are finer, with its output slew held
+to 0.22 ns at ss (from r25; in r22 a dozen such leaves lay 0.13 to 0.18 ns early and set the
+skew's early end). An SRAM clock pin and a lockup latch
 count by the later of their two edges. A leaf holds at most 14 sinks (16 in r16 to r21, whose
 full leaves reached 145 ps of clock slew at tt in r21); in r15, before the leaf buffers, it held
 12, because the gate copy drove them and sdlclkp_4, the kit's strongest gate, adds about 20 ps a
@@ -391,13 +398,13 @@ comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
 
 ==========  ==================================  ===============  ========================  ========================  ========================
-Clock       Path at ss                          Limit            r06                       r17 (release 1.2)         r22 (1.3, not signed off)
+Clock       Path at ss                          Limit            r06                       r17 (release 1.2)         r25 (release 1.3)
 ==========  ==================================  ===============  ========================  ========================  ========================
-cal_clk     pin, mux gate and join (or3 to      3.5 ns, skew     2.51 to 3.01 ns, skew     2.89 to 3.42 ns, skew     2.86 to 3.48 ns, skew
-            1.2, NOR and NAND2 from 1.3),       0.6 ns           0.50 ns                   0.53 ns                   0.62 ns (r22)
+cal_clk     pin, mux gate and join (or3 to      3.5 ns, skew     2.51 to 3.01 ns, skew     2.89 to 3.42 ns, skew     2.86 to 3.41 ns, skew
+            1.2, NOR and NAND2 from 1.3),       0.6 ns           0.50 ns                   0.53 ns                   0.55 ns (r25)
             trunk, leaves
 rc_clk      pin in gap 2, cluster of 288 flops  3.0 ns, skew     1.63 to 1.94 ns, skew     1.66 to 2.04 ns, skew     1.78 to 2.14 ns, skew
-                                                0.5 ns           0.31 ns                   0.38 ns                   0.36 ns (r22)
+                                                0.5 ns           0.31 ns                   0.38 ns                   0.36 ns (r25)
 ==========  ==================================  ===============  ========================  ========================  ========================
 
 In r15 the tree had 903 copies of the 103 gates, 293 leaf buffers and 791 delay cells in front of
@@ -405,7 +412,10 @@ early leaves, and a cal_clk skew of 0.60 ns; its leaves failed the clock slew. I
 buffer behind every head, the skew was 0.61 ns, because the ECO's pads passed their target. In r17
 the tree has 298 delay cells in front of heads from the tree stage and 613 trim cells between
 heads and leaf buffers from the ECO. Over every register pin, from each pin's own early and late
-arrival, the cal_clk skew is 0.53 ns, and 0.52 ns over the 8,485 registers behind the gates.
+arrival, the cal_clk skew is 0.53 ns, and 0.52 ns over the 8,485 registers behind the gates. In
+r25 (release 1.3) it has 108 delay cells in front of heads, 561 trim cells and 74 weaker leaf
+buffers (45 clkbuf_4, 29 clkbuf_8) among 1,131 leaves, and the cal_clk skew is 0.55 ns on both
+edges, from 2.86 to 3.41 ns.
 
 Power grid
 ----------
@@ -500,7 +510,7 @@ Release 1.2 as signed off in run r17 draws 99.53 mW.
 Release 1.3 runs func_a at 90 MHz, which raises the power of every cell clocked by cal_clk in
 proportion. Its goal is 118 mW: r17's 67.5 mW of cells scaled to 90 MHz (81.0 mW), the 32 mW of
 the SRAMs and 5 mW for the sizes that the grade adds. The workload of the sign-off runs clk_sa at
-11.111 ns for it, and release 1.3's layout in run r22, which is not signed off, draws 112.33 mW.
+11.111 ns for it, and release 1.3 as signed off in run r25 draws 112.29 mW.
 
 Sizing
 ======
