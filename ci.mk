@@ -4,7 +4,7 @@ CI_DIR := $(BUILD)/ci
 CI_CONFIG := signoff/$(TOP).toml
 CI_CORES := 4
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_ITEMS := function unit_ahb switch switch_90 flow floorplan_test equivalence early
+CI_ITEMS := function unit_ahb unit_ahb_rates switch switch_90 flow floorplan_test equivalence early
 
 .PHONY: ci_run ci_tools $(addprefix ci_,$(CI_ITEMS))
 
@@ -59,6 +59,10 @@ ci_function:
 # Unit bench of the AHB slave
 ci_unit_ahb:
 	$(call ci_item,unit_ahb,$(MAKE) --no-print-directory unit_ahb)
+
+# The same bench at 90, 75 and 50 MHz of cal_clk, with the ENABLE fall window of each
+ci_unit_ahb_rates:
+	$(call ci_item,unit_ahb_rates,$(MAKE) --no-print-directory unit_ahb_rates)
 
 # Clock switch test, clk_sa at 75 and at 90 MHz against clk_sb at 50 MHz
 ci_switch:

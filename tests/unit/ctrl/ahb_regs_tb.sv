@@ -96,8 +96,9 @@ module ahb_regs_tb;
     forever #(PERIOD_H / 2.0) hclk = ~hclk;
   end
 
+  // +period_cal=NS fixes the cal_clk period; without it the run takes 13.333 or 20 ns at random.
   initial begin
-    if ($urandom_range(0, 1) == 1) period_cal = 20.0;
+    if (!$value$plusargs("period_cal=%f", period_cal) && $urandom_range(0, 1) == 1) period_cal = 20.0;
     #($urandom_range(0, 9999) / 1000.0);
     forever #(period_cal / 2.0) cal_clk = ~cal_clk;
   end
@@ -213,6 +214,14 @@ module ahb_regs_tb;
   int count;
   int outcome_ok;
   int outcome_error;
+  int window_error_max;
+  int window_okay_from;
+  int seen_error_max;
+  int seen_okay_min;
+  int window_trials;
+  realtime enable_fell = 0.0;
+
+  always @(negedge dut.enable) enable_fell = $realtime;
 
   initial begin
     repeat (4) @(posedge hclk);
@@ -427,6 +436,51 @@ module ahb_regs_tb;
       repeat (3) @(posedge hclk);
       expect_read(16'h0028, core_value(16'h0028), "first core read after both resets");
     end
+
+    // ENABLE fall window
+    // The interface counts the cycle directly behind the CTRL write that clears ENABLE as cycle 1:
+    // the cycle that starts at the hclk edge at which ENABLE falls, which is the write's last
+    // data-phase cycle, in which a master may already drive the next address phase. It gives, with
+    // the core idle, the cycles in which a configuration write is refused for certain and the cycle
+    // from which it is taken for certain, at each cal_clk period. This master starts a transfer
+    // only after the last one has ended, so its earliest is cycle 2. Each trial sets ENABLE,
+    // clears it, and puts a configuration write's address phase into cycle n; the hclk and cal_clk
+    // phases drift from trial to trial. +window_error_max and +window_okay_from replace the
+    // interface's figures (the self-test gives wrong ones).
+    window_error_max = period_cal > 19.0 ? 5 : period_cal > 12.0 ? 4 : 3;
+    window_okay_from = period_cal > 19.0 ? 10 : period_cal > 12.0 ? 8 : 7;
+    void'($value$plusargs("window_error_max=%d", window_error_max));
+    void'($value$plusargs("window_okay_from=%d", window_okay_from));
+    seen_error_max = 0;
+    seen_okay_min = 99;
+    window_trials = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      for (int n = 2; n <= window_okay_from + 1; n++) begin
+        expect_write(16'h0008, 32'h1, 1'b0, "ENABLE for the window");
+        repeat (2 * FALL_RETURN_CYCLES) @(posedge hclk);
+        #($urandom_range(0, 999) / 1000.0 * period_cal);
+        @(posedge hclk);
+        expect_write(16'h0008, 32'h0, 1'b0, "ENABLE off for the window");
+        // cycle 1 starts at the fall, one hclk period before this write ended
+        check(dut.enable === 1'b0 && $realtime - enable_fell > PERIOD_H - 0.01 && $realtime - enable_fell < PERIOD_H + 0.01,
+              $sformatf("enable fall window: ENABLE fell %0.3f ns before the CTRL write ended, not one hclk period", $realtime - enable_fell));
+        repeat (n - 2) @(posedge hclk);
+        transfer(1'b1, 16'h0024, 3'b010, 32'd9, value, failed);
+        window_trials++;
+        if (failed) begin
+          seen_error_max = n > seen_error_max ? n : seen_error_max;
+        end else begin
+          seen_okay_min = n < seen_okay_min ? n : seen_okay_min;
+        end
+        check(!(n <= window_error_max && !failed),
+              $sformatf("enable fall window: configuration write in cycle %0d taken, the interface gives ERROR in cycles 1 to %0d", n, window_error_max));
+        check(!(n >= window_okay_from && failed),
+              $sformatf("enable fall window: configuration write in cycle %0d refused, the interface gives OKAY from cycle %0d", n, window_okay_from));
+        repeat (2 * FALL_RETURN_CYCLES) @(posedge hclk);
+      end
+    end
+    $display("enable fall window: cal_clk period %0.3f ns, ERROR in cycles 1 to %0d and OKAY from cycle %0d expected; seen ERROR up to cycle %0d and OKAY from cycle %0d in %0d trials from cycle 2",
+             period_cal, window_error_max, window_okay_from, seen_error_max, seen_okay_min, window_trials);
 
     $display("cal_clk period %0.3f ns, %0d core reads, %0d restarts", period_cal, reads_seen, restarts);
     if (errors == 0 && checks > 0) begin
