@@ -457,7 +457,9 @@ run at 11.111 ns. It ran no switch test, scan shift, synthesis, layout or sign-o
      - The interface gives the 90 MHz figures beside the 75 MHz ones. The project's switch test
        runs at 90/50 MHz too, through the locked clock monitor with its pause check off and the
        pauses judged against bounds derived for 90 MHz.
-     - ``make switch_test_90`` in CI and the hand-off; the interface, Clocks seen at the ports
+     - ``make switch_test_90`` in CI and the hand-off; the interface, Clocks seen at the ports;
+       ``make unit_ahb_rates`` in CI for the ENABLE refusal window at 90, 75 and 50 MHz (the slave
+       alone, from cycle 2)
    * - S3
      - The plan kept RTL pipelining as the fallback. A third stage in the lane multiplier would
        overrun the lane schedule, which holds the late registers from step 12 to step 28 of one

@@ -570,7 +570,10 @@ writes are refused until it is back. The fall takes two or three ``cal_clk`` edg
 the core returns it two edges later (three when a frame started and was aborted), and the return
 takes two or three hclk edges. Counting the cycle directly behind the CTRL write that clears
 ENABLE as cycle 1, a configuration write gets this response when no frame was complete and no
-restart was pending at the fall:
+restart was pending at the fall. Cycle 1 starts at the hclk edge at which ENABLE falls, which ends
+the CTRL write's wait state: it is the write's last data-phase cycle, in which a master that
+pipelines its transfers drives the next address phase. A write is in cycle n when its address
+phase is:
 
 ======================  ================  ======================
 Clock                   ERROR in cycles   OKAY from cycle
