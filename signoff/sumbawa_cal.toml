@@ -26,6 +26,13 @@ sdc = ["constraints/func_b.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan capture, the project's own test mode: scan_clk at every clock root as in shift, with
+# scan_en timed as an input of scan_clk
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Forwarded clocks
 # dec_clk and gd_clk are cal_clk at the decimator and gain/delay pins, with its uncertainty.
 
@@ -38,6 +45,31 @@ uncertainty_ns = [0.05, 0.40]
 name = ["dec_clk", "gd_clk"]
 modes = ["func_b"]
 uncertainty_ns = [0.05, 0.60]
+
+# Clocks of capture, with shift's periods and uncertainties
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
+
+[[timing.clock]]
+name = "clk_sa"
+modes = ["capture"]
+period_ns = 11.111
+uncertainty_ns = [0.05, 0.40]
+
+[[timing.clock]]
+name = "clk_sb"
+modes = ["capture"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.60]
+
+[[timing.clock]]
+name = ["dec_clk", "gd_clk"]
+modes = ["capture"]
+uncertainty_ns = [0.05, 1.20]
 
 # SRAMs
 # The layout reads a copy of their LEF that gives each input an antenna gate area.
