@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SDC_FUNC_A := constraints/func_a.sdc
 SDC_SYNTH := constraints/synthesis.sdc
-MODES := func_a func_b shift
+MODES := func_a func_b shift capture
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_VIEWS := $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef $(KIT)/$(sram)_TT_1p8V_25C.lib)
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
@@ -212,7 +212,7 @@ signoff:
 	grep -E "^(PASS|FAIL|ERROR|OPEN) " $(BUILD)/signoff_logs/signoff_run.log; \
 	tail -n 1 $(BUILD)/signoff_logs/signoff_run.log; \
 	tail -n 1 $(BUILD)/signoff_logs/signoff_run.log | grep -q "^SIGNOFF PASS" || { status=1; failed="$$failed signoff_run"; }; \
-	for report in worst_paths power_tables hold_buffers $(if $(filter metal,$(FINAL_FROM)),metal_paths); do \
+	for report in worst_paths power_tables hold_buffers capture_report $(if $(filter metal,$(FINAL_FROM)),metal_paths); do \
 		$(MAKE) --no-print-directory $$report > $(BUILD)/signoff_logs/$$report.log 2>&1 \
 			|| { tail -n 5 $(BUILD)/signoff_logs/$$report.log; status=1; failed="$$failed $$report"; }; \
 	done; \

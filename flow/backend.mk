@@ -20,7 +20,7 @@ PORT_GROUPS := rc_in,rc_out,dec_in,gd_out,gd_ready,ahb_in,ahb_out,hresetn,scan_i
 FINAL_TIMING := $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)_ss.spef $(BUILD)/final/$(TOP)_ff.spef \
 	$(CONSTRAINTS) flow/settings.tcl
 
-.PHONY: cts route eco final gds views clock_report timing_reports sram_paths sram_paths_selftest check_views \
+.PHONY: cts route eco final gds views clock_report capture_report timing_reports sram_paths sram_paths_selftest check_views \
 	views_selftest handoff
 
 cts: $(BUILD)/cts/$(TOP).odb
@@ -32,6 +32,7 @@ views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_power.v $(MODELS) $(BOUNDARY_SDC) $(f
 timing_reports: $(VIEWS)/timing/summary.txt
 sram_paths: $(VIEWS)/timing/sram_paths.txt
 clock_report: $(BUILD)/final/clock_report.txt
+capture_report: $(BUILD)/final/capture.txt
 
 # Clock trees and timing repair at both corners
 $(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/$(TOP).odb
@@ -82,6 +83,22 @@ $(BUILD)/final/clock_report.txt: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)
 		$(CONSTRAINTS) flow/settings.tcl
 	$(call layout_step,flow/clock_report.tcl) > $(BUILD)/final/clock_report.log 2>&1 \
 		|| (tail -n 8 $(BUILD)/final/clock_report.log; rm -f $@; exit 1)
+	@cat $@
+
+# Scan capture by clock tree, unit and path class, at ss and ff, each corner in a session of its
+# own. Every endpoint is listed, so that each group gives its worst slack as well as its misses.
+CAPTURE := $(BUILD)/final/capture
+CAPTURE_CORNERS := ss ff
+
+$(CAPTURE)_%.tsv: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)_%.spef flow/capture_report.tcl \
+		constraints/capture.sdc constraints/environment.sdc flow/settings.tcl
+	CAPTURE_DB=$(BUILD)/final/$(TOP).odb CAPTURE_CORNER=$* CAPTURE_SPEF=$(BUILD)/final/$(TOP)_$*.spef \
+		CAPTURE_SLACK=1e6 CAPTURE_OUT=$@ $(call layout_step,flow/capture_report.tcl) > $(CAPTURE)_$*.log 2>&1 \
+		|| (tail -n 8 $(CAPTURE)_$*.log; rm -f $@; exit 1)
+
+$(CAPTURE).txt: $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE)_$(corner).tsv) flow/capture_table.py
+	python3 flow/capture_table.py $(foreach corner,$(CAPTURE_CORNERS),$(corner)=$(CAPTURE)_$(corner).tsv) > $@ \
+		|| (rm -f $@; exit 1)
 	@cat $@
 
 # Hand-off views: a timing model of each mode at each corner, every one in a session of its own,

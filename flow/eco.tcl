@@ -109,7 +109,7 @@ timing_summary $out_dir/timing_balanced.txt
 # than this one. At 0.45 ns the rounds touched so many nets that routing ended with violations.
 set last ""
 for {set round 1} {$round <= 3} {incr round} {
-    foreach mode {func_a func_b shift} {
+    foreach mode $timing_modes {
         set_mode $mode
         set_max_transition $eco_slew_limit [current_design]
     }
@@ -139,7 +139,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # the repairs' own target of 0.45 ns takes the next larger size of its cell, which adds no cell
 # and leaves the others where they stand. At 0.42 ns that sized up 329 drivers, and the routing
 # that followed left a new net over the limit.
-foreach mode {func_a func_b shift} {
+foreach mode $timing_modes {
     set_mode $mode
     set_max_transition $eco_size_slew_limit [current_design]
 }
@@ -187,7 +187,7 @@ if {[llength $resized] > 0} {
 # its driver at the largest size keeps it: in the first base layout with spare cells, three
 # write-data nets of a state SRAM ran 470 um on met3 behind a buf_16 and reached 0.67 ns. Such
 # a net gets a buffer halfway between its driver and the load.
-foreach mode {func_a func_b shift} {
+foreach mode $timing_modes {
     set_mode $mode
     set_max_transition $eco_slew_limit [current_design]
 }

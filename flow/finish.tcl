@@ -30,15 +30,15 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $out_dir/$top.v
 # Parasitics and timing by corner
 extract_corners $out_dir {ss max tt nom ff min}
 timing_summary $out_dir/timing.txt
-foreach scene {func_a_ss func_b_ss shift_ss} {
+foreach scene {func_a_ss func_b_ss shift_ss capture_ss} {
     report_checks -path_delay max -scene $scene -group_path_count 5 -format end > $out_dir/setup_$scene.rpt
 }
-foreach scene {func_a_ss func_a_ff func_b_ff shift_ff} {
+foreach scene {func_a_ss func_a_ff func_b_ff shift_ff capture_ss capture_ff} {
     report_checks -path_delay min -scene $scene -group_path_count 5 -format end > $out_dir/hold_$scene.rpt
 }
 
 # Constraints of each mode as timed on this layout
-foreach mode {func_a func_b shift} {
+foreach mode $timing_modes {
     write_sdc -mode $mode $out_dir/${top}_$mode.sdc
 }
 

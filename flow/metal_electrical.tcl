@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/scenes.tcl
 set_thread_count $thread_count
 set work_dir $::env(METAL_WORK)
-set modes {func_a func_b shift}
+set modes $timing_modes
 
 # Changed nets
 set file [open $work_dir/changed_nets.txt]

@@ -2,7 +2,10 @@
 
 # Each mode gets a slow and a fast scene. The SRAMs have a typical view only, which serves both
 # corners with the derates that the constraints give it.
-proc load_scenes {stage {modes {func_a func_b shift}}} {
+proc load_scenes {stage {modes ""}} {
+    if {$modes eq ""} {
+        set modes $::timing_modes
+    }
     foreach name {build_dir top slow_lib fast_lib kit_dir sram_masters platform_dir dont_use
             min_routing_layer max_routing_layer} {
         upvar #0 $name $name
@@ -28,7 +31,10 @@ proc load_scenes {stage {modes {func_a func_b shift}}} {
 
 # The constraints again, once the clock trees stand, so that port budgets count from the mean
 # register arrival, with every clock propagated.
-proc reread_constraints {{modes {func_a func_b shift}}} {
+proc reread_constraints {{modes ""}} {
+    if {$modes eq ""} {
+        set modes $::timing_modes
+    }
     set ::clock_tree_built 1
     foreach mode $modes {
         read_sdc -mode $mode constraints/$mode.sdc
@@ -39,10 +45,13 @@ proc reread_constraints {{modes {func_a func_b shift}}} {
 }
 
 # Slew and load repair on every net
-# Case analysis holds scan_mode and scan_en in every mode, and the repair takes a net that never
-# switches as having no slew, which leaves their long trees weak. It runs with that lifted, and
-# the constraints are read again after it.
-proc repair_design_all_nets {{modes {func_a func_b shift}}} {
+# Case analysis holds scan_mode in every mode and scan_en in all but capture, and the repair
+# takes a net that never switches as having no slew, which leaves their long trees weak. It runs
+# with that lifted, and the constraints are read again after it.
+proc repair_design_all_nets {{modes ""}} {
+    if {$modes eq ""} {
+        set modes $::timing_modes
+    }
     foreach mode $modes {
         set_mode $mode
         unset_case_analysis [get_ports {scan_mode scan_en}]

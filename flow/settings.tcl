@@ -7,6 +7,9 @@ set sdc_func_a [expr {[info exists ::env(SDC_FUNC_A)] ? $::env(SDC_FUNC_A) : "co
 set sdc_func_b [expr {[info exists ::env(SDC_FUNC_B)] ? $::env(SDC_FUNC_B) : "constraints/func_b.sdc"}]
 set thread_count 8
 
+# Modes timed from the clock tree on, each at ss and ff
+set timing_modes {func_a func_b shift capture}
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
