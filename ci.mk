@@ -4,7 +4,8 @@ CI_DIR := $(BUILD)/ci
 CI_CONFIG := signoff/$(TOP).toml
 CI_CORES := 4
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_ITEMS := function unit_ahb unit_ahb_rates switch switch_90 flow floorplan_test equivalence early
+CI_ITEMS := function unit_ahb unit_ahb_rates unit_ahb_selftest core_ahb_rates core_ahb_selftest switch switch_90 \
+	flow floorplan_test equivalence early
 
 .PHONY: ci_run ci_tools $(addprefix ci_,$(CI_ITEMS))
 
@@ -20,7 +21,7 @@ ci_run: ci_tools
 	for item in $(CI_ITEMS); do \
 		read item_passed item_failed seconds < $(CI_DIR)/results/$$item \
 			|| { item_passed=0; item_failed=1; seconds=0; }; \
-		printf '%-16s %3d passed %3d failed %5d s\n' $$item $$item_passed $$item_failed $$seconds; \
+		printf '%-18s %3d passed %3d failed %5d s\n' $$item $$item_passed $$item_failed $$seconds; \
 		passed=$$(( passed + item_passed )); failed=$$(( failed + item_failed )); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -63,6 +64,18 @@ ci_unit_ahb:
 # The same bench at 90, 75 and 50 MHz of cal_clk, with the ENABLE fall window of each
 ci_unit_ahb_rates:
 	$(call ci_item,unit_ahb_rates,$(MAKE) --no-print-directory unit_ahb_rates)
+
+# That bench must fail on a slave that returns a fall of ENABLE at once, at 75 and at 90 MHz.
+ci_unit_ahb_selftest:
+	$(call ci_item,unit_ahb_selftest,$(MAKE) --no-print-directory unit_ahb_selftest)
+
+# Core reads over AHB on the whole design: wait states and records at 90, 75 and 50 MHz
+ci_core_ahb_rates:
+	$(call ci_item,core_ahb_rates,$(MAKE) --no-print-directory core_ahb_rates)
+
+# That bench must fail on a wrong figure and on a snapshot acknowledged too early.
+ci_core_ahb_selftest:
+	$(call ci_item,core_ahb_selftest,$(MAKE) --no-print-directory core_ahb_selftest)
 
 # Clock switch test, clk_sa at 75 and at 90 MHz against clk_sb at 50 MHz
 ci_switch:

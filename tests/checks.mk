@@ -48,9 +48,10 @@ define unit_ahb_run
 	$(call rtl_sim_step,ahb_regs_tb,$(if $(3),$(3) $(filter-out rtl/ahb_regs.sv,$(UNIT_AHB_RTL)),$(UNIT_AHB_RTL)) $(UNIT_AHB_BENCH),$(2)) \
 		> $(1)/sim.log 2>&1 || { grep "^ERROR" $(1)/sim.log || tail -n 20 $(1)/sim.log; \
 		echo "unit_ahb: FAIL"; exit 1; }
-	@grep -E "^(core reset in flight|enable fall window|cal_clk period|PASS)" $(1)/sim.log
+	@grep -E "^(core reset in flight|enable fall (window|return)|cal_clk period|PASS)" $(1)/sim.log
 	@if grep "^ERROR" $(1)/sim.log || ! grep -q -E "^PASS [1-9][0-9]* checks$$" $(1)/sim.log \
-		|| ! grep -q -E "^enable fall window: .* in [1-9][0-9]* trials" $(1)/sim.log; then \
+		|| ! grep -q -E "^enable fall window: .* in [1-9][0-9]* trials" $(1)/sim.log \
+		|| ! grep -q -E "^enable fall return: .* in [1-9][0-9]* trials, [1-9][0-9]* of them" $(1)/sim.log; then \
 		echo "unit_ahb: FAIL"; exit 1; fi
 endef
 
@@ -58,14 +59,29 @@ unit_ahb:
 	$(call unit_ahb_run,$(UNIT_AHB_DIR))
 
 # The AHB slave with the ENABLE fall returned without waiting for ENABLE low and an idle core
-.PHONY: selftest_unit_ahb_return
-selftest_unit_ahb_return:
-	@mkdir -p $(SELFTEST_DIR)/unit_ahb_return
+# $(1) folder
+define unit_ahb_return_slave
+	@mkdir -p $(1)
 	sed -E 's/if \(!cal_enable && !enable_last && !core_busy\) begin/if (1'"'"'b1) begin/' rtl/ahb_regs.sv \
-		> $(SELFTEST_DIR)/unit_ahb_return/ahb_regs.sv
-	@! cmp -s rtl/ahb_regs.sv $(SELFTEST_DIR)/unit_ahb_return/ahb_regs.sv \
-		|| { echo "selftest_unit_ahb_return: the edit did not apply"; exit 1; }
+		> $(1)/ahb_regs.sv
+	@! cmp -s rtl/ahb_regs.sv $(1)/ahb_regs.sv || { echo "$@: the edit did not apply"; exit 1; }
+endef
+
+.PHONY: selftest_unit_ahb_return selftest_unit_ahb_return_90 unit_ahb_selftest
+selftest_unit_ahb_return:
+	$(call unit_ahb_return_slave,$(SELFTEST_DIR)/unit_ahb_return)
 	$(call unit_ahb_run,$(SELFTEST_DIR)/unit_ahb_return,+period_cal=13.333,$(SELFTEST_DIR)/unit_ahb_return/ahb_regs.sv)
+
+selftest_unit_ahb_return_90:
+	$(call unit_ahb_return_slave,$(SELFTEST_DIR)/unit_ahb_return_90)
+	$(call unit_ahb_run,$(SELFTEST_DIR)/unit_ahb_return_90,+period_cal=11.111,$(SELFTEST_DIR)/unit_ahb_return_90/ahb_regs.sv)
+
+# The same slave must fail at 75 MHz, where it answers inside the interface's ERROR cycles, and at
+# 90 MHz, where it fits the table and is caught by the cal_clk edges of the trial.
+unit_ahb_selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(call expect_failure,selftest_unit_ahb_return,enable fall window: configuration write in cycle)
+	$(call expect_failure,selftest_unit_ahb_return_90,taken before the return of the fall)
 
 # The same bench at each cal_clk period that the interface gives figures for: func_a at 90 and
 # 75 MHz and func_b at 50 MHz, so that the ENABLE fall window is held to each row of its table.
@@ -74,6 +90,8 @@ unit_ahb_rates:
 	$(call unit_ahb_run,$(UNIT_AHB_DIR)_90,+period_cal=11.111)
 	$(call unit_ahb_run,$(UNIT_AHB_DIR)_75,+period_cal=13.333)
 	$(call unit_ahb_run,$(UNIT_AHB_DIR)_50,+period_cal=20.0)
+
+include tests/ahb.mk
 
 # Clock switch test: stimulus, RTL run, verdict against the reference model
 # $(1) folder, $(2) RTL files, $(3) plusargs, $(4) select changes, $(5) seed, $(6) test log,
@@ -152,8 +170,8 @@ xcheck: $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
 # Each check must fail on a bad input: a clock mux without its settle rule, a decimator that sends
 # a sample twice after a switch, a cut scan chain, a chain length one too long, scan_en low at one
 # shift edge, gd_valid left undriven, and an AHB slave whose cal_clk side returns a fall of ENABLE
-# at once (at 75 MHz; at 90 MHz that slave stays within the window). A run that passes, or fails for another reason, fails
-# this target. The netlists are brought up to date once, before the runs.
+# at once (at 75 and at 90 MHz). A run that passes, or fails for another reason, fails this target.
+# The netlists are brought up to date once, before the runs.
 define expect_failure
 	@if $(MAKE) --no-print-directory -o $(BUILD)/$(SCAN_STAGE)/$(TOP).odb -o $(BUILD)/synth/$(TOP).v $(1) \
 			> $(SELFTEST_DIR)/$(1).out 2>&1; then \
@@ -185,6 +203,7 @@ checks_selftest: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(BUILD)/synth/$(TOP).v $(SRA
 	$(call expect_failure,selftest_scan_enable,SCAN FAIL scan_en 0)
 	$(call expect_failure,selftest_xcheck_output,known states: gd_valid)
 	$(call expect_failure,selftest_unit_ahb_return,enable fall window: configuration write in cycle)
+	$(call expect_failure,selftest_unit_ahb_return_90,taken before the return of the fall)
 
 .PHONY: selftest_switch_mux selftest_switch_repeat selftest_scan_cut selftest_scan_length \
 	selftest_xcheck_output

@@ -35,7 +35,8 @@ module ahb_regs_tb;
   wire         hrst_cal_n;
   logic        busy_forced = 1'b0;
   int          restart_busy = 0;
-  wire         core_busy = busy_forced | (restart_busy != 0);
+  logic        frame_busy = 1'b0;
+  wire         core_busy = busy_forced | (restart_busy != 0) | frame_busy;
   wire         cal_enable;
   wire         cal_restart;
   wire         rd_req;
@@ -110,6 +111,13 @@ module ahb_regs_tb;
   logic [15:0] pending_addr;
   logic        pending = 1'b0;
 
+  // Frames as the core's intake keeps them: a dec_sof taken at an edge starts a frame at the next
+  // one if cal_enable is 1, cal_enable at 0 aborts it, and busy follows one cycle later.
+  logic dec_sof = 1'b0;
+  logic sof_taken = 1'b0;
+  logic frame_active = 1'b0;
+  int   frame_aborts = 0;
+
   function automatic logic [31:0] core_value(input logic [15:0] addr);
     return {addr ^ 16'hA5A5, addr};
   endfunction
@@ -119,8 +127,17 @@ module ahb_regs_tb;
       pending <= 1'b0;
       rd_ack <= 1'b0;
       restart_busy <= 0;
+      sof_taken <= 1'b0;
+      frame_active <= 1'b0;
+      frame_busy <= 1'b0;
     end else begin
       rd_ack <= 1'b0;
+      sof_taken <= dec_sof;
+      frame_active <= (sof_taken | frame_active) & cal_enable;
+      frame_busy <= frame_active;
+      if (frame_active && !cal_enable) begin
+        frame_aborts++;
+      end
       // a restart keeps the core busy for a while, from two cycles on
       if (cal_restart) begin
         restarts++;
@@ -219,9 +236,33 @@ module ahb_regs_tb;
   int seen_error_max;
   int seen_okay_min;
   int window_trials;
+  int frame_trials;
+  int kind;
+  string kind_names [4] = '{"an idle core", "a frame in capture", "a dec_sof at the first edge after it",
+                            "a dec_sof at the third edge after it"};
+  int aborts_before;
+  int return_edge;
+  int earliest;
   realtime enable_fell = 0.0;
 
-  always @(negedge dut.enable) enable_fell = $realtime;
+  // cal_clk edges after the last fall of ENABLE, in ps from the fall; an edge at the fall itself
+  // still sees ENABLE at 1
+  longint fall_edges[$];
+
+  function automatic longint to_ps(realtime moment);
+    return longint'(moment * 1000.0 + 0.5);
+  endfunction
+
+  always @(negedge dut.enable) begin
+    enable_fell = $realtime;
+    fall_edges.delete();
+  end
+
+  always @(posedge cal_clk) begin
+    if (fall_edges.size() < 8) begin
+      fall_edges.push_back(to_ps($realtime) - to_ps(enable_fell));
+    end
+  end
 
   initial begin
     repeat (4) @(posedge hclk);
@@ -441,12 +482,19 @@ module ahb_regs_tb;
     // The interface counts the cycle directly behind the CTRL write that clears ENABLE as cycle 1:
     // the cycle that starts at the hclk edge at which ENABLE falls, which is the write's last
     // data-phase cycle, in which a master may already drive the next address phase. It gives, with
-    // the core idle, the cycles in which a configuration write is refused for certain and the cycle
-    // from which it is taken for certain, at each cal_clk period. This master starts a transfer
-    // only after the last one has ended, so its earliest is cycle 2. Each trial sets ENABLE,
-    // clears it, and puts a configuration write's address phase into cycle n; the hclk and cal_clk
-    // phases drift from trial to trial. +window_error_max and +window_okay_from replace the
+    // no frame complete, the cycles in which a configuration write is refused for certain and the
+    // cycle from which it is taken for certain, at each cal_clk period. This master starts a
+    // transfer only after the last one has ended, so its earliest is cycle 2. Each trial sets
+    // ENABLE, clears it, and puts a configuration write's address phase into cycle n; the hclk and
+    // cal_clk phases drift from trial to trial. +window_error_max and +window_okay_from replace the
     // interface's figures (the self-test gives wrong ones).
+    //
+    // The table covers every phase of the two clocks, so a slave that returns the fall too early
+    // can still fit it at 90 MHz. Each trial is therefore also held to its own cal_clk edges: the
+    // fall takes at least two of them into the core, the core returns it two edges later (three
+    // when a frame started and was aborted), and the return takes at least two hclk edges. Trials
+    // take turns with an idle core, a frame in capture at the fall, a dec_sof taken at the first
+    // cal_clk edge after the fall (which starts a frame) and one taken at the third (ignored).
     window_error_max = period_cal > 19.0 ? 5 : period_cal > 12.0 ? 4 : 3;
     window_okay_from = period_cal > 19.0 ? 10 : period_cal > 12.0 ? 8 : 7;
     void'($value$plusargs("window_error_max=%d", window_error_max));
@@ -454,12 +502,35 @@ module ahb_regs_tb;
     seen_error_max = 0;
     seen_okay_min = 99;
     window_trials = 0;
-    for (int trial = 0; trial < 12; trial++) begin
+    frame_trials = 0;
+    for (int trial = 0; trial < 16; trial++) begin
       for (int n = 2; n <= window_okay_from + 1; n++) begin
+        kind = trial % 4;
         expect_write(16'h0008, 32'h1, 1'b0, "ENABLE for the window");
         repeat (2 * FALL_RETURN_CYCLES) @(posedge hclk);
+        aborts_before = frame_aborts;
+        if (kind == 1) begin
+          @(posedge cal_clk);
+          dec_sof <= 1'b1;
+          @(posedge cal_clk);
+          dec_sof <= 1'b0;
+          repeat (4) @(posedge hclk);
+          check(frame_busy === 1'b1, "enable fall window: no frame in capture ahead of the fall");
+        end
         #($urandom_range(0, 999) / 1000.0 * period_cal);
         @(posedge hclk);
+        if (kind >= 2) begin
+          fork
+            begin
+              automatic int skipped = kind == 2 ? 0 : 2;
+              @(negedge dut.enable);
+              repeat (skipped) @(posedge cal_clk);
+              dec_sof <= 1'b1;
+              @(posedge cal_clk);
+              dec_sof <= 1'b0;
+            end
+          join_none
+        end
         expect_write(16'h0008, 32'h0, 1'b0, "ENABLE off for the window");
         // cycle 1 starts at the fall, one hclk period before this write ended
         check(dut.enable === 1'b0 && $realtime - enable_fell > PERIOD_H - 0.01 && $realtime - enable_fell < PERIOD_H + 0.01,
@@ -477,10 +548,27 @@ module ahb_regs_tb;
         check(!(n >= window_okay_from && failed),
               $sformatf("enable fall window: configuration write in cycle %0d refused, the interface gives OKAY from cycle %0d", n, window_okay_from));
         repeat (2 * FALL_RETURN_CYCLES) @(posedge hclk);
+
+        // The return leaves the core at the cal_clk edge return_edge after the fall at the
+        // earliest. The hclk edges lie at whole periods from the fall, so the second one after
+        // that edge starts cycle earliest.
+        return_edge = (kind == 1 || kind == 2) ? 5 : 4;
+        frame_trials += (kind == 1 || kind == 2);
+        check(fall_edges.size() >= return_edge, "enable fall window: cal_clk edges after the fall not recorded");
+        if (fall_edges.size() >= return_edge) begin
+          earliest = int'(fall_edges[return_edge - 1] / to_ps(PERIOD_H)) + 3;
+          check(!(n < earliest && !failed),
+                $sformatf("enable fall window: configuration write in cycle %0d taken before the return of the fall can be seen in hclk (from cycle %0d, cal_clk edge %0d after the fall at %0d ps)",
+                          n, earliest, return_edge, fall_edges[return_edge - 1]));
+        end
+        check(frame_aborts - aborts_before == ((kind == 1 || kind == 2) ? 1 : 0),
+              $sformatf("enable fall window: %0d frames aborted at a fall with %s", frame_aborts - aborts_before, kind_names[kind]));
       end
     end
     $display("enable fall window: cal_clk period %0.3f ns, ERROR in cycles 1 to %0d and OKAY from cycle %0d expected; seen ERROR up to cycle %0d and OKAY from cycle %0d in %0d trials from cycle 2",
              period_cal, window_error_max, window_okay_from, seen_error_max, seen_okay_min, window_trials);
+    $display("enable fall return: each write held to the fourth cal_clk edge after the fall, or the fifth with a frame started and aborted, in %0d trials, %0d of them with a frame",
+             window_trials, frame_trials);
 
     $display("cal_clk period %0.3f ns, %0d core reads, %0d restarts", period_cal, reads_seen, restarts);
     if (errors == 0 && checks > 0) begin
