@@ -392,13 +392,13 @@ states.
 
 The wait states of a core access are those of an idle bus and core. A synchronizer that resolves
 late adds one cycle on its side, a core access directly behind another waits up to two more cycles
-for the last acknowledge to fall, a restart takes one or two cycles more than a STATUS read, and a
-clock switch adds its pause. A state read also waits for engine accesses (fewer than 2 x LANES
-cycles in a row) and for a restart clear (192 ``cal_clk`` cycles). Allowing for one clear, the
-handshake and a switch, a bus time-out must be at least 160 hclk cycles in func_a and 230 in func_b.
-The func_a figure holds at both rates, because at 90 MHz the clear and the handshake are shorter. A
-testbench checks the count of the slave's own registers exactly, and a core access against this
-bound.
+(three in func_b) for the last acknowledge to fall, a restart takes one or two cycles more than a
+STATUS read, and a clock switch adds its pause. A state read also waits for engine accesses (fewer
+than 2 x LANES cycles in a row) and for a restart clear (192 ``cal_clk`` cycles). Allowing for one
+clear, the handshake and a switch, a bus time-out must be at least 160 hclk cycles in func_a and 230
+in func_b. The func_a figure holds at both rates, because at 90 MHz the clear and the handshake are
+shorter. A testbench checks the count of the slave's own registers exactly, and a core access
+against this bound.
 
 An ERROR response is one cycle with HREADYOUT = 0 and then one with HREADYOUT = 1, both with
 HRESP = 1. HRDATA is valid only in the last cycle of an OKAY read. A transfer is refused with ERROR
