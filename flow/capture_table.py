@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import re
 import sys
 
 
@@ -17,8 +18,9 @@ def read_rows(path):
         if len(fields) != 9:
             sys.exit(f"capture_table: {path} line {number} has {len(fields)} fields, not 9")
         check, slack, cls, pin, from_tree, to_tree, unit, start, end = fields
-        rows.append(dict(check=check, slack=float(slack), cls=cls, pin=pin, from_tree=from_tree,
-                         to_tree=to_tree, unit=unit, start=start, end=end))
+        pin = re.sub(r"\[\d+\]", "", pin)
+        rows.append(dict(check=check, slack=float(slack), cls=cls, pin=pin, from_tree=tree_name(from_tree),
+                         to_tree=tree_name(to_tree), unit=unit, start=start, end=end))
     return rows
 
 
@@ -83,12 +85,16 @@ def main():
                        + (f", worst {worst:.3f} ns" if worst is not None else ""))
             if not selected:
                 continue
-            out.append(f"  {'from tree':<16}{'to tree':<16}{'class':<10}{'pin':<6}{'unit':<14}"
+            out.append(f"  {'from tree':<15}{'to tree':<15}{'class':<11}{'pin':<9}"
                        f"{'listed':>7}{'failing':>8}{'worst ns':>10}")
-            for (from_tree, to_tree, cls, pin, unit), (count, fails, slack) in group(
-                    selected, ("from_tree", "to_tree", "cls", "pin", "unit")).items():
-                out.append(f"  {tree_name(from_tree):<16}{tree_name(to_tree):<16}{cls:<10}{pin:<6}{unit:<14}"
-                           f"{count:>7}{fails:>8}{slack:>10.3f}")
+            for (from_tree, to_tree, cls, pin), (count, fails, slack) in group(
+                    selected, ("from_tree", "to_tree", "cls", "pin")).items():
+                out.append(f"  {from_tree:<15}{to_tree:<15}{cls:<11}{pin:<9}{count:>7}{fails:>8}{slack:>10.3f}")
+            if failing:
+                out.append(f"  Failing endpoints by unit:")
+                for (unit, cls, pin), (count, fails, slack) in group(
+                        [row for row in selected if row["slack"] < 0], ("unit", "cls", "pin")).items():
+                    out.append(f"  {unit:<15}{cls:<11}{pin:<9}{fails:>8}{slack:>10.3f}")
         out.append("")
     print("\n".join(out))
 
