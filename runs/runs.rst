@@ -37,6 +37,7 @@ r23   1dcdc82            stopped in ECO    n/a       n/a       n/a       not rea
 r24   7328655            GDS, clock rep.   see rec.  see rec.  see rec.  not read    n/a    not kept
 r25a  a1bd197 (trial)    final, sign-off   +0.318    0.000     +0.067    955         n/a    not kept
 r25   f45f37c            GDS, release      +0.318    0.000     +0.067    955         0      810,903
+r26   f45f37c, capture   timing only       see rec.  see rec.  +0.054    n/a         n/a    810,903
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
