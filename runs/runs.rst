@@ -80,5 +80,6 @@ Records:
 * r22_second_clean_run_90mhz.rst: second clean run, failed on two report scripts and a trunk wire's slew
 * r24_fourth_clean_run_90mhz.rst: fourth clean run, the trunk size-up after routing broke the cal_clk skew
 * r25_release_1_3.rst: release 1.3 at 90 MHz, signed off, the trial r25a, the release run and the renewed base
+* r26_capture_on_r25.rst: release 1.3's layout timed in capture, before any change for it
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
