@@ -15,6 +15,29 @@ netlist_sim_step = $(SIMULATOR) sim -nospecify $(check_sim_options) $(if $(4),-I
 
 simulator_version = $(shell $(SIMULATOR) --version)
 
+# Netlist run with the kit's timing models and one corner's SDF, timing checks on: a violation
+# turns the flop's output to X and is listed in the report. sdf_mtm takes the file's max values
+# at ss and its min values at ff (the two are equal in a file written without derates).
+# top, files, plusargs, include folder, SDF file, corner, violation report
+sdf_mtm = $(if $(filter ff,$(1)),min,max)
+timed_sim_step = $(SIMULATOR) sim --timescale 1ns/1ps -DUNIT_DELAY= --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS) -neg_tchk -tchk_xgen -tchk_report $(7) \
+	-sdf $(call sdf_mtm,$(6)):$(1).dut=$(5) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	-I $(4) $(2) --top $(1) $(3)
+
+# The simulator's account of the SDF annotation and of the timing checks in a run's log: log
+timed_sim_summary = grep -E '^\[(sdf|tchk)\]' $(1)
+
+# An annotation that matched every cell of the file and applied every cell delay and timing
+# check, without parse errors: log
+sdf_annotated = grep -q -E '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); .*, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;' $(1)
+
+# Timing check violations between two times in ps, one a line: report, from, to
+timing_violations = awk -v from=$(2) -v to=$(3) 'NR > 1 && $$1 >= from && $$1 <= to' $(1)
+
+# SDF of the final layout at one corner: SDF_CORNER and SDF_OUT come from the environment
+delay_step = $(LAYOUT) -no_splash -threads $(CHECK_THREADS) -exit $(1)
+
 # Verilog netlist of a layout database: NETLIST_DB and NETLIST_OUT come from the environment
 netlist_step = $(LAYOUT) -no_splash -threads $(CHECK_THREADS) -exit $(1)
 
