@@ -1,5 +1,5 @@
-# The project's own checks: clock switch test, scan shift through every chain, four-state reset check,
-# unit bench of the AHB slave
+# The project's own checks: clock switch test, scan shift through every chain, scan capture,
+# four-state reset check, unit bench of the AHB slave
 
 include tools/checks.mk
 
@@ -115,14 +115,14 @@ switch_test_90: $(SRAM_MODELS)
 
 # Netlist of a layout stage and its chains, traced from the netlist and held to the chain list of
 # placement
-# $(1) folder
+# $(1) folder, $(2) stage (SCAN_STAGE if empty)
 define scan_netlist
 	@mkdir -p $(1)
-	NETLIST_DB=$(BUILD)/$(SCAN_STAGE)/$(TOP).odb NETLIST_OUT=$(1)/$(TOP)_$(SCAN_STAGE).v \
+	NETLIST_DB=$(BUILD)/$(or $(2),$(SCAN_STAGE))/$(TOP).odb NETLIST_OUT=$(1)/$(TOP)_$(or $(2),$(SCAN_STAGE)).v \
 		$(call netlist_step,tests/scan/write_netlist.tcl) > $(1)/netlist.log 2>&1 \
 		|| { tail -n 20 $(1)/netlist.log; exit 1; }
-	python3 tests/scan/trace_chains.py $(1)/$(TOP)_$(SCAN_STAGE).v --list $(SCAN_CHAINS) \
-		--out $(1)/chains.hex --enables $(1)/scan_enables.svh > $(1)/chains.txt \
+	python3 tests/scan/trace_chains.py $(1)/$(TOP)_$(or $(2),$(SCAN_STAGE)).v --list $(SCAN_CHAINS) \
+		--out $(1)/chains.hex --enables $(1)/scan_enables.svh --order $(1)/order.txt > $(1)/chains.txt \
 		|| { cat $(1)/chains.txt; exit 1; }
 endef
 
@@ -145,6 +145,124 @@ scan_shift: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(SRAM_MODELS)
 	$(call scan_netlist,$(SCAN_DIR))
 	$(call scan_run,$(SCAN_DIR),$(SCAN_DIR)/$(TOP)_$(SCAN_STAGE).v,$(SCAN_DIR)/chains.hex)
 	cp $(SCAN_DIR)/scan_shift.log $(CHECKS)/scan_shift.log
+
+# Load, capture and unload of every chain on the final layout
+# The expected unload comes from tests/scan/capture_ref.py, which evaluates the netlist with the
+# cell library's functions, so the simulator is never its own reference. The unload is held to it
+# in a run without delays and in runs with the final layout's delays at ss and ff.
+SCAN_CAPTURE_DIR := $(CHECKS)/capture
+SCAN_CAPTURE_SEED ?= 1
+SCAN_CAPTURE_CORNERS := ss ff
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# The macros' read data is unknown in scan mode, where their selects are held off. Each SRAM
+# wrapper's read_pending flop is loaded with 0, so that the clock gate of its read data flops stays
+# shut at the capture edge and those flops keep their loaded values, which are compared.
+SCAN_CAPTURE_HOLDS := *.u_sram.read_pending*=0
+
+.PHONY: scan_capture selftest_capture_order selftest_capture_bit
+
+# Load pattern, tester inputs and expected unload, and the head of the folder's log
+# $(1) folder, $(2) chain order
+define capture_reference
+	python3 tests/scan/capture_ref.py $(1)/$(TOP)_final.v --liberty $(CELL_LIBERTY) --order $(2) \
+		--seed $(SCAN_CAPTURE_SEED) $(foreach hold,$(SCAN_CAPTURE_HOLDS),--hold '$(hold)') --out $(1) > $(1)/reference.txt \
+		|| { cat $(1)/reference.txt; exit 1; }
+	@{ echo "Scan capture of $(1)/$(TOP)_final.v: every chain loaded with scan_mode and scan_en at 1,"; \
+		echo "one scan_clk edge with scan_en at 0, and every chain unloaded and held to the unload that"; \
+		echo "tests/scan/capture_ref.py expects from the netlist and the cell library's functions."; \
+		echo; echo "Chains traced in the netlist:"; cat $(1)/chains.txt; \
+		echo; echo "Reference:"; cat $(1)/reference.txt; } > $(1)/scan_capture.log
+endef
+
+comma := ,
+capture_title = $(if $(filter zero_delay,$(1)),Run without delays: the cell models in their functional \
+	view$(comma) without timing checks,Run at $(1) with the delays of the final layout: SDF written from the \
+	routed database and its $(1) parasitics without derates$(comma) timing checks on)
+
+# One run and its verdict, added to the folder's log. A timed run must have annotated every cell,
+# delay and check of its SDF, shown a delay at scan_out and met every timing check from the load
+# to the unload. Violations before the load come from the start in X and are only counted.
+# $(1) folder, $(2) zero_delay or a corner, $(3) expected unload
+define capture_run
+	@echo "scan_capture: $(2) run"
+	@$(if $(filter zero_delay,$(2)),$(call netlist_sim_step,capture_tb,$(SRAM_MODELS) $(1)/$(TOP)_final.v \
+		tests/scan/capture_tb.sv,+chains=$(1)/chains.hex +load=$(1)/load.bits +expected=$(3),$(1)),\
+		$(call timed_sim_step,capture_tb,$(SRAM_MODELS) $(1)/$(TOP)_final.v tests/scan/capture_tb.sv,\
+		+chains=$(1)/chains.hex +load=$(1)/load.bits +expected=$(3),$(1),$(1)/$(TOP)_$(2).sdf,$(2),\
+		$(1)/$(2)_violations.txt)) > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
+	@{ echo; echo "$(call capture_title,$(2)):"; \
+		$(if $(filter zero_delay,$(2)),,$(call timed_sim_summary,$(1)/$(2).log);) \
+		grep -E "^(chain|edges|window|scan_out follows|MISMATCH)|CAPTURE (PASS|FAIL)" $(1)/$(2).log; \
+		grep -q -E "CAPTURE (PASS|FAIL)" $(1)/$(2).log || tail -n 20 $(1)/$(2).log; } >> $(1)/scan_capture.log
+	@verdict=PASS; log=$(1)/scan_capture.log; \
+	{ test "$$(cat $(1)/$(2).status)" = 0 && grep -q "^CAPTURE PASS" $(1)/$(2).log; } || verdict=FAIL; \
+	$(if $(filter zero_delay,$(2)),,\
+	$(call sdf_annotated,$(1)/$(2).log) \
+		|| { verdict=FAIL; echo "$(2): the SDF was not annotated in full" >> $$log; }; \
+	grep -q "^scan_out follows the rising scan_clk edge by" $(1)/$(2).log \
+		|| { verdict=FAIL; echo "$(2): scan_out follows scan_clk without delay" >> $$log; }; \
+	from=$$(sed -n 's/^window: load from \([0-9]*\) ps$$/\1/p' $(1)/$(2).log); \
+	to=$$(sed -n 's/^window: unload to \([0-9]*\) ps$$/\1/p' $(1)/$(2).log); \
+	if [ -z "$$from" ] || [ -z "$$to" ] || [ ! -f $(1)/$(2)_violations.txt ]; then \
+		verdict=FAIL; echo "$(2): no timing check report or window" >> $$log; \
+	else \
+		before=$$($(call timing_violations,$(1)/$(2)_violations.txt,0,$$from) | wc -l); \
+		$(call timing_violations,$(1)/$(2)_violations.txt,$$from,$$to) > $(1)/$(2)_window.txt; \
+		inside=$$(wc -l < $(1)/$(2)_window.txt); \
+		echo "$(2): $$inside timing check violations from the load to the unload, $$before before the load" >> $$log; \
+		head -n 5 $(1)/$(2)_window.txt >> $$log; \
+		test "$$inside" = 0 || verdict=FAIL; \
+	fi;) \
+	echo "$(2): $$verdict" >> $$log; echo $$verdict > $(1)/$(2).verdict
+endef
+
+# $(1) folder, $(2) runs
+define capture_verdict
+	@failed=""; for run in $(2); do \
+		test "$$(cat $(1)/$$run.verdict 2>/dev/null)" = PASS || failed="$$failed $$run"; \
+	done; \
+	{ echo; if [ -z "$$failed" ]; then echo "SCAN CAPTURE PASS: $(2)"; \
+		else echo "SCAN CAPTURE FAIL:$$failed"; fi; } >> $(1)/scan_capture.log; \
+	cat $(1)/scan_capture.log; test -z "$$failed"
+endef
+
+scan_capture: $(BUILD)/final/$(TOP).odb $(foreach corner,$(SCAN_CAPTURE_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef) \
+		$(SRAM_MODELS) $(KIT_VIEWS)
+	$(call scan_netlist,$(SCAN_CAPTURE_DIR),final)
+	$(call capture_reference,$(SCAN_CAPTURE_DIR),$(SCAN_CAPTURE_DIR)/order.txt)
+	@for corner in $(SCAN_CAPTURE_CORNERS); do \
+		echo "scan_capture: SDF at $$corner"; \
+		SDF_CORNER=$$corner SDF_OUT=$(SCAN_CAPTURE_DIR)/$(TOP)_$$corner.sdf $(call delay_step,tests/scan/write_sdf.tcl) \
+			> $(SCAN_CAPTURE_DIR)/sdf_$$corner.log 2>&1 || { tail -n 20 $(SCAN_CAPTURE_DIR)/sdf_$$corner.log; exit 1; }; \
+	done
+	$(call capture_run,$(SCAN_CAPTURE_DIR),zero_delay,$(SCAN_CAPTURE_DIR)/expected.bits)
+	$(call capture_run,$(SCAN_CAPTURE_DIR),ss,$(SCAN_CAPTURE_DIR)/expected.bits)
+	$(call capture_run,$(SCAN_CAPTURE_DIR),ff,$(SCAN_CAPTURE_DIR)/expected.bits)
+	@cp $(SCAN_CAPTURE_DIR)/scan_capture.log $(CHECKS)/scan_capture.log
+	$(call capture_verdict,$(SCAN_CAPTURE_DIR),zero_delay $(SCAN_CAPTURE_CORNERS))
+
+# The expected unload of a chain order with chains 3 and 4 swapped
+selftest_capture_order: $(BUILD)/final/$(TOP).odb $(SRAM_MODELS)
+	$(call scan_netlist,$(SELFTEST_DIR)/capture_order,final)
+	sed -E 's/^chain 3 /chain swap /; s/^chain 4 /chain 3 /; s/^chain swap /chain 4 /' \
+		$(SELFTEST_DIR)/capture_order/order.txt > $(SELFTEST_DIR)/capture_order/swapped.txt
+	@! cmp -s $(SELFTEST_DIR)/capture_order/order.txt $(SELFTEST_DIR)/capture_order/swapped.txt \
+		|| { echo "selftest_capture_order: the swap did not apply"; exit 1; }
+	$(call capture_reference,$(SELFTEST_DIR)/capture_order,$(SELFTEST_DIR)/capture_order/swapped.txt)
+	$(call capture_run,$(SELFTEST_DIR)/capture_order,zero_delay,$(SELFTEST_DIR)/capture_order/expected.bits)
+	$(call capture_verdict,$(SELFTEST_DIR)/capture_order,zero_delay)
+
+# The expected unload with its first compared bit of chain 0 flipped
+selftest_capture_bit: $(BUILD)/final/$(TOP).odb $(SRAM_MODELS)
+	$(call scan_netlist,$(SELFTEST_DIR)/capture_bit,final)
+	$(call capture_reference,$(SELFTEST_DIR)/capture_bit,$(SELFTEST_DIR)/capture_bit/order.txt)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		bit = re.search(r'^@0\n(?:[x ]|\n)*([01])', text, re.M); \
+		open(sys.argv[2], 'w').write(text[:bit.start(1)] + '10'[int(bit.group(1))] + text[bit.end(1):])" \
+		$(SELFTEST_DIR)/capture_bit/expected.bits $(SELFTEST_DIR)/capture_bit/flipped.bits
+	$(call capture_run,$(SELFTEST_DIR)/capture_bit,zero_delay,$(SELFTEST_DIR)/capture_bit/flipped.bits)
+	$(call capture_verdict,$(SELFTEST_DIR)/capture_bit,zero_delay)
 
 # Four-state reset check: a run from X, and diagnostic runs with the clock mux registers, which have
 # no reset, started in known states (bit i for register i of the generated list)
@@ -169,7 +287,8 @@ xcheck: $(BUILD)/synth/$(TOP).v $(SRAM_MODELS)
 
 # Each check must fail on a bad input: a clock mux without its settle rule, a decimator that sends
 # a sample twice after a switch, a cut scan chain, a chain length one too long, scan_en low at one
-# shift edge, gd_valid left undriven, and an AHB slave whose cal_clk side returns a fall of ENABLE
+# shift edge, a scan capture expected from a chain order with two chains swapped or with one bit
+# flipped, gd_valid left undriven, and an AHB slave whose cal_clk side returns a fall of ENABLE
 # at once (at 75 and at 90 MHz). A run that passes, or fails for another reason, fails this target.
 # The netlists are brought up to date once, before the runs.
 define expect_failure
@@ -201,6 +320,8 @@ checks_selftest: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(BUILD)/synth/$(TOP).v $(SRA
 	$(call expect_failure,selftest_scan_cut,SCAN FAIL)
 	$(call expect_failure,selftest_scan_length,SCAN FAIL)
 	$(call expect_failure,selftest_scan_enable,SCAN FAIL scan_en 0)
+	$(call expect_failure,selftest_capture_order,MISMATCH chain 3 )
+	$(call expect_failure,selftest_capture_bit,MISMATCH chain 0 position)
 	$(call expect_failure,selftest_xcheck_output,known states: gd_valid)
 	$(call expect_failure,selftest_unit_ahb_return,enable fall window: configuration write in cycle)
 	$(call expect_failure,selftest_unit_ahb_return_90,taken before the return of the fall)
