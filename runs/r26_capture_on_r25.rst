@@ -1,6 +1,6 @@
-=========================================
+==========================================
 r26: release 1.3's layout timed in capture
-=========================================
+==========================================
 
 Before any change for scan capture we timed release 1.3's routed database (r25, layout f45f37c)
 in the new capture mode (scan_mode 1, ``scan_en`` free and timed as a ``scan_clk`` input, scan_clk
