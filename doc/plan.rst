@@ -528,5 +528,140 @@ The flops are swapped to scan flops after the floorplan and stitched by location
 placement into ten chains of equal length within one flop, from ``scan_in[i]`` to ``scan_out[i]``.
 A lockup latch joins two segments on different clock trees. The clock mux's flops and the reset
 synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage.
-``scan_en`` reaches the scan flops through a buffer tree. In r06 the chains hold 1,206 or 1,207
-flops each (12,062 in all), and chain 5 has the three lockup latches.
+``scan_en`` reaches the scan flops through a buffer tree. In r25 the chains hold 1,220 or 1,221
+flops each (12,208 in all), and chain 5 has the three lockup latches.
+
+Scan test
+=========
+
+A chip's test flow loads every chain, pulses one capture edge of ``scan_clk`` with ``scan_en``
+low, and unloads the chains while it loads the next pattern. Shift and capture run from the same
+routed layout, and capture is the project's fourth timing mode beside func_a, func_b and shift.
+
+What the tester drives
+----------------------
+
+``scan_clk`` has a 40 ns period in shift and capture. Every other input uses one timing set, and
+the budgets are half the period on each side, as in shift, so that the tester's pins need a single
+timing set. As for every port budget of the block, the constraints count the window from the
+``scan_clk`` edge at the block's registers (their mean arrival): an input changes between 0 and
+20 ns after it, and an output is valid from 20 ns before the next edge there until that edge. The
+registers see the edge 3.8 to 4.4 ns after the pin at ss and 1.3 to 1.7 ns after it at ff, so at
+the pins a tester meets the window when it changes the inputs between 5 and 20 ns after the
+rising edge of ``scan_clk``. The port paths use at most 6.6 ns of their 20 ns at ss (``haddr`` to
+the read data register), and ``scan_en`` is the subject of its own section below.
+
+==============  ==========================  ========================================================
+Pin             Load and unload             Capture cycle
+==============  ==========================  ========================================================
+scan_mode       1                           1, from before the first load to after the last unload
+scan_en         1                           falls after the last load edge and rises after the
+                                            capture edge, each time inside the input window
+scan_clk        40 ns                       one rising edge
+scan_in         chain data                  held
+hresetn         1                           1, because it clears the AHB slave's flops directly
+cal_rst_n       1                           1
+cal_clk_sel     0                           0
+clk_sa, clk_sb  running, or stopped low     running, or stopped low
+other inputs    held                        held at the pattern's values, inside the input window
+outputs         ``scan_out`` strobed        ``rc_out``, ``gd_*`` and the AHB outputs may be strobed
+==============  ==========================  ========================================================
+
+clk_sa and clk_sb clock only the clock mux's own flops in scan mode, and ``scan_mode`` closes both
+source gates. A gate closes only while its clock is low, so a source that the tester stops must be
+stopped low, after at least one low phase with ``scan_mode`` high. A source stopped high with its
+gate open would hold ``cal_clk`` high, and no ``scan_clk`` edge would reach the core.
+
+Entry and exit
+--------------
+
+Scan test starts from a functional reset: with ``scan_mode`` low, clk_sa and clk_sb running and
+``cal_clk_sel`` at 0, ``cal_rst_n`` is pulsed as in Bring-up, and ``scan_mode`` rises at least
+160 ns after the release. The clock mux then rests on clk_sa with its request low, so the core's
+synchronizer of ``clk_req_b`` captures 0. Without that reset the mux's flops, which have no reset
+of their own, are unknown, and that synchronizer must be masked.
+
+The last unload shifts in zeros. The SRAM wrappers' request flops have no reset and are on the
+chains, so a one left in a wrapper's enable and write flops would write a word when ``cal_clk``
+resumes. With zeros there, ``cal_rst_n`` and ``hresetn`` are asserted, the neighbours are held
+in reset, ``scan_mode`` falls, and the block is brought up again from step 2 of Bring-up,
+restart included.
+
+Hold between clock trees
+------------------------
+
+In scan mode ``scan_clk`` reaches the ``cal_clk`` tree through the clock mux, and the hclk and
+``rc_clk`` trees through their ``clock_mux2`` cells. The ``cal_clk`` tree is far larger, so without
+help its registers would see the edge 2.0 to 2.3 ns at ss after those of hclk and ``rc_clk``, and
+every path from a small tree into ``cal_clk`` would need that much hold delay. The clock tree stage
+puts a delay line of ``clkdlybuf4s50_2`` cells on the ``scan_clk`` leg of the two
+``clock_mux2`` cells, adding stages until the small trees no longer lead the ``cal_clk`` registers
+(two stages in r25, and the routing repair added two buffers to the line's net). The line carries
+no clock outside scan mode, and the functional leg of each ``clock_mux2`` cell has nothing added,
+so it changes neither the functional insertion nor a port budget. It costs four cells.
+
+Capture times every path between trees with the same hold check as any other path. No exception
+covers them. In run r26 (r25's layout in capture, the flow's extraction) the trees reach their
+registers as follows, and hold in capture is met at ss and ff with 54 ps to spare at the tightest
+pins, the AHB slave's synchronizers of core signals (``cal_clk`` to hclk). The sign-off's own
+extraction of the same layout gives 67 ps.
+
+=============================  =============  =============
+Tree in scan mode (r26)        ss, ns         ff, ns
+=============================  =============  =============
+``cal_clk``, ungated           3.81 to 4.38   1.35 to 1.57
+``cal_clk``, behind gates      3.76 to 4.41   1.34 to 1.56
+hclk                           3.90 to 4.39   1.38 to 1.55
+``rc_clk``                     4.13 to 4.64   1.49 to 1.66
+=============================  =============  =============
+
+Scan enable
+-----------
+
+``scan_en`` is timed in capture as an input of ``scan_clk`` from its pin to the SCE pin of every
+scan flop and clock gate, rising and falling. A change late in the input window must reach every
+SCE pin before the next edge, less the 1.2 ns setup uncertainty and the pin's setup time, and a
+change early in the window must not reach one before the same edge has passed it. The tree feeds
+12,208 scan flops and 862 clock gates, and the layout builds and repairs it like a data net with
+the capture mode loaded. In r26, whose tree had been built with ``scan_en`` held constant in
+every mode, one branch ran through 44 buffers and inverters and took 18.3 ns, and setup failed
+by up to 1.06 ns at 39 SCE pins (0.74 ns at 6 pins in the sign-off's extraction).
+
+Chains and lockup latches
+-------------------------
+
+The ten chains hold 1,220 or 1,221 flops each (12,208 in all, r25). Each begins and ends on a
+``cal_clk`` flop. Where a chain passes from one tree to another it goes through a ``dlxtn_1``
+lockup latch, which is open while the launching tree's clock is low and holds the bit through the
+next rising edge, so that shift does not depend on the trees' skew. In r25 chain 5 holds all three,
+from ``cal_clk`` to ``rc_clk``, to hclk and back to ``cal_clk``. At the capture edge the flop after
+a latch takes D. The latch then opens in the low phase and passes on the bit that the last flop of
+its segment captured, which the first unload edge moves into the next segment.
+
+Resets, clock mux and SRAMs
+---------------------------
+
+``scan_mode`` holds the outputs of all three reset synchronizers (the core's, the bus reset's and
+the clock mux's clk_sb side) inactive, so no flop on a chain is cleared through ``cal_rst_n`` in
+test. The AHB slave's hclk flops are cleared by ``hresetn`` directly, and the tester holds it high.
+The clock mux's flops and the reset synchronizers' own flops are on no chain and are neither
+loaded nor observed.
+
+The SRAMs are deselected in scan mode (``csb0`` held high), so load, capture and unload neither
+read nor write them. Their read data stays at whatever the last functional read left. A
+wrapper's read data register takes it only when the loaded ``read_pending`` flop is 1, so pattern
+generation must load 0 there, or mask the 32 bits of that register at unload. ``read_pending``'s
+own input is forced to 0 in scan mode.
+
+Scan cannot reach the asynchronous reset network, the reset synchronizers, the clock mux's flops
+and the functional input of ``read_pending``. The SRAMs are tested by the functional testbench
+only, and the block has no memory BIST.
+
+What the hand-off gives
+-----------------------
+
+The hand-off gives the ten chains with their order, length and lockup latches in the chain list
+written at placement, the capture and shift SDC, and the procedure in the integration notes. The
+scan capture simulation loads every chain of the final netlist, captures once and unloads, and
+compares with an unload computed separately (``make scan_capture``). No test patterns are made
+here: the block has no ATPG run, and its fault coverage is not known.
