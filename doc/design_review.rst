@@ -459,7 +459,9 @@ run at 11.111 ns. It ran no switch test, scan shift, synthesis, layout or sign-o
        pauses judged against bounds derived for 90 MHz.
      - ``make switch_test_90`` in CI and the hand-off; the interface, Clocks seen at the ports;
        ``make unit_ahb_rates`` in CI for the ENABLE refusal window at 90, 75 and 50 MHz (the slave
-       alone, from cycle 2)
+       alone, from cycle 2), with ``make unit_ahb_selftest`` failing a slave that returns the fall
+       at once at 90 and 75 MHz; ``make core_ahb_rates`` in CI for the wait states of core reads on
+       the whole design at 90, 75 and 50 MHz
    * - S3
      - The plan kept RTL pipelining as the fallback. A third stage in the lane multiplier would
        overrun the lane schedule, which holds the late registers from step 12 to step 28 of one
@@ -501,9 +503,13 @@ run at 11.111 ns. It ran no switch test, scan shift, synthesis, layout or sign-o
        tree is a constant in every mode and timed nowhere, and the scan shift simulation never
        passes from capture to shift.
      - minor
-     - Not fixed. Capture is not constrained, as before, and the integration notes say so. The
-       scan shift simulation checks scan_en, scan_mode and every SCE at each shift edge.
-     - ``make scan_shift``; open
+     - Fixed in release 1.4. Capture is a timed mode with no exception between trees, and
+       ``scan_en`` is timed in it from its pin to every SCE pin. r26 found the trees already
+       within 0.3 ns of each other in scan mode through the ``scan_clk`` delay line, not 1.5 ns
+       apart, and hold between them met at ss and ff. The capture simulation loads, captures and
+       unloads every chain.
+     - ``make capture_report``, capture timing in sign-off, ``make scan_capture`` (review rows T1
+       to T9)
    * - S8
      - The clock balance read a falling-edge sink by its rising edge without a word where no
        falling arrival was reported, and took half the period of the current mode.
@@ -511,3 +517,109 @@ run at 11.111 ns. It ran no switch test, scan shift, synthesis, layout or sign-o
      - It stops with an error where a falling arrival is missing, and counts the falling edge
        from clk_sa's own falling edge in func_a.
      - The tree stage and the ECO of release 1.3
+
+Scan test
+=========
+
+The plan's Scan test section of release 1.4 was read in a separate review pass that had no part in
+writing it. The pass came after the capture constraints had been written for the measurement of
+run r26 and before any other constraint, flow or RTL change. It read the requirements, the Scan test
+section and the plan's sections that it relies on, the integration notes' timing modes, scan,
+bring-up and resets, the capture report of r26 and the sign-off's timing run on r25 in capture,
+the capture and shift constraints, the clock mux, reset synchronizer and SRAM wrapper RTL, the scan
+and clock tree scripts and the scan simulations. It traced the delay line, the lockup latches and
+the SRAM selects in r25's netlist and ran two timing probes of r25 in capture at ss and ff. It ran
+no simulation, sign-off, synthesis or layout, and no pattern generation. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The section gave the tester's input window from the ``scan_clk`` edge at the pin, while the
+       constraints count it from the edge at the block's registers, 3.8 to 4.2 ns later at ss. An
+       input changed 0 ns after the pin edge would miss hold by up to 3.47 ns (``dec_q[0]`` at ss),
+       and ``scan_en`` rising then would turn a flop to shift before it captures (-2.61 ns).
+     - major
+     - The section gives the window at the registers, as every port budget of the block, and the
+       pin window of 5 to 20 ns after the edge that lies inside it at both corners.
+     - The plan, Scan test; capture timing in sign-off; ``make scan_capture`` with every input
+       and ``scan_en`` changed 5 and 20 ns after the pin edge at ss and ff
+   * - T2
+     - ``scan_en`` missed setup in capture on r25 by up to 1.058 ns at 39 SCE pins (0.740 ns at 6
+       in the sign-off's extraction), worst at a clock gate copy whose clock comes 1.2 ns before the
+       flops'. A late change after the capture edge would leave the banks behind those gates out of
+       the first unload edge.
+     - major
+     - The layout times capture from the clock tree stage on, so the repair builds the tree to
+       time. r25 is not changed.
+     - Capture slack in the sign-off of release 1.4
+   * - T3
+     - Capture is a sign-off mode, yet the integration notes, the README and review row S7 still
+       said that capture is not constrained. The locked limits name three modes.
+     - minor
+     - The documents describe the four modes. Capture is the project's own mode, with its clocks
+       in the sign-off configuration, and the limits are left as they are.
+     - The README, the integration notes, S7
+   * - T4
+     - The section had the tester hold clk_sa and clk_sb low for a reason that is not the hazard.
+       A source stopped high after the functional reset keeps its gate's latch closed on an
+       enable of 1, so ``scan_mode`` cannot close the gate, and ``cal_clk`` stays high with no
+       ``scan_clk`` edge reaching the 11,778 ``cal_clk`` registers.
+     - minor
+     - The section lets the sources run or stop low, after at least one low phase with
+       ``scan_mode`` high, and gives the reason.
+     - The plan, Scan test; ``make scan_capture`` stops both low. A source stopped high is not
+       simulated.
+   * - T5
+     - The clock mux's request is known low only when ``cal_clk_sel`` is 0 through a reset
+       release. Without that reset its flops are unknown, and the core's synchronizer of
+       ``clk_req_b`` captures an unknown value. The capture simulation reset the mux with
+       ``scan_mode`` already high.
+     - minor
+     - The section gives the entry sequence (``scan_mode`` low, both sources running,
+       ``cal_clk_sel`` at 0, a ``cal_rst_n`` pulse, ``scan_mode`` up 160 ns after the release),
+       and the simulation follows it.
+     - ``make scan_capture``
+   * - T6
+     - The exit from scan test was not given. The SRAM wrappers' request flops have no reset and
+       are on the chains, so an unload that leaves a one in a wrapper's enable and write flops
+       writes a word into that SRAM at the first ``cal_clk`` edge after ``scan_mode`` falls, and the
+       core runs on from the unloaded state.
+     - minor (major where the chip keeps the filter records through a field test)
+     - The section gives the exit: the last unload shifts in zeros, then ``cal_rst_n`` and
+       ``hresetn``, ``scan_mode`` low and the bring-up from step 2 with a restart. The SRAMs keep
+       their contents only with that exit.
+     - Not tested: no simulation leaves scan mode.
+   * - T7
+     - The section described four delay stages on the ``scan_clk`` leg of the clock_mux2 cells.
+       r25 has two, and the routing repair added two buffers to the line's net. Without the line
+       the small trees would lead by 2.0 to 2.3 ns at ss, not 1.5 ns, and the 54 ps of hold from
+       ``cal_clk`` to hclk rests on it.
+     - minor
+     - The section is corrected. The line is left to the repairs: the capture mode now holds every
+       path between trees to hold at ss and ff in each repair, so a changed line is repaired
+       against, and the capture report gives its effect at every run.
+     - ``make capture_report`` at every routed run; capture hold in sign-off
+   * - T8
+     - The section said that the 256 SRAM read data registers capture an unknown value. They take
+       the read data only when the loaded ``read_pending`` is 1, so the rule is a load constraint.
+       It named two reset synchronizers where there are three, pointed to an X list that did not
+       exist, and did not say that scan cannot reach the reset network or ``read_pending``'s input.
+     - minor
+     - The section gives the ``read_pending`` rule, the three synchronizers and what scan cannot
+       reach. The capture simulation lists its X sources and masked bits.
+     - ``make scan_capture``
+   * - T9
+     - The capture simulation changed its inputs at one time only, ran the functional clocks and
+       took its delays without derates, so it could not show T1, T2 or T4.
+     - note
+     - The timed runs change every input and ``scan_en`` at both ends of the pin window, at ss and
+       ff, with the sources stopped low. The SDF has no OCV derate, which the capture timing in
+       sign-off covers.
+     - ``make scan_capture``
