@@ -313,23 +313,26 @@ figures are the flow's clock report of the final database.
 Timing modes
 ------------
 
-The block is closed in three modes from one routed database, and the hand-off includes each mode's
-SDC. The timer cannot see through the latch of a clock gate, so each mode also holds the output of
-the idle source's gate at 0.
+The block is closed in four modes from one routed database, and the hand-off includes each mode's
+SDC. Capture is the project's own test mode beside the specification's three. The timer cannot
+see through the latch of a clock gate, so each mode also holds the output of the idle source's
+gate at 0.
 
-======  =========  =======  ========  =====================  =================================
-Mode    scan_mode  scan_en  scan_clk  Gate held at 0         Clocks
-======  =========  =======  ========  =====================  =================================
-func_a  0          0        0         clk_sb                 clk_sa, clk_sb, hclk, rc_clk,
-                                                             cal_clk from clk_sa, dec_clk,
-                                                             gd_clk
-func_b  0          0        0         clk_sa                 clk_sa, clk_sb, hclk, rc_clk,
-                                                             cal_clk from clk_sb, dec_clk,
-                                                             gd_clk
-shift   1          1        clock     clk_sa and clk_sb      scan_clk at the cal_clk, hclk and
-                                                             rc_clk roots, clk_sa and clk_sb
-                                                             for the mux flops
-======  =========  =======  ========  =====================  =================================
+=======  =========  =======  ========  =====================  =================================
+Mode     scan_mode  scan_en  scan_clk  Gate held at 0         Clocks
+=======  =========  =======  ========  =====================  =================================
+func_a   0          0        0         clk_sb                 clk_sa, clk_sb, hclk, rc_clk,
+                                                              cal_clk from clk_sa, dec_clk,
+                                                              gd_clk
+func_b   0          0        0         clk_sa                 clk_sa, clk_sb, hclk, rc_clk,
+                                                              cal_clk from clk_sb, dec_clk,
+                                                              gd_clk
+shift    1          1        clock     clk_sa and clk_sb      scan_clk at the cal_clk, hclk and
+                                                              rc_clk roots, clk_sa and clk_sb
+                                                              for the mux flops
+capture  1          timed    clock     clk_sa and clk_sb      as in shift, with scan_en an input
+                                                              of scan_clk
+=======  =========  =======  ========  =====================  =================================
 
 Setup is signed off at ss_100C_1v60 with 5% on-chip variation, and hold at ss_100C_1v60 and
 ff_n40C_1v95.
@@ -462,45 +465,71 @@ Scan
 
 The block has ten scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after
 placement. Lockup latches join the segments of a chain that run on different clock trees. The clock
-mux's flops and the reset synchronizers are on no chain.
+mux's flops and the reset synchronizers are on no chain. The plan's Scan test section gives the
+reasons for the rules below.
 
 ===============  ===========  ==============
-Chains (r11)     Flops each   Lockup latches
+Chains (r25)     Flops each   Lockup latches
 ===============  ===========  ==============
-0 and 1          1,208        0
-2 to 4, 6 to 9   1,207        0
-5                1,207        3
+0 to 4, 6, 7     1,221        0
+5                1,221        3
+8 and 9          1,220        0
 ===============  ===========  ==============
 
-The chains hold 12,072 flops in all, and their order is written with the netlist. The scan-shift
-simulation of the r11 final netlist shifted 1,464 cycles through all ten chains with all clocks
-running and found no wrong ``scan_out`` bit.
+The chains hold 12,208 flops in all. Their order is the chain list that placement writes, and the
+final netlist gives each flop under the same name. Shift and capture are both signed-off modes, at
+ss with 5% on-chip variation for setup and at ss and ff for hold.
 
-The tester sets up shift as follows.
+============  ==========================  ========================================================
+Pin           Load and unload (shift)     Capture cycle
+============  ==========================  ========================================================
+scan_mode     1                           1
+scan_en       1                           0, falling after the last load edge and rising after
+                                          the capture edge
+scan_clk      40 ns                       one rising edge
+hresetn       1, because it clears the    1
+              AHB slave's flops directly
+cal_rst_n     1                           1
+cal_clk_sel   0                           0
+clk_sa,       running, or stopped low     running, or stopped low
+clk_sb
+other inputs  held                        held at the pattern's values
+============  ==========================  ========================================================
 
-==============  ==================================================================
-Pin             Value in shift
-==============  ==================================================================
-scan_mode       1. Puts ``scan_clk`` at the roots of ``cal_clk``, hclk and
-                ``rc_clk``, closes both source gates of the clock mux, holds every
-                reset synchronizer inactive and deselects the SRAMs
-scan_en         1 shifts the chains
-scan_clk        25 MHz (40 ns), data at half the period on each side of the edge
-hresetn         held high, because it clears the AHB slave's flops directly
-cal_rst_n       no effect on the chains
-cal_clk_sel     held still
-clk_sa, clk_sb  may keep running, for the mux flops only
-==============  ==================================================================
+Every input, ``scan_en`` included, changes between 5 and 20 ns after the rising edge of
+``scan_clk`` at its pin, and ``scan_out`` and the other outputs are strobed in the 20 ns before
+the next edge. The constraints count the same budgets from the edge at the block's registers, 0 to
+20 ns after it (see Port budgets). A source that the tester stops must be stopped low, after at
+least one low phase with ``scan_mode`` high, because a source stopped high keeps ``cal_clk`` high.
 
-In the hand-off timing reports of r11, hold in shift at ff has 51 ps of slack, on a ``dec_*`` input into
-its port register, against an input hold of 0 ns after ``scan_clk`` at the block's registers. The
-tester must keep the inputs steady until then.
+A test session runs as follows.
+
+1. With ``scan_mode`` low, clk_sa and clk_sb running and ``cal_clk_sel`` at 0, pulse
+   ``cal_rst_n`` as in Bring-up. Raise ``scan_mode`` at least 160 ns after the release, with
+   ``hresetn`` and ``cal_rst_n`` high. The clock mux then rests on clk_sa with its request low.
+2. With ``scan_en`` at 1, shift the first pattern in: 1,221 ``scan_clk`` edges.
+3. Drop ``scan_en``, give one capture edge, and raise ``scan_en``.
+4. Shift 1,221 edges, comparing ``scan_out`` with the expected unload while the next pattern goes
+   in, and go back to step 3 for each pattern.
+5. Shift in zeros with the last unload, so that no SRAM wrapper holds a request. Assert
+   ``cal_rst_n`` and ``hresetn``, hold the neighbours in reset, drop ``scan_mode``, and bring the
+   block up again from step 2 of Bring-up, restart included.
+
+The SRAMs are deselected in scan mode and are neither read nor written. Their read data is
+unknown to the tester, and each wrapper's read data register takes it at a capture only when its
+loaded ``read_pending`` flop is 1, so pattern generation loads 0 into the eight ``read_pending``
+flops. With the entry of step 1 and that rule, a capture loads no unknown value into a scan flop.
+Without the reset of step 1, the core's synchronizer of ``clk_req_b``
+(``u_intake.u_request_sync.meta``) must be masked. Scan cannot reach the asynchronous reset
+network, the three reset synchronizers, the clock mux's flops, the functional input of
+``read_pending`` or the SRAM arrays, and the block has no memory BIST. No test patterns have been
+made for the block, so its fault coverage is not known.
 
 The chains pass through the output flops, so ``rc_out``, ``gd_valid``, ``gd_data`` and the AHB
-outputs toggle while shifting, and the neighbours must ignore them. Only shift is a signed-off mode.
-Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) are not constrained, and paths between the
-functional clock domains all run on ``scan_clk`` then, so pattern generation must mask their
-captures. The SRAMs keep their contents through scan test and are not tested by it.
+outputs toggle while shifting, and the neighbours must ignore them. ``make scan_shift`` shifts every
+chain of the final netlist, and ``make scan_capture`` loads, captures and unloads them against an
+unload computed from the netlist's cell functions, without delays and with the layout's delays at
+ss and ff.
 
 SRAM models
 ===========
