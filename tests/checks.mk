@@ -149,16 +149,28 @@ scan_shift: $(BUILD)/$(SCAN_STAGE)/$(TOP).odb $(SRAM_MODELS)
 # Load, capture and unload of every chain on the final layout
 # The expected unload comes from tests/scan/capture_ref.py, which evaluates the netlist with the
 # cell library's functions, so the simulator is never its own reference. The unload is held to it
-# in a run without delays and in runs with the final layout's delays at ss and ff.
+# in a run without delays and in runs with the final layout's delays at ss and ff. The bench enters
+# scan mode from a functional reset, as a tester must.
 SCAN_CAPTURE_DIR := $(CHECKS)/capture
 SCAN_CAPTURE_SEED ?= 1
 SCAN_CAPTURE_CORNERS := ss ff
 CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
+# The tester changes scan_in, scan_en and the functional inputs 5 to 20 ns after the rising
+# scan_clk edge at the pins. Every timed run is made at both ends, with clk_sa and clk_sb stopped
+# low. The run without delays keeps them running, which the tester may also do.
+SCAN_CAPTURE_EARLY_PS := 5000
+SCAN_CAPTURE_LATE_PS := 20000
+
 # The macros' read data is unknown in scan mode, where their selects are held off. Each SRAM
 # wrapper's read_pending flop is loaded with 0, so that the clock gate of its read data flops stays
 # shut at the capture edge and those flops keep their loaded values, which are compared.
 SCAN_CAPTURE_HOLDS := *.u_sram.read_pending*=0
+
+# The functional reset of the entry, with cal_clk_sel at 0, leaves the clock mux's request low, and
+# with clk_sa stopped or its gate closed it stays low. The core's synchronizer of clk_req_b captures
+# it, so its bit is compared.
+SCAN_CAPTURE_STATES := u_clock_mux.req*=0
 
 .PHONY: scan_capture selftest_capture_order selftest_capture_bit
 
@@ -166,38 +178,46 @@ SCAN_CAPTURE_HOLDS := *.u_sram.read_pending*=0
 # $(1) folder, $(2) chain order
 define capture_reference
 	python3 tests/scan/capture_ref.py $(1)/$(TOP)_final.v --liberty $(CELL_LIBERTY) --order $(2) \
-		--seed $(SCAN_CAPTURE_SEED) $(foreach hold,$(SCAN_CAPTURE_HOLDS),--hold '$(hold)') --out $(1) > $(1)/reference.txt \
+		--seed $(SCAN_CAPTURE_SEED) $(foreach hold,$(SCAN_CAPTURE_HOLDS),--hold '$(hold)') \
+		$(foreach state,$(SCAN_CAPTURE_STATES),--state '$(state)') --out $(1) > $(1)/reference.txt \
 		|| { cat $(1)/reference.txt; exit 1; }
-	@{ echo "Scan capture of $(1)/$(TOP)_final.v: every chain loaded with scan_mode and scan_en at 1,"; \
-		echo "one scan_clk edge with scan_en at 0, and every chain unloaded and held to the unload that"; \
-		echo "tests/scan/capture_ref.py expects from the netlist and the cell library's functions."; \
+	@{ echo "Scan capture of $(1)/$(TOP)_final.v: a functional reset with cal_clk_sel at 0, scan_mode"; \
+		echo "raised after it, every chain loaded with scan_en at 1, one scan_clk edge with scan_en at 0,"; \
+		echo "and every chain unloaded and held to the unload that tests/scan/capture_ref.py expects from"; \
+		echo "the netlist and the cell library's functions."; \
 		echo; echo "Chains traced in the netlist:"; cat $(1)/chains.txt; \
 		echo; echo "Reference:"; cat $(1)/reference.txt; } > $(1)/scan_capture.log
 endef
 
 comma := ,
-capture_title = $(if $(filter zero_delay,$(1)),Run without delays: the cell models in their functional \
-	view$(comma) without timing checks,Run at $(1) with the delays of the final layout: SDF written from the \
-	routed database and its $(1) parasitics without derates$(comma) timing checks on)
+capture_title = $(if $(1),Run $(2) at $(1) with the delays of the final layout: SDF written from the routed \
+	database and its $(1) parasitics without derates$(comma) timing checks on,Run $(2) without delays: the \
+	cell models in their functional view$(comma) without timing checks)
 
-# One run and its verdict, added to the folder's log. A timed run must have annotated every cell,
-# delay and check of its SDF, shown a delay at scan_out and met every timing check from the load
-# to the unload. Violations before the load come from the start in X and are only counted.
-# $(1) folder, $(2) zero_delay or a corner, $(3) expected unload
+# One run and its verdict, added to the folder's log. Every run must state its entry, clocks and
+# change time as asked. A timed run must have annotated every cell, delay and check of its SDF,
+# shown a delay at scan_out and met every timing check from the load to the unload. Violations
+# before the load come from the start in X and the functional reset, and are only counted.
+# $(1) folder, $(2) run, $(3) expected unload, $(4) corner (none without delays), $(5) change time
+# in ps, $(6) stopped or running
 define capture_run
 	@echo "scan_capture: $(2) run"
-	@$(if $(filter zero_delay,$(2)),$(call netlist_sim_step,capture_tb,$(SRAM_MODELS) $(1)/$(TOP)_final.v \
-		tests/scan/capture_tb.sv,+chains=$(1)/chains.hex +load=$(1)/load.bits +expected=$(3),$(1)),\
-		$(call timed_sim_step,capture_tb,$(SRAM_MODELS) $(1)/$(TOP)_final.v tests/scan/capture_tb.sv,\
-		+chains=$(1)/chains.hex +load=$(1)/load.bits +expected=$(3),$(1),$(1)/$(TOP)_$(2).sdf,$(2),\
-		$(1)/$(2)_violations.txt)) > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
-	@{ echo; echo "$(call capture_title,$(2)):"; \
-		$(if $(filter zero_delay,$(2)),,$(call timed_sim_summary,$(1)/$(2).log);) \
-		grep -E "^(chain|edges|window|scan_out follows|MISMATCH)|CAPTURE (PASS|FAIL)" $(1)/$(2).log; \
+	@$(if $(4),$(call timed_sim_step,capture_tb,$(SRAM_MODELS) $(1)/$(TOP)_final.v tests/scan/capture_tb.sv,\
+		+chains=$(1)/chains.hex +load=$(1)/load.bits +expected=$(3) +change_ps=$(5) +sources=$(6),\
+		$(1),$(1)/$(TOP)_$(4).sdf,$(4),$(1)/$(2)_violations.txt),\
+		$(call netlist_sim_step,capture_tb,$(SRAM_MODELS) $(1)/$(TOP)_final.v tests/scan/capture_tb.sv,\
+		+chains=$(1)/chains.hex +load=$(1)/load.bits +expected=$(3) +change_ps=$(5) +sources=$(6),$(1))) \
+		> $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
+	@{ echo; echo "$(call capture_title,$(4),$(2)):"; \
+		$(if $(4),$(call timed_sim_summary,$(1)/$(2).log);) \
+		grep -E "^(entry|clocks|timing|chain|edges|window|scan_out follows|MISMATCH)|CAPTURE (PASS|FAIL)" $(1)/$(2).log; \
 		grep -q -E "CAPTURE (PASS|FAIL)" $(1)/$(2).log || tail -n 20 $(1)/$(2).log; } >> $(1)/scan_capture.log
 	@verdict=PASS; log=$(1)/scan_capture.log; \
 	{ test "$$(cat $(1)/$(2).status)" = 0 && grep -q "^CAPTURE PASS" $(1)/$(2).log; } || verdict=FAIL; \
-	$(if $(filter zero_delay,$(2)),,\
+	{ grep -q "^entry: cal_rst_n low" $(1)/$(2).log && grep -q "^clocks: clk_sa and clk_sb $(6)" $(1)/$(2).log \
+		&& grep -q "^timing: .* change $(5) ps after" $(1)/$(2).log; } \
+		|| { verdict=FAIL; echo "$(2): entry, clocks or change time not as asked" >> $$log; }; \
+	$(if $(4),\
 	$(call sdf_annotated,$(1)/$(2).log) \
 		|| { verdict=FAIL; echo "$(2): the SDF was not annotated in full" >> $$log; }; \
 	grep -q "^scan_out follows the rising scan_clk edge by" $(1)/$(2).log \
@@ -210,7 +230,7 @@ define capture_run
 		before=$$($(call timing_violations,$(1)/$(2)_violations.txt,0,$$from) | wc -l); \
 		$(call timing_violations,$(1)/$(2)_violations.txt,$$from,$$to) > $(1)/$(2)_window.txt; \
 		inside=$$(wc -l < $(1)/$(2)_window.txt); \
-		echo "$(2): $$inside timing check violations from the load to the unload, $$before before the load" >> $$log; \
+		echo "$(2): $$inside timing check violations from the load to the unload$(comma) $$before before the load" >> $$log; \
 		head -n 5 $(1)/$(2)_window.txt >> $$log; \
 		test "$$inside" = 0 || verdict=FAIL; \
 	fi;) \
@@ -236,11 +256,13 @@ scan_capture: $(BUILD)/final/$(TOP).odb $(foreach corner,$(SCAN_CAPTURE_CORNERS)
 		SDF_CORNER=$$corner SDF_OUT=$(SCAN_CAPTURE_DIR)/$(TOP)_$$corner.sdf $(call delay_step,tests/scan/write_sdf.tcl) \
 			> $(SCAN_CAPTURE_DIR)/sdf_$$corner.log 2>&1 || { tail -n 20 $(SCAN_CAPTURE_DIR)/sdf_$$corner.log; exit 1; }; \
 	done
-	$(call capture_run,$(SCAN_CAPTURE_DIR),zero_delay,$(SCAN_CAPTURE_DIR)/expected.bits)
-	$(call capture_run,$(SCAN_CAPTURE_DIR),ss,$(SCAN_CAPTURE_DIR)/expected.bits)
-	$(call capture_run,$(SCAN_CAPTURE_DIR),ff,$(SCAN_CAPTURE_DIR)/expected.bits)
+	$(call capture_run,$(SCAN_CAPTURE_DIR),zero_delay,$(SCAN_CAPTURE_DIR)/expected.bits,,$(SCAN_CAPTURE_EARLY_PS),running)
+	$(call capture_run,$(SCAN_CAPTURE_DIR),ss_early,$(SCAN_CAPTURE_DIR)/expected.bits,ss,$(SCAN_CAPTURE_EARLY_PS),stopped)
+	$(call capture_run,$(SCAN_CAPTURE_DIR),ss_late,$(SCAN_CAPTURE_DIR)/expected.bits,ss,$(SCAN_CAPTURE_LATE_PS),stopped)
+	$(call capture_run,$(SCAN_CAPTURE_DIR),ff_early,$(SCAN_CAPTURE_DIR)/expected.bits,ff,$(SCAN_CAPTURE_EARLY_PS),stopped)
+	$(call capture_run,$(SCAN_CAPTURE_DIR),ff_late,$(SCAN_CAPTURE_DIR)/expected.bits,ff,$(SCAN_CAPTURE_LATE_PS),stopped)
 	@cp $(SCAN_CAPTURE_DIR)/scan_capture.log $(CHECKS)/scan_capture.log
-	$(call capture_verdict,$(SCAN_CAPTURE_DIR),zero_delay $(SCAN_CAPTURE_CORNERS))
+	$(call capture_verdict,$(SCAN_CAPTURE_DIR),zero_delay ss_early ss_late ff_early ff_late)
 
 # The expected unload of a chain order with chains 3 and 4 swapped
 selftest_capture_order: $(BUILD)/final/$(TOP).odb $(SRAM_MODELS)
@@ -250,7 +272,7 @@ selftest_capture_order: $(BUILD)/final/$(TOP).odb $(SRAM_MODELS)
 	@! cmp -s $(SELFTEST_DIR)/capture_order/order.txt $(SELFTEST_DIR)/capture_order/swapped.txt \
 		|| { echo "selftest_capture_order: the swap did not apply"; exit 1; }
 	$(call capture_reference,$(SELFTEST_DIR)/capture_order,$(SELFTEST_DIR)/capture_order/swapped.txt)
-	$(call capture_run,$(SELFTEST_DIR)/capture_order,zero_delay,$(SELFTEST_DIR)/capture_order/expected.bits)
+	$(call capture_run,$(SELFTEST_DIR)/capture_order,zero_delay,$(SELFTEST_DIR)/capture_order/expected.bits,,$(SCAN_CAPTURE_EARLY_PS),running)
 	$(call capture_verdict,$(SELFTEST_DIR)/capture_order,zero_delay)
 
 # The expected unload with its first compared bit of chain 0 flipped
@@ -261,7 +283,7 @@ selftest_capture_bit: $(BUILD)/final/$(TOP).odb $(SRAM_MODELS)
 		bit = re.search(r'^@0\n(?:[x ]|\n)*([01])', text, re.M); \
 		open(sys.argv[2], 'w').write(text[:bit.start(1)] + '10'[int(bit.group(1))] + text[bit.end(1):])" \
 		$(SELFTEST_DIR)/capture_bit/expected.bits $(SELFTEST_DIR)/capture_bit/flipped.bits
-	$(call capture_run,$(SELFTEST_DIR)/capture_bit,zero_delay,$(SELFTEST_DIR)/capture_bit/flipped.bits)
+	$(call capture_run,$(SELFTEST_DIR)/capture_bit,zero_delay,$(SELFTEST_DIR)/capture_bit/flipped.bits,,$(SCAN_CAPTURE_EARLY_PS),running)
 	$(call capture_verdict,$(SELFTEST_DIR)/capture_bit,zero_delay)
 
 # Four-state reset check: a run from X, and diagnostic runs with the clock mux registers, which have

@@ -16,8 +16,8 @@ PIN = re.compile(r"\.(\w+)\(\s*(\{.*?\}|\\\S+|[^()\s]*)\s*\)", re.S)
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 CONSTANT = re.compile(r"^\d+'[bh]([01])$")
 
-# Tester values during the capture. The functional clocks are taken as low: in scan mode the clock
-# mux closes both source gates, so they can't reach a scan flop whatever their level.
+# Tester values during the capture. The functional clocks are stopped low. clk_sa and clk_sb may
+# also run, because the closed source gates keep them from every scan flop.
 HELD_INPUTS = {
     "scan_mode": 1, "scan_en": 0, "cal_rst_n": 1, "hresetn": 1, "cal_clk_sel": 0,
     "clk_sa": 0, "clk_sb": 0, "hclk": 0, "rc_clk": 0,
@@ -395,7 +395,7 @@ def settle(design, values, causes, latch_state, latch_causes):
                     causes[net] = frozenset(blame)
 
 
-def capture(design, load, tester):
+def capture(design, load, known, tester):
     """State of every flop after one rising scan_clk edge, and the causes of the X among them."""
     size = len(design.net_names)
     state = {}
@@ -403,6 +403,8 @@ def capture(design, load, tester):
     for flop in design.flops:
         if flop["name"] in load:
             state[flop["name"]] = load[flop["name"]]
+        elif flop["name"] in known:
+            state[flop["name"]] = known[flop["name"]]
         else:
             state[flop["name"]] = X
             state_causes[flop["name"]] = {f"flop {flop['name']} on no chain"}
@@ -511,6 +513,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold", action="append", default=[],
                         help="PATTERN=VALUE: load value of the chain flops whose names match PATTERN")
+    parser.add_argument("--state", action="append", default=[],
+                        help="PATTERN=VALUE: state of the flops on no chain whose names match PATTERN, "
+                             "as the entry to scan mode leaves them")
     parser.add_argument("--out", required=True, help="folder for the load, expected unload and inputs")
     args = parser.parse_args()
 
@@ -540,12 +545,23 @@ def main():
         for flop in matches:
             load[flop] = int(value)
         held.append(f"{len(matches)} flops {pattern} at {value}")
+    known = {}
+    entered = []
+    for item in args.state:
+        pattern, value = item.rsplit("=", 1)
+        matches = [flop for flop in flop_names - load.keys() if fnmatch.fnmatchcase(flop, pattern)]
+        if not matches:
+            print(f"FAIL no flop on no chain matches {pattern}")
+            return 1
+        for flop in matches:
+            known[flop] = int(value)
+        entered.append(f"{len(matches)} flops {pattern} at {value}: {' '.join(sorted(matches))}")
     tester = dict(HELD_INPUTS)
     for name in RANDOM_INPUTS:
         tester[name] = generator.getrandbits(len(design.inputs[name]))
     tester["scan_in"] = 0
 
-    captured, causes, clocked = capture(design, load, tester)
+    captured, causes, clocked = capture(design, load, known, tester)
 
     write_bits(f"{args.out}/load.bits", chains, load, "Load pattern")
     write_bits(f"{args.out}/expected.bits", chains, captured, "Expected unload, x where masked")
@@ -563,10 +579,12 @@ def main():
     print(f"chains: {len(chains)}, {len(on_chains)} flops, seed {args.seed}")
     for item in held:
         print(f"load held: {item}")
-    off_chain = sorted(flop["name"] for flop in design.flops if flop["name"] not in load)
+    for item in entered:
+        print(f"state from the entry: {item}")
+    off_chain = sorted(flop["name"] for flop in design.flops if flop["name"] not in load and flop["name"] not in known)
     print(f"X sources: {len(design.sources)} SRAMs with "
           f"{sum(len(nets) for _, nets, _ in design.sources)} read data nets, "
-          f"{len(design.undriven)} undriven nets, {len(off_chain)} flops on no chain: {' '.join(off_chain)}")
+          f"{len(design.undriven)} undriven nets, {len(off_chain)} flops on no chain and unknown: {' '.join(off_chain)}")
     print(f"capture edge reaches {clocked} of {len(design.flops)} flops; "
           f"{changed} chain flops change state")
     print(f"expected unload: {len(on_chains) - len(masked)} bits compared, {len(masked)} masked")

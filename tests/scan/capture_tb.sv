@@ -13,6 +13,12 @@ module capture_tb;
   localparam longint PERIOD_H    = 20000;
   localparam longint PERIOD_RC   = 10000;
 
+  // Entry in ps: the last functional clock starts at CLOCKS_RUNNING, cal_rst_n is held low for its
+  // minimum length from there, and scan_mode rises SCAN_MODE_WAIT after the release.
+  localparam longint CLOCKS_RUNNING = 7303;
+  localparam longint RESET_LENGTH   = 240000;
+  localparam longint SCAN_MODE_WAIT = 160000;
+
   `include "tester_inputs.svh"
   `include "scan_enables.svh"
 
@@ -28,34 +34,108 @@ module capture_tb;
   logic hclk = 1'b0;
   logic rc_clk = 1'b0;
   logic scan_clk = 1'b0;
-  logic scan_mode = 1'b1;
-  logic scan_en = 1'b1;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic cal_rst_n = 1'b0;
 
-  // The functional clocks keep running at unrelated phases. Scan mode closes their way to every
-  // scan flop, so the capture must not depend on them.
-  initial begin
+  // Run settings
+  longint change_time;
+  string  sources;
+
+  // Functional clocks
+  // clk_sa and clk_sb stop at a falling edge once they have had one whole low phase with scan_mode
+  // high, when the run stops them. A source stopped high would keep its gate open and cal_clk high.
+  // hclk and rc_clk stop low before scan_mode rises, so that their clock_mux2 cells switch between
+  // two low inputs.
+  logic   stop_sources = 1'b0;
+  logic   stop_bus_clocks = 1'b0;
+  int     sa_scan_lows;
+  int     sb_scan_lows;
+  longint sa_stopped = -1;
+  longint sb_stopped = -1;
+  longint hclk_stopped = -1;
+  longint rc_clk_stopped = -1;
+
+  initial begin : source_a
+    logic low_in_scan;
     #2111;
     forever begin
-      clk_sa = ~clk_sa;
-      #(clk_sa ? (PERIOD_SA + 1) / 2 : PERIOD_SA / 2);
+      clk_sa = 1'b1;
+      #((PERIOD_SA + 1) / 2);
+      clk_sa = 1'b0;
+      if (stop_sources && sa_scan_lows > 0)
+        break;
+      low_in_scan = scan_mode;
+      #(PERIOD_SA / 2);
+      if (low_in_scan && scan_mode)
+        sa_scan_lows++;
     end
+    sa_stopped = longint'($time);
+  end
+
+  initial begin : source_b
+    logic low_in_scan;
+    #2500;
+    forever begin
+      clk_sb = 1'b1;
+      #(PERIOD_SB / 2);
+      clk_sb = 1'b0;
+      if (stop_sources && sb_scan_lows > 0)
+        break;
+      low_in_scan = scan_mode;
+      #(PERIOD_SB / 2);
+      if (low_in_scan && scan_mode)
+        sb_scan_lows++;
+    end
+    sb_stopped = longint'($time);
   end
 
   initial begin
-    #7303;
-    forever #(PERIOD_SB / 2) clk_sb = ~clk_sb;
-  end
-
-  initial begin
-    #3170;
-    forever #(PERIOD_H / 2) hclk = ~hclk;
+    #CLOCKS_RUNNING;
+    forever begin
+      hclk = 1'b1;
+      #(PERIOD_H / 2);
+      hclk = 1'b0;
+      if (stop_bus_clocks)
+        break;
+      #(PERIOD_H / 2);
+    end
+    hclk_stopped = longint'($time);
   end
 
   initial begin
     #1234;
-    forever #(PERIOD_RC / 2) rc_clk = ~rc_clk;
+    forever begin
+      rc_clk = 1'b1;
+      #(PERIOD_RC / 2);
+      rc_clk = 1'b0;
+      if (stop_bus_clocks)
+        break;
+      #(PERIOD_RC / 2);
+    end
+    rc_clk_stopped = longint'($time);
   end
+
+  // Functional inputs
+  // They hold the complement of the pattern until the last load edge and again after the capture
+  // edge, so that every one of them changes in the input window on both sides of the capture.
+  logic inverted = 1'b1;
+
+  wire [143:0] rc_in     = TESTER_RC_IN ^ {144{inverted}};
+  wire         dec_valid = TESTER_DEC_VALID ^ inverted;
+  wire         dec_sof   = TESTER_DEC_SOF ^ inverted;
+  wire [11:0]  dec_i     = TESTER_DEC_I ^ {12{inverted}};
+  wire [11:0]  dec_q     = TESTER_DEC_Q ^ {12{inverted}};
+  wire         gd_ready  = TESTER_GD_READY ^ inverted;
+  wire         hsel      = TESTER_HSEL ^ inverted;
+  wire [15:0]  haddr     = TESTER_HADDR ^ {16{inverted}};
+  wire [1:0]   htrans    = TESTER_HTRANS ^ {2{inverted}};
+  wire         hwrite    = TESTER_HWRITE ^ inverted;
+  wire [2:0]   hsize     = TESTER_HSIZE ^ {3{inverted}};
+  wire [2:0]   hburst    = TESTER_HBURST ^ {3{inverted}};
+  wire [3:0]   hprot     = TESTER_HPROT ^ {4{inverted}};
+  wire [31:0]  hwdata    = TESTER_HWDATA ^ {32{inverted}};
+  wire         hready    = TESTER_HREADY ^ inverted;
 
   logic [9:0]   scan_in = '0;
   logic [9:0]   scan_out;
@@ -81,26 +161,26 @@ module capture_tb;
     .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
-    .rc_in       (TESTER_RC_IN),
+    .rc_in       (rc_in),
     .rc_out      (rc_out),
     .dec_clk     (dec_clk),
-    .dec_valid   (TESTER_DEC_VALID),
-    .dec_sof     (TESTER_DEC_SOF),
-    .dec_i       (TESTER_DEC_I),
-    .dec_q       (TESTER_DEC_Q),
+    .dec_valid   (dec_valid),
+    .dec_sof     (dec_sof),
+    .dec_i       (dec_i),
+    .dec_q       (dec_q),
     .gd_clk      (gd_clk),
     .gd_valid    (gd_valid),
     .gd_data     (gd_data),
-    .gd_ready    (TESTER_GD_READY),
-    .hsel        (TESTER_HSEL),
-    .haddr       (TESTER_HADDR),
-    .htrans      (TESTER_HTRANS),
-    .hwrite      (TESTER_HWRITE),
-    .hsize       (TESTER_HSIZE),
-    .hburst      (TESTER_HBURST),
-    .hprot       (TESTER_HPROT),
-    .hwdata      (TESTER_HWDATA),
-    .hready      (TESTER_HREADY),
+    .gd_ready    (gd_ready),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hburst      (hburst),
+    .hprot       (hprot),
+    .hwdata      (hwdata),
+    .hready      (hready),
     .hrdata      (hrdata),
     .hreadyout   (hreadyout),
     .hresp       (hresp)
@@ -147,10 +227,12 @@ module capture_tb;
   end
 
   // Delay from each rising scan_clk edge to the changes of scan_out that follow it, which shows
-  // whether the run took the layout's delays
+  // whether the run took the layout's delays. A change in the second half of the period falls
+  // inside the strobe window.
   longint last_rise;
   longint output_delay_min = -1;
   longint output_delay_max = -1;
+  int     late_outputs;
 
   always @(posedge scan_clk)
     last_rise = longint'($time);
@@ -163,14 +245,25 @@ module capture_tb;
         output_delay_min = delay;
       if (delay > output_delay_max)
         output_delay_max = delay;
+      if (delay >= PERIOD_SCAN / 2)
+        late_outputs++;
     end
   end
 
-  // Inputs change at the falling edge of scan_clk, within the half period that the scan ports
-  // are budgeted, and scan_out is taken a quarter period before the rising edge.
-  task automatic rising_and_falling_edge();
-    scan_clk = 1'b1;
-    #(PERIOD_SCAN / 2);
+  // One scan_clk period up to its falling edge, with a rising edge first when pulse is 1. The
+  // tester's next values are applied change_time after the rising edge.
+  logic [9:0] next_scan_in;
+  logic       next_scan_en;
+  logic       next_inverted;
+
+  task automatic scan_cycle(input bit pulse);
+    if (pulse)
+      scan_clk = 1'b1;
+    #(change_time);
+    scan_in = next_scan_in;
+    scan_en = next_scan_en;
+    inverted = next_inverted;
+    #(PERIOD_SCAN / 2 - change_time);
     scan_clk = 1'b0;
   endtask
 
@@ -179,8 +272,34 @@ module capture_tb;
   int masked [CHAINS];
   int unknown_load;
 
+  // Unload strobe before edge j: the last flop of a chain of length L holds the bit captured at
+  // position L - 1 - j.
+  task automatic strobe(input int edge_index);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int position;
+      logic expected;
+      position = lengths[chain] - 1 - edge_index;
+      if (position < 0)
+        continue;
+      expected = expected_bits[chain * MAX_LENGTH + position];
+      if (expected === 1'bx) begin
+        masked[chain]++;
+      end else begin
+        compared[chain]++;
+        if (scan_out[chain] !== expected) begin
+          if (errors[chain] < 5)
+            $display("MISMATCH chain %0d position %0d: unload %b, expected %b", chain, position,
+                     scan_out[chain], expected);
+          errors[chain]++;
+        end
+      end
+    end
+  endtask
+
   initial begin
-    string path;
+    string  path;
+    longint released;
+    longint scan_mode_rise;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $display("CAPTURE FAIL no +chains=FILE given");
@@ -219,62 +338,88 @@ module capture_tb;
       $display("CAPTURE FAIL %0d load bits unknown in the load file", unknown_load);
       $finish;
     end
-
-    // Reset of the clock mux flops, which are on no chain, with the functional clocks running
-    #200000;
-    cal_rst_n = TESTER_CAL_RST_N;
-    #200000;
-
-    // Load: the bit for position k of a chain of length L enters at edge longest - 1 - k.
-    $display("window: load from %0d ps", $time);
-    running = 1'b1;
-    for (int edge_index = 0; edge_index < longest; edge_index++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        int position;
-        position = longest - 1 - edge_index;
-        scan_in[chain] = position < lengths[chain] ? load_bits[chain * MAX_LENGTH + position] : 1'b0;
-      end
-      #(PERIOD_SCAN / 2);
-      rising_and_falling_edge();
+    if (!$value$plusargs("change_ps=%d", change_time) || change_time < 0 || change_time > PERIOD_SCAN / 2) begin
+      $display("CAPTURE FAIL no +change_ps=N given from 0 to %0d", PERIOD_SCAN / 2);
+      $finish;
+    end
+    if (!$value$plusargs("sources=%s", sources) || !(sources == "stopped" || sources == "running")) begin
+      $display("CAPTURE FAIL no +sources=stopped or +sources=running given");
+      $finish;
     end
 
-    // Capture: one edge with scan_en low, dropped at the falling edge before it and raised at the
-    // falling edge after it
-    scan_in = '0;
-    scan_en = 1'b0;
-    #(PERIOD_SCAN / 2);
-    capturing = 1'b1;
-    rising_and_falling_edge();
-    capturing = 1'b0;
-    scan_en = 1'b1;
+    // Functional reset with every clock running and cal_clk_sel at 0, which leaves the clock mux
+    // on clk_sa with its request low
+    #(CLOCKS_RUNNING + RESET_LENGTH);
+    cal_rst_n = TESTER_CAL_RST_N;
+    released = longint'($time);
+    $display("entry: cal_rst_n low from 0 ps, released at %0d ps, %0d ps after clk_sa, clk_sb, hclk and rc_clk all ran; cal_clk_sel %b, hresetn %b, scan_mode and scan_en 0",
+             released, released - CLOCKS_RUNNING, TESTER_CAL_CLK_SEL, TESTER_HRESETN);
 
-    // Unload: before edge j the last flop of a chain of length L holds the bit captured at
-    // position L - 1 - j.
-    for (int edge_index = 0; edge_index < longest; edge_index++) begin
-      #(PERIOD_SCAN / 4);
+    // Scan mode
+    #(SCAN_MODE_WAIT / 2);
+    stop_bus_clocks = 1'b1;
+    wait (hclk_stopped >= 0 && rc_clk_stopped >= 0);
+    #(released + SCAN_MODE_WAIT - longint'($time));
+    scan_mode = 1'b1;
+    scan_mode_rise = longint'($time);
+    $display("entry: hclk and rc_clk stopped low at %0d and %0d ps; scan_mode raised at %0d ps, %0d ps after the release",
+             hclk_stopped, rc_clk_stopped, scan_mode_rise, scan_mode_rise - released);
+    if (sources == "stopped") begin
+      stop_sources = 1'b1;
+      wait (sa_stopped >= 0 && sb_stopped >= 0);
+    end else begin
+      wait (sa_scan_lows > 0 && sb_scan_lows > 0);
+    end
+    #(PERIOD_SCAN / 2);
+    scan_en = 1'b1;
+    if (sources == "stopped")
+      $display("clocks: clk_sa and clk_sb stopped low at %0d and %0d ps, after %0d and %0d low phases with scan_mode high; scan_en raised at %0d ps",
+               sa_stopped, sb_stopped, sa_scan_lows, sb_scan_lows, $time);
+    else
+      $display("clocks: clk_sa and clk_sb running through load, capture and unload, %0d and %0d low phases with scan_mode high before scan_en rose at %0d ps",
+               sa_scan_lows, sb_scan_lows, $time);
+    $display("timing: scan_in, scan_en and the functional inputs change %0d ps after the rising scan_clk edge at the pin; scan_out strobed at the falling edge, %0d ps before the next rising edge, and must not change between the two",
+             change_time, PERIOD_SCAN / 2);
+    #(PERIOD_SCAN / 2);
+
+    // Load: the bit for position k of a chain of length L enters at edge longest - 1 - k. The
+    // first period has no edge and sets scan_in for edge 0.
+    $display("window: load from %0d ps", $time);
+    last_rise = longint'($time);
+    running = 1'b1;
+    next_scan_en = 1'b1;
+    next_inverted = 1'b1;
+    for (int edge_index = -1; edge_index < longest - 1; edge_index++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         int position;
-        logic expected;
-        position = lengths[chain] - 1 - edge_index;
-        if (position < 0)
-          continue;
-        expected = expected_bits[chain * MAX_LENGTH + position];
-        if (expected === 1'bx) begin
-          masked[chain]++;
-        end else begin
-          compared[chain]++;
-          if (scan_out[chain] !== expected) begin
-            if (errors[chain] < 5)
-              $display("MISMATCH chain %0d position %0d: unload %b, expected %b", chain, position,
-                       scan_out[chain], expected);
-            errors[chain]++;
-          end
-        end
+        position = longest - 2 - edge_index;
+        next_scan_in[chain] = position < lengths[chain] ? load_bits[chain * MAX_LENGTH + position] : 1'b0;
       end
+      scan_cycle(edge_index >= 0);
+      #(PERIOD_SCAN / 2);
+    end
+
+    // The last load edge, after which scan_en falls and the inputs take the pattern's values
+    next_scan_in = '0;
+    next_scan_en = 1'b0;
+    next_inverted = 1'b0;
+    scan_cycle(1'b1);
+    #(PERIOD_SCAN / 2);
+
+    // Capture, after which scan_en rises and the inputs return to their complements
+    next_scan_en = 1'b1;
+    next_inverted = 1'b1;
+    capturing = 1'b1;
+    scan_cycle(1'b1);
+    capturing = 1'b0;
+
+    // Unload, strobed at each falling edge
+    for (int edge_index = 0; edge_index < longest; edge_index++) begin
+      strobe(edge_index);
+      #(PERIOD_SCAN / 2);
       if (edge_index == longest - 1)
         break;
-      #(PERIOD_SCAN / 4);
-      rising_and_falling_edge();
+      scan_cycle(1'b1);
     end
     running = 1'b0;
     $display("window: unload to %0d ps", $time);
@@ -305,9 +450,12 @@ module capture_tb;
                  shift_edges, 1, 2 * longest - 1);
       if (enable_faults != 0)
         $display("CAPTURE FAIL scan enable wrong at %0d edges", enable_faults);
+      if (late_outputs != 0)
+        $display("CAPTURE FAIL scan_out changed %0d times inside the strobe window", late_outputs);
       if (failed != 0)
         $display("CAPTURE FAIL %0d of %0d chains", failed, CHAINS);
-      if (failed == 0 && enable_faults == 0 && capture_edges == 1 && shift_edges == 2 * longest - 1)
+      if (failed == 0 && enable_faults == 0 && late_outputs == 0 && capture_edges == 1
+          && shift_edges == 2 * longest - 1)
         $display("CAPTURE PASS %0d chains, %0d bits compared, %0d masked", CHAINS, total_compared,
                  total_masked);
     end
