@@ -243,6 +243,45 @@ if {[llength $long_wires] > 0} {
     extract_corners $out_dir
 }
 
+# Antennas left after routing
+# The router's repair gives each gate one diode, which did not cover two rc_in nets of the
+# pass-through in one layout: a far repeater drove a single register over met5, and the ratio on
+# met5 reached 10,400 against 3,700 allowed. Each net that the check still lists gets a buf_8
+# beside its load, so that the long wire ends on the buffer's gate, 4.7 times that of a scan
+# flop's D, and keeps its diode.
+check_antennas -report_file $out_dir/antenna_routed.rpt
+set file [open $out_dir/antenna_routed.rpt]
+set report [read $file]
+close $file
+set antenna_loads {}
+set pin ""
+foreach line [split $report \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+        set pin [string map {\\ ""} $name]
+    } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && [lsearch -exact $antenna_loads $pin] < 0} {
+        lappend antenna_loads $pin
+    }
+}
+puts "eco: [llength $antenna_loads] gates on nets that break an antenna rule, each given a buffer"
+if {[llength $antenna_loads] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    foreach name $antenna_loads {
+        set pin [get_pins $name]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        insert_buffer -buffer_cell $eco_long_wire_buffer -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_antenna -net_name eco_antenna
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_corners $out_dir
+}
+
 # scan_clk line against the shift tree
 # The line's delay stages were chosen on placement parasitics, and the repairs then buffer its
 # long wires. In one layout that brought the hclk and rc_clk registers 1.45 ns behind the mean
