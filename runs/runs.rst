@@ -39,6 +39,7 @@ r25a  a1bd197 (trial)    final, sign-off   +0.318    0.000     +0.067    955    
 r25   f45f37c            GDS, release      +0.318    0.000     +0.067    955         0      810,903
 r26   f45f37c, capture   timing only       see rec.  see rec.  +0.054    n/a         n/a    810,903
 r27   f45f37c, probes    timing only       +0.318    0.000     n/a       n/a         n/a    810,903
+r28   5104abb, 371e5c0   final, sign-off   +0.354    0.000     +0.022    567         0      not kept
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -83,5 +84,6 @@ Records:
 * r25_release_1_3.rst: release 1.3 at 90 MHz, signed off, the trial r25a, the release run and the renewed base
 * r26_capture_on_r25.rst: release 1.3's layout timed in capture, before any change for it
 * r27_extraction_and_skew.rst: r25's extraction against sign-off's, and the pins of clock_skew_ns
+* r28_first_layout_with_capture.rst: first layout with capture in the timing views, and the antenna step of the ECO
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
