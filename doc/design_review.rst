@@ -593,7 +593,7 @@ no simulation, sign-off, synthesis or layout, and no pattern generation. The fin
        core runs on from the unloaded state.
      - minor (major where the chip keeps the filter records through a field test)
      - The section gives the exit: the last unload shifts in zeros, then ``cal_rst_n`` and
-       ``hresetn``, ``scan_mode`` low and the bring-up from step 2 with a restart. The SRAMs keep
+       ``hresetn``, ``scan_mode`` low and the bring-up from step 1 with a restart. The SRAMs keep
        their contents only with that exit.
      - Not tested: no simulation leaves scan mode.
    * - T7

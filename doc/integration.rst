@@ -493,6 +493,7 @@ cal_rst_n     1                           1
 cal_clk_sel   0                           0
 clk_sa,       running, or stopped low     running, or stopped low
 clk_sb
+hclk, rc_clk  low                         low
 other inputs  held                        held at the pattern's values
 ============  ==========================  ========================================================
 
@@ -501,19 +502,21 @@ Every input, ``scan_en`` included, changes between 5 and 20 ns after the rising 
 the next edge. The constraints count the same budgets from the edge at the block's registers, 0 to
 20 ns after it (see Port budgets). A source that the tester stops must be stopped low, after at
 least one low phase with ``scan_mode`` high, because a source stopped high keeps ``cal_clk`` high.
+hclk and ``rc_clk`` are stopped low before ``scan_mode`` rises and stay low until after it falls,
+since their clock muxes are plain muxes.
 
 A test session runs as follows.
 
 1. With ``scan_mode`` low, clk_sa and clk_sb running and ``cal_clk_sel`` at 0, pulse
-   ``cal_rst_n`` as in Bring-up. Raise ``scan_mode`` at least 160 ns after the release, with
-   ``hresetn`` and ``cal_rst_n`` high. The clock mux then rests on clk_sa with its request low.
+   ``cal_rst_n`` as in Bring-up. Stop hclk and ``rc_clk`` low, and raise ``scan_mode`` at least
+   160 ns after the release, with ``hresetn`` and ``cal_rst_n`` high. The clock mux then rests on clk_sa with its request low.
 2. With ``scan_en`` at 1, shift the first pattern in: 1,221 ``scan_clk`` edges.
 3. Drop ``scan_en``, give one capture edge, and raise ``scan_en``.
 4. Shift 1,221 edges, comparing ``scan_out`` with the expected unload while the next pattern goes
    in, and go back to step 3 for each pattern.
 5. Shift in zeros with the last unload, so that no SRAM wrapper holds a request. Assert
    ``cal_rst_n`` and ``hresetn``, hold the neighbours in reset, drop ``scan_mode``, and bring the
-   block up again from step 2 of Bring-up, restart included.
+   block up again from step 1 of Bring-up, restart included.
 
 The SRAMs are deselected in scan mode and are neither read nor written. Their read data is
 unknown to the tester, and each wrapper's read data register takes it at a capture only when its

@@ -563,6 +563,7 @@ hresetn         1                           1, because it clears the AHB slave's
 cal_rst_n       1                           1
 cal_clk_sel     0                           0
 clk_sa, clk_sb  running, or stopped low     running, or stopped low
+hclk, rc_clk    low                         low
 other inputs    held                        held at the pattern's values, inside the input window
 outputs         ``scan_out`` strobed        ``rc_out``, ``gd_*`` and the AHB outputs may be strobed
 ==============  ==========================  ========================================================
@@ -570,7 +571,9 @@ outputs         ``scan_out`` strobed        ``rc_out``, ``gd_*`` and the AHB out
 clk_sa and clk_sb clock only the clock mux's own flops in scan mode, and ``scan_mode`` closes both
 source gates. A gate closes only while its clock is low, so a source that the tester stops must be
 stopped low, after at least one low phase with ``scan_mode`` high. A source stopped high with its
-gate open would hold ``cal_clk`` high, and no ``scan_clk`` edge would reach the core.
+gate open would hold ``cal_clk`` high, and no ``scan_clk`` edge would reach the core. hclk and
+``rc_clk`` are stopped low before ``scan_mode`` rises and stay low until after it falls, because
+their ``clock_mux2`` cells are plain muxes that may switch only between still inputs.
 
 Entry and exit
 --------------
@@ -584,7 +587,7 @@ of their own, are unknown, and that synchronizer must be masked.
 The last unload shifts in zeros. The SRAM wrappers' request flops have no reset and are on the
 chains, so a one left in a wrapper's enable and write flops would write a word when ``cal_clk``
 resumes. With zeros there, ``cal_rst_n`` and ``hresetn`` are asserted, the neighbours are held
-in reset, ``scan_mode`` falls, and the block is brought up again from step 2 of Bring-up,
+in reset, ``scan_mode`` falls, and the block is brought up again from step 1 of Bring-up,
 restart included.
 
 Hold between clock trees
