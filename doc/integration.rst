@@ -7,8 +7,10 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Release 1.3 is the current hand-off: a 90 MHz speed grade of 1.2, signed off in run r25 (layout
-commit f45f37c); the section Release 1.3 says what it changes for the chip. Release 1.2, a full
+Release 1.4 is the current hand-off: release 1.3 with scan capture closed for the chip's test
+flow, signed off in run r29 (layout commit d5cec7e); the section Release 1.4 says what it changes
+for the chip. Release 1.3, the 90 MHz speed grade of 1.2, was signed off in run r25 (layout
+commit f45f37c); the section Release 1.3 says what it changes. Release 1.2, a full
 mask set with 1.1's function, ports, outline, budgets and ID that draws over a quarter less power
 in the workload, because its register banks take the clock only in the cycles that load them, was
 signed off in run r17 (commit 8afb7e6) and stays the part for a chip that keeps 75 MHz and 1.2's
@@ -20,6 +22,26 @@ Figures of the floorplan, pins and trees marked r11 are those of release 1.0 (co
 r12 to r15 share that outline, the pins and their spans. Outline sizes follow the floorplan
 settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
 ``flow/settings.tcl``), so they change with those settings.
+
+Release 1.4
+===========
+
+Release 1.4 was signed off in run r29 (see the README). Its RTL, function, register map, ID
+(0x5CA1_0101), ports, pin layers, outline and port budgets are release 1.3's, and so is the
+90 MHz grade of func_a. It is a new layout of the same RTL, so a chip takes it as a full mask set.
+
+What changes for the chip:
+
+* Scan capture is a signed-off mode. The hand-off gains its SDC (``sumbawa_cal_capture.sdc``) and
+  its timing models at ss and ff, beside those of func_a, func_b and shift. In capture
+  ``scan_en`` is an input of ``scan_clk`` with the same budgets as the other inputs, and every
+  path between the ``cal_clk``, hclk and ``rc_clk`` trees is timed.
+* The section Scan gives the test procedure: tester timing, entry by a functional reset, load,
+  capture, unload and exit, and the one load rule (``read_pending`` at 0). With that procedure a
+  capture loads no unknown value.
+* In r29 sign-off's worst hold slack is +0.022 ns at ff, on the ``dec_q`` input budget in shift
+  and capture (+0.100 ns in r25), and +0.038 ns in func_a and func_b. The budgets are unchanged.
+* Power in the workload is 112.77 mW (112.29 mW in r25), and the clock slew at tt 138.71 ps.
 
 Release 1.3
 ===========
@@ -614,7 +636,8 @@ Open items
   that proof and still lists it as a survivor.
 * Every figure that touches the SRAMs rests on their typical-only models and is an estimate
   (SRAM models).
-* Scan capture is not constrained, and no pattern generation has been run on the block.
+* No pattern generation has been run on the block, so its fault coverage is not known. The exit
+  from scan mode is not simulated.
 
 Hand-off views
 ==============
