@@ -607,7 +607,8 @@ Capture times every path between trees with the same hold check as any other pat
 covers them. In run r26 (r25's layout in capture, the flow's extraction) the trees reach their
 registers as follows, and hold in capture is met at ss and ff with 54 ps to spare at the tightest
 pins, the AHB slave's synchronizers of core signals (``cal_clk`` to hclk). The sign-off's own
-extraction of the same layout gives 67 ps.
+extraction of the same layout gives 67 ps. In release 1.4 (r29), whose repair covers capture, the
+tightest hold between trees is 0.10 ns at ff, and the trees lie within 0.05 ns of r26's.
 
 =============================  =============  =============
 Tree in scan mode (r26)        ss, ns         ff, ns
@@ -628,7 +629,9 @@ change early in the window must not reach one before the same edge has passed it
 12,208 scan flops and 862 clock gates, and the layout builds and repairs it like a data net with
 the capture mode loaded. In r26, whose tree had been built with ``scan_en`` held constant in
 every mode, one branch ran through 44 buffers and inverters and took 18.3 ns, and setup failed
-by up to 1.06 ns at 39 SCE pins (0.74 ns at 6 pins in the sign-off's extraction).
+by up to 1.06 ns at 39 SCE pins (0.74 ns at 6 pins in the sign-off's extraction). In release 1.4
+(r29) the tree is built in capture and meets setup with 11.65 ns to spare and hold with 0.69 ns
+at ss and 0.15 ns at ff.
 
 Chains and lockup latches
 -------------------------
