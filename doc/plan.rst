@@ -608,7 +608,7 @@ covers them. In run r26 (r25's layout in capture, the flow's extraction) the tre
 registers as follows, and hold in capture is met at ss and ff with 54 ps to spare at the tightest
 pins, the AHB slave's synchronizers of core signals (``cal_clk`` to hclk). The sign-off's own
 extraction of the same layout gives 67 ps. In release 1.4 (r29), whose repair covers capture, the
-tightest hold between trees is 0.10 ns at ff, and the trees lie within 0.05 ns of r26's.
+tightest hold between trees is 0.10 ns at ff, and the trees lie within 0.06 ns of r26's.
 
 =============================  =============  =============
 Tree in scan mode (r26)        ss, ns         ff, ns
