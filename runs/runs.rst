@@ -40,6 +40,7 @@ r25   f45f37c            GDS, release      +0.318    0.000     +0.067    955    
 r26   f45f37c, capture   timing only       see rec.  see rec.  +0.054    n/a         n/a    810,903
 r27   f45f37c, probes    timing only       +0.318    0.000     n/a       n/a         n/a    810,903
 r28   5104abb, 371e5c0   final, sign-off   +0.354    0.000     +0.022    567         0      not kept
+r29   d5cec7e            GDS, release      +0.354    0.000     +0.022    567         0      826,071
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -85,5 +86,6 @@ Records:
 * r26_capture_on_r25.rst: release 1.3's layout timed in capture, before any change for it
 * r27_extraction_and_skew.rst: r25's extraction against sign-off's, and the pins of clock_skew_ns
 * r28_first_layout_with_capture.rst: first layout with capture in the timing views, and the antenna step of the ECO
+* r29_release_1_4.rst: release 1.4, scan capture closed, signed off, and the release run
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
