@@ -76,7 +76,8 @@ set ahb_outputs [get_ports {hrdata* hreadyout hresp}]
 set_output_delay {*}$hclk_clock -max 10.0 $ahb_outputs
 set_output_delay {*}$hclk_clock -min -0.3 $ahb_outputs
 
-# hresetn is released synchronously to hclk by the fabric
+# hresetn is released synchronously to hclk by the fabric. Its fall comes at any time and is taken
+# by one flop and by the configuration's clock gate, so the budget times its rise.
 set_input_delay {*}$hclk_clock -max 10.0 [get_ports hresetn]
 set_input_delay {*}$hclk_clock -min 0.0 [get_ports hresetn]
 
@@ -123,14 +124,9 @@ set_false_path -hold -from [get_clocks $cal_idle] -to [get_clocks cal_clk]
 # AHB handshakes, configuration and status
 # Requests and acknowledges cross as four-phase handshakes through two-flop synchronizers, and
 # the address and read data that they carry are held until acknowledged. The configuration is
-# static while the core uses it. hresetn, core_busy and the core reset meet synchronizers. Every
+# static while the core uses it. core_busy and the core reset meet synchronizers. Every
 # path is bounded to one period of the receiving clock, without a hold check.
 set_max_delay -ignore_clock_latency $cal_period -from [get_clocks hclk] -to [get_clocks cal_clk]
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks cal_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks cal_clk]
 set_false_path -hold -from [get_clocks cal_clk] -to [get_clocks hclk]
-
-# hresetn into cal_clk
-# Its budget already takes half of hclk and counts from the hclk tree, so its path into the
-# cal_clk reset synchronizer is bounded to one hclk period instead.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports hresetn] -to [get_clocks cal_clk]

@@ -9,6 +9,7 @@ module ahb_regs #(
 ) (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic [1:0]  htrans,
@@ -30,7 +31,6 @@ module ahb_regs #(
 
   input  logic        cal_clk,
   input  logic        core_rst_n,
-  input  logic        hrst_cal_n,
   input  logic        core_busy,
   output logic        cal_enable,
   output logic        cal_restart,
@@ -90,13 +90,21 @@ module ahb_regs #(
   kind_t       kind;
   logic        refuse;
   logic [31:0] fixed_data;
+  logic        bus_reset;
   state_t      state;
+  state_t      state_now;
   state_t      state_next;
+  logic [15:2] xfer_addr;
+  logic        xfer_restart;
   logic        req_h;
+  logic        req_own;
+  logic        core_done;
   logic [15:2] addr_h;
   logic        restart_h;
   logic        enable_after;
   logic        write_pending;
+  logic        write_pending_now;
+  logic        config_clk;
   logic [3:0]  write_word;
   logic        enable;
   logic [10:0] chirp_len_clamped;
@@ -113,11 +121,9 @@ module ahb_regs #(
   logic        unused_bits;
 
   // cal_clk side
-  logic        chan_rst_n;
   logic        req_c;
   core_state_t core_state;
   logic        ack_c;
-  logic        outstanding;
   logic [31:0] data_c;
   logic        stop_toggle_c;
   logic        enable_last;
@@ -153,18 +159,28 @@ module ahb_regs #(
 
   sync_2ff u_sync_ack (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .d     (ack_c),
     .q     (ack_h)
   );
 
   assign unused_bits = ^{htrans[0], hwdata[31:16]};
 
+  // Bus reset
+  // hresetn can fall at any time, so one flop takes it at each hclk edge and the slave's state is
+  // read as idle from that flop. Every register then sees a fall of hresetn at the same edge.
+  always_ff @(posedge hclk) begin
+    bus_reset <= ~hresetn;
+  end
+
+  assign state_now = bus_reset ? S_IDLE : state;
+  assign write_pending_now = write_pending & ~bus_reset;
+
   // address phase decode
   assign take = hsel & htrans[1] & hready;
 
   // decode again from the registered address for a read held behind a write
-  assign decode_addr = (state == S_LOCAL) ? addr_h : haddr[15:2];
+  assign decode_addr = (state_now == S_LOCAL) ? xfer_addr : haddr[15:2];
 
   always_comb begin
     kind = KIND_NONE;
@@ -232,9 +248,11 @@ module ahb_regs #(
                 | (hwrite & kind == KIND_CONFIG & (enable | busy_h | stopping | stop_again));
 
   // transfer state
+  assign core_done = (state_now == S_CORE) & req_own & req_h & ack_h;
+
   always_comb begin
-    state_next = state;
-    case (state)
+    state_next = state_now;
+    case (state_now)
       S_IDLE, S_ERROR_END: begin
         state_next = S_IDLE;
         if (take) begin
@@ -244,7 +262,7 @@ module ahb_regs #(
             state_next = S_CORE;
           end else if (hwrite && kind == KIND_CTRL) begin
             state_next = S_CTRL;
-          end else if (!hwrite && write_pending) begin
+          end else if (!hwrite && write_pending_now) begin
             // the register written in this cycle is read one cycle later
             state_next = S_LOCAL;
           end
@@ -264,7 +282,7 @@ module ahb_regs #(
       end
       S_CORE: begin
         // an answer that has arrived wins over a core reset seen in the same cycle
-        if (req_h && ack_h) begin
+        if (core_done) begin
           state_next = S_IDLE;
         end else if (!core_ready_h) begin
           state_next = S_ERROR;
@@ -279,12 +297,8 @@ module ahb_regs #(
     endcase
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      state <= S_IDLE;
-    end else begin
-      state <= state_next;
-    end
+  always_ff @(posedge hclk) begin
+    state <= state_next;
   end
 
   // bus outputs, cleared synchronously
@@ -299,46 +313,49 @@ module ahb_regs #(
   end
 
   always_ff @(posedge hclk) begin
-    if ((state == S_IDLE || state == S_ERROR_END) && take && !refuse && !hwrite && kind != KIND_CORE) begin
+    if ((state_now == S_IDLE || state_now == S_ERROR_END) && take && !refuse && !hwrite && kind != KIND_CORE) begin
       hrdata <= fixed_data;
-    end else if (state == S_LOCAL) begin
+    end else if (state_now == S_LOCAL) begin
       hrdata <= fixed_data;
-    end else if (state == S_CORE && req_h && ack_h) begin
+    end else if (core_done) begin
       hrdata <= data_c;
     end
   end
 
-  // request to the core, static while req_h is high
+  // transfer's address and restart flag
   always_ff @(posedge hclk) begin
-    if ((state == S_IDLE || state == S_ERROR_END) && take) begin
-      addr_h <= haddr[15:2];
-      restart_h <= 1'b0;
-    end else if (state == S_CTRL) begin
-      restart_h <= 1'b1;
+    if ((state_now == S_IDLE || state_now == S_ERROR_END) && take) begin
+      xfer_addr <= haddr[15:2];
+      xfer_restart <= 1'b0;
+    end else if (state_now == S_CTRL) begin
+      xfer_restart <= 1'b1;
       enable_after <= hwdata[0];
     end
   end
 
-  // A new request waits until the acknowledge of the last one has fallen.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  // Request to the core, with its address and restart flag held until the acknowledge falls. A
+  // new request waits until the acknowledge of the last one has fallen. A request in flight
+  // outlives a bus reset and is answered, but only the transfer that raised it takes the answer.
+  always_ff @(posedge hclk) begin
+    if (req_h && ack_h) begin
       req_h <= 1'b0;
-    end else if (state == S_CORE) begin
-      if (req_h && ack_h) begin
-        req_h <= 1'b0;
-      end else if (!core_ready_h) begin
-        req_h <= 1'b0;
-      end else if (!req_h && !ack_h) begin
-        req_h <= 1'b1;
-      end
+      req_own <= 1'b0;
+    end else if (!core_ready_h) begin
+      req_h <= 1'b0;
+      req_own <= 1'b0;
+    end else if (state_now == S_CORE && !req_h && !ack_h) begin
+      req_h <= 1'b1;
+      req_own <= 1'b1;
+      addr_h <= xfer_addr;
+      restart_h <= xfer_restart;
+    end else if (bus_reset) begin
+      req_own <= 1'b0;
     end
   end
 
   // configuration writes take hwdata at the end of their data phase
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      write_pending <= 1'b0;
-    end else if (state == S_IDLE || state == S_ERROR_END) begin
+  always_ff @(posedge hclk) begin
+    if (state_now == S_IDLE || state_now == S_ERROR_END) begin
       write_pending <= take & ~refuse & hwrite & (kind == KIND_CONFIG);
     end else begin
       write_pending <= 1'b0;
@@ -366,7 +383,16 @@ module ahb_regs #(
   // The configuration and ENABLE belong to the core and are reset with it, not by hresetn, so
   // a bus reset alone leaves a running calibration undisturbed. The reset is the core reset seen
   // through the same synchronizer that refuses writes, so no write can be taken and then lost.
-  always_ff @(posedge hclk) begin
+  // While hresetn is low these registers and the stop handshake get no clock edge, and the one
+  // clock gate decides for all of them when hresetn falls close to an edge.
+  clock_gate u_config_gate (
+    .clk  (hclk),
+    .en   (hresetn | ~core_ready_h),
+    .te   (scan_en),
+    .gclk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!core_ready_h) begin
       enable <= 1'b0;
       cfg_chirp_len <= 11'd64;
@@ -376,11 +402,11 @@ module ahb_regs #(
       cfg_noise_shift <= 5'd4;
       cfg_p0 <= 16'h4000;
       cfg_r_min <= 16'd64;
-    end else if (state == S_CTRL && !hwdata[1]) begin
+    end else if (state_now == S_CTRL && !hwdata[1]) begin
       enable <= hwdata[0];
-    end else if (state == S_CORE && req_h && ack_h && restart_h) begin
+    end else if (core_done && restart_h) begin
       enable <= enable_after;
-    end else if (write_pending) begin
+    end else if (write_pending_now) begin
       case (write_word)
         WORD_CHIRP_LEN[3:0]: cfg_chirp_len <= chirp_len_clamped;
         WORD_TONE1_STEP[3:0]: cfg_tone1_step <= hwdata[15:0];
@@ -401,11 +427,11 @@ module ahb_regs #(
   // after ENABLE has fallen there. Each fall therefore sends a toggle to cal_clk, which returns it
   // only once the core is idle with ENABLE low, and configuration writes wait for it. A fall while
   // one is still out is sent after that one returns, so that at most one toggle is ever in flight.
-  assign enable_falls = enable & (((state == S_CTRL) & ~hwdata[1] & ~hwdata[0])
-                                | ((state == S_CORE) & req_h & ack_h & restart_h & ~enable_after));
+  assign enable_falls = enable & (((state_now == S_CTRL) & ~hwdata[1] & ~hwdata[0])
+                                | (core_done & restart_h & ~enable_after));
   assign stopping = stop_toggle ^ stop_done_h;
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (!core_ready_h) begin
       stop_toggle <= 1'b0;
       stop_again <= 1'b0;
@@ -417,18 +443,16 @@ module ahb_regs #(
     end
   end
 
-  // cal_clk half, cleared by either side's reset
-  assign chan_rst_n = hrst_cal_n & core_rst_n;
-
+  // cal_clk half, cleared by the core reset alone
   sync_2ff u_sync_req (
     .clk   (cal_clk),
-    .rst_n (chan_rst_n),
+    .rst_n (core_rst_n),
     .d     (req_h),
     .q     (req_c)
   );
 
-  always_ff @(posedge cal_clk or negedge chan_rst_n) begin
-    if (!chan_rst_n) begin
+  always_ff @(posedge cal_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       core_state <= C_IDLE;
       ack_c <= 1'b0;
       rd_req <= 1'b0;
@@ -438,8 +462,7 @@ module ahb_regs #(
       cal_restart <= 1'b0;
       case (core_state)
         C_IDLE: begin
-          // a read left over from before an hclk reset is answered first and dropped
-          if (req_c && !outstanding) begin
+          if (req_c) begin
             if (restart_h) begin
               cal_restart <= 1'b1;
               core_state <= C_HOLD;
@@ -474,7 +497,7 @@ module ahb_regs #(
   end
 
   always_ff @(posedge cal_clk) begin
-    if (core_state == C_IDLE && req_c && !outstanding) begin
+    if (core_state == C_IDLE && req_c) begin
       rd_addr <= addr_h[13:2];
     end
   end
@@ -482,17 +505,6 @@ module ahb_regs #(
   always_ff @(posedge cal_clk) begin
     if (core_state == C_WAIT && rd_ack) begin
       data_c <= rd_data;
-    end
-  end
-
-  // reads passed to the core and not yet answered
-  always_ff @(posedge cal_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      outstanding <= 1'b0;
-    end else if (rd_ack) begin
-      outstanding <= 1'b0;
-    end else if (rd_req) begin
-      outstanding <= 1'b1;
     end
   end
 

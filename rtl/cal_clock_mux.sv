@@ -87,10 +87,11 @@ module cal_clock_mux (
 
   // clk_sb enable
   reset_sync u_reset_b (
-    .clk       (clk_sb),
-    .arst_n    (cal_rst_n),
-    .test_mode (scan_mode),
-    .rst_n     (rst_b_n)
+    .clk        (clk_sb),
+    .arst_n     (cal_rst_n),
+    .test_mode  (scan_mode),
+    .rst_n      (rst_b_n),
+    .edge_rst_n ()
   );
 
   sync_2ff u_sync_req (

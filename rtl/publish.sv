@@ -3,8 +3,7 @@
 // (g + s) minus the angle of (g - s), both from one CORDIC, which is the angle of (g+s)(g-s)*.
 // Entries leave in transmitter order when the port takes them, and the engine starts the next
 // receiver only when all 12 have left (pub_empty). The unit drives a port, so every flop with a
-// reset takes it synchronously, and the port's flops take a copy of the reset that is
-// synchronized on assertion as well.
+// reset takes it synchronously, from the copy of the core reset that is asserted at an edge.
 
 module publish (
   input  logic        clk,
@@ -209,15 +208,11 @@ module publish (
   // so the reads use a slot that stays in range there too.
   assign out_slot = (out_index < 4'(ENTRIES)) ? out_index : '0;
 
-  // The core reset falls at any time. Taken directly, it could clear some bits of a pending word
-  // at one edge and the rest at the next, and the receiver could take the torn word, so the
-  // port's flops clear from this copy, all at the same edge, the third after the reset starts.
-  sync_2ff u_sync_out_reset (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (out_rst_n)
-  );
+  // The port clears one edge after the rest of publish, at the third or fourth cal_clk edge of a
+  // core reset, so a word on it stays whole and can be taken until then.
+  always_ff @(posedge clk) begin
+    out_rst_n <= rst_n;
+  end
 
   assign load = (out_index != result_index) & (~gd_valid | gd_ready);
 

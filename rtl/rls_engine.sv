@@ -9,6 +9,7 @@ module rls_engine #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic [3:0]   cfg_forget_shift,
 
@@ -184,9 +185,10 @@ module rls_engine #(
     end
   end
 
-  // state port and publish, from flops
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // State port and publish, from flops. They are cleared by the core reset taken at an edge, so
+  // the state store and publish never see them fall between edges.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       st_req <= 1'b0;
       st_we <= 1'b0;
       pub_valid <= 1'b0;

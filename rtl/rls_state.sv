@@ -69,6 +69,7 @@ module rls_state (
   for (genvar macro = 0; macro < 5; macro++) begin : gen_macro
     sram_256x32 u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .scan_mode (scan_mode),
       .scan_en   (scan_en),
       .en        (port_en),

@@ -2,6 +2,7 @@
 
 module sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        en,
@@ -19,7 +20,8 @@ module sram_256x32 (
   logic [31:0] dout;
   logic [31:0] dout1_unused;
 
-  // request flops at the macro pins
+  // Request flops at the macro pins. A request taken here after a core reset has started can mix
+  // cleared and uncleared sources, so the reset deselects the macro until it ends.
   always_ff @(posedge clk) begin
     en_q <= en;
     we_q <= we;
@@ -29,7 +31,7 @@ module sram_256x32 (
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
-    .csb0   (~en_q | scan_mode),
+    .csb0   (~en_q | ~rst_n | scan_mode),
     .web0   (~we_q),
     .wmask0 (4'hF),
     .addr0  (addr_q),

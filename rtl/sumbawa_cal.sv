@@ -50,7 +50,7 @@ module sumbawa_cal #(
   logic         hclk_int;
   logic         rc_clk_int;
   logic         core_rst_n;
-  logic         hrst_cal_n;
+  logic         core_edge_rst_n;
 
   // configuration and AHB read port
   logic [10:0]  cfg_chirp_len;
@@ -176,19 +176,14 @@ module sumbawa_cal #(
     .clk  (rc_clk_int)
   );
 
-  // resets into cal_clk
+  // core reset, and its copy asserted at a cal_clk edge for the units that feed the state store
+  // and the gd port
   reset_sync u_core_reset (
-    .clk       (cal_clk),
-    .arst_n    (cal_rst_n),
-    .test_mode (scan_mode),
-    .rst_n     (core_rst_n)
-  );
-
-  reset_sync u_bus_reset (
-    .clk       (cal_clk),
-    .arst_n    (hresetn),
-    .test_mode (scan_mode),
-    .rst_n     (hrst_cal_n)
+    .clk        (cal_clk),
+    .arst_n     (cal_rst_n),
+    .test_mode  (scan_mode),
+    .rst_n      (core_rst_n),
+    .edge_rst_n (core_edge_rst_n)
   );
 
   pass_through u_pass (
@@ -300,6 +295,7 @@ module sumbawa_cal #(
   ) u_rls (
     .clk              (cal_clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (core_edge_rst_n),
     .scan_en          (scan_en),
     .cfg_forget_shift (cfg_forget_shift),
     .rx_valid         (rx_valid),
@@ -329,7 +325,7 @@ module sumbawa_cal #(
 
   rls_state u_state (
     .clk         (cal_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_edge_rst_n),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .cfg_p0      (cfg_p0),
@@ -348,7 +344,7 @@ module sumbawa_cal #(
 
   publish u_pub (
     .clk       (cal_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_edge_rst_n),
     .scan_en   (scan_en),
     .pub_valid (pub_valid),
     .pub_pair  (pub_pair),
@@ -403,6 +399,7 @@ module sumbawa_cal #(
   ) u_ahb (
     .hclk             (hclk_int),
     .hresetn          (hresetn),
+    .scan_en          (scan_en),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
@@ -422,7 +419,6 @@ module sumbawa_cal #(
     .cfg_r_min        (cfg_r_min),
     .cal_clk          (cal_clk),
     .core_rst_n       (core_rst_n),
-    .hrst_cal_n       (hrst_cal_n),
     .core_busy        (core_busy),
     .cal_enable       (cal_enable),
     .cal_restart      (cal_restart),

@@ -101,13 +101,6 @@ from = ["cal_rst_n"]
 reason = "The core reset is asserted asynchronously and released through reset synchronizers in clk_sb and cal_clk, and reaches the clk_sa side of the clock mux through a four-flop synchronizer."
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_bus_reset.*"]
-modes = ["func_a", "func_b"]
-reason = "The bus reset is released synchronously to hclk and reaches cal_clk only through its own reset synchronizer. In shift both sides run on scan_clk."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_mux.en_a*", "u_clock_mux.en_b*", "u_clock_mux.req*"]
 to = ["u_clock_mux.*"]

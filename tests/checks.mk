@@ -38,7 +38,7 @@ $(CHECKS)/kit/%.v: $(SRAM_VERILOG)/%.v
 # Unit bench of the AHB slave
 # The simulator's exit status alone would pass a bench that stopped before its checks, so the
 # run must also end with the bench's PASS line and a count of checks above zero.
-UNIT_AHB_RTL := rtl/ahb_regs.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/metal_revision.sv
+UNIT_AHB_RTL := rtl/ahb_regs.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/metal_revision.sv rtl/clock_gate.sv
 UNIT_AHB_BENCH := tests/unit/ctrl/ahb_regs_tb.sv
 
 # The run must also have timed the ENABLE fall window.

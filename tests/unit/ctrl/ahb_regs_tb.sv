@@ -32,7 +32,6 @@ module ahb_regs_tb;
   wire  [15:0] cfg_p0;
   wire  [15:0] cfg_r_min;
   wire         core_rst_n;
-  wire         hrst_cal_n;
   logic        busy_forced = 1'b0;
   int          restart_busy = 0;
   logic        frame_busy = 1'b0;
@@ -47,6 +46,7 @@ module ahb_regs_tb;
   ahb_regs #(.LANES(4)) dut (
     .hclk             (hclk),
     .hresetn          (hresetn),
+    .scan_en          (1'b0),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
@@ -66,7 +66,6 @@ module ahb_regs_tb;
     .cfg_r_min        (cfg_r_min),
     .cal_clk          (cal_clk),
     .core_rst_n       (core_rst_n),
-    .hrst_cal_n       (hrst_cal_n),
     .core_busy        (core_busy),
     .cal_enable       (cal_enable),
     .cal_restart      (cal_restart),
@@ -77,17 +76,11 @@ module ahb_regs_tb;
   );
 
   reset_sync u_core_reset (
-    .clk       (cal_clk),
-    .arst_n    (cal_rst_n),
-    .test_mode (1'b0),
-    .rst_n     (core_rst_n)
-  );
-
-  reset_sync u_bus_reset (
-    .clk       (cal_clk),
-    .arst_n    (hresetn),
-    .test_mode (1'b0),
-    .rst_n     (hrst_cal_n)
+    .clk        (cal_clk),
+    .arst_n     (cal_rst_n),
+    .test_mode  (1'b0),
+    .rst_n      (core_rst_n),
+    .edge_rst_n ()
   );
 
   realtime period_cal = 13.333;
