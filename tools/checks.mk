@@ -25,6 +25,14 @@ timed_sim_step = $(SIMULATOR) sim --timescale 1ns/1ps -DUNIT_DELAY= --threads $(
 	-sdf $(call sdf_mtm,$(6)):$(1).dut=$(5) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	-I $(4) $(2) --top $(1) $(3)
 
+# The same run with timing check violations reported only: a flop whose check fails takes its
+# input as it stands at its clock edge, so registers that see one signal at different delays can
+# be seen to disagree.
+timed_race_step = $(SIMULATOR) sim --timescale 1ns/1ps -DUNIT_DELAY= --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS) -neg_tchk -tchk_report $(7) \
+	-sdf $(call sdf_mtm,$(6)):$(1).dut=$(5) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	-I $(4) $(2) --top $(1) $(3)
+
 # The simulator's account of the SDF annotation and of the timing checks in a run's log: log
 timed_sim_summary = grep -E '^\[(sdf|tchk)\]' $(1)
 
