@@ -286,6 +286,57 @@ selftest_capture_bit: $(BUILD)/final/$(TOP).odb $(SRAM_MODELS)
 	$(call capture_run,$(SELFTEST_DIR)/capture_bit,zero_delay,$(SELFTEST_DIR)/capture_bit/flipped.bits,,$(SCAN_CAPTURE_EARLY_PS),running)
 	$(call capture_verdict,$(SELFTEST_DIR)/capture_bit,zero_delay)
 
+# Resets that fall close to a clock edge, on the final netlist with the layout's delays at ss in
+# func_a at 90 MHz. A bus reset is swept across the edge that ends a read passed to the core, and
+# the next reads must end within the bus time-out. A core reset is swept across the edges of a
+# restart's state writes, and every record must keep its value or take the whole restart record.
+# Violations of the timing checks are listed but leave the flops' values, so that registers that
+# see one falling reset at different delays can disagree as in silicon.
+RESET_RACE_DIR := $(CHECKS)/reset_race
+RESET_RACE_CASES := bus core
+RESET_RACE_FROM_PS := -3000
+RESET_RACE_TO_PS := 5000
+RESET_RACE_STEP_PS := 50
+
+.PHONY: reset_race
+
+# $(1) case
+define reset_race_run
+	@echo "reset_race: $(1)"
+	@$(call timed_race_step,reset_race_tb,$(SRAM_MODELS) $(RESET_RACE_DIR)/$(TOP)_final.v tests/reset/reset_race_tb.sv,\
+		+case=$(1) +from_ps=$(RESET_RACE_FROM_PS) +to_ps=$(RESET_RACE_TO_PS) +step_ps=$(RESET_RACE_STEP_PS),\
+		$(RESET_RACE_DIR),$(RESET_RACE_DIR)/$(TOP)_ss.sdf,ss,$(RESET_RACE_DIR)/$(1)_violations.txt) \
+		> $(RESET_RACE_DIR)/$(1).log 2>&1; echo $$? > $(RESET_RACE_DIR)/$(1).status
+	@{ echo; echo "$(1):"; $(call timed_sim_summary,$(RESET_RACE_DIR)/$(1).log); \
+		grep -E "^(case|trial|ERROR)|RESET RACE (PASS|FAIL)" $(RESET_RACE_DIR)/$(1).log; \
+		grep -q -E "RESET RACE (PASS|FAIL)" $(RESET_RACE_DIR)/$(1).log || tail -n 20 $(RESET_RACE_DIR)/$(1).log; \
+		echo "$(1): $$(wc -l < $(RESET_RACE_DIR)/$(1)_violations.txt 2>/dev/null || echo no) timing check violations listed"; \
+		} >> $(RESET_RACE_DIR)/reset_race.log
+	@verdict=PASS; \
+	{ test "$$(cat $(RESET_RACE_DIR)/$(1).status)" = 0 && grep -q "^RESET RACE PASS" $(RESET_RACE_DIR)/$(1).log; } || verdict=FAIL; \
+	$(call sdf_annotated,$(RESET_RACE_DIR)/$(1).log) \
+		|| { verdict=FAIL; echo "$(1): the SDF was not annotated in full" >> $(RESET_RACE_DIR)/reset_race.log; }; \
+	echo "$(1): $$verdict" >> $(RESET_RACE_DIR)/reset_race.log; echo $$verdict > $(RESET_RACE_DIR)/$(1).verdict
+endef
+
+reset_race: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)_ss.spef $(SRAM_MODELS) $(KIT_VIEWS)
+	@rm -rf $(RESET_RACE_DIR) && mkdir -p $(RESET_RACE_DIR)
+	NETLIST_DB=$(BUILD)/final/$(TOP).odb NETLIST_OUT=$(RESET_RACE_DIR)/$(TOP)_final.v \
+		$(call netlist_step,tests/scan/write_netlist.tcl) > $(RESET_RACE_DIR)/netlist.log 2>&1 \
+		|| { tail -n 20 $(RESET_RACE_DIR)/netlist.log; exit 1; }
+	SDF_CORNER=ss SDF_MODE=func_a SDF_OUT=$(RESET_RACE_DIR)/$(TOP)_ss.sdf $(call delay_step,tests/scan/write_sdf.tcl) \
+		> $(RESET_RACE_DIR)/sdf_ss.log 2>&1 || { tail -n 20 $(RESET_RACE_DIR)/sdf_ss.log; exit 1; }
+	@echo "Resets close to a clock edge on $(BUILD)/final/$(TOP).odb, with its delays at ss" > $(RESET_RACE_DIR)/reset_race.log
+	$(foreach case,$(RESET_RACE_CASES),$(call reset_race_run,$(case))
+	)
+	@failed=""; for case in $(RESET_RACE_CASES); do \
+		test "$$(cat $(RESET_RACE_DIR)/$$case.verdict 2>/dev/null)" = PASS || failed="$$failed $$case"; \
+	done; \
+	{ echo; if [ -z "$$failed" ]; then echo "RESET RACE PASS: $(RESET_RACE_CASES)"; \
+		else echo "RESET RACE FAIL:$$failed"; fi; } >> $(RESET_RACE_DIR)/reset_race.log; \
+	cp $(RESET_RACE_DIR)/reset_race.log $(CHECKS)/reset_race.log; \
+	cat $(RESET_RACE_DIR)/reset_race.log; test -z "$$failed"
+
 # Four-state reset check: a run from X, and diagnostic runs with the clock mux registers, which have
 # no reset, started in known states (bit i for register i of the generated list)
 # $(1) folder, $(2) netlist, $(3) test log
