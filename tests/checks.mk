@@ -288,12 +288,13 @@ selftest_capture_bit: $(BUILD)/final/$(TOP).odb $(SRAM_MODELS)
 
 # Resets that fall close to a clock edge, on the final netlist with the layout's delays at ss in
 # func_a at 90 MHz. A bus reset is swept across the edge that ends a read passed to the core, and
-# the next reads must end within the bus time-out. A core reset is swept across the edges of a
+# the next reads must end within the bus time-out, and across the hclk edge that ends a write of
+# CHIRP_LEN, which must keep its old value or take the new one. A core reset is swept across the edges of a
 # restart's state writes, and every record must keep its value or take the whole restart record.
 # Violations of the timing checks are listed but leave the flops' values, so that registers that
 # see one falling reset at different delays can disagree as in silicon.
 RESET_RACE_DIR := $(CHECKS)/reset_race
-RESET_RACE_CASES := bus core
+RESET_RACE_CASES := bus config core
 RESET_RACE_FROM_PS := -3000
 RESET_RACE_TO_PS := 5000
 RESET_RACE_STEP_PS := 50

@@ -41,8 +41,8 @@ module reset_race_tb;
   localparam longint PERIOD_SB_PS = 20000;
   localparam longint PERIOD_H_PS = 20000;
 
-  // +case=bus or +case=core; offsets of the reset's fall from the clk_sa edge at the pin that ends
-  // the cycle under test, +from_ps to +to_ps in steps of +step_ps
+  // +case=bus, config or core; offsets of the reset's fall from the clock edge at the pin that ends
+  // the cycle under test (clk_sa, or hclk for config), +from_ps to +to_ps in steps of +step_ps
   string  test_case = "bus";
   longint from_ps = -3000;
   longint to_ps = 4000;
@@ -251,6 +251,42 @@ module reset_race_tb;
     detail = $sformatf("%s; next reads ended with OKAY", detail);
   endtask
 
+  // Bus reset against the hclk edge that ends a configuration write. CHIRP_LEN must keep its old
+  // value or take the whole new one.
+  localparam logic [15:0] ADDR_CHIRP_LEN = 16'h0010;
+  localparam logic [31:0] CHIRP_OLD = 32'h155;
+  localparam logic [31:0] CHIRP_NEW = 32'h2AA;
+
+  task automatic config_trial(longint offset, output bit passed, output string detail);
+    logic [31:0] data;
+    bit          error;
+    bit          abandoned;
+    int          waits;
+    longint      moment;
+    both_resets();
+    transfer(1'b1, ADDR_CHIRP_LEN, CHIRP_OLD, data, error, abandoned, waits);
+    fork
+      transfer(1'b1, ADDR_CHIRP_LEN, CHIRP_NEW, data, error, abandoned, waits);
+      begin
+        // the transfer presents its address after the next edge, and its data phase ends two
+        // edges later
+        @(posedge hclk);
+        @(posedge hclk);
+        moment = $time + PERIOD_H_PS + offset;
+        #(moment - $time);
+        hresetn = 1'b0;
+        #20000;
+        @(posedge hclk);
+        #1000;
+        hresetn = 1'b1;
+      end
+    join
+    transfer(1'b0, ADDR_CHIRP_LEN, '0, data, error, abandoned, waits);
+    passed = !error && !abandoned && (data === CHIRP_OLD || data === CHIRP_NEW);
+    detail = $sformatf("write %s; CHIRP_LEN reads %h after the bus reset, error %0d",
+                       data === CHIRP_NEW ? "taken" : data === CHIRP_OLD ? "not taken" : "torn", data, error);
+  endtask
+
   // Records, read and written through the macros' own arrays
   logic [159:0] kept [PAIRS];
 
@@ -369,8 +405,8 @@ module reset_race_tb;
     void'($value$plusargs("step_ps=%d", step_ps));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    if (test_case != "bus" && test_case != "core") begin
-      $display("ERROR bench: +case=%s, expected bus or core", test_case);
+    if (test_case != "bus" && test_case != "config" && test_case != "core") begin
+      $display("ERROR bench: +case=%s, expected bus, config or core", test_case);
       $finish;
     end
     $display("case: %s, clk_sa %0d ps, hclk %0d ps, offsets %0d to %0d ps in steps of %0d ps", test_case,
@@ -389,6 +425,8 @@ module reset_race_tb;
     for (longint offset = from_ps; offset <= to_ps; offset += step_ps) begin
       if (test_case == "bus")
         bus_trial(offset, passed, detail);
+      else if (test_case == "config")
+        config_trial(offset, passed, detail);
       else
         core_trial(trials, offset, passed, detail);
       $display("trial %0d offset %0d ps: %s, %s", trials, offset, passed ? "PASS" : "FAIL", detail);
