@@ -73,8 +73,9 @@ while writing the specification. Bench runs are named as in ``design.json`` (``t
    * - R10
      - The first AHB transfer after hresetn is lost behind a two-flop reset synchronizer.
      - serious
-     - hresetn is used directly in hclk (released synchronously by the fabric) and timed with
-       recovery and removal checks; a reset_sync carries it into cal_clk only.
+     - hresetn is released synchronously by the fabric and timed as an hclk input, so the slave
+       takes it at hclk edges with no synchronizer delay on release. The cal half of the
+       handshakes takes no bus reset.
      - ``test=reset_h``, ``test=reset_cal``
    * - R11
      - A select reversed mid-handshake enables both sources and leaves a runt pulse.
@@ -612,7 +613,7 @@ no simulation, sign-off, synthesis or layout, and no pattern generation. The fin
        It named two reset synchronizers where there are three, pointed to an X list that did not
        exist, and did not say that scan cannot reach the reset network or ``read_pending``'s input.
      - minor
-     - The section gives the ``read_pending`` rule, the three synchronizers and what scan cannot
+     - The section gives the ``read_pending`` rule, the reset synchronizers and what scan cannot
        reach. The capture simulation lists its X sources and masked bits.
      - ``make scan_capture``
    * - T9
@@ -623,3 +624,57 @@ no simulation, sign-off, synthesis or layout, and no pattern generation. The fin
        ff, with the sources stopped low. The SDF has no OCV derate, which the capture timing in
        sign-off covers.
      - ``make scan_capture``
+
+Resets at clock edges
+=====================
+
+A reading of the release 1.4 RTL found that an asynchronously asserted reset could clear registers
+in the middle of a cycle while other registers, which that reset does not clear, took their
+outputs at the next edge. A zero-delay simulation cannot show this, since every receiver there sees
+the same value at the edge. The findings, with the cases of release 1.5 that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - A bus reset in the ``cal_clk`` cycle in which a STATUS read is passed on cleared ``rd_req``
+       while the slave's outstanding flag, which only the core reset clears, took it. The read was
+       never answered, and every later core access waited for ever.
+     - serious
+     - The cal half takes no bus reset. A request in flight finishes its handshake and only the
+       transfer that raised it takes the answer, so the outstanding flag is gone.
+     - ``make reset_race`` (bus)
+   * - U2
+     - The reverse split left the state store waiting for a snapshot, whose late answer could
+       end a later read with the wrong data.
+     - serious
+     - As U1.
+     - ``make reset_race`` (bus); ``test=reset_h``
+   * - U3
+     - A bus reset at the hclk edge that ends a configuration write could leave the register with
+       some old and some new bits, and a fall of ENABLE could be stored without its stop toggle.
+     - serious
+     - The slave takes ``hresetn`` at each edge in one register and reads its state from it; the
+       configuration, ENABLE and the stop handshake share one clock gate that is shut while
+       ``hresetn`` is low.
+     - ``make reset_race`` (config); ENABLE with its toggle is not swept
+   * - U4
+     - A core reset during a state write could leave some of the five state SRAMs with the request
+       and an address and data mixing the engine's and the clear's, which overwrites part of one
+       record or tears the record being written.
+     - serious
+     - The state store, publish and the engine's flags take the core reset just after an edge,
+       and each SRAM wrapper deselects its macro while it is low.
+     - ``make reset_race`` (core), with restart clears; writes of the engine are not swept
+   * - U5
+     - publish's pointers took the raw core reset as a synchronous clear, so they could split at
+       an edge and load a wrong word onto the gd port before it cleared.
+     - minor
+     - publish takes the core reset just after an edge, and its port clears one edge later.
+     - Not swept

@@ -444,9 +444,9 @@ Reset           Release               Minimum length  Clears
 that all three run. The 240 ns apply at either rate (18 clk_sa periods at 75 MHz). They cover the
 longest job of the reset, which is to bring ``cal_clk`` back to clk_sa from any phase of a switch,
 with a margin over the bound of 126.7 ns (108.9 ns at 90 MHz) that the specification derives.
-``hresetn`` needs one hclk period, so that the two bus outputs see an edge. The slave uses
-``hresetn`` directly and takes a transfer in the first hclk cycle after release, so the fabric
-must release it synchronously to hclk. The pass-through has no reset, and no reset of the block
+``hresetn`` needs one hclk period, so that an hclk edge sees it low. The slave takes it at hclk
+edges and takes a transfer in the first hclk cycle after release, so the fabric must release it
+synchronously to hclk. The pass-through has no reset, and no reset of the block
 changes ``rc_out``.
 
 Either reset can be asserted alone or with the other at any time. A ``cal_rst_n`` alone loses the
@@ -509,8 +509,8 @@ scan_mode     1                           1
 scan_en       1                           0, falling after the last load edge and rising after
                                           the capture edge
 scan_clk      40 ns                       one rising edge
-hresetn       1, because it clears the    1
-              AHB slave's flops directly
+hresetn       1, because it resets the    1
+              AHB slave
 cal_rst_n     1                           1
 cal_clk_sel   0                           0
 clk_sa,       running, or stopped low     running, or stopped low
@@ -546,7 +546,7 @@ loaded ``read_pending`` flop is 1, so pattern generation loads 0 into the eight 
 flops. With the entry of step 1 and that rule, a capture loads no unknown value into a scan flop.
 Without the reset of step 1, the core's synchronizer of ``clk_req_b``
 (``u_intake.u_request_sync.meta``) must be masked. Scan cannot reach the asynchronous reset
-network, the three reset synchronizers, the clock mux's flops, the functional input of
+network, the first two flops of each reset synchronizer, the clock mux's flops, the functional input of
 ``read_pending`` or the SRAM arrays, and the block has no memory BIST. No test patterns have been
 made for the block, so its fault coverage is not known.
 

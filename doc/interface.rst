@@ -792,11 +792,14 @@ while the logic behind it is in reset: samples are not taken, ``gd_valid`` is 0 
      - AHB slave and configuration
      - Transfer in flight
    * - ``cal_rst_n`` alone
-     - Every core register is cleared at once. ``gd_valid`` and ``gd_data`` are cleared together at
-       the third ``cal_clk`` edge after the reset starts, or the fourth, and until then a word on
-       the port holds whole and can be taken. Frames in capture and in the banks are lost, and
-       the counters and STATUS start again from 0. The filter records keep their values, and a
-       clear in progress stops part-way. ``cal_clk`` keeps running and ends on clk_sa. The
+     - Every core register is cleared at once, except in the state store, publish and the
+       engine's requests to them, which are cleared at the first or second ``cal_clk`` edge
+       after the reset starts. ``gd_valid`` and ``gd_data`` are cleared together at the third
+       ``cal_clk`` edge after the reset starts, or the fourth, and until then a word on the port
+       holds whole and can be taken. Frames in capture and in the banks are lost, and the
+       counters and STATUS start again from 0. The filter records keep their values, and a clear
+       in progress stops part-way. A state write presented in the ``cal_clk`` cycle in which the
+       reset starts is made whole or not at all, and none presented later is made. ``cal_clk`` keeps running and ends on clk_sa. The
        pass-through is not affected.
      - The slave keeps answering. From at most three hclk cycles after the reset starts until at
        most three after the core leaves reset, writes and core reads end with ERROR, and the
@@ -808,13 +811,15 @@ while the logic behind it is in reset: samples are not taken, ``gd_valid`` is 0 
    * - ``hresetn`` alone
      - Not affected. Frames, updates and the gd port go on.
      - The slave returns to idle, with HREADYOUT = 1 and HRESP = OKAY from the next hclk edge.
-       The configuration and ENABLE keep their values.
-     - The transfer is abandoned. A read already passed to the core is answered there, and the
-       answer is dropped before the next read is passed on. A restart already passed to the core
-       takes effect. A bus reset that begins in the one ``cal_clk`` cycle in which a read or
-       restart is passed on may or may not reach the core, and either outcome is correct. If the
-       abandoned transfer is a CTRL write with RESTART = 1, ENABLE may or may not take its bit 0,
-       and both outcomes are correct.
+       The configuration and ENABLE keep their values: a write whose data phase ends at an hclk
+       edge at which ``hresetn`` is low is not taken.
+     - The transfer is abandoned. A core read or restart that the slave has already requested
+       still reaches the core and is carried out there, and its answer is dropped, so the next
+       core access waits for it. The slave can still raise such a request at the first hclk
+       edge after ``hresetn`` falls, so a bus reset that begins in the cycle before may or may
+       not reach the core, and either outcome is correct. If the abandoned transfer is a CTRL
+       write with RESTART = 1, ENABLE may or may not take its bit 0, and both outcomes are
+       correct.
    * - Both
      - As for ``cal_rst_n``.
      - As for ``hresetn``, and the configuration and ENABLE take their reset values.
@@ -830,8 +835,10 @@ time all three clocks run, because the clock mux's flops start unknown and ``cal
 short pulses until they have settled.
 
 ``hresetn`` can fall at any time and rises 0.5 to 10 ns after an hclk edge. It must stay low for at
-least one hclk period (20 ns), so that the two bus outputs see one edge. Everything else that it
-clears is cleared asynchronously.
+least one hclk period (20 ns), so that an hclk edge sees it low. The slave takes it at hclk edges
+only. The two bus outputs are set at the first edge that sees it low, and the slave is idle from
+the next edge until the release. A fall within a setup time of an edge is taken at that edge or at
+the next, alike by every register of the slave that holds its state, the configuration or ENABLE.
 
 After ``cal_rst_n`` rises, the clock mux follows ``cal_clk_sel`` again four clk_sa edges later, and
 the core leaves reset two ``cal_clk`` edges after the rise. After a reset of the minimum length,
@@ -846,8 +853,8 @@ Scan mode
 With ``scan_mode`` at 1, ``scan_clk`` replaces ``cal_clk``, hclk and ``rc_clk`` at their roots, and
 ``dec_clk`` and ``gd_clk`` carry it. Both source gates of the clock mux are closed, so clk_sa and
 clk_sb reach only the mux's own flops. Every reset synchronizer output is held inactive, so
-``cal_rst_n`` has no effect on the chains, but ``hresetn`` still clears the AHB slave directly and
-must be held high. The SRAMs are deselected and keep their contents. With ``scan_en`` at 1 the ten
+``cal_rst_n`` has no effect on the chains, but ``hresetn`` still resets the AHB slave and must be
+held high. The SRAMs are deselected and keep their contents. With ``scan_en`` at 1 the ten
 chains shift from ``scan_in[i]`` to ``scan_out[i]``, and the data outputs (``rc_out``, ``gd_*``
 and the AHB outputs) show flop contents while they shift. The chains are equal in length within one
 flop, and their order is written with the netlist.

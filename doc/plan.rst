@@ -559,7 +559,7 @@ scan_en         1                           falls after the last load edge and r
                                             capture edge, each time inside the input window
 scan_clk        40 ns                       one rising edge
 scan_in         chain data                  held
-hresetn         1                           1, because it clears the AHB slave's flops directly
+hresetn         1                           1, because it resets the AHB slave
 cal_rst_n       1                           1
 cal_clk_sel     0                           0
 clk_sa, clk_sb  running, or stopped low     running, or stopped low
@@ -647,11 +647,10 @@ its segment captured, which the first unload edge moves into the next segment.
 Resets, clock mux and SRAMs
 ---------------------------
 
-``scan_mode`` holds the outputs of all three reset synchronizers (the core's, the bus reset's and
-the clock mux's clk_sb side) inactive, so no flop on a chain is cleared through ``cal_rst_n`` in
-test. The AHB slave's hclk flops are cleared by ``hresetn`` directly, and the tester holds it high.
-The clock mux's flops and the reset synchronizers' own flops are on no chain and are neither
-loaded nor observed.
+``scan_mode`` holds the outputs of both reset synchronizers (the core's and the clock mux's clk_sb
+side) inactive, so no flop on a chain is cleared through ``cal_rst_n`` in test. The AHB slave takes
+``hresetn`` at hclk edges, and the tester holds it high. The clock mux's flops and the first two
+flops of each reset synchronizer are on no chain and are neither loaded nor observed.
 
 The SRAMs are deselected in scan mode (``csb0`` held high), so load, capture and unload neither
 read nor write them. Their read data stays at whatever the last functional read left. A

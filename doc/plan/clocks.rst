@@ -111,7 +111,8 @@ Resets
 
 There are two reset inputs, both active low. Every reset synchronizer (``reset_sync``) asserts its
 output at once and releases it after two edges of its clock, and forces it inactive while
-``scan_mode`` is 1.
+``scan_mode`` is 1. Its second output, ``edge_rst_n``, is the same reset taken through one more
+flop on assertion, so it falls only just after a clock edge, and released with the first.
 
 ==================  =======  ========================  ================================================
 Signal              Clock    Source                    Clears
@@ -119,23 +120,35 @@ Signal              Clock    Source                    Clears
 cal_rst_n           none     port                      the reset synchronizers below, at once
 mux reset, clk_sb   clk_sb   reset_sync of cal_rst_n   ``en_b``, synchronously
 mux reset, clk_sa   clk_sa   four-flop synchronizer    ``req`` and the rule of ``en_a``, synchronously
-core_rst_n          cal_clk  reset_sync of cal_rst_n   every core register, asynchronously, and the
+core_rst_n          cal_clk  reset_sync of cal_rst_n   the rest of the core, asynchronously, and the
                                                        cal half of the AHB handshakes
+core_edge_rst_n     cal_clk  its ``edge_rst_n``        the state store, publish and the engine's
+                                                       requests to them, just after an edge, and the
+                                                       state SRAMs' selects
 core reset in hclk  hclk     sync_2ff of core_rst_n    configuration and ENABLE, synchronously
-hresetn             hclk     port                      the AHB slave, asynchronously, and its bus
-                                                       outputs synchronously
-hrst_cal_n          cal_clk  reset_sync of hresetn     the cal half of the AHB handshakes
+hresetn             hclk     port                      the AHB slave's hclk half, through one register
+                                                       at each edge, and its bus outputs
 ==================  =======  ========================  ================================================
 
 Core reset
 ----------
 
-When ``cal_rst_n`` falls, ``core_rst_n`` falls at once and clears the core. Flops that drive a top
-output (``gd_valid``, ``gd_data``) are cleared synchronously, so that no output changes between
-edges, and from a copy of ``core_rst_n`` taken through two ``cal_clk`` flops, so that all 65 clear
-at the same edge, the third after the reset starts or the fourth. Taken directly, the reset could
-meet some of them inside their setup window and the rest after it, and the receiver could take a
-word with part of its bits cleared. In the mux, ``en_b`` is cleared at the next clk_sb edge, which
+When ``cal_rst_n`` falls, ``core_rst_n`` falls at once and clears the core. A reset that falls
+between edges is safe wherever every register that takes a cleared output at the next edge is
+cleared too. It is not where that register keeps its value through the reset: the SRAM wrappers of
+the state store, whose memories keep the filter records, and the gd port, whose word can still be
+taken. Those registers could take some of their sources cleared and some not. The units that feed
+them (the state store, publish, and the engine's flags that request the store and publish) are
+therefore cleared by ``core_edge_rst_n``, just after the first or second ``cal_clk`` edge of the
+reset, and their registers change together. A state write presented in the cycle in which the
+reset starts comes from registers that hold still until the next edge, so all five wrappers take
+the same request. A request formed at that edge or later can mix cleared and uncleared sources, so
+each wrapper deselects its macro while ``core_edge_rst_n`` is low. A macro takes its request one
+edge after its wrapper, so the write presented before the reset is made in all five memories or in
+none, and no later request reaches them. Flops that drive a top output (``gd_valid``,
+``gd_data``) are cleared synchronously, so that no output changes between edges, one edge after
+the rest of publish, so that all 65 clear at the same edge, the third after the reset starts or the
+fourth. In the mux, ``en_b`` is cleared at the next clk_sb edge, which
 ends a whole clk_sb pulse. The clk_sa side enters reset four clk_sa edges after ``cal_rst_n`` falls,
 through a chain of four flops: ``req`` is then held at 0 and ``en_a`` follows ``en_b`` as seen in
 clk_sa alone (``en_a <= ~en_b_seen_in_a``). Four edges are enough for any rise of ``en_b`` just
@@ -159,10 +172,14 @@ configuration is not yet in reset, and the reset then clears it with the rest.
 Bus reset
 ---------
 
-``hresetn`` is released synchronously to hclk by the fabric, as AHB-Lite assumes, so the slave uses
-it directly as an asynchronous reset and takes a transfer in the first cycle after release. Its two
-bus outputs are cleared synchronously (HREADYOUT = 1, HRESP = OKAY). A ``reset_sync`` carries
-``hresetn`` into ``cal_clk`` for the cal half of the AHB handshakes only. A bus reset does not touch
+``hresetn`` is released synchronously to hclk by the fabric, as AHB-Lite assumes, but it can fall at
+any time. The slave takes it at each hclk edge in one register (``bus_reset``) and reads its
+transfer state as idle while that register is set, so its control registers change only at edges.
+The release is timed as an input of hclk, so the slave takes a transfer in the first cycle after
+it. The two bus outputs are set at the first edge that sees ``hresetn`` low (HREADYOUT = 1, HRESP =
+OKAY). The configuration, ENABLE and the stop handshake are clocked through one clock gate that is
+shut while ``hresetn`` is low, unless the core is in reset, so a fall close to an edge lets a write
+through to all of them or to none. A bus reset does not touch the cal half of the AHB handshakes,
 the configuration, ENABLE or the core, so a calibration in progress goes on undisturbed.
 
 A reset of one domain alone
@@ -177,10 +194,10 @@ A reset of one domain alone
      - AHB slave and configuration
      - Transfer in flight
    * - cal_rst_n alone
-     - The core is cleared at once and ``gd_valid`` and ``gd_data`` at the third or fourth
-       ``cal_clk`` edge.
-       ``cal_clk`` keeps running and ends on clk_sa. The frame in flight and the frames in the
-       store are lost. The pass-through is not affected.
+     - The core is cleared at once, the state store and publish at the first or second
+       ``cal_clk`` edge, and ``gd_valid`` and ``gd_data`` at the third or fourth. ``cal_clk``
+       keeps running and ends on clk_sa. The frame in flight and the frames in the store are
+       lost, and the filter records are kept. The pass-through is not affected.
      - The slave keeps answering. From at most three hclk cycles after the reset starts until at
        most three hclk cycles after ``core_rst_n`` is released, every write and every read of a
        core register or of the state window ends with ERROR, and the configuration and ENABLE are
@@ -194,17 +211,17 @@ A reset of one domain alone
      - Not affected. Frames, updates and the gd port go on.
      - The slave returns to idle, and its outputs are cleared at the next hclk edge. Configuration
        and ENABLE keep their values.
-     - The transfer is abandoned (the master is in reset as well). A read already passed to the
-       core is completed there, and its answer is dropped before the next read is passed on. A
-       restart already passed to the core takes effect.
+     - The transfer is abandoned (the master is in reset as well). A read or restart already
+       requested is completed in the core, and its answer is dropped, so the next core access
+       waits for it.
    * - both
      - As for cal_rst_n.
      - As for both above, and the first transfer after ``hresetn`` is released is taken.
      - Abandoned.
 
-The one case left open is a bus reset that starts in the single ``cal_clk`` cycle in which a read
-or a restart is passed to the core. That pulse may or may not reach the core, and either outcome is
-consistent, because the transfer that asked for it is abandoned.
+The one case left open is a bus reset that starts in the hclk cycle before the slave raises a
+request. The request may or may not be raised, and either outcome is consistent, because the
+transfer that asked for it is abandoned.
 
 Minimum reset lengths
 ---------------------
@@ -301,9 +318,11 @@ synchronizers. A read takes about four hclk and four ``cal_clk`` cycles plus the
 time, and the slave inserts wait states until it is done. There is no fixed limit, because a state
 window read waits for a free slot of the state store.
 
-The cal half is cleared by either side's reset, except for the flag of a read that the core has not
-yet answered, which only the core reset clears. After a bus reset that read is still outstanding,
-so the cal half waits for its answer and drops it before it passes the next read on. The core answers every ``rd_req`` exactly once, unless it is reset first.
+The cal half is cleared by the core reset alone. A bus reset lets the request in flight finish its
+handshake: the core answers it, and the hclk half drops the answer, because only the transfer that
+raised a request takes its answer (``req_own``). The request's address and restart flag are copied
+when the request rises, so they are held for the whole handshake. The core answers every
+``rd_req`` exactly once, unless it is reset first.
 
 For a restart the cal half sends a one-cycle ``cal_restart`` pulse and acknowledges only once the
 core shows busy, so that a configuration write behind the restart is refused. The core must
@@ -332,7 +351,6 @@ en_b                              clk_sb         clk_sa         ``sync_2ff``
 clk_req_b                         clk_sa         cal_clk        ``sync_2ff`` in the sample intake
 cal_rst_n                         port           clk_sa         four-flop synchronizer
 cal_rst_n                         port           clk_sb, cal    ``reset_sync``
-hresetn                           hclk           cal_clk        ``reset_sync``
 core_rst_n                        cal_clk        hclk           ``sync_2ff``
 core_busy                         cal_clk        hclk           ``sync_2ff``
 ENABLE                            hclk           cal_clk        ``sync_2ff``
