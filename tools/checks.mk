@@ -49,9 +49,10 @@ delay_step = $(LAYOUT) -no_splash -threads $(CHECK_THREADS) -exit $(1)
 # Verilog netlist of a layout database: NETLIST_DB and NETLIST_OUT come from the environment
 netlist_step = $(LAYOUT) -no_splash -threads $(CHECK_THREADS) -exit $(1)
 
-# Equivalence of the RTL with a release's RTL, unit by unit, with the release's RTL read from the
-# repository's history
-RELEASE_COMMIT ?= b485d1c
+# Equivalence of the RTL with a release's RTL, unit by unit with both resets held inactive, with
+# the release's RTL read from the repository's history. 44f62a0 is release 1.4, whose rtl/ is
+# that of 5482fb0.
+RELEASE_COMMIT ?= 44f62a0
 RELEASE_EQUIV := $(BUILD)/release_equiv
 
 .PHONY: release_equiv release_equiv_selftest
@@ -68,15 +69,17 @@ release_equiv: $(KIT_VIEWS)
 	$(call release_rtl,$(RELEASE_EQUIV)/release_rtl)
 	tools/release_equiv.sh $(RELEASE_EQUIV)/run $(RELEASE_EQUIV)/release_rtl $(KIT) $(RTL)
 
-# The present RTL with the enable of the despreader's row buffer gate inverted must fail there.
+# The present RTL with the slave's configuration write strobe inverted must fail there with a
+# difference, although the slave is a unit that no proof takes.
 release_equiv_selftest: $(KIT_VIEWS)
 	$(call release_rtl,$(RELEASE_EQUIV)/release_rtl)
 	@rm -rf $(RELEASE_EQUIV)/bad_rtl && mkdir -p $(RELEASE_EQUIV)/bad_rtl && cp $(RTL) $(RELEASE_EQUIV)/bad_rtl/
-	@sed -i 's/\.en   (move),/.en   (~move),/' $(RELEASE_EQUIV)/bad_rtl/despreader.sv
-	@grep -q "(~move)" $(RELEASE_EQUIV)/bad_rtl/despreader.sv \
-		|| { echo "release_equiv_selftest: no enable to invert"; exit 1; }
+	@sed -i 's/end else if (write_pending_now) begin/end else if (!write_pending_now) begin/' \
+		$(RELEASE_EQUIV)/bad_rtl/ahb_regs.sv
+	@grep -q "(!write_pending_now)" $(RELEASE_EQUIV)/bad_rtl/ahb_regs.sv \
+		|| { echo "release_equiv_selftest: no write strobe to invert"; exit 1; }
 	@if tools/release_equiv.sh $(RELEASE_EQUIV)/bad $(RELEASE_EQUIV)/release_rtl $(KIT) \
-		$(RELEASE_EQUIV)/bad_rtl/*.sv; then echo "release_equiv_selftest: the inverted enable was proved"; exit 1; fi
-	@grep -q "despreader *NOT-EQUIVALENT" $(RELEASE_EQUIV)/bad/summary.txt \
-		|| { echo "release_equiv_selftest: the despreader did not fail with a difference"; exit 1; }
-	@echo "release_equiv_selftest: the inverted enable fails as it must"
+		$(RELEASE_EQUIV)/bad_rtl/*.sv; then echo "release_equiv_selftest: the inverted strobe was proved"; exit 1; fi
+	@grep -q "ahb_regs *NOT-EQUIVALENT" $(RELEASE_EQUIV)/bad/summary.txt \
+		|| { echo "release_equiv_selftest: the slave did not fail with a difference"; exit 1; }
+	@echo "release_equiv_selftest: the inverted write strobe fails as it must"

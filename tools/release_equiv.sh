@@ -9,17 +9,39 @@ wall_seconds=${RELEASE_EQUIV_WALL:-600}
 block_clocks="clk_sa, clk_sb, hclk, rc_clk, scan_clk"
 here=$(dirname "$(realpath "$0")")
 
-# Units that hold the changes since release 1.1
+# Units that hold the changes since release 1.4
 # Each is proved alone, and the block is proved with them as black boxes on both sides.
-units=(correlator corr_store despreader rls_engine rls_state publish)
+units=(ahb_regs reset_sync rls_engine rls_state publish)
+declare -A unit_clocks=([ahb_regs]="hclk, cal_clk")
 
-# Outputs that no proof can take
-# The correlator keeps its sums in 16 slots behind a pointer that cal_rst_n clears, where 1.1
-# shifted them along a chain with no position. After a reset outside a frame the two hold each
-# receiver's sum in another slot, and wr_data differs until the first instant of a frame restarts
-# every sum. The store takes wr_data only inside a frame, and the testbench covers that. The unit
-# is proved without these outputs, and once more with them, where no proof is expected.
-declare -A unprovable=([correlator]="wr_data")
+# Every job holds these inputs where the module has them: both resets inactive and scan off.
+held_values=(cal_rst_n:1 hresetn:1 core_rst_n:1 rst_n:1 arst_n:1 scan_en:0 scan_mode:0 test_mode:0)
+
+# Ports of one side alone
+# release_ties: an input of the release's unit that the present one lacks, tied in the reference
+# and left off the release's top in the block. 1.4's slave took the bus reset into cal_clk as
+# hrst_cal_n, which is high while hresetn is held.
+# joined_inputs: an input of the present unit that the netlist reads as another input, and that
+# the release's block feeds from the other's net. The engine's port_rst_n is the core reset taken
+# at an edge, which the reset_sync job proves equal to rst_n.
+# copied_outputs: an output of the present unit that the release's reference copies from another.
+# In the block the candidate reads the other output in its place.
+declare -A release_ties=([ahb_regs]="hrst_cal_n=1'h1")
+declare -A joined_inputs=([rls_engine]="port_rst_n=rst_n")
+declare -A copied_outputs=([reset_sync]="edge_rst_n=rst_n")
+
+# A power-up with held low and seen high gives edge_rst_n high while rst_n is still low, for up to
+# two edges, so the reset_sync job lets its first two clk ticks go unseen.
+declare -A settle_ticks=([reset_sync]=2)
+
+# Units that no proof can take
+# The slave's new registers (bus_reset, req_own, xfer_addr, xfer_restart) follow 1.4's only in
+# states that a reset reaches, where req_own is high whenever a request is up. With hresetn held
+# every power-up state counts, and no relation to 1.4's registers is found. eqcheck frees a reset
+# input again after its reset cycles and refuses one that is also held, so a job cannot start from
+# a reset and then hold it. The job must end without a proof, and a difference that its search
+# finds fails the target.
+searched_only=(ahb_regs)
 
 if [ $# -lt 4 ]; then
     echo "usage: $0 WORK_DIR RELEASE_RTL_DIR KIT_DIR RTL_FILES..." >&2
@@ -72,14 +94,20 @@ for file in "${release_files[@]}"; do
 done
 echo "release_equiv: changed since the release: ${changed[*]:-none}" | tee "$summary"
 
-# Ports of a flat module: list its inputs, add an unused input, turn an output into a wire, or
-# tie the open pins of one name to the input of that name.
+# Ports of a flat module
+# inputs: list the inputs. add_input PORT: add an unused input. drop_output PORT: make an output
+# a wire. tie_input PORT VALUE: make an input a wire of that value. join_input PORT OTHER: read
+# the input PORT as the input OTHER. copy_output PORT OTHER: add an output that copies OTHER.
+# tie_open PIN NET: tie the open pins of one name to a net, or with NET "@PIN" to the net of that
+# pin of the same instance. join_output PIN OTHER: in each instance that drives both, the net of
+# PIN is read as that of OTHER.
 ports() {
     python3 - "$@" <<'EOF'
 import re
 import sys
 
 action, path = sys.argv[1:3]
+arguments = sys.argv[3:]
 text = open(path).read()
 head, end, body = text.partition(");")
 if not end:
@@ -91,33 +119,108 @@ def declared(direction, port):
     return re.search(pattern, body, flags=re.M)
 
 
+def take_off_header(port):
+    global head
+    head, count = re.subn(r",\s*%s\b|\b%s\s*," % (port, port), "", head, count=1)
+    if count != 1:
+        sys.exit(f"{path}: no port {port} in the header")
+
+
+def add_before_end(line):
+    global body
+    body, count = re.subn(r"\bendmodule\b", line + "\nendmodule", body, count=1)
+    if count != 1:
+        sys.exit(f"{path}: no endmodule")
+
+
+def instances():
+    return re.finditer(r"^(\s*)([\w$]+)\s+(\\\S+\s|[\w$]+)\s*\(\n(.*?)\n\s*\);", body,
+                       flags=re.M | re.S)
+
+
+def pins(connections):
+    found = {}
+    for match in re.finditer(r"\.([\w$]+)\s*\(([^()]*)\)", connections):
+        found[match.group(1)] = match.group(2).strip()
+    return found
+
+
 if action == "inputs":
     for match in re.finditer(r"^\s*input\b(?:\s*\[[^\]]*\])?\s*([\w$]+)\s*;", body, flags=re.M):
         print(match.group(1))
     sys.exit(0)
 
-port = sys.argv[3]
+port = arguments[0]
 if action == "add_input":
     if declared("input", port):
         sys.exit(0)
     head = head.rstrip() + ", " + port
     body = "\n  input %s;" % port + body
 elif action == "drop_output":
-    head, in_header = re.subn(r",\s*%s\b|\b%s\s*," % (port, port), "", head, count=1)
-    body, in_body = re.subn(r"^(\s*)output(\s*\[[^\]]*\])?\s*%s\s*;" % re.escape(port),
-                            r"\1wire\2 %s;" % port, body, count=1, flags=re.M)
-    if in_header != 1 or in_body != 1:
+    take_off_header(port)
+    body, count = re.subn(r"^(\s*)output(\s*\[[^\]]*\])?\s*%s\s*;" % re.escape(port),
+                          r"\1wire\2 %s;" % port, body, count=1, flags=re.M)
+    if count != 1:
         sys.exit(f"{path}: no output {port} to take off")
+elif action == "tie_input":
+    take_off_header(port)
+    body, count = re.subn(r"^\s*input\s*%s\s*;\n" % re.escape(port), "", body, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"{path}: no one-bit input {port} to tie")
+    if not declared("wire", port):
+        body = "\n  wire %s;" % port + body
+    add_before_end("  assign %s = %s;" % (port, arguments[1]))
+elif action == "join_input":
+    take_off_header(port)
+    body, count = re.subn(r"^\s*input\s*%s\s*;\n" % re.escape(port), "", body, count=1, flags=re.M)
+    if count != 1 or not declared("input", arguments[1]):
+        sys.exit(f"{path}: no one-bit inputs {port} and {arguments[1]} to join")
+    body = re.sub(r"^\s*wire\s*%s\s*;\n" % re.escape(port), "", body, flags=re.M)
+    body = re.sub(r"\(\s*%s\s*\)" % re.escape(port), "(%s)" % arguments[1], body)
+elif action == "copy_output":
+    if not re.search(r"^\s*output\s*%s\s*;" % re.escape(arguments[1]), body, flags=re.M):
+        sys.exit(f"{path}: no one-bit output {arguments[1]} to copy")
+    head = head.rstrip() + ", " + port
+    body = "\n  output %s;" % port + body
+    add_before_end("  assign %s = %s;" % (port, arguments[1]))
 elif action == "tie_open":
-    body, count = re.subn(r"\.%s\(\s*\)" % re.escape(port), ".%s(%s)" % (port, port), body)
+    count = 0
+    for match in reversed(list(instances())):
+        connections = pins(match.group(4))
+        if connections.get(port) != "":
+            continue
+        net = arguments[1]
+        if net.startswith("@"):
+            net = connections.get(net[1:], "")
+            if not net:
+                sys.exit(f"{path}: {match.group(3).strip()} has no net on {arguments[1][1:]}")
+        tied = re.sub(r"\.%s\s*\(\s*\)" % re.escape(port), ".%s(%s)" % (port, net), match.group(4))
+        body = body[:match.start(4)] + tied + body[match.end(4):]
+        count += 1
     print(count)
+elif action == "join_output":
+    renames = {}
+    for match in reversed(list(instances())):
+        connections = pins(match.group(4))
+        if not connections.get(port) or not connections.get(arguments[1]):
+            continue
+        renames[connections[port]] = connections[arguments[1]]
+        kept = [line for line in match.group(4).split("\n") if not re.match(r"\s*\.%s\s*\(" % port, line)]
+        kept[-1] = kept[-1].rstrip().rstrip(",")
+        body = body[:match.start(4)] + "\n".join(kept) + body[match.end(4):]
+    for old, new in renames.items():
+        if not re.fullmatch(r"[\w$]+", old):
+            sys.exit(f"{path}: cannot rename the net {old}")
+        body = re.sub(r"^\s*wire\s*%s\s*;\n" % re.escape(old), "", body, flags=re.M)
+        body = re.sub(r"(?<![\w$\\])%s(?![\w$])" % re.escape(old), new, body)
+    print(len(renames))
 else:
     sys.exit(f"unknown action {action}")
 open(path, "w").write(head + end + body)
 EOF
 }
 
-# Job file: folder, job, golden, candidate, top, clocks, constants, control rule
+# Job file: folder, job, golden, candidate, top, clocks, constants, control rule, settle ticks
 write_job() {
     cat > "$1/$2.yaml" <<EOF
 input_paths:
@@ -126,7 +229,8 @@ input_paths:
 verilog_design1_top: '$5'
 verilog_design2_top: '$5'
 liberty_files: [$lib_list]
-mode: replace
+mode: replace${9:+
+settle_ticks: $9}
 golden_x: free
 coarse_cells: true
 clock: [$6]
@@ -150,14 +254,14 @@ run_job() {
     verdict=${verdict:-none}
 }
 
-# Held inputs of a candidate: scan_en and scan_mode at 0 where it has them
+# Held inputs of a netlist, from held_values
 held_inputs() {
     local held=""
     local inputs_list
     inputs_list=$(ports inputs "$1")
-    for port in scan_en scan_mode; do
-        if grep -q -x "$port" <<< "$inputs_list"; then
-            held+="${held:+, }$port: 0"
+    for pair in "${held_values[@]}"; do
+        if grep -q -x "${pair%%:*}" <<< "$inputs_list"; then
+            held+="${held:+, }${pair%%:*}: ${pair#*:}"
         fi
     done
     echo "$held"
@@ -171,8 +275,9 @@ failed=""
 
 # Block reference
 # The release's top and unchanged units around boxes of the units, whose ports come from the
-# present files. The release's units have no scan_en, so their boxes take the port as the present
-# top wires it, which the units' own proofs match with an unused input.
+# present files. The open pins of the boxes (scan_en and the joined inputs) are tied as the present
+# top wires them, and pins that only the release's units have are left off its top. 1.4's bus
+# reset synchronizer (u_bus_reset) then drives nothing.
 block=$work_dir/block
 mkdir -p "$block/inputs" "$block/rtl"
 cp "${release_files[@]}" "$block/rtl/"
@@ -184,12 +289,21 @@ for unit in "${units[@]}"; do
     fi
     cp "${rtl_by_name[$unit.sv]}" "$block/rtl/"
     box_options+=(--blackbox "$unit")
+    for tie in ${release_ties[$unit]:-}; do
+        sed -i -E "/^\s*\.${tie%%=*}\s*\(/d" "$block/rtl/$top.sv"
+    done
 done
 gatesyn ref --top $top "${lib_options[@]}" "${box_options[@]}" --boxes-by-parameters --threads $threads \
     --findings "$block/inputs/findings.txt" -o "$block/inputs/reference.v" "$block/rtl"/*.sv \
     > "$block/reference.log" 2>&1 || { tail -n 20 "$block/reference.log"; exit 1; }
-tied=$(ports tie_open "$block/inputs/reference.v" scan_en)
+tied=$(ports tie_open "$block/inputs/reference.v" scan_en scan_en)
 echo "release_equiv: scan_en tied to $tied boxes of the release's block" >> "$summary"
+for unit in "${units[@]}"; do
+    for join in ${joined_inputs[$unit]:-}; do
+        tied=$(ports tie_open "$block/inputs/reference.v" "${join%%=*}" "@${join#*=}")
+        echo "release_equiv: ${join%%=*} tied to the net of ${join#*=} in $tied boxes of the release's block" >> "$summary"
+    done
+done
 
 # Parameters that the block gives a unit, from the comments of the boxes file
 python3 - "$block/inputs/reference.v.boxes" > "$block/parameters.txt" <<'EOF'
@@ -223,56 +337,60 @@ for unit in "${units[@]}"; do
         parameter_options+=(-G "$parameter")
     done
 
-    gatesyn "$here/release_synth.tcl" $unit "$inputs/netlist_all.v" "$inputs/stages" "$kit_dir" "" \
+    gatesyn "$here/release_synth.tcl" $unit "$inputs/netlist.v" "$inputs/stages" "$kit_dir" "" \
         "$parameters" "${rtl[@]}" > "$folder/synth.log" 2>&1 || { tail -n 20 "$folder/synth.log"; exit 1; }
-    held=$(held_inputs "$inputs/netlist_all.v")
-
-    # The unit with every output
     gatesyn ref --top $unit "${lib_options[@]}" "${parameter_options[@]}" --boxes-by-parameters \
-        --threads $threads --findings "$inputs/findings_all.txt" -o "$inputs/reference_all.v" \
-        "${release_files[@]}" > "$folder/reference_all.log" 2>&1 || { tail -n 20 "$folder/reference_all.log"; exit 1; }
-    ports add_input "$inputs/reference_all.v" scan_en
-    listed=${unprovable[$unit]:-}
-    if [ -z "$listed" ]; then
-        mv "$inputs/reference_all.v" "$inputs/reference.v"
-        mv "$inputs/reference_all.v.boxes" "$inputs/reference.v.boxes"
-        mv "$inputs/netlist_all.v" "$inputs/netlist.v"
-        write_job "$folder" equiv reference.v netlist.v $unit clk "$held" on
-        run_job "$folder" equiv
-        note $unit "$verdict" $seconds "exit $job_status"
-        [ $job_status -eq 0 ] || failed+=" $unit"
+        --threads $threads --findings "$inputs/findings.txt" -o "$inputs/reference.v" \
+        "${release_files[@]}" > "$folder/reference.log" 2>&1 || { tail -n 20 "$folder/reference.log"; exit 1; }
+
+    # Ports of one side alone
+    changes=""
+    for port in $(ports inputs "$inputs/netlist.v"); do
+        case $port in
+            scan_en | scan_mode) ports add_input "$inputs/reference.v" "$port" ;;
+        esac
+    done
+    for tie in ${release_ties[$unit]:-}; do
+        ports tie_input "$inputs/reference.v" "${tie%%=*}" "${tie#*=}"
+        changes+=", release's ${tie%%=*} tied to ${tie#*=}"
+    done
+    for join in ${joined_inputs[$unit]:-}; do
+        ports join_input "$inputs/netlist.v" "${join%%=*}" "${join#*=}"
+        changes+=", ${join%%=*} read as ${join#*=}"
+    done
+    for copy in ${copied_outputs[$unit]:-}; do
+        ports copy_output "$inputs/reference.v" "${copy%%=*}" "${copy#*=}"
+        changes+=", release's ${copy%%=*} copied from ${copy#*=}"
+    done
+
+    settle=${settle_ticks[$unit]:-}
+    [ -z "$settle" ] || changes+=", $settle ticks unseen"
+    write_job "$folder" equiv reference.v netlist.v $unit "${unit_clocks[$unit]:-clk}" \
+        "$(held_inputs "$inputs/netlist.v")" on "$settle"
+    run_job "$folder" equiv
+
+    if [[ " ${searched_only[*]} " == *" $unit "* ]]; then
+        # no answer is expected, and a difference or a refused input fails
+        case $job_status in
+            0) note $unit "$verdict" $seconds "exit 0$changes, proved now and can leave the list" ;;
+            2) note $unit "$verdict" $seconds "exit 2$changes, listed as not provable, no difference found" ;;
+            *) note $unit "$verdict" $seconds "exit $job_status$changes"; failed+=" $unit" ;;
+        esac
         continue
     fi
-
-    # The unit without its listed outputs, which must be proved
-    remove_options=()
-    cp "$inputs/netlist_all.v" "$inputs/netlist.v"
-    for output in $listed; do
-        remove_options+=(--remove-port "$output")
-        ports drop_output "$inputs/netlist.v" "$output"
-    done
-    gatesyn ref --top $unit "${lib_options[@]}" "${parameter_options[@]}" "${remove_options[@]}" \
-        --boxes-by-parameters --threads $threads --findings "$inputs/findings.txt" -o "$inputs/reference.v" \
-        "${release_files[@]}" > "$folder/reference.log" 2>&1 || { tail -n 20 "$folder/reference.log"; exit 1; }
-    ports add_input "$inputs/reference.v" scan_en
-    write_job "$folder" equiv reference.v netlist.v $unit clk "$held" on
-    run_job "$folder" equiv
-    note $unit "$verdict" $seconds "exit $job_status, without $listed"
+    note $unit "$verdict" $seconds "exit $job_status$changes"
     [ $job_status -eq 0 ] || failed+=" $unit"
-
-    # With them, a difference or no answer is expected. A refused input or a crash still fails.
-    write_job "$folder" equiv_all reference_all.v netlist_all.v $unit clk "$held" on
-    run_job "$folder" equiv_all
-    case $job_status in
-        0) note $unit "$verdict" $seconds "exit 0, with $listed, which is proved now and can leave the list" ;;
-        1 | 2) note $unit "$verdict" $seconds "exit $job_status, with $listed, listed as not provable" ;;
-        *) note $unit "$verdict" $seconds "exit $job_status, with $listed"; failed+=" $unit" ;;
-    esac
 done
 
 # Block
 gatesyn "$here/release_synth.tcl" $top "$block/inputs/netlist.v" "$block/inputs/stages" "$kit_dir" \
     "${units[*]}" "" "${rtl[@]}" > "$block/synth.log" 2>&1 || { tail -n 20 "$block/synth.log"; exit 1; }
+for unit in "${units[@]}"; do
+    for copy in ${copied_outputs[$unit]:-}; do
+        joined=$(ports join_output "$block/inputs/netlist.v" "${copy%%=*}" "${copy#*=}")
+        echo "release_equiv: ${copy%%=*} read as ${copy#*=} at $joined boxes of the present block" >> "$summary"
+    done
+done
 # With several clocks the control rule is off, so glitches and crossings are left to the crossing
 # check of sign-off.
 write_job "$block" equiv reference.v netlist.v $top "$block_clocks" "$(held_inputs "$block/inputs/netlist.v")" off
