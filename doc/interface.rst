@@ -293,9 +293,9 @@ until the transfer. With ``gd_ready`` high the port carries up to one word per c
 Every processed frame gives 192 words, one per pair, receiver by receiver (0 to 15), and within a
 receiver transmitter by transmitter (0 to 11). The pair index is tx x 16 + rx, so a frame's words
 carry the pairs 0, 16, 32 ... 176, then 1, 17 ... 177, and so on up to 191. A frame's last state
-write comes within 600 + 8,400 / LANES cycles of its last sample while ``gd_ready`` stays high
-(3,400 cycles at the three lanes of this build), and the pair's word is on the port 22 cycles after
-its state write.
+write comes within 600 + 8,400 / LANES cycles of its last sample while ``gd_ready`` stays high and
+no restart is pending or being cleared after that sample (3,400 cycles at the three lanes of this
+build), and the pair's word is on the port 22 cycles after its state write.
 
 =========  ======  ================================================================================
 gd_data    Bits    Content
@@ -307,14 +307,14 @@ gd_data    Bits    Content
 [3:0]      4       Flags of the pair's tone-2 update (below)
 =========  ======  ================================================================================
 
-======  ================================================================
+======  ======================================================================
 Flag    Set when
-======  ================================================================
+======  ======================================================================
 0       The innovation was saturated in either part
 1       The new g or s was saturated in any part
-2       The new p11 or p22 was held at its floor of 2^k
-3       The new p12 was bounded to plus or minus min(p11, p22)
-======  ================================================================
+2       The new p11 or p22 was held at its floor of 2^k (it was below)
+3       The new p12 was bounded (it was outside plus or minus min(p11, p22))
+======  ======================================================================
 
 A pair with g = s = 0 gives delay 0. When ``gd_ready`` is low the words wait in the 12-entry
 buffer of the receiver in hand, and the filters stop between receivers until the buffer has
@@ -354,7 +354,7 @@ states.
      - 0
      - 0
      - OKAY
-   * - The same, directly after a configuration write
+   * - The same, directly after a configuration write that ends with OKAY
      - 1
      - 1
      - 1
@@ -396,9 +396,9 @@ late adds one cycle on its side, a core access directly behind another waits up 
 STATUS read, and a clock switch adds its pause. A state read also waits for engine accesses (fewer
 than 2 x LANES cycles in a row) and for a restart clear (192 ``cal_clk`` cycles). Allowing for one
 clear, the handshake and a switch, a bus time-out must be at least 160 hclk cycles in func_a and 230
-in func_b. The func_a figure holds at both rates, because at 90 MHz the clear and the handshake are
-shorter. A testbench checks the count of the slave's own registers exactly, and a core access
-against this bound.
+where ``cal_clk`` runs from clk_sb during any part of the access. The func_a figure holds at both
+rates, because at 90 MHz the clear and the handshake are shorter. A testbench checks the count of
+the slave's own registers exactly, and a core access against this bound.
 
 An ERROR response is one cycle with HREADYOUT = 0 and then one with HREADYOUT = 1, both with
 HRESP = 1. HRDATA is valid only in the last cycle of an OKAY read. A transfer is refused with ERROR
@@ -607,8 +607,8 @@ STATUS
 =====  ==================  ===============================================================
 Bit    Name                Set while
 =====  ==================  ===============================================================
-0      busy                a frame is being captured, a bank is full, a restart is pending
-                           or a clear is running
+0      busy                an accepted frame is being captured, a bank is full, a restart
+                           is pending or a clear is running
 1      clearing            a restart clear runs, from its start until all 192 records are
                            written
 2      restart pending     a restart has been taken and its clear has not yet started
@@ -643,10 +643,11 @@ Counters and update time
 ------------------------
 
 UPDATE_CYCLES is d - t, where the core's sample port register takes the frame's last sample at the
-edge that starts cycle t and the frame's last state write is done in cycle d. It counts from the
-last sample and not from the start of processing, so a frame that waits for the frame before it,
-for a restart clear or for ``gd_ready`` has that wait in its figure. A word delivered on the gd
-port is counted in PUBLISH_COUNT one cycle after its transfer, so a processed frame adds 192.
+edge that starts cycle t and the frame's last state write is done in cycle d. With ``gd_ready``
+high, the frame's last word is on the port from cycle d + 21. UPDATE_CYCLES counts from the last
+sample and not from the start of processing, so a frame that waits for the frame before it, for a
+restart clear or for ``gd_ready`` has that wait in its figure. A word delivered on the gd port is
+counted in PUBLISH_COUNT one cycle after its transfer, so a processed frame adds 192.
 
 State window
 ------------
@@ -739,7 +740,8 @@ meet a reset are under Resets.
      - A ``dec_sof`` that finds its bank full starts a dropped frame, counted in OVERRUN_COUNT,
        and its samples are ignored up to the next ``dec_sof``. A ``dec_sof`` in the cycle that
        frees the bank still finds it full. CHIRP_LEN of 16 or more makes a frame longer than its
-       processing, so with ``gd_ready`` high and frames back to back no frame is dropped.
+       processing, so with frames back to back, ``gd_ready`` high and no restart pending or being
+       cleared after a frame's last sample, no frame is dropped.
    * - Clock switch with a frame in flight
      - The frame being captured is aborted in the cycle after the core sees the changed request.
        From clk_sb to clk_sa the abort comes before the pause, from clk_sa to clk_sb at the latest
@@ -755,6 +757,10 @@ meet a reset are under Resets.
        falls, or earlier, starts a frame, which is aborted once the core sees ENABLE at 0 and is
        counted once in ABORT_COUNT. One taken at the second edge may start such a frame or be
        ignored, and one taken at the third edge or later is ignored.
+   * - ENABLE rising and a ``dec_sof`` close to it
+     - After a rise of ENABLE, a ``dec_sof`` taken at the first ``dec_clk`` edge after the hclk edge
+       at which ENABLE rises is ignored, one taken at the second edge may start a frame or be
+       ignored, and one taken at the third edge or later starts a frame.
    * - Configuration write behind a fall of ENABLE
      - ERROR in the first cycles and OKAY later, as the cycle table under CTRL gives, whether or
        not a ``dec_sof`` started a frame just before the fall. After ERROR the register keeps its
