@@ -518,8 +518,8 @@ Sizing
 ``LANES`` of rls_engine is the sizing parameter, with 4 planned and 3 to 6 accepted. Cells are
 counted at the first synthesis and ``LANES`` is set to come nearest 40,000, which gave 3 (48,258
 cells, r01). A frame's 384 updates must end within 600 + 8,400 / ``LANES`` cycles of the frame's last
-sample (3,400 on three lanes, 2,700 on four and 2,000 on six). The CAPABILITY register reports
-``LANES``.
+sample (3,400 on three lanes, 2,700 on four and 2,000 on six) while ``gd_ready`` stays high and no
+restart is pending or being cleared after that sample. The CAPABILITY register reports ``LANES``.
 
 Scan
 ====

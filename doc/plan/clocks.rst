@@ -276,7 +276,8 @@ through a four-phase request and acknowledge. Only word transfers are accepted. 
 Transfer                                               Response
 =====================================================  ==============================================
 Read of ID, CAPABILITY, CTRL or a configuration        OKAY, no wait state (one wait state if it
-register                                               follows a configuration write directly)
+register                                               directly follows a configuration write
+                                                       that ended with OKAY)
 Write of a configuration register                      OKAY, no wait state
 Write of CTRL without RESTART                          OKAY after one wait state
 Write of CTRL with RESTART = 1                         OKAY once the core has taken the restart

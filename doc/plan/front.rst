@@ -58,7 +58,8 @@ Chirp length
 CHIRP_LEN holds 16 to 1,024 instants (the register clamps written values). The upper limit keeps the
 correlator's sums inside 24 bits (see Correlator). The lower limit comes from the frame's
 processing. A frame's 384 updates end within P = 600 + 8,400 / ``LANES`` cycles of its last sample
-(3,400, 2,700 and 2,000 cycles on three, four and six lanes), and its bank stays full until then.
+(3,400, 2,700 and 2,000 cycles on three, four and six lanes) while ``gd_ready`` stays high and no
+restart is pending or being cleared after that sample, and its bank stays full until then.
 Frames alternate between the two banks, so frame n + 2 writes the bank of frame n. With frames back
 to back, frame n + 2's ``dec_sof`` comes 256 L cycles after frame n's last sample, and the bank must
 be free by then:
@@ -69,8 +70,8 @@ be free by then:
 
 which needs L of at least 14 on three lanes, 11 on four and 8 on six. The minimum of 16 holds for
 every accepted lane count. At L = 16 a frame lasts 4,096 cycles, which leaves 696 cycles to spare on
-three lanes and 1,396 on four. A frame that waits for ``gd_ready`` can take longer than that, and
-then the frame after next finds its bank full and is dropped.
+three lanes and 1,396 on four. A frame that waits for ``gd_ready`` or for a restart clear can take
+longer than that, and then the frame after next finds its bank full and is dropped.
 
 Clock switch
 ~~~~~~~~~~~~
@@ -287,9 +288,9 @@ Address      Register              Content
 0x003C       PUBLISH_COUNT         Words delivered on the gd port (``gd_valid`` and ``gd_ready``)
 ===========  ====================  ===========================================================
 
-*busy* is high while a frame is being captured, a bank is full, a restart is pending or a clear
-is running, and it is registered once more before it goes to the AHB slave. *clearing* is high
-from ``clear_start`` until the state store's ``clearing`` has fallen.
+*busy* is high while an accepted frame is being captured, a bank is full, a restart is pending
+or a clear is running, and it is registered once more before it goes to the AHB slave. *clearing*
+is high from ``clear_start`` until the state store's ``clearing`` has fallen.
 
 The *abort cause* lets software tell why the last frame was aborted, which ABORT_COUNT alone does
 not. It is two flops, ``abort_cause``, which take the intake's ``frame_cause`` in every cycle with
@@ -326,7 +327,7 @@ frame_abort         1      intake, frame control   The frame in flight ends earl
 frame_cause         2      intake, frame control   Cause of ``frame_abort``: 1 ``dec_sof``, 2 ENABLE
                                                    at 0, 3 clock request changed
 frame_last          1      intake, frame control   The port register holds a frame's last sample
-frame_active        1      intake, frame control   A frame is being captured
+frame_active        1      intake, frame control   An accepted frame is being captured
 clk_sb_selected     1      intake, frame control   Synchronized ``clk_req_b``, for STATUS[5]
 write_bank          1      frame control, intake   Bank of the next frame
 bank_free           1      frame control, intake   The write bank is not full

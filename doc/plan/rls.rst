@@ -56,9 +56,10 @@ forgetting can no longer grow them. Three rules prevent this.
 * p12 is bounded to the range of plus and minus min(p11, p22). Then u and w are never negative, S is at
   least R', and P stays positive semi-definite.
 
-With these rules the silent receiver ends its frame with p11 = p22 = 64 (at k = 6), and a gain step
-in the next frame is followed within 1% in four frames at R = 64 (checked by the model's
-self-test).
+With these rules the silent receiver ends its frame with p11 = p22 = 64 (at k = 6), and a step from
+that silent state to any gain of 1,000 LSB or more is followed within 1% in four frames at R = 64.
+A smaller gain is followed within a few LSB, which can be more than 1% of it. The model's self-test
+checks a step to a gain of about 250,000 LSB and holds it to 1% within 20 frames.
 
 A restart writes every record with g = s = 0, p11 = p22 = P0 (RLS_P0, where 0 is taken as 1) and
 p12 = 0. The store's contents are undefined after power-up and a core reset leaves them as they
@@ -147,8 +148,8 @@ Bit  Set when
 ===  ======================================================================
 0    e was saturated (innovation clipped) in either part
 1    g' or s' was saturated in any part
-2    p11' or p22' was held at 2^k
-3    p12' was bounded
+2    p11' or p22' was held at its floor of 2^k (it was below)
+3    p12' was bounded (it was outside plus or minus b)
 ===  ======================================================================
 
 Bit 1 guards against a wrap of the state and is not expected in operation, because the estimates
@@ -349,8 +350,9 @@ follow, i = 0 to 15:
 
 with 21-bit x and y, a 19-bit angle a in units of 2^-19 turn that wraps around, and
 A_i = round(atan(2^-i) 2^19 / 2 pi) (65536, 38688, 20442, 10377, 5208, 2607, 1304, 652, 326, 163,
-81, 41, 20, 10, 5, 3). The angle error is below 0.8 LSB of 2^-16 turn for vectors of any size. The
-delay is
+81, 41, 20, 10, 5, 3). The angle error is below 1.02 LSB of 2^-16 turn for every vector that
+publish forms, except x = 0, y = -1. That vector has no leading one to normalize on (~y is 0), so
+it is not shifted, and its angle comes out as minus the sum of A_i, 1,799 LSB off. The delay is
 
 .. math::
 
