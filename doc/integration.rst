@@ -477,7 +477,11 @@ Bring-up
    follow on the gd port after each frame.
 
 To change the configuration, write ENABLE = 0, wait until STATUS.busy reads 0, write the registers
-and set ENABLE again. Configuration writes while the core is enabled or busy end with ERROR. After a
+and set ENABLE again. Configuration writes while the core is enabled or busy end with ERROR. If
+ENABLE was set and cleared again before the core had returned the first fall, as happens while the
+core is busy, a configuration write can still end with ERROR for up to 6 hclk cycles after
+STATUS.busy reads 0 in func_b (5 in func_a at 75 MHz and 4 at 90 MHz), and is then repeated. The
+count runs from the hclk edge that ends the STATUS read to the end of the ERROR response. After a
 ``cal_rst_n`` alone, the configuration and ENABLE are back at their reset values and must be written
 again. The filter records survive that reset, but a restart is needed if the reset came during a
 clear.
