@@ -192,7 +192,7 @@ SIGNOFF_ARGS ?=
 # A metal-only change builds and checks the base first, and proves the changed netlist equal
 # to the RTL.
 SIGNOFF_PARTS := $(if $(filter metal,$(FINAL_FROM)),base base_check base_signoff,check) final gds \
-	$(if $(filter metal,$(FINAL_FROM)),metal_equiv) handoff xcheck scan_shift scan_capture checks_selftest gate_duty power_selftest \
+	$(if $(filter metal,$(FINAL_FROM)),metal_equiv) handoff xcheck scan_shift scan_capture reset_race checks_selftest gate_duty power_selftest \
 	hold_buffers_selftest release_equiv
 
 .PHONY: signoff
