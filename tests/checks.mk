@@ -292,10 +292,13 @@ selftest_capture_bit: $(BUILD)/final/$(TOP).odb $(SRAM_MODELS)
 # CHIRP_LEN, which must keep its old value or take the new one. A core reset is swept across the edges of a
 # restart's state writes, and every record must keep its value or take the whole restart record.
 # Violations of the timing checks are listed but leave the flops' values, so that registers that
-# see one falling reset at different delays can disagree as in silicon.
+# see one falling reset at different delays can disagree. The offsets, from the clock edge at the
+# pin, cover more than one clk_sa period, since the reset and clock trees put the edge that
+# matters some nanoseconds from the pin's: on release 1.4's layout the torn writes came at -4.8
+# to -2.8 ns. -7000 ps is the earliest offset after the read is passed on.
 RESET_RACE_DIR := $(CHECKS)/reset_race
 RESET_RACE_CASES := bus config core
-RESET_RACE_FROM_PS := -3000
+RESET_RACE_FROM_PS := -7000
 RESET_RACE_TO_PS := 5000
 RESET_RACE_STEP_PS := 50
 
@@ -328,8 +331,9 @@ reset_race: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP)_ss.spef $(SRAM_MODEL
 	SDF_CORNER=ss SDF_MODE=func_a SDF_OUT=$(RESET_RACE_DIR)/$(TOP)_ss.sdf $(call delay_step,tests/scan/write_sdf.tcl) \
 		> $(RESET_RACE_DIR)/sdf_ss.log 2>&1 || { tail -n 20 $(RESET_RACE_DIR)/sdf_ss.log; exit 1; }
 	@echo "Resets close to a clock edge on $(BUILD)/final/$(TOP).odb, with its delays at ss" > $(RESET_RACE_DIR)/reset_race.log
-	$(foreach case,$(RESET_RACE_CASES),$(call reset_race_run,$(case))
-	)
+	$(call reset_race_run,bus)
+	$(call reset_race_run,config)
+	$(call reset_race_run,core)
 	@failed=""; for case in $(RESET_RACE_CASES); do \
 		test "$$(cat $(RESET_RACE_DIR)/$$case.verdict 2>/dev/null)" = PASS || failed="$$failed $$case"; \
 	done; \
