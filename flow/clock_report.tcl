@@ -57,7 +57,9 @@ foreach {mode clock insertion_limit skew_limit} [list \
 # Registers behind the clock gates
 # The same figures over the clock pins behind a copy of a bank's clock gate, from each pin's
 # own early and late arrival, and over all of cal_clk's register pins for comparison. A pin
-# without an arrival fails the report.
+# without an arrival fails the report. The AHB slave's configuration gate is on hclk: the pins
+# behind gates that are not cal_clk registers are counted apart, and a mode with no cal_clk
+# register behind a gate fails the report.
 proc pin_arrivals {mode pin} {
     with_output_to_variable text {
         report_arrival -scene ${mode}_ss -digits 4 $pin
@@ -95,7 +97,24 @@ foreach mode {func_a func_b} {
     set_mode $mode
     set_propagated_clock [all_clocks]
     set all_pins [all_registers -clock cal_clk -rise_clock cal_clk -edge_triggered -clock_pins]
-    foreach {group pins} [list "behind gates" $gated "all registers" $all_pins] {
+    set cal_names [dict create]
+    foreach pin $all_pins {
+        dict set cal_names [get_full_name $pin] 1
+    }
+    set gated_cal {}
+    set other 0
+    foreach pin $gated {
+        if {[dict exists $cal_names [get_full_name $pin]]} {
+            lappend gated_cal $pin
+        } else {
+            incr other
+        }
+    }
+    if {[llength $gated_cal] == 0} {
+        error "no cal_clk register behind a clock gate in $mode"
+    }
+    lappend lines [format "%-7s %d register pins behind gates of other clocks, not counted" $mode $other]
+    foreach {group pins} [list "behind gates" $gated_cal "all registers" $all_pins] {
         set earliest ""
         set latest ""
         foreach pin $pins {
