@@ -79,6 +79,19 @@ foreach port {hclk rc_clk} {
     set mux_output [get_pins -of_objects $mux -filter "direction == output"]
     lappend tree_nets [get_full_name [get_nets -of_objects $mux_output]]
 }
+# The tree builder builds only the nets that it is given, so a clock gate on these trees (the
+# AHB slave's configuration gate on hclk) has its output net listed too, or its registers hang on
+# the gate's output with no tree.
+foreach net [lrange $tree_nets 0 end] {
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match *dlclkp* [get_property $cell ref_name]]} {
+            set gated_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            lappend tree_nets [get_full_name $gated_net]
+            puts "tree below clock gate [get_full_name $cell] on $net: [get_full_name $gated_net]"
+        }
+    }
+}
 # CTS_ARGS carries options that only the layout tool's own tree builder takes.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 estimate_parasitics -placement
