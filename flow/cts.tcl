@@ -72,6 +72,7 @@ foreach source {clk_sa clk_sb} {
 # hclk and rc_clk trees
 # Both start at the clock_mux2 cells that their pins feed, which select scan_clk in shift.
 set tree_nets {}
+set tree_gates {}
 set scan_muxes {}
 foreach port {hclk rc_clk} {
     set mux [get_cells -of_objects [loads_of $port]]
@@ -79,16 +80,12 @@ foreach port {hclk rc_clk} {
     set mux_output [get_pins -of_objects $mux -filter "direction == output"]
     lappend tree_nets [get_full_name [get_nets -of_objects $mux_output]]
 }
-# The tree builder builds only the nets that it is given, so a clock gate on these trees (the
-# AHB slave's configuration gate on hclk) has its output net listed too, or its registers hang on
-# the gate's output with no tree.
-foreach net [lrange $tree_nets 0 end] {
+# A clock gate on these trees (the AHB slave's configuration gate on hclk) is a sink of its tree.
+foreach net $tree_nets {
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
         if {[string match *dlclkp* [get_property $cell ref_name]]} {
-            set gated_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            lappend tree_nets [get_full_name $gated_net]
-            puts "tree below clock gate [get_full_name $cell] on $net: [get_full_name $gated_net]"
+            lappend tree_gates [list $net [$block findInst [get_full_name $cell]]]
         }
     }
 }
@@ -453,6 +450,50 @@ dict for {port net} $port_nets {
     puts [format "%s driver %s, %.3f ns from the mean" $port $best $best_off]
 }
 estimate_parasitics -placement
+
+# Below such a gate the tree builder would build a tree of its own, several levels deep and
+# unbalanced against the rest of the clock: in r31 the configuration registers came 2.1 ns after
+# the slave's other hclk registers, and the port registers' spread failed sign-off's port skew.
+# So the gate takes its clock from the output of the tree's root buffer, and drives one level of
+# leaf buffers, each over up to 14 of its registers within the leaf span, which brings the gated
+# registers near the others.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach entry $tree_gates {
+    lassign $entry root_net gate
+    set root_buffer ""
+    foreach sink [[$block findNet $root_net] getITerms] {
+        if {[$sink isInputSignal] && [string match *clkbuf* [[[$sink getInst] getMaster] getName]]} {
+            set root_buffer [$sink getInst]
+        }
+    }
+    if {$root_buffer eq ""} {
+        error "no root buffer on $root_net for the clock gate [$gate getName]"
+    }
+    set clock_in [$gate findITerm CLK]
+    $clock_in disconnect
+    $clock_in connect [[$root_buffer findITerm X] getNet]
+    set registers {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [$sink getAvgXY] found x y
+        lappend registers [list $sink $x $y]
+    }
+    set parts [expr {([llength $registers] + 13) / 14}]
+    set index 0
+    foreach {path part} [split_even $registers $parts "" $cts_leaf_span] {
+        set pins [lmap sink $part {
+            set item [lindex $sink 0]
+            get_pins [[$item getInst] getName]/[[$item getMTerm] getName]
+        }]
+        lassign [part_centre $part] x y
+        set name [string map {. _} [$gate getName]]_leaf_$index
+        insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+        incr index
+    }
+    puts "clock gate [$gate getName]: clock from [$root_buffer getName], [llength $registers] sinks on $index leaf buffers"
+}
 
 # scan_clk
 # scan_clk comes in at the south edge. One buffer there drives its long wire to the scan gate of
