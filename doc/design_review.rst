@@ -649,13 +649,14 @@ the same value at the edge. The findings, with the cases of release 1.5 that cov
      - serious
      - The cal half takes no bus reset. A request in flight finishes its handshake and only the
        transfer that raised it takes the answer, so the outstanding flag is gone.
-     - ``make reset_race`` (bus)
+     - ``make reset_race`` (bus), which passed on release 1.4's layout too: the split was found by
+       reading the RTL and not reproduced in simulation (run r30)
    * - U2
      - The reverse split left the state store waiting for a snapshot, whose late answer could
        end a later read with the wrong data.
      - serious
      - As U1.
-     - ``make reset_race`` (bus); ``test=reset_h``
+     - As U1; ``test=reset_h``
    * - U3
      - A bus reset at the hclk edge that ends a configuration write could leave the register with
        some old and some new bits, and a fall of ENABLE could be stored without its stop toggle.
@@ -663,7 +664,8 @@ the same value at the edge. The findings, with the cases of release 1.5 that cov
      - The slave takes ``hresetn`` at each edge in one register and reads its state from it; the
        configuration, ENABLE and the stop handshake share one clock gate that is shut while
        ``hresetn`` is low.
-     - ``make reset_race`` (config); ENABLE with its toggle is not swept
+     - ``make reset_race`` (config), which failed on release 1.4's layout (run r30); ENABLE with
+       its toggle is not swept
    * - U4
      - A core reset during a state write could leave some of the five state SRAMs with the request
        and an address and data mixing the engine's and the clear's, which overwrites part of one
@@ -671,7 +673,8 @@ the same value at the edge. The findings, with the cases of release 1.5 that cov
      - serious
      - The state store, publish and the engine's flags take the core reset just after an edge,
        and each SRAM wrapper deselects its macro while it is low.
-     - ``make reset_race`` (core), with restart clears; writes of the engine are not swept
+     - ``make reset_race`` (core), with restart clears, which failed on release 1.4's layout
+       (run r30); writes of the engine are not swept
    * - U5
      - publish's pointers took the raw core reset as a synchronous clear, so they could split at
        an edge and load a wrong word onto the gd port before it cleared.
