@@ -396,6 +396,12 @@ sink at ss. ``dec_clk`` and
 ``gd_clk`` each get a driver fed from the trunk nearest their pin, sized so that the pin's arrival
 comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns at ss in r11).
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
+The hclk and ``rc_clk`` trees are the layout tool's own, built from the scan mux of each pin. The
+AHB slave's configuration clock gate on hclk is a sink of that tree whose clock pin is then moved
+to the output of the tree's root buffer, and it drives one level of clkbuf_16 leaf buffers, each
+over up to 14 of its registers (from r32). In r30 its registers hung on the gate's output with no
+tree, and in r31 the tree builder's own tree below the gate, four levels deep, brought them 2.1 ns
+after the slave's other hclk registers, which failed the hclk port skew.
 
 ==========  ==================================  ===============  ========================  ========================  ========================
 Clock       Path at ss                          Limit            r06                       r17 (release 1.2)         r25 (release 1.3)
