@@ -41,6 +41,9 @@ r26   f45f37c, capture   timing only       see rec.  see rec.  +0.054    n/a    
 r27   f45f37c, probes    timing only       +0.318    0.000     n/a       n/a         n/a    810,903
 r28   5104abb, 371e5c0   final, sign-off   +0.354    0.000     +0.022    567         0      not kept
 r29   d5cec7e            GDS, release      +0.354    0.000     +0.022    567         0      826,071
+r30   c605c82            GDS, sign-off     +0.279    0.000     +0.013    2,265       0      820,480
+r31   9db5220            GDS, sign-off     +0.435    0.000     +0.033    2,285       0      825,450
+r32   26b14a4            route, clocks     n/a       n/a       n/a       719         n/a    not kept
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -87,5 +90,8 @@ Records:
 * r27_extraction_and_skew.rst: r25's extraction against sign-off's, and the pins of clock_skew_ns
 * r28_first_layout_with_capture.rst: first layout with capture in the timing views, and the antenna step of the ECO
 * r29_release_1_4.rst: release 1.4, scan capture closed, signed off, and the release run
+* r30_reset_mend_trial.rst: trial layout of the reset mend, failed on the hclk gate's missing tree, and the reset race before and after the mend
+* r31_clean_run_reset_mend.rst: clean run of the reset mend, every part passed, failed on hclk port skew and three slews
+* r32_config_gate_tree.rst: the configuration gate's leaves, judged by part of the sign-off
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
