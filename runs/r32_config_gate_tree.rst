@@ -45,7 +45,11 @@ the new wire from the root buffer to the gate, which the probe does not see::
    clkbuf_0__000513_ ... five levels ... clkbuf_leaf_7__000513_/X  24.952
    u_ahb.hrdata[8]$_DFFE_PP_/CLK                            24.952   (4.952 ns after the edge)
 
-Not traced further, and not yet tried: timing the gated registers on the routed wires per mode,
+In the routed DEF the root buffer stands at (1,621.5, 32.6) um, beside the hclk mux at the south
+edge, and the gate at (977.0, 68.0) um, so the gate's clock runs about 680 um from the root
+buffer, and its leaf buffers stand up to about 500 um from the gate (one at (1,419.6, 522.2) um):
+two long clock wires that the placement estimate prices low. Not traced further, and not yet
+tried: timing the gated registers on the routed wires per mode,
 placing the gate next to the hclk root buffer, or feeding it from a level of the tree whose
 arrival matches the leaves'. The scan_clk delay line is sized from placement estimates of all
 hclk and rc_clk registers and does not look at the port registers' spread.
