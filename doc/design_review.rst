@@ -631,7 +631,8 @@ Resets at clock edges
 A reading of the release 1.4 RTL found that an asynchronously asserted reset could clear registers
 in the middle of a cycle while other registers, which that reset does not clear, took their
 outputs at the next edge. A zero-delay simulation cannot show this, since every receiver there sees
-the same value at the edge. The findings, with the cases of release 1.5 that cover them:
+the same value at the edge. The findings, with the cases that cover them on main, which is not
+yet a signed-off release:
 
 .. list-table::
    :header-rows: 1
