@@ -3,11 +3,10 @@ r32: the configuration gate's clock leaves, judged at routing
 ==============================================================
 
 r32 builds commit 26b14a4 in a clean clone with ``build/`` empty, to the routed database, and
-judges it by sign-off's clocks check alone:
-``signoff run signoff/sumbawa_cal.toml -D layout=build/route --only clocks`` (19 minutes on four
-cores beside other runs). Such a run is no sign-off. The ECO and later stages were still running
-when this record was written, so no final database, extraction of the flow or full sign-off
-belongs to r32.
+judges it by part of the sign-off: ``signoff run signoff/sumbawa_cal.toml -D layout=build/route
+--only clocks`` on the routed database (19 minutes on four cores beside other runs), and, once
+the ECO and final stages had run, ``--only clocks,electrical`` on the final database (12 minutes
+on 14 cores). Such runs are no sign-off, and no full sign-off belongs to r32.
 
 The change
 ==========
@@ -20,8 +19,8 @@ leaf buffers (the tree stage's log: ``clock gate u_ahb.u_config_gate.u_cell: clo
 clkbuf_0__000513_, 88 sinks on 12 leaf buffers``). The tree stage then read hclk at 2.58 to 3.01 ns
 at ss, a skew of 0.44 ns, against 1.70 to 3.77 ns in r31.
 
-Result
-======
+Result on the routed database
+=============================
 
 ::
 
@@ -56,3 +55,22 @@ hclk and rc_clk registers and does not look at the port registers' spread.
 
 The global router's first report ended 719 tracks over the adjusted capacity (2,285 in r31), and
 detailed routing ended with no violation.
+
+Result on the final database
+============================
+
+The flow's final timing (ss, its own extraction): setup +0.381 ns in func_a, hold +0.019 ns at ff
+in shift and capture. Sign-off::
+
+   FAIL  electrical   21 of 37 items passed
+         fail slew/func_a/ss_100C_1v60: 17 pins over; worst u_ahb_u_config_gate_u_cell_leaf_1124811/A 1.83 ns (at most 0.5), u_ahb_u_config_gate_u_cell_leaf_924809/A 1.829 ns (at most 0.5)
+         fail capacitance/func_a/ss_100C_1v60: 1 pins over; worst u_ahb.u_config_gate.u_cell/GCLK 413.2 fF (at most 334.2)
+   FAIL  clocks       30 of 32 items passed
+         fail port_skew/shift/ss_100C_1v60/scan_clk: 1.2183 ns (at most 1.2), u_ahb.cfg_forget_shift[0]$_DFFE_PP_/CLK at 5.407, mean 4.188; 15 of 570 port registers over
+
+The gate drives its twelve leaf buffers over one net that spans about 500 um: 413 fF on GCLK,
+and 1.83 ns of slew at the leaves' inputs at ss, which the flow's repair, which leaves clock nets
+alone, did not mend. That slow net also keeps the gated registers late in shift, 0.018 ns over
+the port skew limit. The three slews of r31's ECO net did not come back. The next try needs a
+driven level between the gate and its leaves (or the gate at their middle with fewer, nearer
+leaves), and a check of the gate's net at the tree stage.

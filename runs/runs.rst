@@ -43,7 +43,7 @@ r28   5104abb, 371e5c0   final, sign-off   +0.354    0.000     +0.022    567    
 r29   d5cec7e            GDS, release      +0.354    0.000     +0.022    567         0      826,071
 r30   c605c82            GDS, sign-off     +0.279    0.000     +0.013    2,265       0      820,480
 r31   9db5220            GDS, sign-off     +0.435    0.000     +0.033    2,285       0      825,450
-r32   26b14a4            route, clocks     n/a       n/a       n/a       719         n/a    not kept
+r32   26b14a4            final, 2 checks   n/a       n/a       n/a       719         n/a    not kept
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
