@@ -401,7 +401,9 @@ AHB slave's configuration clock gate on hclk is a sink of that tree whose clock 
 to the output of the tree's root buffer, and it drives one level of clkbuf_16 leaf buffers, each
 over up to 14 of its registers (from r32). In r30 its registers hung on the gate's output with no
 tree, and in r31 the tree builder's own tree below the gate, four levels deep, brought them 2.1 ns
-after the slave's other hclk registers, which failed the hclk port skew.
+after the slave's other hclk registers, which failed the hclk port skew. In r32 the gate's one net
+to its twelve leaves, about 500 um across, failed the slew and capacitance limits and kept the
+gated registers 0.018 ns over the scan_clk port skew in shift: that net still needs a driven level.
 
 ==========  ==================================  ===============  ========================  ========================  ========================
 Clock       Path at ss                          Limit            r06                       r17 (release 1.2)         r25 (release 1.3)
