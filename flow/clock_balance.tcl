@@ -661,3 +661,64 @@ proc correct_leaves {leaves target overshoot pad_cells sizes lag} {
     }
     return $changed
 }
+
+# Slew and load of a clock gate's branch on the hclk tree
+# The tree stage builds the gate's branch by hand and the repairs leave clock nets alone, so the
+# stage checks the gate and every clock buffer below it: the worst slew at the loads of each
+# against the given limit, and the load on each output against its cell's own limit, on the
+# estimate. It stops if one is missed, and if a figure can't be read.
+proc check_gate_branch {gates slew_limit} {
+    set block [ord::get_db_block]
+    if {[llength $gates] == 0} {
+        error "check_gate_branch: no clock gate to check"
+    }
+    set faults {}
+    set checked 0
+    foreach gate $gates {
+        set queue [list $gate]
+        while {[llength $queue] > 0} {
+            set name [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "check_gate_branch: no instance $name"
+            }
+            set out [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+            set net [get_nets -of_objects $out]
+            with_output_to_variable text {
+                report_check_types -max_capacitance -net $net -max_count 1000 -digits 4
+            }
+            set load ""
+            foreach line [split $text \n] {
+                if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)$} $line \
+                        -> pin limit value slack verdict]} {
+                    set load [list $value $limit $verdict]
+                }
+            }
+            if {$load eq ""} {
+                error "check_gate_branch: no load figure for [get_full_name $net]"
+            }
+            lassign $load value limit verdict
+            set slew [output_slew $inst]
+            puts [format "clock gate branch %s: slew %.3f ns at its loads (at most %.3f), load %s pF (at most %s)" \
+                $name $slew $slew_limit $value $limit]
+            if {$slew > $slew_limit || $verdict eq "VIOLATED"} {
+                lappend faults $name
+            }
+            incr checked
+            foreach term [$inst getITerms] {
+                if {![$term isOutputSignal]} continue
+                foreach sink [[$term getNet] getITerms] {
+                    if {[$sink isInputSignal]
+                            && [string match *clkbuf* [[[$sink getInst] getMaster] getName]]} {
+                        lappend queue [[$sink getInst] getName]
+                    }
+                }
+            }
+        }
+    }
+    puts "clock gate branch: $checked drivers checked"
+    if {[llength $faults] > 0} {
+        error "check_gate_branch: slew or load over the limit at [join $faults {, }]"
+    }
+}

@@ -451,15 +451,49 @@ dict for {port net} $port_nets {
 }
 estimate_parasitics -placement
 
+# Input pins at the loads of a clock gate's output, with their locations
+proc gate_loads {gate} {
+    set loads {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [$sink getAvgXY] found x y
+        lappend loads [list $sink $x $y]
+    }
+    return $loads
+}
+
+# One buffer between the present driver of the given loads and them, at their middle or at the
+# given location in database units
+proc place_buffer_over {loads master name {location ""}} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pins [lmap sink $loads {
+        set item [lindex $sink 0]
+        get_pins [[$item getInst] getName]/[[$item getMTerm] getName]
+    }]
+    if {$location eq ""} {
+        set location [part_centre $loads]
+    }
+    lassign $location x y
+    insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+}
+
 # Below such a gate the tree builder would build a tree of its own, several levels deep and
 # unbalanced against the rest of the clock: in r31 the configuration registers came 2.1 ns after
 # the slave's other hclk registers, and the port registers' spread failed sign-off's port skew.
-# So the gate takes its clock from the output of the tree's root buffer, and drives one level of
-# leaf buffers, each over up to 14 of its registers within the leaf span, which brings the gated
-# registers near the others.
+# So the gate takes its clock from the output of the tree's root buffer, and its registers hang on
+# leaf buffers, each over up to 14 of them within the leaf span. In r32 the gate drove its twelve
+# leaves itself, over about 500 um of wire: 413 fF on its output (334 at most) and 1.83 ns of slew
+# at the leaves at ss. The gate is as weak as a buf_4, so it now drives one buffer beside it,
+# which drives a branch buffer at the middle of each group of up to four leaves. In a probe of
+# the placed tree this gave at most 0.19 ns of slew at any pin of the branch on the estimate, and
+# the gated registers 0.15 ns before the mean of the hclk registers in func_a at ss.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set branch_gates {}
 foreach entry $tree_gates {
     lassign $entry root_net gate
+    set gate_name [string map {. _} [$gate getName]]
     set root_buffer ""
     foreach sink [[$block findNet $root_net] getITerms] {
         if {[$sink isInputSignal] && [string match *clkbuf* [[[$sink getInst] getMaster] getName]]} {
@@ -481,18 +515,23 @@ foreach entry $tree_gates {
     set parts [expr {([llength $registers] + 13) / 14}]
     set index 0
     foreach {path part} [split_even $registers $parts "" $cts_leaf_span] {
-        set pins [lmap sink $part {
-            set item [lindex $sink 0]
-            get_pins [[$item getInst] getName]/[[$item getMTerm] getName]
-        }]
-        lassign [part_centre $part] x y
-        set name [string map {. _} [$gate getName]]_leaf_$index
-        insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name $name -net_name ${name}_net
+        place_buffer_over $part $cts_leaf_buffer ${gate_name}_leaf_$index
         incr index
     }
-    puts "clock gate [$gate getName]: clock from [$root_buffer getName], [llength $registers] sinks on $index leaf buffers"
+    # insert_buffer numbers the names that it is given, so each level is found again as the loads
+    # of the gate's output.
+    set gate_leaves [gate_loads $gate]
+    set groups [expr {([llength $gate_leaves] + $cts_gate_branch_leaves - 1) / $cts_gate_branch_leaves}]
+    set branch 0
+    foreach {path part} [split_even $gate_leaves $groups "" $cts_gate_branch_span] {
+        place_buffer_over $part $cts_gate_driver ${gate_name}_branch_$branch
+        incr branch
+    }
+    lassign [$gate getLocation] x y
+    place_buffer_over [gate_loads $gate] $cts_gate_driver ${gate_name}_driver [list $x $y]
+    lappend branch_gates [$gate getName]
+    puts "clock gate [$gate getName]: clock from [$root_buffer getName], [llength $registers] sinks on\
+        $index leaf buffers, $branch branch buffers and one driver"
 }
 
 # scan_clk
@@ -571,6 +610,7 @@ global_connect
 
 estimate_parasitics -placement
 timing_summary $out_dir/timing.txt
+check_gate_branch $branch_gates $cts_leaf_slew_limit
 report_clock_latency -clock {cal_clk rc_clk hclk} -scenes func_a_ss
 report_design_area
 write_db $out_dir/$top.odb

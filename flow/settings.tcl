@@ -187,6 +187,12 @@ set cts_trunk_depths {1 3 5 7}
 # at tt in a clean run at 90 MHz, over the 140 ps goal. Smaller leaves take weaker heads.
 set cts_leaf_sinks 14
 set cts_leaf_span 200.0
+# A clock gate on the hclk tree drives one buffer beside it, which drives a branch buffer at the
+# middle of each group of up to four of the gate's leaf buffers. The groups are split by count
+# and location alone: the tree stage checks the slew at every pin of the branch.
+set cts_gate_driver sky130_fd_sc_hd__clkbuf_16
+set cts_gate_branch_leaves 4
+set cts_gate_branch_span 100000.0
 set cts_leaf_least 4
 # The strongest size comes last. The placement's estimate of a leaf net read a clkbuf_1's slew
 # under a third of the 1.3 ns that its routed wire gave, so the tree stage keeps leaf slews to
