@@ -398,12 +398,13 @@ comes nearest the mean of the core's registers (2.87 and 2.86 ns against 2.94 ns
 The ``rc_clk`` tree is one compact cluster over the pass-through strip, fed from the pin in gap 2.
 The hclk and ``rc_clk`` trees are the layout tool's own, built from the scan mux of each pin. The
 AHB slave's configuration clock gate on hclk is a sink of that tree whose clock pin is then moved
-to the output of the tree's root buffer, and it drives one level of clkbuf_16 leaf buffers, each
-over up to 14 of its registers (from r32). In r30 its registers hung on the gate's output with no
-tree, and in r31 the tree builder's own tree below the gate, four levels deep, brought them 2.1 ns
-after the slave's other hclk registers, which failed the hclk port skew. In r32 the gate's one net
-to its twelve leaves, about 500 um across, failed the slew and capacitance limits and kept the
-gated registers 0.018 ns over the scan_clk port skew in shift: that net still needs a driven level.
+to the output of the tree's root buffer. The gate drives one clkbuf_16 beside it, which drives a
+clkbuf_16 branch buffer at the middle of each group of up to four leaves, and each clkbuf_16 leaf
+buffer drives up to 14 of the gate's registers (from r33). Left to the tree builder, the branch
+below the gate was four levels deep and brought its registers 2.1 ns after the slave's others
+(r31); the gate, as weak as a buf_4, could not drive its twelve leaves' net of about 500 um on its
+own (413 fF and 1.83 ns of slew at ss in r32). The tree stage stops if any driver of the branch
+misses 0.25 ns of slew at its loads, or its cell's load limit, on the placement estimate.
 
 ==========  ==================================  ===============  ========================  ========================  ========================
 Clock       Path at ss                          Limit            r06                       r17 (release 1.2)         r25 (release 1.3)

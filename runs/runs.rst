@@ -93,5 +93,6 @@ Records:
 * r30_reset_mend_trial.rst: trial layout of the reset mend, failed on the hclk gate's missing tree, and the reset race before and after the mend
 * r31_clean_run_reset_mend.rst: clean run of the reset mend, every part passed, failed on hclk port skew and three slews
 * r32_config_gate_tree.rst: the configuration gate's leaves, judged by part of the sign-off
+* r33_gate_branch.rst: the configuration gate's branch buffers; port skew and the gate's slews pass, an ECO net's detour and the first trunk wire fail
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
