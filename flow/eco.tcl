@@ -348,6 +348,54 @@ if {$worst_setup < $eco_setup_margin || $worst_hold < 0} {
     puts "eco: every scene meets setup and hold, nothing to repair"
 }
 
+# Nets routed round a detour
+# Each routing above can lead a net round crowded gcells although its pins stand close, and no
+# step after the halfway buffers checks the slews again: in r33 a halfway buffer's own net ran
+# 1,325 um between pins 40 um apart, 0.91 ns of slew at ss in the sign-off. A net with a pin over
+# the limit loses its wire and is routed again, which in a probe on r33's database brought that
+# net to 62 um and another to 118 um. The rounds end when none is left, or when a round leaves
+# as many as the one before.
+proc slew_violator_nets {} {
+    global timing_modes eco_slew_limit
+    foreach mode $timing_modes {
+        set_mode $mode
+        set_max_transition $eco_slew_limit [current_design]
+    }
+    set_mode func_a
+    with_output_to_variable violations {
+        report_check_types -max_slew -violators
+    }
+    reread_constraints
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $violations] {
+        lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+    lsort -unique $nets
+}
+set last ""
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [slew_violator_nets]
+    puts "eco: [llength $nets] nets with a slew over the limit, reroute round $round"
+    if {[llength $nets] == 0 || ($last ne "" && [llength $nets] >= $last)} break
+    set last [llength $nets]
+    remove_fillers
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        puts [format "eco: %s, %.1f um of wire, routed again" $name \
+            [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_corners $out_dir
+}
+
 timing_summary $out_dir/timing.txt
 
 write_db $out_dir/$top.odb
