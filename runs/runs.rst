@@ -44,6 +44,8 @@ r29   d5cec7e            GDS, release      +0.354    0.000     +0.022    567    
 r30   c605c82            GDS, sign-off     +0.279    0.000     +0.013    2,265       0      820,480
 r31   9db5220            GDS, sign-off     +0.435    0.000     +0.033    2,285       0      825,450
 r32   26b14a4            final, 2 checks   n/a       n/a       n/a       719         n/a    not kept
+r33   1ef9dde            GDS, sign-off     +0.289    0.000     +0.026    602         0      823,367
+r34   5f419bc            final, 3 checks   +0.290    0.000     +0.027    602         n/a    not kept
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
