@@ -817,8 +817,9 @@ while the logic behind it is in reset: samples are not taken, ``gd_valid`` is 0 
    * - ``hresetn`` alone
      - Not affected. Frames, updates and the gd port go on.
      - The slave returns to idle, with HREADYOUT = 1 and HRESP = OKAY from the next hclk edge.
-       The configuration and ENABLE keep their values: a write whose data phase ends at an hclk
-       edge at which ``hresetn`` is low is not taken.
+       The configuration and ENABLE keep their values: a configuration write whose data phase
+       ends at an hclk edge at which ``hresetn`` is low is not taken, and a CTRL write without
+       RESTART is taken if ``hresetn`` is still high at the edge that ends its wait state.
      - The transfer is abandoned. A core read or restart that the slave has already requested
        still reaches the core and is carried out there, and its answer is dropped, so the next
        core access waits for it. The slave can still raise such a request at the first hclk
