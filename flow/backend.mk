@@ -44,7 +44,7 @@ $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha256
 
 # Global and detailed routing, antennas and fill
 $(BUILD)/route/inputs.sha256: FORCE | $(BUILD)/cts/$(TOP).odb
-	$(call stamp,$(BUILD)/cts/$(TOP).odb $(CONSTRAINTS) flow/route.tcl $(BACKEND_COMMON))
+	$(call stamp,$(BUILD)/cts/$(TOP).odb $(CONSTRAINTS) flow/route.tcl flow/trunk_length.tcl $(BACKEND_COMMON))
 
 $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def &: $(BUILD)/route/inputs.sha256
 	$(call run,route,$(call layout_step,flow/route.tcl))

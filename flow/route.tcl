@@ -46,7 +46,16 @@ set_net_routing -layers $sram_input_layers [get_nets [lsort -unique $sram_inputs
 # The two wires from the clock mux to the halves of the die are the longest of the tree. On met5,
 # whose least width is 1.6 um, they would carry so much capacitance that their far ends miss the
 # slew limit, so they keep to met3 and met4.
-set_net_routing -layers $cts_first_layers [get_nets -of_objects [get_pins cal_clk_trunk_?/X]]
+# Left to themselves, they give way to other nets: below the store macros the wire to the left
+# half went round the crowded met3 tracks, 1,156.6 um for a pins' box of 1,002.1 um, and every
+# cal_clk sink on that half came later. A length bound at 5% over the pins' box routes them first
+# and keeps them from giving way; the routed wires are checked against it below.
+source flow/trunk_length.tcl
+set trunk_length_factor 1.05
+set trunk_bounds [trunk_length_bounds $trunk_length_factor]
+dict for {name bound} $trunk_bounds {
+    set_net_routing -layers $cts_first_layers -max_length $bound [get_nets $name]
+}
 
 # Global route
 foreach {layer adjustment} $grt_layer_adjustments {
@@ -99,6 +108,7 @@ check_placement
 # Detailed route
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 check_antennas -report_file $out_dir/antenna.rpt
+check_trunk_lengths $trunk_bounds
 
 # Fill
 filler_placement $fill_cells
