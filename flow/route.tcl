@@ -48,10 +48,12 @@ set_net_routing -layers $sram_input_layers [get_nets [lsort -unique $sram_inputs
 # slew limit, so they keep to met3 and met4.
 # Left to themselves, they give way to other nets: below the store macros the wire to the left
 # half went round the crowded met3 tracks, 1,156.6 um for a pins' box of 1,002.1 um, and every
-# cal_clk sink on that half came later. A length bound at 5% over the pins' box routes them first
-# and keeps them from giving way; the routed wires are checked against it below.
+# cal_clk sink on that half came later. A length bound over the pins' box routes them first and
+# keeps them from giving way; the routed wires are checked against it below. The router takes up
+# the room that a bound leaves (at 5% the left wire came out at 1,052.1 um, against a bound of
+# 1,052.2 um), so the bound is 3%.
 source flow/trunk_length.tcl
-set trunk_length_factor 1.05
+set trunk_length_factor 1.03
 set trunk_bounds [trunk_length_bounds $trunk_length_factor]
 dict for {name bound} $trunk_bounds {
     set_net_routing -layers $cts_first_layers -max_length $bound [get_nets $name]
