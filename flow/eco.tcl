@@ -96,6 +96,7 @@ proc correct_late_leaves {stage} {
         global_connect
         extract_corners $out_dir
     }
+    return $corrected
 }
 correct_late_leaves "on the routed pads"
 timing_summary $out_dir/timing_balanced.txt
@@ -326,7 +327,16 @@ while {1} {
     global_connect
     extract_corners $out_dir
 }
-correct_late_leaves "after the slew repairs"
+# The leaves that a correction changes are routed again, and that routing moves them and their
+# neighbours too: in one layout a single correction left the sinks at 3.478 ns at most, and after
+# its routing two leaves stood at 3.51 ns, over the cal_clk insertion limit. The correction is
+# repeated on the new wires until a round changes no leaf, in up to three rounds, and the last
+# arrivals are reported.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[correct_late_leaves "after the slew repairs, round $round"] == 0} break
+}
+lassign [sink_spread $leaf_paths] earliest latest mean
+puts [format "cal_clk sinks after the leaf corrections: %.3f to %.3f ns, mean %.3f" $earliest $latest $mean]
 
 # Repair
 # Only where the routed design misses, once the clock and the slews are final, since the slew

@@ -48,16 +48,17 @@ set_net_routing -layers $sram_input_layers [get_nets [lsort -unique $sram_inputs
 # slew limit, so they keep to met3 and met4.
 # Left to themselves, they give way to other nets: below the store macros the wire to the left
 # half went round the crowded met3 tracks, 1,156.6 um for a pins' box of 1,002.1 um, and every
-# cal_clk sink on that half came later. A length bound over the pins' box routes them first and
-# keeps them from giving way; the routed wires are checked against it below. The router takes up
-# the room that a bound leaves (at 5% the left wire came out at 1,052.1 um, against a bound of
-# 1,052.2 um), so the bound is 3%.
+# cal_clk sink on that half came later. A length bound of 5% over the pins' box routes them
+# first and keeps them from giving way: that wire then came out at 1,052.1 um, and a bound of 3%
+# left it at the same length. The stage stops if a routed wire is more than 8% over its pins'
+# box, which leaves room over the router's 5% and stops a detour such as r33's (15%).
 source flow/trunk_length.tcl
-set trunk_length_factor 1.03
-set trunk_bounds [trunk_length_bounds $trunk_length_factor]
-dict for {name bound} $trunk_bounds {
+set trunk_route_factor 1.05
+set trunk_check_factor 1.08
+dict for {name bound} [trunk_length_bounds $trunk_route_factor] {
     set_net_routing -layers $cts_first_layers -max_length $bound [get_nets $name]
 }
+set trunk_check_bounds [trunk_length_bounds $trunk_check_factor]
 
 # Global route
 foreach {layer adjustment} $grt_layer_adjustments {
@@ -110,7 +111,7 @@ check_placement
 # Detailed route
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 check_antennas -report_file $out_dir/antenna.rpt
-check_trunk_lengths $trunk_bounds
+check_trunk_lengths $trunk_check_bounds
 
 # Fill
 filler_placement $fill_cells
