@@ -596,11 +596,13 @@ proc lift_early_leaves {leaves target margin overshoot sizes slew_limit lag} {
 # On their routed wires some pads come out later than timed on the estimate (up to 0.1 ns in a
 # trial). Each leaf whose latest sink now passes the target by more than the overshoot takes the
 # faster pad, or none, that comes nearest the target without passing it, or else the fastest.
-# A late leaf without a pad takes the head size that does so. Returns the number of leaves
-# changed.
-proc correct_leaves {leaves target overshoot pad_cells sizes lag} {
+# A late leaf without a pad takes the head size that does so. With a margin, the choice must
+# stay that much under the target and overshoot, while the leaves that pass them are the same;
+# each change is logged. Returns the number of leaves changed.
+proc correct_leaves {leaves target overshoot pad_cells sizes lag {margin 0.0}} {
     set block [ord::get_db_block]
     set changed 0
+    set aim [expr {$target + $overshoot - $margin}]
     foreach key $leaves {
         set now [leaf_late $key $lag]
         if {$now <= $target + $overshoot} continue
@@ -614,8 +616,8 @@ proc correct_leaves {leaves target overshoot pad_cells sizes lag} {
             foreach head [dict get $sizes $kind] {
                 resize $inst $head
                 set late [leaf_late $key $lag]
-                if {($best_late > $target + $overshoot && $late < $best_late)
-                        || ($late <= $target + $overshoot && $late > $best_late)} {
+                if {($best_late > $aim && $late < $best_late)
+                        || ($late <= $aim && $late > $best_late)} {
                     set best $head
                     set best_late $late
                 }
@@ -623,6 +625,7 @@ proc correct_leaves {leaves target overshoot pad_cells sizes lag} {
             resize $inst $best
             if {$best ne $before} {
                 incr changed
+                puts [format "leaf %s: %.3f ns, head %s to %s, timed %.3f ns" $key $now $before $best $best_late]
             }
             continue
         }
@@ -640,7 +643,7 @@ proc correct_leaves {leaves target overshoot pad_cells sizes lag} {
             if {$fastest eq "" || $late < [dict get $options $fastest]} {
                 set fastest $master
             }
-            if {$late <= $target + $overshoot && ($best eq "" || $late > [dict get $options $best])} {
+            if {$late <= $aim && ($best eq "" || $late > [dict get $options $best])} {
                 set best $master
             }
         }
@@ -652,11 +655,16 @@ proc correct_leaves {leaves target overshoot pad_cells sizes lag} {
             if {$bare > [dict get $options $fastest] || $target - $bare > [dict get $options $fastest] - $target} {
                 set pad [trim_pad $key $fastest]
                 $pad setDoNotTouch 1
+                set after "$fastest, timed [format %.3f [dict get $options $fastest]] ns"
+            } else {
+                set after "no pad, timed [format %.3f $bare] ns"
             }
         } else {
             $pad swapMaster [[ord::get_db] findMaster $best]
             $pad setDoNotTouch 1
+            set after "$best, timed [format %.3f [dict get $options $best]] ns"
         }
+        puts [format "leaf %s: %.3f ns, pad %s to %s" $key $now $before $after]
         incr changed
     }
     return $changed

@@ -69,7 +69,7 @@ extract_corners $out_dir
 # The leaves that came out late on their routed wires take faster pads or heads, and are routed
 # again. Every later routing round moves the leaves a little too (up to 0.03 ns in one layout), so
 # this is done once more at the end.
-proc correct_late_leaves {stage} {
+proc correct_late_leaves {stage {margin 0.0}} {
     global leaf_paths target eco_trim_overshoot eco_trim_pads cts_leaf_sizes out_dir fill_cells
     global eco_lift_margin eco_leaf_buffers eco_lift_slew_limit
     set lag {}
@@ -78,7 +78,7 @@ proc correct_late_leaves {stage} {
     }
     lassign [sink_spread $leaf_paths] earliest latest mean
     puts [format "cal_clk sinks %s: %.3f to %.3f ns, mean %.3f" $stage $earliest $latest $mean]
-    set corrected [correct_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_pads $cts_leaf_sizes $lag]
+    set corrected [correct_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_pads $cts_leaf_sizes $lag $margin]
     lassign [sink_spread $leaf_paths] earliest latest mean
     puts [format "cal_clk sinks after %d late leaves were changed: %.3f to %.3f ns, mean %.3f" $corrected $earliest $latest $mean]
     set lifted [lift_early_leaves $leaf_paths $target $eco_lift_margin $eco_trim_overshoot $eco_leaf_buffers \
@@ -329,11 +329,15 @@ while {1} {
 }
 # The leaves that a correction changes are routed again, and that routing moves them and their
 # neighbours too: in one layout a single correction left the sinks at 3.478 ns at most, and after
-# its routing two leaves stood at 3.51 ns, over the cal_clk insertion limit. The correction is
-# repeated on the new wires until a round changes no leaf, in up to three rounds, and the last
-# arrivals are reported.
+# its routing two leaves stood at 3.51 ns, over the cal_clk insertion limit. Repeated as it was,
+# the correction brought the latest sink to 3.478 ns in each of three rounds, and the routing
+# after each took it back to 3.502 to 3.511 ns. The correction is repeated on the new wires until
+# a round changes no leaf, in up to three rounds, and from the second round on a late leaf's
+# choice stays 0.03 ns a round under the target and overshoot, about what the routing moved the
+# latest sink by. The last arrivals are reported.
 for {set round 1} {$round <= 3} {incr round} {
-    if {[correct_late_leaves "after the slew repairs, round $round"] == 0} break
+    set margin [expr {0.03 * ($round - 1)}]
+    if {[correct_late_leaves "after the slew repairs, round $round" $margin] == 0} break
 }
 lassign [sink_spread $leaf_paths] earliest latest mean
 puts [format "cal_clk sinks after the leaf corrections: %.3f to %.3f ns, mean %.3f" $earliest $latest $mean]
