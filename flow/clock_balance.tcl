@@ -595,11 +595,14 @@ proc lift_early_leaves {leaves target margin overshoot sizes slew_limit lag} {
 # Leaf trim on the routed pads
 # On their routed wires some pads come out later than timed on the estimate (up to 0.1 ns in a
 # trial). Each leaf whose latest sink now passes the target by more than the overshoot takes the
-# faster pad, or none, that comes nearest the target without passing it, or else the fastest.
-# A late leaf without a pad takes the head size that does so. With a margin, the choice must
-# stay that much under the target and overshoot, while the leaves that pass them are the same;
-# each change is logged. Returns the number of leaves changed.
-proc correct_leaves {leaves target overshoot pad_cells sizes lag {margin 0.0}} {
+# faster pad that comes nearest the target without passing it. Where no pad does so at the
+# head's present size, every head size is tried with every pad and without a pad, among those
+# that keep the head's output slew within the limit, and the latest choice that does not pass
+# is taken, or else the fastest. A late leaf without a pad takes the head size that comes
+# nearest without passing, or else the fastest. With a margin, the choice must stay that much
+# under the target and overshoot, while the leaves that pass them are the same; each change is
+# logged. Returns the number of leaves changed.
+proc correct_leaves {leaves target overshoot pad_cells sizes lag slew_limit {margin 0.0}} {
     set block [ord::get_db_block]
     set changed 0
     set aim [expr {$target + $overshoot - $margin}]
@@ -648,17 +651,54 @@ proc correct_leaves {leaves target overshoot pad_cells sizes lag {margin 0.0}} {
             }
         }
         if {$best eq ""} {
-            # No pad passes the target by less than the overshoot: without a pad, if that
-            # comes nearer
-            untrim_pad $key $pad
-            set bare [leaf_late $key $lag]
-            if {$bare > [dict get $options $fastest] || $target - $bare > [dict get $options $fastest] - $target} {
-                set pad [trim_pad $key $fastest]
-                $pad setDoNotTouch 1
-                set after "$fastest, timed [format %.3f [dict get $options $fastest]] ns"
-            } else {
-                set after "no pad, timed [format %.3f $bare] ns"
+            # No pad comes under the aim at the head's present size: every head size with
+            # every pad, then without a pad. The present choice stands if nothing is faster.
+            set inst [leaf_head $key]
+            set head_before [[$inst getMaster] getName]
+            set kind [expr {[string match *dlclkp* $head_before] ? "gate" : "buffer"}]
+            set choices [list [list $head_before $before $now]]
+            foreach head [dict get $sizes $kind] {
+                resize $inst $head
+                foreach master $pad_cells {
+                    $pad swapMaster [[ord::get_db] findMaster $master]
+                    if {[output_slew $inst] <= $slew_limit} {
+                        lappend choices [list $head $master [leaf_late $key $lag]]
+                    }
+                }
             }
+            resize $inst $head_before
+            $pad swapMaster [[ord::get_db] findMaster $before]
+            untrim_pad $key $pad
+            foreach head [dict get $sizes $kind] {
+                resize $inst $head
+                if {[output_slew $inst] <= $slew_limit} {
+                    lappend choices [list $head "" [leaf_late $key $lag]]
+                }
+            }
+            set pick ""
+            set quickest ""
+            foreach choice $choices {
+                set late [lindex $choice 2]
+                if {$quickest eq "" || $late < [lindex $quickest 2]} {
+                    set quickest $choice
+                }
+                if {$late <= $aim && ($pick eq "" || $late > [lindex $pick 2])} {
+                    set pick $choice
+                }
+            }
+            if {$pick eq ""} {
+                set pick $quickest
+            }
+            lassign $pick head master late
+            resize $inst $head
+            if {$master ne ""} {
+                set pad [trim_pad $key $master]
+                $pad setDoNotTouch 1
+                set after $master
+            } else {
+                set after "no pad"
+            }
+            set after [format "%s, head %s to %s, timed %.3f ns" $after $head_before $head $late]
         } else {
             $pad swapMaster [[ord::get_db] findMaster $best]
             $pad setDoNotTouch 1

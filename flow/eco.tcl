@@ -71,14 +71,15 @@ extract_corners $out_dir
 # this is done once more at the end.
 proc correct_late_leaves {stage {margin 0.0}} {
     global leaf_paths target eco_trim_overshoot eco_trim_pads cts_leaf_sizes out_dir fill_cells
-    global eco_lift_margin eco_leaf_buffers eco_lift_slew_limit
+    global eco_lift_margin eco_leaf_buffers eco_lift_slew_limit cts_balance_slew_limit
     set lag {}
     foreach key $leaf_paths {
         dict set lag $key [expr {[tcl::mathfunc::max {*}[sink_arrivals [leaf_net $key]]] - [clock_arrival [leaf_pin $key]]}]
     }
     lassign [sink_spread $leaf_paths] earliest latest mean
     puts [format "cal_clk sinks %s: %.3f to %.3f ns, mean %.3f" $stage $earliest $latest $mean]
-    set corrected [correct_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_pads $cts_leaf_sizes $lag $margin]
+    set corrected [correct_leaves $leaf_paths $target $eco_trim_overshoot $eco_trim_pads $cts_leaf_sizes $lag \
+        $cts_balance_slew_limit $margin]
     lassign [sink_spread $leaf_paths] earliest latest mean
     puts [format "cal_clk sinks after %d late leaves were changed: %.3f to %.3f ns, mean %.3f" $corrected $earliest $latest $mean]
     set lifted [lift_early_leaves $leaf_paths $target $eco_lift_margin $eco_trim_overshoot $eco_leaf_buffers \
