@@ -362,8 +362,11 @@ Clock trees
 The ``cal_clk`` tree starts at the NAND2 of the clock mux, in the pocket, and splits the sinks in
 halves by location seven times over, into 128 nodes. Trunk buffers stand at the first, third, fifth
 and seventh halving and run on met4 and met5, with the first levels on met3 and met4, and each half
-of the die branches part of the way toward the mux. The sinks are the registers themselves, also
-those behind a clock gate of the RTL. Each gated bank, and the set of ungated registers, is split
+of the die branches part of the way toward the mux. The two first trunk wires are routed first,
+under a length bound 5% over the box round their pins, and the routing stage stops if one comes
+out more than 8% over it (from r35; in r33 the wire to the left half gave way to other nets
+below the store macros, 15% over, and every sink of that half came later). The sinks are the
+registers themselves, also those behind a clock gate of the RTL. Each gated bank, and the set of ungated registers, is split
 by location into as few leaves of nearly one size as hold it at 14 sinks within 200 um, a leaf of
 fewer than four sinks joins the nearest leaf of its bank, and each leaf hangs on the node whose
 sinks lie nearest its own. A leaf of a bank is headed by a copy of the bank's clock gate, with the
@@ -383,8 +386,11 @@ clkbuf_4 or a clkdlybuf4s*_2), it takes the one that brings the leaf's latest si
 target without passing it by more than 10 ps, each choice timed on the leaf itself. The target is
 the latest of the leaves' fastest arrivals. Once routed and extracted, the leaves whose new cells
 still pass the target take faster ones, or faster heads, and are routed again, once after the
-trim and once more after the ECO's slew repairs (from r20a), and again after its timing repair,
-whose routing left one leaf 0.07 ns late in r22 (from r25). A leaf that no head and delay cell
+trim and after the ECO's slew repairs (from r20a) in up to three rounds, until a round changes no
+leaf, the second and third choosing 0.03 and 0.06 ns under the target; a late leaf that no pad
+brings under the target tries every head size with every pad and without one (from r35, where
+pads alone left about 20 leaves up to 0.09 ns late in every round), and again after its timing
+repair, whose routing left one leaf 0.07 ns late in r22 (from r25). A leaf that no head and delay cell
 bring within 60 ps of the target, since the fastest delay cell passes it, takes a clkbuf_8 or
 clkbuf_4 leaf buffer instead of the clkbuf_16, whose steps are finer, with its output slew held
 to 0.22 ns at ss (from r25; in r22 a dozen such leaves lay 0.13 to 0.18 ns early and set the

@@ -97,5 +97,6 @@ Records:
 * r32_config_gate_tree.rst: the configuration gate's leaves, judged by part of the sign-off
 * r33_gate_branch.rst: the configuration gate's branch buffers; port skew and the gate's slews pass, an ECO net's detour and the first trunk wire fail
 * r34_eco_reroute.rst: the ECO routes nets over the slew limit again; electrical passes, the cal_clk insertion still misses
+* r35_trunk_bound_late_leaves.rst: the first trunk wires' length bound and the ECO's late-leaf rounds; the cal_clk insertion passes on a trial layout
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
