@@ -46,6 +46,8 @@ r31   9db5220            GDS, sign-off     +0.435    0.000     +0.033    2,285  
 r32   26b14a4            final, 2 checks   n/a       n/a       n/a       719         n/a    not kept
 r33   1ef9dde            GDS, sign-off     +0.289    0.000     +0.026    602         0      823,367
 r34   5f419bc            final, 3 checks   +0.290    0.000     +0.027    602         n/a    not kept
+r35   8487b53, trials    final, 3 checks   +0.310    0.000     +0.029    602         n/a    not kept
+r36   136004c            GDS, release      +0.310    0.000     +0.029    602         0      822,433
 ====  =================  ================  ========  ========  ========  ==========  =====  ===========
 
 From r04 on, WNS, TNS and hold are sign-off's, over all modes and corners, on extracted
@@ -98,5 +100,6 @@ Records:
 * r33_gate_branch.rst: the configuration gate's branch buffers; port skew and the gate's slews pass, an ECO net's detour and the first trunk wire fail
 * r34_eco_reroute.rst: the ECO routes nets over the slew limit again; electrical passes, the cal_clk insertion still misses
 * r35_trunk_bound_late_leaves.rst: the first trunk wires' length bound and the ECO's late-leaf rounds; the cal_clk insertion passes on a trial layout
+* r36_release_1_5.rst: release 1.5, resets taken at clock edges, signed off, and the release run
 * rtl_freeze.rst: RTL freeze, outline and the changes after the freeze
 * mutant_survivors.rst: survivors of the mutant draw, a better test, a proof and one left
