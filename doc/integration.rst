@@ -7,9 +7,10 @@ the north and channel correction and the AHB fabric to the south, and the DSP's 
 bus enters it on the west and leaves on the east for the far neighbour. What is seen at the ports
 and in the registers is specified in the Sumbawa-CAL interface.
 
-Release 1.4 is the current hand-off: release 1.3 with scan capture closed for the chip's test
-flow, signed off in run r29 (layout commit d5cec7e); the section Release 1.4 says what it changes
-for the chip. Release 1.3, the 90 MHz speed grade of 1.2, was signed off in run r25 (layout
+Release 1.5 is the current hand-off: release 1.4 with resets taken at clock edges, signed off in
+run r36 (layout commit 136004c); the section Release 1.5 says what it changes for the chip.
+Release 1.4, release 1.3 with scan capture closed for the chip's test flow, was signed off in run
+r29 (layout commit d5cec7e); the section Release 1.4 says what it changes. Release 1.3, the 90 MHz speed grade of 1.2, was signed off in run r25 (layout
 commit f45f37c); the section Release 1.3 says what it changes. Release 1.2, a full
 mask set with 1.1's function, ports, outline, budgets and ID that draws over a quarter less power
 in the workload, because its register banks take the clock only in the cycles that load them, was
@@ -22,6 +23,34 @@ Figures of the floorplan, pins and trees marked r11 are those of release 1.0 (co
 r12 to r15 share that outline, the pins and their spans. Outline sizes follow the floorplan
 settings of the flow (``core_width``, ``core_height`` and ``core_margin`` in
 ``flow/settings.tcl``), so they change with those settings.
+
+Release 1.5
+===========
+
+Release 1.5 was signed off in run r36 (see the README). Its function, register map, ID
+(0x5CA1_0101), port list, outline, port budgets and 90 MHz grade of func_a are release 1.4's. Its
+RTL changes how the resets act, so it is a new layout, and a chip takes it as a full mask set and
+wires to 1.5's LEF abstract.
+
+What changes for the chip:
+
+* Resets. A reset that falls just before a clock edge no longer splits what the registers take at
+  that edge. The AHB slave takes ``hresetn`` at hclk edges only, so a configuration write whose
+  data phase ends at an edge that sees ``hresetn`` low is not taken, and a bus reset during a core
+  read leaves the slave able to take the next core access. The state store, publish and the RLS
+  engine take ``cal_rst_n`` one or two ``cal_clk`` edges late, with the state SRAMs deselected
+  while it is low, so a state write presented in the cycle in which the reset starts is made whole
+  or not at all. The Sumbawa-CAL interface, section Resets, gives each outcome. The reset lengths,
+  the bring-up and the fabric's release of ``hresetn`` synchronously to hclk are unchanged.
+* Scan. The core reset synchronizer has a third register (``u_core_reset.seen``), which is on a
+  chain and captures the synchronizer's second register. That register is on no chain, so
+  pattern generation must mask the third register's captured bit, as the capture simulation does
+  (r36).
+* In r36 sign-off's worst setup slack is +0.310 ns in func_a, +0.684 ns in func_b and +7.530 ns
+  in shift and capture, and its worst hold slack +0.029 ns at ff, on the ``dec_i`` input budget in
+  shift and capture (+0.061 ns in func_a and func_b). ``cal_clk`` arrives at 2.91 to 3.43 ns at
+  ss in func_a (2.92 to 3.44 ns in func_b), a skew of 0.52 ns over both edges. Power in the
+  workload is 112.15 mW, the clock slew at tt 131.62 ps and the worst static drop 0.94% per rail.
 
 Release 1.4
 ===========
