@@ -4,8 +4,8 @@ CI_DIR := $(BUILD)/ci
 CI_CONFIG := signoff/$(TOP).toml
 CI_CORES := 4
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_ITEMS := function unit_ahb unit_ahb_rates unit_ahb_selftest core_ahb_rates core_ahb_selftest switch switch_90 \
-	flow floorplan_test equivalence early
+CI_ITEMS := function unit_ahb unit_ahb_rates unit_ahb_selftest core_ahb_rates core_ahb_selftest tone_table \
+	tone_table_selftest switch switch_90 flow floorplan_test equivalence early
 
 .PHONY: ci_run ci_tools $(addprefix ci_,$(CI_ITEMS))
 
@@ -76,6 +76,13 @@ ci_core_ahb_rates:
 # That bench must fail on a wrong figure and on a snapshot acknowledged too early.
 ci_core_ahb_selftest:
 	$(call ci_item,core_ahb_selftest,$(MAKE) --no-print-directory core_ahb_selftest)
+
+# The testbench's workload on a case that reads every entry of the tone table, and its self-test
+ci_tone_table:
+	$(call ci_item,tone_table,$(MAKE) --no-print-directory tone_table)
+
+ci_tone_table_selftest:
+	$(call ci_item,tone_table_selftest,$(MAKE) --no-print-directory tone_table_selftest)
 
 # Clock switch test, clk_sa at 75 and at 90 MHz against clk_sb at 50 MHz
 ci_switch:

@@ -92,6 +92,7 @@ unit_ahb_rates:
 	$(call unit_ahb_run,$(UNIT_AHB_DIR)_50,+period_cal=20.0)
 
 include tests/ahb.mk
+include tests/tone.mk
 
 # Clock switch test: stimulus, RTL run, verdict against the reference model
 # $(1) folder, $(2) RTL files, $(3) plusargs, $(4) select changes, $(5) seed, $(6) test log,
