@@ -21,7 +21,7 @@ ci_run: ci_tools
 	for item in $(CI_ITEMS); do \
 		read item_passed item_failed seconds < $(CI_DIR)/results/$$item \
 			|| { item_passed=0; item_failed=1; seconds=0; }; \
-		printf '%-18s %3d passed %3d failed %5d s\n' $$item $$item_passed $$item_failed $$seconds; \
+		printf '%-20s %3d passed %3d failed %5d s\n' $$item $$item_passed $$item_failed $$seconds; \
 		passed=$$(( passed + item_passed )); failed=$$(( failed + item_failed )); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
